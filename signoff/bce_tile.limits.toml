@@ -1,0 +1,28 @@
+# Featherback-BCE search tile: the specification's limits for the hardened partition
+kind = "block"
+kit = "asap7"
+cells = 52000              # twice the planned 26,000 cells a tile
+
+[limits]
+ir_drop_pct = 0.5          # the tile's share of the 3% static drop a rail; the top has 2.5
+
+[routing]
+top_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.909          # 1.1 GHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0            # 200 MHz, asynchronous to clk
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0           # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.027]
