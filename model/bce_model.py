@@ -271,7 +271,7 @@ def case_configs():
         uniform_config(partitions=0x5, two_modes=without_3_4_5, one_modes=0x7,
                        weights=(2, 3, 1)),
         uniform_config(two_modes=0),
-        uniform_config(two_modes=1 << 9, one_modes=0x1, weights=(15, 15, 15)),
+        uniform_config(two_modes=1 << 9, one_modes=0x0, weights=(15, 15, 15)),
         uniform_config(weights=(0, 0, 0)),
     ]
 
