@@ -1,0 +1,717 @@
+Featherback-BCE Specification
+=============================
+
+Featherback-BCE is the BC6H HDR block encoder of the render-to-texture path. It
+takes 16x16 tiles of RGBA16F pixels and sends out one 128-bit BC6H block for
+every 4x4 block, at one block every 32 cycles of a 1.1 GHz clock. It is
+hardened on ASAP7 as two levels. The search tile ``bce_tile`` tests four of the
+32 two-region partitions and is placed eight times in one row. The top level
+``bce_top`` holds the pixel and block ports, the feeder, the one-region search,
+the packer, the configuration ring's top segment, six SRAMs and the row of
+tiles.
+
+What is seen at the ports and in the ring is given in the Featherback-BCE
+Interface. This document gives the algorithm, the structure and the physical
+plan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - kind
+     - ``func`` mode
+     - ``shift`` mode
+   * - ``clk``
+     - clock
+     - 909 ps (1.1 GHz at SS, 0.63 V, 100 C)
+     - 10 ns
+   * - ``ring_clk``
+     - clock
+     - 5 ns (200 MHz), asynchronous to ``clk``
+     - 10 ns
+   * - ``rst_n``
+     - reset, active low
+     - resets the ``clk`` domain
+     -
+   * - ``ring_rst_n``
+     - reset, active low
+     - resets the ``ring_clk`` domain
+     -
+
+All flops are scan flops, and each group of registers that loads on an
+enable is behind a clock gate. The ASAP7 scan flops have no asynchronous
+reset, so registers are reset synchronously. Each reset input passes a
+two-flop synchronizer of its own clock at the top and then travels east as a
+registered pipeline. The compute reset passes the same register stages as
+the texel stream, and the ring reset the same as ``ring_shift`` and
+``ring_update``, so a reset's release always reaches a level ahead of
+anything that the top sends after it.
+
+Data flow
+---------
+
+Feeder
+~~~~~~
+
+The pixel port has a skid buffer, so ``pix_ready`` comes from a flop. The
+feeder writes pixel (row r, column c) of a tile into input buffer (tile count
+mod 2), bank (c mod 2), word 8r + c/2, as {16'b0, B, G, R}. The four input
+SRAMs are the two banks of the two buffers. A tile is read only when all 256
+of its pixels are written, and a buffer takes a new tile only when all 16
+blocks of its previous tile have been issued. Writes of one tile and reads of
+the other therefore never meet on one SRAM.
+
+Block (bx, by) of a tile is read in 8 cycles. Beat j reads row r = 4by + j/2 at
+word 8r + 2bx + (j mod 2) in both banks of the buffer. Bank 0 gives texel 2j and
+bank 1 texel 2j + 1. The feeder issues a block at most every 32 cycles (64 at
+``TEXELS_PER_CYCLE`` = 1), and only when it has reserved an entry of the output
+buffer for it, because nothing after the feeder can stall.
+
+Texel stream and one-region search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The texel stream carries the block east through the tiles, two texels a
+cycle, together with the block's signed flag and configuration epoch. The top
+feeds the same stream to its one-region search (``bce_one_region``), which
+evaluates modes 11 to 14 with the top segment's configuration. It presents its
+candidate on tile 0's ``cand_in`` in tile 0's ``CAND_IN_CYCLE``, as the seed of
+the candidate chain.
+
+Search tile
+~~~~~~~~~~~
+
+Tile k tests partitions 4k to 4k + 3, where k comes from its ``tile_id`` pins.
+As a block arrives, the tile writes it into one half of its 1,536-bit block
+store (two banks of 16 texels of 48 bits, halves by block parity), maps each
+texel to the integer domain and accumulates the bounding boxes of both regions
+of all four partitions. The bounding boxes are double-buffered by block parity
+like the store, because the last partition of a block is quantized after the
+next block has begun to arrive.
+
+A shared quantizer takes one partition every 8 cycles (16 at one texel a
+cycle). It decides the anchor swap, quantizes at the six precisions 6 to 11,
+forms the deltas and overflow checks of all ten two-region modes, selects the
+mode, unquantizes, and builds both regions' palettes and projection data.
+Palettes are double-buffered. The error path then reads the block store at
+``TEXELS_PER_CYCLE`` texels a cycle, maps each texel again, projects it onto its
+region's endpoint line, rounds the index, and adds the weighted squared error
+against the palette entry. Four partitions at 8 cycles each fill the 32-cycle
+interval.
+
+The tile keeps its best partition, compares it with the candidate arriving on
+``cand_in`` and sends the better one east on ``cand_out``. The lower error
+wins, then the lower mode, then the lower partition.
+
+Return, packer and output
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top joins tile 7's ``cand_out`` to tile 7's ``ret_in``. The winner returns
+west through two flops a tile to the packer, which builds the BC6H block and
+writes it into the output buffer. The output buffer is the two output SRAMs
+side by side, 128 entries of 128 bits, used as a FIFO. A packer write has
+priority over a read in the same cycle. The block port is fed from a two-entry
+skid buffer.
+
+The output buffer holds data only. Blocks leave in order, 16 a tile, so
+``blk_addr`` is rebuilt on the read side from a FIFO of tile surface addresses
+and a block counter. The FIFO has 10 entries, one for every tile from its
+pixel 0 until its last block has left, which covers the tiles that the output
+buffer can hold and those in flight. Pixel 0 of a tile is not taken while the
+FIFO is full. That can only happen while the block port is stalled, so it
+costs no throughput.
+
+Encoding algorithm
+------------------
+
+The results are bit exact against the model. Modes are numbered 1 to 14 as in
+the BC6H section of the Direct3D 11 functional specification (1 to 10 with two
+regions, 11 to 14 with one). Each mode's precision p and delta widths are
+listed in the Featherback-BCE Interface, section Block format. Texel i of a
+block is at row i / 4 and column i mod 4.
+
+Half to integer domain
+~~~~~~~~~~~~~~~~~~~~~~
+
+A half h has sign s = h[15], exponent e = h[14:10], fraction f = h[9:0] and
+magnitude x = h[14:0]. Before mapping:
+
+- NaN (e = 31, f /= 0) becomes +0 in both formats.
+- Infinity (e = 31, f = 0) becomes x = 0x7BFF, the largest finite magnitude,
+  with its sign kept.
+- Denormals are kept as they are, because their bits are already monotonic.
+
+In the unsigned format any value with s = 1, -0 included, maps to 0. Other
+values map to t = 2x + (x >> 4) + (x >> 9), from 0 to 65530.
+
+In the signed format m = x + (x >> 5) + (x >> 10), from 0 to 32764, and
+t = -m if s = 1, else m.
+
+t is held as a 17-bit two's complement number, and all later steps work on
+t.
+
+Partitions and anchors
+~~~~~~~~~~~~~~~~~~~~~~
+
+Bit i of a partition's mask gives the region of texel i. The anchor of region
+0 is always texel 0. The table gives the anchor texel of region 1.
+
+=  ======  ======  ==  ======  ======  ==  ======  ======  ==  ======  ======
+p  mask    anchor  p   mask    anchor  p   mask    anchor  p   mask    anchor
+=  ======  ======  ==  ======  ======  ==  ======  ======  ==  ======  ======
+0  0xCCCC  15      8   0xC800  15      16  0xF710  15      24  0x088C  2
+1  0x8888  15      9   0xFFEC  15      17  0x008E  2       25  0x3110  8
+2  0xEEEE  15      10  0xFE80  15      18  0x7100  8       26  0x6666  2
+3  0xECC8  15      11  0xE800  15      19  0x08CE  2       27  0x366C  2
+4  0xC880  15      12  0xFFE8  15      20  0x008C  2       28  0x17E8  8
+5  0xFEEC  15      13  0xFF00  15      21  0x7310  8       29  0x0FF0  8
+6  0xFEC8  15      14  0xFFF0  15      22  0x3100  8       30  0x718E  2
+7  0xEC80  15      15  0xF000  15      23  0x8CCE  15      31  0x399C  2
+=  ======  ======  ==  ======  ======  ==  ======  ======  ==  ======  ======
+
+In the one-region modes the whole block is region 0, with texel 0 as its
+anchor.
+
+Endpoints and anchor swap
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each region and channel c, lo_c and hi_c are the least and greatest t_c
+over the region's texels. With a the region's anchor texel, the swap test is
+the exact signed sum
+
+   S = sum over c of (2 t_a,c - lo_c - hi_c) * (hi_c - lo_c)
+
+If S > 0 the endpoints are A = hi and B = lo, otherwise A = lo and B = hi. The
+anchor's projection then lies in the lower half of the line, and a tie keeps
+A = lo. Region 0 gives endpoints E0 = A and E1 = B, region 1 gives E2 = A and
+E3 = B.
+
+Quantization
+~~~~~~~~~~~~
+
+Each channel of each endpoint is quantized at precision p:
+
+- unsigned format: q = t >> (16 - p), from 0 to 2^p - 1;
+- signed format: q = sign(t) * (\|t\| >> (16 - p)), with \|q\| at most
+  2^(p-1) - 1.
+
+Delta transform and mode choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a transformed mode each endpoint after E0 is stored as d = q(Ei) - q(E0)
+per channel, taken on the signed quantized values at the mode's precision. The
+mode fits when all d lie in [-2^(b-1), 2^(b-1) - 1] for its channel's delta
+width b. Modes 10 and 11 are not transformed and always fit.
+
+Each candidate takes the most precise enabled mode that fits. Of two modes
+with equal precision the lower one is taken, so the two-region modes are tried
+in the order 3, 4, 5, 1, 6, 7, 8, 9, 2, 10 and the one-region modes in the
+order 14, 13, 12, 11. Mode 11 is always enabled. A disabled partition, or one
+with no enabled mode that fits, gives no candidate.
+
+Unquantization
+~~~~~~~~~~~~~~
+
+Unquantization follows the BC6H decoder. In the unsigned format with p < 16,
+q = 0 gives 0, q = 2^p - 1 gives 0xFFFF, and any other q gives
+((q << 16) + 0x8000) >> p. In the signed format with p < 16, m = \|q\| gives 0
+when m = 0 and 0x7FFF when m >= 2^(p-1) - 1, and otherwise
+((m << 15) + 0x4000) >> (p - 1), with the sign of q applied. At p = 16 the
+value is q in both formats. The results A' and B' are 17-bit signed values for
+each region and channel.
+
+Palette
+~~~~~~~
+
+Two-region palettes have 8 entries with the weights 0, 9, 18, 27, 37, 46, 55,
+64. One-region palettes have 16 entries with the weights 0, 4, 9, 13, 17, 21,
+26, 30, 34, 38, 43, 47, 51, 55, 60, 64. For weight w_k,
+
+   P_k,c = ((64 - w_k) * A'_c + w_k * B'_c + 32) >> 6
+
+with an arithmetic shift on signed values. This is the decoder's value before
+its final scaling to half.
+
+Index selection
+~~~~~~~~~~~~~~~
+
+For each region, d_c = B'_c - A'_c and L = sum of d_c^2. For a texel with
+values t, v_c = t_c - A'_c and P = sum of v_c * d_c, unweighted and exact. With
+N = 7 for two regions and N = 15 for one, the index is 0 if L = 0, and
+otherwise the number of k in 0 to N - 1 for which 2N * P >= (2k + 1) * L.
+
+If an anchor texel's index is (N + 1)/2 or more (4, or 8 with one region), it
+is set to (N + 1)/2 - 1 (3, or 7). All blocks are then legal without a further
+swap, and the error is taken with the corrected index.
+
+Error and choice
+~~~~~~~~~~~~~~~~
+
+With the 4-bit channel weights w_R, w_G and w_B, the error is
+
+   err = sum over the 16 texels and 3 channels of w_c * (t_c - P_index,c)^2
+
+exact and unsigned in 42 bits. A tile uses its own segment's weights, and the
+one-region search uses the top segment's weights.
+
+The candidates are the one-region candidate (partition field 0) and each
+two-region partition that gives one. The winner has the lowest error, then the
+lowest mode, then the lowest partition. The one-region candidate always
+exists, because mode 11 is always enabled and always fits.
+
+Decoder scaling
+~~~~~~~~~~~~~~~
+
+The model's decoder turns a palette value x into a half as the BC6H decoder
+does. Unsigned: (x * 31) >> 6. Signed: -(((-x) * 31) >> 5) for x < 0, else
+(x * 31) >> 5, as a sign-magnitude half.
+
+Configuration ring and epochs
+-----------------------------
+
+The ring's fields, order, port timing and update rules are given in the
+Featherback-BCE Interface, section Configuration ring. This section gives how
+a configuration reaches the logic.
+
+Segments
+~~~~~~~~
+
+Each segment has a shift register and a shadow register in the ``ring_clk``
+domain, and a stable flag that tells the ``clk`` domain when the shadow
+register may be sampled. For an update that reaches a segment in ring cycle u,
+the flag goes low at the end of u, the shadow register loads from the shift
+register at the end of u + 1, and the flag rises at the end of u + 3. A ring
+reset that reaches a segment in ring cycle r lowers the flag at the end of r,
+and the shift and shadow registers load their defaults at the end of r + 1 and
+of each later reset cycle. The flag stays low after the reset until the
+automatic update has completed at that segment. Lowering the flag one cycle
+before the registers change keeps each staged copy on a whole shadow value.
+
+Staged and active copies
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level (the top and each tile) synchronizes its segment's stable flag
+into ``clk`` with two flops. Its staged copy loads the shadow register in each
+``clk`` cycle in which the synchronized flag is high, and is never reset. The
+level also keeps two active copies, one for each value of the epoch bit.
+
+Epochs
+~~~~~~
+
+An update's pulse continues from tile 7 west through one register a tile to
+the top. Each return toggles a bit in the ``ring_clk`` domain. The ``clk`` side
+synchronizes that bit and, on a change, the top flips its epoch bit. The top
+sends the new epoch on the next block's first beat, or at once in a cycle
+without a beat when no block is being sent (an epoch-only beat). The stream
+carries the current epoch in all cycles.
+
+When the epoch that reaches a level changes to e, the level loads active copy e
+from its staged copy. Each block carries its epoch, and each stage of a
+level reads the active copy of that epoch. A block is therefore encoded with
+one configuration everywhere, while the blocks of the previous epoch finish on
+theirs.
+
+The active copy of a new epoch is loaded at the end of the cycle in which that
+epoch first reaches the level's configuration stage. A stage must therefore
+read a block's configuration no earlier than the cycle after the block's first
+beat has passed that stage's epoch input.
+
+A ring reset must cause no flip of its own. The ring side clears the
+update-return bit one ring cycle after its synchronized reset rises, so the
+``clk`` side follows the bit without a flip while the synchronized ring reset
+is high, as it does while the ``clk`` domain is in reset. The only flip that a
+ring reset causes is then that of the automatic update.
+
+Compute reset
+~~~~~~~~~~~~~
+
+While a level is in compute reset both of its active copies load its staged
+copy every cycle, and its epoch is 0. A compute reset alone therefore keeps
+the configuration, including an update that returns during the reset.
+
+The staged copies have no reset, so they hold power-up values until the first
+automatic update. If the top leaves its compute reset while the ring reset is
+asserted, or before the automatic update has returned, it keeps ``pix_ready``
+low until that update's flip has been sent. No block can then use a staged
+copy that holds power-up values.
+
+Ring port pipeline
+~~~~~~~~~~~~~~~~~~
+
+``ring_sdi``, ``ring_shift`` and ``ring_update`` pass two plain flops aligned
+with the ring reset's synchronizer, are gated with the synchronized reset, and
+pass three more flops before the top segment. A shift or update sampled in the
+first cycle after ``ring_rst_n`` rises therefore reaches the top segment after
+the automatic update and is not lost. The ring reset travels with
+``ring_shift`` and ``ring_update``, one flop a tile, so it leaves each
+segment in the same order as the port's shifts reach it.
+
+Update spacing
+~~~~~~~~~~~~~~
+
+The minimum spacing between updates given in the Interface covers the time
+from one update to the moment when no block of the epoch before it is left in
+any level. After that time the next update can no longer reach a staged copy
+that a pending flip still needs, nor replace an active copy that a block still
+uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ring cycles
+   * - ``ring_update`` to the return at the top
+     - 22
+   * - synchronizer into ``clk`` and the wait for the end of a block's beats
+     - 2
+   * - flip from the top to tile 7 (about 20 ``clk`` cycles)
+     - 4
+   * - last block of the old epoch leaving a tile (112 ``clk`` cycles at most)
+     - 21
+   * - total
+     - 49
+
+The 64-cycle spacing leaves 15 ring cycles of margin.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Because each reset travels with the pipeline that it guards, it lasts as
+long at each level as at the port, and the depth of the pipelines does not
+add to the minimum length. The minimum lengths in the Interface cover the
+following.
+
+- Ring reset, 16 ring cycles. The synchronizer takes up to 3 cycles, and a
+  segment needs 2 cycles in reset to lower its flag and load its defaults. An
+  update return moving west meets the reset front moving east in some tile,
+  so no return from before the reset can cause a flip after it.
+- Compute reset, 64 ``clk`` cycles. The synchronizer takes up to 3 cycles, and
+  the reset reaches tile 7 about 20 cycles after the top, so all levels are in
+  reset at the same time for about 40 cycles. A winner on the return path
+  moves west at 2 cycles a tile while the reset moves east at the same rate,
+  so it meets the reset in some tile and cannot reach the packer after the
+  reset.
+
+Memories
+--------
+
+All six memories are ``fakeram7_128x64`` macros (128 words of 64 bits, one
+port, read data in the cycle after the read), each behind the wrapper
+``bce_sram_128x64``. The macro measures 16.72 x 21.6 um and has all its pins
+on M4 on one side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - count
+     - use
+   * - input buffer
+     - 4
+     - two buffers by tile parity, each of two banks by column parity, 128
+       words of {16'b0, B, G, R}
+   * - output buffer
+     - 2
+     - side by side as one FIFO of 128 entries of 128 bits
+
+Bits 63 to 48 of the input buffer words are written as 0 and never read. The
+macro's Liberty view is typical only. Timing therefore carries a 10% derate on
+the macro, and figures that rest on that view are estimates.
+
+Cycle budget
+------------
+
+Cycles count from a block's first beat at a tile. Figures in brackets are for
+``TEXELS_PER_CYCLE`` = 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - block arrives, store written, bounding boxes done
+     - 0 to 10
+   * - partition j quantized and palettes built
+     - from 10 + 8j (10 + 16j), at most 6 deep
+   * - error pass of partition j
+     - 16 + 8j to 23 + 8j (16 + 16j to 31 + 16j)
+   * - last error sum, tile best
+     - about 54 to 58 (86 to 90)
+   * - candidate arrives on ``cand_in``
+     - 70 (102)
+   * - candidate leaves on ``cand_out``
+     - 72 (104)
+   * - limit for the candidate to leave
+     - 80 (112)
+
+The texel stream reaches tile 7 about 18 cycles after the block's first input
+read. Tile 7 sends its candidate at its cycle 72 (104), the return path takes
+16 cycles and the packer about 4, so a block is written about 110 (142) cycles
+after its first input read, against the limit of 160. Both limits are
+assertions in the RTL.
+
+Floorplan
+---------
+
+The die is a rectangle 140 um high. From west to east it holds the top's west
+region, eight tiles in one row, and an east strip for the U-turns of the
+candidate chain, the ring and the scan chains. All chip ports are on the west
+edge.
+
+West region
+~~~~~~~~~~~
+
+The six SRAMs stand in one column flush with the west edge, mirrored so that
+their M4 pins face east. The four input SRAMs are to the north, beside the
+pixel port, and the two output SRAMs to the south, beside the block port. The
+column is 16.72 um wide and 6 x 21.6 = 129.6 um tall. Ports cross the column on
+M6. The feeder, the one-region search, the packer and the top segment fill the
+area between the column and the first channel.
+
+Tiles
+~~~~~
+
+The tiles are placed at the same height with channels of at most 10 um,
+including the channel between the west region and tile 0. The strip east of
+tile 7 has the width of a channel.
+
+A tile's width W follows from its cell area at 58% utilization of its core
+less the keep-out region, 0.58 x (140 W - 400 um2) = cell area. The plan's
+estimate of 26,000 cells at about 0.185 um2 a cell gives about 4,800 um2 and
+W = 62 um. The west region's width follows in the same way from the top's
+17,500 cells (about 3,240 um2) at 52% plus the SRAM column's 2,170 um2,
+which gives about 60 um. The die is then about 60 + 8 x 10 + 8 x 62 + 10 =
+646 um long, or 0.090 mm2. These are estimates from the plan and are replaced
+by the measured sizes once the floorplan has been built.
+
+Utilization is the standard-cell area over the region's area less its macros
+and its keep-out region.
+
+Keep-out
+~~~~~~~~
+
+The chip's thermal and process monitor needs a 20 x 20 um keep-out on the
+north edge about two thirds of the way east. The tiles stay identical, so
+every tile reserves a 20 x 20 um region on its north edge at the same offset,
+with no cells, wires or power in it. At the estimated sizes two thirds of the
+die length (431 um) falls in the channel before tile 5, which spans 430 to
+492 um. The offset is therefore about 2 um from the tile's west edge, which
+puts the keep-out of tile 5 at about x = 432 to 452 um and y = 120 to 140 um,
+68% of the way east. At the top only that one region is a keep-out, on all
+layers from M1 to M9. The reserved regions of the other tiles are covered by
+the top's M7 to M9 as usual.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only. M7 is vertical, so the top cannot cross a tile horizontally on its own
+layers. Each tile therefore leaves a band of M6 tracks free across its full
+width at one height, clear of the keep-out and of the tile's power straps, and
+its ``clk`` and ``ring_clk`` pins sit on the west edge at that height.
+
+Clocking
+--------
+
+The top builds the ``clk`` and ``ring_clk`` trees as balanced binary trees
+along the row, with their horizontal wires in the tiles' M6 band and their
+buffers in the channels, so that the clock pins of all tiles see the same
+arrival. Each tile has a tree of its own from its clock pin. The top's
+registers are balanced to the tiles' mean arrival.
+
+.. list-table:: Clock budgets at SS
+   :header-rows: 1
+
+   * - item
+     - share
+     - limit
+   * - insertion, ``clk`` port to tile clock pins
+     - 330 ps
+     -
+   * - insertion inside a tile
+     - 200 ps
+     -
+   * - insertion, port to any register
+     - 530 ps
+     - 595 ps
+   * - skew between tile clock pins
+     - 30 ps
+     -
+   * - skew inside a tile
+     - 40 ps
+     -
+   * - top registers against the tiles' mean arrival
+     - within 20 ps
+     -
+   * - skew across the top and all tiles
+     - 70 ps
+     - 100 ps
+
+The insertion shares leave 65 ps of margin and the skew shares 30 ps. A top
+register lies within 20 ps of the tiles' mean, so the top's port registers lie
+within 40 ps of the top's own mean, inside the 45 ps window that sign-off
+allows at ports.
+
+Tile links
+~~~~~~~~~~
+
+Each link between neighbours is flop to flop across one channel in one
+cycle. Each tile is built against budgets taken from its mean clock
+arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link pins
+     - max
+     - min
+   * - inputs
+     - 300 ps
+     - -60 ps
+   * - outputs
+     - 300 ps
+     - 0 ps
+
+Link outputs come straight from flops at the tile's edge. The sender's part
+of a link is therefore the flop's clock-to-output delay, the output pin and
+at most 10 um of channel wire, which together with up to 50 ps of clock skew
+between the tiles stays well below the 300 ps that the receiver assumes. The
+receiver keeps 582 ps of the period for its part, after the 27 ps setup
+uncertainty. Flat timing across both levels confirms the sum. The -60 ps minimum covers a neighbour whose
+launching register is clocked up to 60 ps before the receiving tile's mean.
+With tile pins within 30 ps and registers within 20 ps of their tile's mean,
+the worst case is 50 ps, which leaves 10 ps beside the clock-to-output delay.
+Hold at the fast corner is therefore met at each tile alone. The ring links
+have the same budgets on ``ring_clk``.
+
+Power grid
+----------
+
+The tile's grid is M1 and M2 rails with M5 and M6 straps, and its supply pins
+are its M6 straps. The top adds M7 straps and the M8 and M9 grid, which carry
+power only, and joins the tiles from them. The SRAM column, which draws about
+4 W/mm2 (1.5 mW on 361 um2 a macro), has its own M5 and M6 grid down to the
+macros' M4 supply pins. The chip feeds the top's M9 straps through bumps at a
+50 um pitch on each rail, and the IR analysis models each bump as feed points
+along the M9 straps under its pad.
+
+The static drop is limited to 3% a rail, 18.9 mV at 0.63 V. The two levels'
+drops add, so the limit is shared: 0.5% (3.15 mV) inside a tile and 2.5%
+(15.75 mV) at the top. At 1.2 to 1.6 W/mm2 a tile's own drop is about 0.2%,
+while the top's drop along the M9 straps between bumps is the larger part.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - setup and hold uncertainty
+     - 27 ps and 8 ps
+   * - derate
+     - 5% early and late on cells and nets, 10% on the SRAM macro
+   * - utilization
+     - tile 58%, top west region 52%
+   * - channels between tiles
+     - 10 um at most
+   * - SLVT cells
+     - 25% of the cells at most, LVT otherwise
+   * - hold buffers
+     - under 8% of the cell area
+   * - cells
+     - 26,000 a tile and 17,500 for the top's own logic
+   * - throughput
+     - one block every 32 cycles at ``TEXELS_PER_CYCLE`` = 2, 64 at 1
+
+The cell figures are the planned sizes. Sign-off allows a synthesized
+netlist of up to 1.5 times the locked cell count, which is twice the planned
+size (78,000 cells for a tile), so that limit alone does not hold the plan.
+The plan is held by the sizing rule, the floorplan and the die-area goal that
+joins the limits at RTL freeze.
+
+Sizing parameter
+----------------
+
+``TEXELS_PER_CYCLE`` (2 or 1, in ``bce_pkg``) sets the width of each tile's
+error path and the one-region search. It stays 2 unless trial synthesis shows
+that the tile cannot meet a stated target at 2: timing at 909 ps, the clock
+insertion limit, or the cell limit. The failing figure is then recorded with
+the choice. At 1 the block interval becomes 64 cycles, ``CAND_IN_CYCLE`` becomes
+102 and the candidate limit 112, while the texel stream still carries two
+texels a cycle.
+
+Scan
+----
+
+There are nine scan chains. Chains 0 to 7 are on ``clk`` and chain 8 on
+``ring_clk``, so no chain mixes clocks. Each chain runs from its ``scan_in``
+pin east through one eastbound segment in each tile, turns at the east end,
+where the top joins tile 7's ``scan_east_out`` to its ``scan_west_in``,
+returns west through one westbound segment in each tile and ends in a top
+segment at its ``scan_out`` pin. Each scan output therefore leaves from a top
+flop. No chain ends on the first flop of a synchronizer. Clock gates take
+``scan_en`` on their test enable. ``scan_en`` passes each tile through one
+buffer.
+
+Verification
+------------
+
+The model (``model/bce_model.py``) is a bit-exact encoder with a BC6H decoder.
+Its test (``model/test_model.py``) checks hand-worked values of each step,
+checks that the decoder reproduces the palette values that the encoder scored
+for every expected block, cross-checks the decoder against an independent BC6H
+decoder, and shows that a block with one flipped bit is caught. The test cases
+in ``tests/cases/`` hold 24 tiles under six configurations with the model's
+expected blocks.
+
+The testbench ``tb/bce_tb.sv`` drives ``bce_top`` and compares every block and
+address with the model's. The tiles are tested where they stand. Its runs are
+the sign-off command's bench check, built with Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it checks
+   * - ``test=workload``
+     - sustained traffic in the default configuration, prints the measured
+       block interval and ``TEXELS_PER_CYCLE``
+   * - ``test=stalls``
+     - random stalls on both ports, ``blk_ready`` low long enough to fill the
+       output buffer, block addresses
+   * - ``test=configs``
+     - configurations 1 to 5 loaded through the ring, read back through
+       ``ring_sdo``
+   * - ``test=update_traffic``
+     - updates in mid-traffic with signed and unsigned tiles alternating, each
+       block equal to the old or the new configuration's and the switch made
+       once
+   * - ``test=update_stalled``
+     - two updates at the minimum spacing while ``blk_ready`` is low
+   * - ``test=clk_reset``
+     - ``rst_n`` alone at the minimum length in mid-traffic and across an
+       update's return, a pixel in the first cycle after the reset
+   * - ``test=ring_reset``
+     - ``ring_rst_n`` alone at the minimum length at each offset of an
+       update's round trip, a shift in the first ring cycle after it
+   * - ``test=both_resets``
+     - both resets, with ``rst_n`` released while ``ring_rst_n`` is still low,
+       ``pix_ready`` held until the automatic update's flip
+
+The RTL holds assertions for the two latency limits. The sign-off command
+(``signoff run``) runs at each level, and its timing and layout groups,
+including the static IR drop check, judge the layout. The project's own scripts cover what it does not measure: the
+floorplan check, flat timing across both levels, clock skew and insertion
+across both levels, the sum of both levels' IR drops, and the scan shift
+simulation through all chains.
+
+RTL freeze
+----------
+
+The RTL is not frozen. The die-area goal joins the limits at RTL freeze, from
+the measured floorplan.
