@@ -509,7 +509,7 @@ class Decoded:
     pass
 
 
-def decode_block(block, signed):
+def decode_block(block, signed, unquantize_value=unquantize):
     """Decode one 128-bit block. Reserved mode values decode to zero, as BC6H requires."""
     result = Decoded()
     field = block & 0x3
@@ -554,7 +554,7 @@ def decode_block(block, signed):
         position += bits
     table = WEIGHTS_3 if regions == 2 else WEIGHTS_4
     mask = PARTITION_MASKS[partition] if regions == 2 else 0
-    unquantized = [[unquantize(q, precision, signed) for q in e] for e in endpoints]
+    unquantized = [[unquantize_value(q, precision, signed) for q in e] for e in endpoints]
     result.partition = partition
     result.endpoints = endpoints
     result.unquantized = unquantized
