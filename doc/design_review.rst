@@ -1,0 +1,190 @@
+Featherback-BCE Design Review
+=============================
+
+The plan of Featherback-BCE was reviewed from the requirements and the plan
+alone, by working concrete cases through it. Each fault below was shown with a
+failing case. Rows R1 to R12 come from the review of the plan, rows S1 to S3
+from a second review of the configuration, reset and sizing rules, and rows F1
+to F3 were found while the specification and the interface were written. The
+fixes are part of the Featherback-BCE Specification and Interface.
+
+A covering test or run that does not exist yet is marked planned. Bench runs
+are those of the top-level testbench under the sign-off command's bench check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A tile switched its configuration at the first beat of the block with
+       the new epoch while the previous block still had partitions in the
+       quantizer and error path. With the weights changed from (1,1,1) to
+       (1,1,8), two partitions of one block were scored with each set. The
+       signed flag had the same exposure.
+     - serious
+     - The epoch and the signed flag travel with each block in every level.
+       Each level keeps two active copies, and each stage reads the copy of
+       its block's epoch.
+     - planned: test=update_traffic
+   * - R2
+     - The output buffer holds blocks only, so with ``blk_ready`` low for 200
+       cycles the queued blocks had no source for ``blk_addr``.
+     - serious
+     - Addresses are rebuilt on the read side from a 10-entry FIFO of tile
+       surface addresses and a block counter, because blocks leave in order.
+     - planned: test=stalls
+   * - R3
+     - The last partition of a block is quantized at cycles 34 to 40, after
+       the next block has begun its bounding boxes at cycle 33, and one set of
+       boxes served both blocks.
+     - serious
+     - The bounding boxes are double-buffered by block parity.
+     - planned: test=workload
+   * - R4
+     - The epoch flip waited for the next block. With the output buffer full,
+       a second update reached the western tiles' staged copies before the
+       first flip was sent, and the next block was encoded with two
+       configurations.
+     - serious
+     - The flip is sent at once on an epoch-only beat when no block is being
+       sent, so it reaches tile 7 within a fixed time, from which the minimum
+       update spacing is derived.
+     - planned: test=update_stalled
+   * - R5
+     - A compute reset alone dropped an update that was returning to the top,
+       so the active copies kept the old configuration while the staged copies
+       held the new one.
+     - serious
+     - While a level is in compute reset it loads both active copies from its
+       staged copy.
+     - planned: test=clk_reset
+   * - R6
+     - At the start of a ring reset the shadow registers and the stable flag
+       changed on the same ring edge, so a staged copy could take a default or
+       mixed value while the tiles still held the host's configuration.
+     - serious
+     - The stable flag is lowered one ring cycle before the shadow registers
+       reset.
+     - planned: test=ring_reset
+   * - R7
+     - The ring reset was released two registers a hop while ``ring_shift``
+       moved one, so shifts in the first cycles after the reset were dropped
+       east of tile 1.
+     - serious
+     - Each reset passes the register stages of the signals that it guards:
+       the compute reset those of the texel stream, the ring reset those of
+       ``ring_shift`` and ``ring_update``.
+     - planned: test=ring_reset
+   * - R8
+     - At 1.2 to 1.6 W/mm2 with feed points at the 50 um bump pitch, the top's
+       drop is about 2.0 to 2.7% against a 2.0% share, while a tile's own drop
+       is about 0.2% against 1.0%. The SRAM column draws about 4 W/mm2 at the
+       edge.
+     - serious
+     - The shares are 0.5% for a tile and 2.5% for the top. The SRAMs get an
+       M5 and M6 macro grid, and each bump is modelled as feed points along
+       the M9 straps under its pad.
+     - planned: ``signoff run`` layout group (IR drop) at both levels, and
+       the script that adds both levels' worst drops a rail
+   * - R9
+     - The locked cell counts (52,000 and 35,000) are twice the estimates, so
+       the size check passes a tile of up to 78,000 cells, which would widen
+       the row and break the insertion limit.
+     - serious
+     - No change to the locked limits. They are a ceiling, because synthesis
+       settings alone move the count by half. The plan is held by the sizing
+       rule, the floorplan and the die-area goal added at RTL freeze, and
+       insertion is measured across both levels.
+     - planned: first synthesis cell counts in runs/ against 26,000 and
+       17,500, and the clock insertion script across both levels
+   * - R10
+     - The sizing rule (the setting nearer 26,000 cells) chose one texel a
+       cycle for a tile 9% over at two, halving throughput.
+     - serious
+     - The rule was replaced (see S3).
+     - see S3
+   * - R11
+     - The top's 52% taken over all its placeable area includes the channels
+       and the east strip, which hold only clock buffers, ties and taps, so the
+       check could never pass.
+     - minor
+     - The top's utilization is taken over its west region, and the channels
+       are held to their width.
+     - planned: floorplan check script
+   * - R12
+     - Top registers allowed within 30 ps of the tiles' mean could put port
+       registers 50 ps from the top's own mean, outside the 45 ps port window
+       of sign-off.
+     - minor
+     - Top registers are held within 20 ps of the tiles' mean.
+     - planned: ``signoff run`` timing group (clocks) at the top, and the
+       skew script across both levels
+   * - S1
+     - A compute reset that ends while the ring is still in reset loads the
+       staged copies' power-up values as the configuration, and the first
+       blocks are encoded with it.
+     - serious
+     - The top keeps ``pix_ready`` low until the automatic update's flip has
+       been sent.
+     - planned: test=both_resets
+   * - S2
+     - Ring bits sent right after a ring reset were lost, because the port's
+       shifts reached the top segment while it was still loading its
+       defaults.
+     - serious
+     - The ring port inputs pass two flops aligned with the reset's
+       synchronizer, are gated with the synchronized reset, and pass three
+       more flops, so a shift in the first cycle after the reset is taken
+       behind the automatic update.
+     - planned: test=ring_reset
+   * - S3
+     - The sizing rule could halve throughput with no need, since a tile
+       slightly over its estimate at two texels a cycle still meets every
+       target.
+     - serious
+     - ``TEXELS_PER_CYCLE`` stays 2 unless trial synthesis shows that the
+       tile cannot meet a stated target at 2 (timing, clock insertion or the
+       cell limit), and the failing figure is recorded.
+     - planned: trial synthesis record in runs/
+   * - F1
+     - The ring side clears the update-return bit on a ring reset. If the bit
+       was 1, the clear is seen as a return. With an update at ring cycle c
+       and the ring reset asserted at about c + 25, a second flip follows the
+       update's own flip by about 30 ``clk`` cycles. It reloads the active copy
+       of the previous epoch while blocks of that epoch are still in the
+       tiles, and their later partitions are scored with the new
+       configuration.
+     - serious
+     - A ring reset must cause no flip of its own. The ``clk`` side follows the
+       update-return bit without a flip while the synchronized ring reset is
+       high. Open in the RTL.
+     - planned: test=ring_reset with the reset asserted just after an
+       update's flip, in mid-traffic
+   * - F2
+     - A level loads the active copy of a new epoch at the end of the cycle in
+       which the epoch reaches its configuration stage. A stage that samples
+       its configuration with beat 0 from a configuration stage fed by the
+       same epoch reads the previous value, so the first block after an update
+       gets the old one-region weights and the new tile weights.
+     - serious
+     - A stage reads a block's configuration no earlier than the cycle after
+       the block's first beat has passed its configuration stage. The top
+       feeds its configuration stage one cycle ahead of the texel stream.
+     - planned: test=update_traffic
+   * - F3
+     - An update in the first ring cycle after a ring reset (which the port
+       takes) reaches each segment 3 ring cycles behind the automatic update,
+       and its flip follows the automatic update's flip by about 16 ``clk``
+       cycles. Blocks of the epoch from before the reset that are still in
+       the tiles are then finished with the new configuration.
+     - serious
+     - The automatic update counts as an update at the release of the ring
+       reset, so the 64-cycle update spacing applies from there. Shifts are
+       still taken from the first cycle.
+     - planned: test=ring_reset with its first update 64 ring cycles after
+       the release

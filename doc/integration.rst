@@ -1,0 +1,135 @@
+Featherback-BCE Integration
+===========================
+
+``bce_top`` is a hard macro on ASAP7, a rectangle 140.4 um high with all of its
+ports on the west edge. It contains eight instances of the hardened tile
+``bce_tile`` and six ``fakeram7_128x64`` SRAMs. The chip places one macro for
+each ROP partition. The macro's behaviour at its ports is given in the
+Featherback-BCE Interface, and its floorplan and budgets in the
+Featherback-BCE Specification.
+
+Views
+-----
+
+Both levels are handed over. The Makefile builds the views from a clean
+checkout under ``build/LEVEL/``, where LEVEL is ``bce_top`` or ``bce_tile``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - directory
+   * - GDS
+     - ``6_final/``
+   * - routed database and DEF
+     - ``6_final/``
+   * - LEF abstract
+     - ``views/``
+   * - Liberty model of each corner (SS, TT, FF)
+     - ``views/``
+   * - netlist
+     - ``views/``
+   * - SPEF
+     - ``views/``
+   * - SDC of each mode (``func``, ``shift``)
+     - ``views/``
+   * - pin order
+     - ``views/``
+
+The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and
+0 C, and the typical corner TT at 0.7 V and 25 C. The SRAM macro has a
+typical Liberty view only, so every figure that rests on it is an estimate.
+The timing models are written without a driving cell on the clock ports, so
+the chip's own clock driver must be timed in its own netlist.
+
+Pins and placement
+------------------
+
+All pins are on the west edge. The pixel port lies to the north, beside the
+input SRAMs, and the block port to the south, beside the output SRAMs. The
+clocks, resets, ring and scan pins lie between them. The pin order file gives
+each pin's layer and position.
+
+Monitor keep-out
+~~~~~~~~~~~~~~~~
+
+The chip's thermal and process monitor has a 20 x 20 um keep-out on the
+macro's north edge. The macro has no cells, wires or power in it on any
+layer from M1 to M9, so the monitor's sense wiring can land there. At the
+plan's estimated sizes the keep-out is at about x = 432 to 452 um and
+y = 120.4 to 140.4 um from the macro's south-west corner, about two thirds of
+the way east. The coordinates in the abstract are binding.
+
+Power
+-----
+
+The macro has one supply, VDD, and one ground, VSS. It is fed through its M9
+straps from bumps at a 50 um pitch on each rail, and each bump is expected
+over an M9 strap of its rail. The static drop inside the macro is at most 3%
+of the supply (18.9 mV at 0.63 V), from the bumps to any cell. The chip's
+grid must hold the supply at the bumps. At the plan's estimate of 1.2 to 1.6
+W/mm2 the macro draws about 110 to 145 mW, which is an estimate. Each SRAM is
+taken at 1.5 mW.
+
+Clocks
+------
+
+``clk`` runs at 909 ps in the ``func`` mode, and ``ring_clk`` at 5 ns with no
+phase relation to it. Both run at 10 ns in the ``shift`` mode. Each clock
+enters on the west edge and is distributed inside the macro. The insertion
+delay from the clock port to any register is at most 595 ps at SS, and the
+timing models carry it. The port budgets in the Interface are taken against
+the mean clock arrival at the port registers.
+
+Both clocks must run during each reset and during ring transfers.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Both are active low, may be asserted asynchronously, and are
+synchronized inside the macro, so the chip needs no synchronizer of its own.
+
+At power-up both resets must be asserted, with both clocks running, because
+the copies of the configuration in the ``clk`` domain have no reset. ``rst_n``
+must stay low for at least 64 ``clk`` cycles and ``ring_rst_n`` for at least
+16 ``ring_clk`` cycles. They may be released in either order. The pixel port
+stays closed until the ring's automatic update has set the default
+configuration, so pixels can be offered at once.
+
+After power-up each reset can be used alone. A compute reset drops the blocks
+in flight and the pixels of a partly sent tile, and keeps the configuration.
+A ring reset returns the configuration to its defaults while the traffic
+continues.
+
+Configuration ring
+------------------
+
+The ring is one 224-bit shift register behind ``ring_sdi``, ``ring_shift``
+and ``ring_update``, with the bit shifted out on ``ring_sdo``. Its fields are
+listed in the Featherback-BCE Interface, section Ring registers. A
+configuration V[223:0] is loaded as follows.
+
+1. Shift in V[223] first and V[0] last, with ``ring_shift`` high for 224 ring
+   cycles, in one run or spread out.
+2. Pulse ``ring_update`` for one cycle with ``ring_shift`` low, and keep
+   ``ring_shift`` low for the two cycles after it.
+
+The new configuration applies from the next block that leaves the feeder
+after the update has returned to the top, about 22 ring cycles later. Each
+block is encoded with one configuration. Two updates must be at least 64 ring
+cycles apart, and the first update after a ring reset must come at least 64
+ring cycles after ``ring_rst_n`` rises. Shifting is allowed from the first
+cycle after the ring reset.
+
+The bits pushed out of position 223 appear on ``ring_sdo`` 22 ring cycles
+after their shift. Shifting the same vector in a second time therefore
+returns the first copy on ``ring_sdo``, which reads back what was loaded.
+
+Scan
+----
+
+The macro has nine scan chains, on ``scan_in[8:0]`` and ``scan_out[8:0]``,
+with ``scan_en`` common to all of them. Chains 0 to 7 are clocked by ``clk``
+and chain 8 by ``ring_clk``. The chains are stitched in the layout, and
+``scan_en`` must be held low in the ``func`` mode.
