@@ -5,7 +5,7 @@ The plan of Featherback-BCE was reviewed from the requirements and the plan
 alone, by working concrete cases through it. Each fault below was shown with a
 failing case. Rows R1 to R12 come from the review of the plan, rows S1 to S3
 from a second review of the configuration, reset and sizing rules, and rows F1
-to F3 were found while the specification and the interface were written. The
+to F4 were found while the specification and the interface were written. The
 fixes are part of the Featherback-BCE Specification and Interface.
 
 A covering test or run that does not exist yet is marked planned. Bench runs
@@ -188,3 +188,19 @@ are those of the top-level testbench under the sign-off command's bench check.
        still taken from the first cycle.
      - planned: test=ring_reset with its first update 64 ring cycles after
        the release
+   * - F4
+     - The tiles' ring return flops have no reset. An update sampled one to
+       three ring cycles before ``ring_rst_n`` falls is dropped by every
+       segment, because the reset reaches the segments three cycles ahead of
+       the port's signals, but its return passes the tiles and reaches the
+       top just after a 16-cycle reset has ended. The top flips the epoch
+       while the automatic update has not yet reached the eastern tiles'
+       staged copies, and the blocks issued before the automatic update's
+       flip are encoded with the defaults in the top and the western tiles and
+       the old configuration in the eastern ones.
+     - serious
+     - Each tile clears the update bit of its ring return while it is in ring
+       reset, so a return in flight meets the reset in some tile. Open in the
+       RTL.
+     - planned: test=ring_reset with the reset asserted one to three ring
+       cycles after an update, at the minimum length

@@ -11,8 +11,7 @@ the packer, the configuration ring's top segment, six SRAMs and the row of
 tiles.
 
 What is seen at the ports and in the ring is given in the Featherback-BCE
-Interface. This document gives the algorithm, the structure and the physical
-plan.
+Interface.
 
 Clocks, resets and modes
 ------------------------
@@ -99,7 +98,7 @@ Palettes are double-buffered. The error path then reads the block store at
 ``TEXELS_PER_CYCLE`` texels a cycle, maps each texel again, projects it onto its
 region's endpoint line, rounds the index, and adds the weighted squared error
 against the palette entry. Four partitions at 8 cycles each fill the 32-cycle
-interval.
+interval (16 cycles each fill 64 at one texel a cycle).
 
 The tile keeps its best partition, compares it with the candidate arriving on
 ``cand_in`` and sends the better one east on ``cand_out``. The lower error
@@ -117,11 +116,11 @@ skid buffer.
 
 The output buffer holds data only. Blocks leave in order, 16 a tile, so
 ``blk_addr`` is rebuilt on the read side from a FIFO of tile surface addresses
-and a block counter. The FIFO has 10 entries, one for every tile from its
-pixel 0 until its last block has left, which covers the tiles that the output
-buffer can hold and those in flight. Pixel 0 of a tile is not taken while the
-FIFO is full. That can only happen while the block port is stalled, so it
-costs no throughput.
+and a block counter. The FIFO has 10 entries, one for each tile from its
+pixel 0 until its last block is read from the output buffer. That covers the
+tiles that the output buffer can hold and those in flight. Pixel 0 of a tile
+is not taken while the FIFO is full, which can only happen while the block
+port is stalled and costs no throughput.
 
 Encoding algorithm
 ------------------
@@ -344,9 +343,12 @@ Ring port pipeline
 with the ring reset's synchronizer, are gated with the synchronized reset, and
 pass three more flops before the top segment. A shift or update sampled in the
 first cycle after ``ring_rst_n`` rises therefore reaches the top segment after
-the automatic update and is not lost. The ring reset travels with
-``ring_shift`` and ``ring_update``, one flop a tile, so it leaves each
-segment in the same order as the port's shifts reach it.
+the automatic update and is not lost. The synchronized reset reaches the top
+segment three cycles ahead of the port's shifts and updates, so an update
+sampled in the last three cycles before the reset is dropped by every
+segment. From the top segment on, the ring reset travels with ``ring_shift``
+and ``ring_update``, one flop a tile, so it reaches each segment in the same
+order as the port's shifts.
 
 Update spacing
 ~~~~~~~~~~~~~~
@@ -386,7 +388,8 @@ following.
 - Ring reset, 16 ring cycles. The synchronizer takes up to 3 cycles, and a
   segment needs 2 cycles in reset to lower its flag and load its defaults. An
   update return moving west meets the reset front moving east in some tile,
-  so no return from before the reset can cause a flip after it.
+  and each tile clears the update bit of its ring return while it is in ring
+  reset. No return from before the reset can then cause a flip after it.
 - Compute reset, 64 ``clk`` cycles. The synchronizer takes up to 3 cycles, and
   the reset reaches tile 7 about 20 cycles after the top, so all levels are in
   reset at the same time for about 40 cycles. A winner on the return path
