@@ -1,0 +1,23 @@
+{
+  "top": "bce_top",
+  "files": ["rtl/bce_pkg.sv", "rtl/bce_sync.sv", "rtl/bce_clock_gate.sv", "rtl/bce_ring_segment.sv",
+            "rtl/bce_config_stage.sv", "rtl/bce_sram_128x64.sv", "rtl/bce_tile.sv", "rtl/bce_top.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+             {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {"top": "bce_tb",
+            "files": ["tb/bce_tb.sv"],
+            "inc": [],
+            "data": ["tests/cases"],
+            "plusargs": ["+test=workload", "+test=stalls", "+test=configs", "+test=update_traffic",
+                         "+test=update_stalled", "+test=clk_reset", "+test=ring_reset", "+test=both_resets"]},
+  "spec": "doc/specification.rst",
+  "model": "model/bce_model.py",
+  "macros": ["fakeram7_128x64", "bce_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/bce_top.mk", "sdc": ["constraints/bce_top_func.sdc"]},
+  "goal": {"figure": "throughput_texel_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

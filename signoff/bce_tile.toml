@@ -1,0 +1,70 @@
+include = "signoff/bce_tile.limits.toml"
+design = "designs/bce_tile.json"
+
+[files]
+synth = "build/bce_tile/1_synth/bce_tile.v"
+def = "build/bce_tile/6_final/bce_tile.def"
+gds = "build/bce_tile/6_final/bce_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bce_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bce_tile_shift.sdc"]
+
+# neighbor links, flop to flop across the channel
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["tex_in_*", "cand_in_*", "ret_in_*", "rst_in", "ring_in_*", "ring_ret_in_*", "ring_rst_in", "scan_east_in*", "scan_west_in*"]
+input_ns = [-0.06, 0.30]         # a neighbor's clock may arrive 60 ps after this tile's mean
+
+[[timing.port]]
+name = ["tex_out_*", "cand_out_*", "ret_out_*", "rst_out", "ring_out_*", "ring_ret_out_*", "ring_rst_out", "scan_east_out*", "scan_west_out*"]
+output_ns = [0.0, 0.30]
+
+# scan_en feedthrough
+[[timing.port]]
+name = ["scan_en_in"]
+modes = ["shift"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["scan_en_out"]
+modes = ["shift"]
+output_ns = [0.0, 0.30]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_segment.stable"]
+reason = "the segment's stable flag, taken into clk by the config stage's two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_segment.shadow"]
+to = ["u_config_stage.staged"]
+reason = "the staged copy loads the shadow registers only while the synchronized stable flag is high"
+
+[[crossing]]
+scheme = "static"
+from = ["tile_id"]
+reason = "tied off at the top and never changes while the tile runs"
+
+[[inserted]]
+hold = { scan_en_in = 0 }
+ports = ["scan_east_in*", "scan_east_out*", "scan_west_in*", "scan_west_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.200                      # the tile's share of the 595 ps insertion limit
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.040                      # the tile's share of the 100 ps skew limit
