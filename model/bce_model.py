@@ -630,6 +630,19 @@ def block_address(tile_address, block):
     return tile_address + 16 * block
 
 
+def candidate_words(search):
+    """cand_endpt and cand_index bus words of a scored search (E2, E3 zero for one region)."""
+    endpoints = search.quantized[MODES[search.mode][1]]
+    endpt = 0
+    for e, endpoint in enumerate(endpoints):
+        for c in range(3):
+            endpt |= (endpoint[c] & 0xFFFF) << ((3 * e + c) * 16)
+    index = 0
+    for texel, value in enumerate(search.indices):
+        index |= value << (4 * texel)
+    return endpt, index
+
+
 # debug output
 
 def triple(values, width=6):
@@ -671,6 +684,9 @@ def dump_search(search, values, out):
     if search.anchor_fixed:
         out.write("  anchor fix on texel %s\n" % search.anchor_fixed)
     out.write("  err %d\n" % search.err)
+    endpt, index = candidate_words(search)
+    out.write("  candidate err %011x mode %d part %d endpt %048x index %016x\n" % (
+        search.err, search.mode, search.partition, endpt, index))
 
 
 def dump_block(texels, signed, config, out):
