@@ -4,6 +4,7 @@ import argparse
 import bisect
 import os
 import random
+import struct
 import sys
 import time
 
@@ -39,7 +40,6 @@ def half_for_value(t, signed):
 
 
 def half_from_float(value):
-    import struct
     return struct.unpack("<H", struct.pack("<e", value))[0]
 
 
@@ -204,15 +204,11 @@ def place_block(tile, block, texels):
         tile[4 * by + i // 4][4 * bx + i % 4] = texels[i]
 
 
-def line_texels(lo, hi, fractions, signed, jitter, rng):
+def line_texels(lo, hi, fractions, signed):
     texels = []
     for fraction in fractions:
-        texel = []
-        for c in range(3):
-            t = lo[c] + round(fraction * (hi[c] - lo[c]))
-            if jitter:
-                t += rng.randrange(-jitter, jitter + 1)
-            texel.append(half_for_value(clamp(t, signed), signed))
+        texel = [half_for_value(clamp(lo[c] + round(fraction * (hi[c] - lo[c])), signed), signed)
+                 for c in range(3)]
         texels.append(tuple(texel))
     return texels
 
@@ -243,7 +239,7 @@ def two_region_candidate(rng, signed, mode, partition):
         hi = [clamp(lo[c] + rng.randrange(0, span[c] + 1) // 2, signed) for c in range(3)]
         fractions = [0.0, 1.0] + [rng.random() for _ in members[2:]]
         rng.shuffle(fractions)
-        for i, texel in zip(members, line_texels(lo, hi, fractions, signed, 0, rng)):
+        for i, texel in zip(members, line_texels(lo, hi, fractions, signed)):
             texels[i] = texel
     return texels
 
@@ -259,7 +255,7 @@ def one_region_candidate(rng, signed, mode):
     hi = [clamp(base[c] + span[c], signed) for c in range(3)]
     fractions = [i / 15.0 for i in range(16)]
     rng.shuffle(fractions)
-    return line_texels(base, hi, fractions, signed, 0, rng)
+    return line_texels(base, hi, fractions, signed)
 
 
 def anchor_fix_candidate(rng, signed):
@@ -268,7 +264,19 @@ def anchor_fix_candidate(rng, signed):
     span = rng.choice((6, 2 * rng.randrange(100, 2000), 2 * rng.randrange(2000, 8000)))
     hi = [clamp(base[c] + span, signed) for c in range(3)]
     fractions = [0.5, 0.0, 1.0] + [rng.random() for _ in range(13)]
-    return line_texels(base, hi, fractions, signed, 0, rng)
+    return line_texels(base, hi, fractions, signed)
+
+
+def region_anchor_candidate(rng, signed):
+    """Two regions with the anchor of region 1 (texel 8) halfway along its box diagonal."""
+    partition = rng.choice((18, 21, 22, 25, 28, 29))
+    texels = two_region_candidate(rng, signed, rng.choice((1, 6, 7, 2)), partition)
+    mask = model.PARTITION_MASKS[partition]
+    members = [i for i in range(16) if (mask >> i) & 1 and i != 8]
+    values = model.map_texels([texels[i] for i in members], signed)
+    middle = [(min(v[c] for v in values) + max(v[c] for v in values)) // 2 for c in range(3)]
+    texels[8] = tuple(half_for_value(middle[c], signed) for c in range(3))
+    return texels
 
 
 def steer(rng, signed, make, accept, tries=4000):
@@ -305,6 +313,12 @@ def mode_tile(rng, signed, modes):
 
             def accept(result):
                 return result.anchor_fixed
+        elif mode == "anchor 8":
+            def make():
+                return region_anchor_candidate(rng, signed)
+
+            def accept(result):
+                return 8 in result.best.anchor_fixed
         elif mode <= 10:
             partition = rng.randrange(32)
 
@@ -339,60 +353,36 @@ ALL_MODES = list(range(1, 15))
 
 
 def build_tiles(rng):
-    tiles = []
-    for n in range(TILE_COUNT):
-        signed = n % 3 == 2
-        kind = n
-        if kind == 0:
-            tile = smooth_gradient(rng, signed)
-        elif kind == 1:
-            tile = noise(rng, signed, 0x2800, 0x4C00)
-        elif kind == 2:
-            tile = smooth_gradient(rng, signed)
-        elif kind == 3:
-            tile = special_values(rng, signed)
-        elif kind == 4:
-            tile = constant_blocks(rng, signed)
-        elif kind == 5:
-            tile = special_values(rng, signed)
-        elif kind == 6:
-            tile = denormals(rng, signed)
-        elif kind == 7:
-            tile = large_values(rng, signed)
-        elif kind == 8:
-            tile = noise(rng, signed, 0x0000, 0x7C00)
-        elif kind == 9:
-            tile = partition_tile(rng, signed, list(range(16)))
-        elif kind == 10:
-            tile = partition_tile(rng, signed, list(range(16, 32)))
-        elif kind == 11:
-            tile = partition_tile(rng, signed, list(range(0, 32, 2)))
-        elif kind == 12:
-            tile = mode_tile(rng, signed, ALL_MODES + ["anchor", "anchor"])
-        elif kind == 13:
-            tile = mode_tile(rng, signed, ALL_MODES[::-1] + ["anchor", 1])
-        elif kind == 14:
-            tile = mode_tile(rng, signed, ALL_MODES + ["anchor", "anchor"])
-        elif kind == 15:
-            tile = mode_tile(rng, signed, ["anchor"] * 8 + [3, 4, 5, 2, 12, 13, 14, 10])
-        elif kind == 16:
-            tile = exponential_ramp(rng, signed)
-        elif kind == 17:
-            tile = exponential_ramp(rng, signed)
-        elif kind == 18:
-            tile = hard_edges(rng, signed)
-        elif kind == 19:
-            tile = mixed_tile(rng, signed)
-        elif kind == 20:
-            tile = mixed_tile(rng, signed)
-        elif kind == 21:
-            tile = small_noise_levels(rng, signed)
-        elif kind == 22:
-            tile = partition_tile(rng, signed, list(range(31, -1, -2)))
-        else:
-            tile = mode_tile(rng, signed, ALL_MODES[::-1] + ["anchor", 7])
-        tiles.append((signed, tile))
-    return tiles
+    builders = [
+        smooth_gradient,
+        lambda rng, signed: noise(rng, signed, 0x2800, 0x4C00),
+        smooth_gradient,
+        special_values,
+        constant_blocks,
+        special_values,
+        denormals,
+        large_values,
+        lambda rng, signed: noise(rng, signed, 0x0000, 0x7C00),
+        lambda rng, signed: partition_tile(rng, signed, list(range(16))),
+        lambda rng, signed: partition_tile(rng, signed, list(range(16, 32))),
+        lambda rng, signed: partition_tile(rng, signed, list(range(0, 32, 2))),
+        lambda rng, signed: mode_tile(rng, signed, ALL_MODES + ["anchor", "anchor"]),
+        lambda rng, signed: mode_tile(rng, signed, ALL_MODES[::-1] + ["anchor", 1]),
+        lambda rng, signed: mode_tile(rng, signed, ALL_MODES + ["anchor", "anchor"]),
+        lambda rng, signed: mode_tile(rng, signed, ["anchor"] * 8 + [3, 4, 5, 2, 12, 13, 14, 10]),
+        exponential_ramp,
+        exponential_ramp,
+        hard_edges,
+        mixed_tile,
+        mixed_tile,
+        small_noise_levels,
+        lambda rng, signed: partition_tile(rng, signed, list(range(31, -1, -2))),
+        lambda rng, signed: mode_tile(rng, signed, ALL_MODES[::-1] + ["anchor", "anchor 8"]),
+    ]
+    assert len(builders) == TILE_COUNT
+
+    # every third tile is signed
+    return [(n % 3 == 2, builder(rng, n % 3 == 2)) for n, builder in enumerate(builders)]
 
 
 def tile_addresses(rng):
@@ -436,7 +426,7 @@ def main():
     generator = "written by tests/cases/generate.py"
 
     tiles = build_tiles(rng)
-    addresses = tile_addresses(rng)
+    addresses = tile_addresses(random.Random(SEED + 1))
     configs = model.case_configs()
 
     pixels = []
