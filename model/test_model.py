@@ -154,7 +154,11 @@ def test_every_mode_wins_under_default(encodings):
     partitions = {result.partition for (tile, k, block), result in encodings.items()
                   if k == 0 and result.mode <= 10}
     assert partitions == set(range(32))
-    assert any(result.anchor_fixed for (tile, k, block), result in encodings.items() if k == 0)
+    fixed = set()
+    for (tile, k, block), result in encodings.items():
+        if k == 0:
+            fixed.update((result.best.region_count, texel) for texel in result.best.anchor_fixed)
+    assert fixed >= {(1, 0), (2, 0), (2, 2), (2, 8), (2, 15)}
 
 
 def block_problems(cases, encodings, tile, k, block, word):
