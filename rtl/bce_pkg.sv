@@ -1,5 +1,8 @@
 package bce_pkg;
 
+  // the tile and the top each read only part of the package
+  /* verilator lint_off UNUSEDPARAM */
+
   // sizing parameter: texels a cycle in each tile's error path (2 or 1)
   parameter int TEXELS_PER_CYCLE = 2;
 
@@ -189,5 +192,7 @@ package bce_pkg;
       default: weight4 = 7'd64;
     endcase
   endfunction
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
