@@ -722,9 +722,12 @@ def main(argv=None):
     parser.add_argument("--cases", help="directory of the test case files")
     commands = parser.add_subparsers(dest="command", required=True)
     dump = commands.add_parser("dump", help="every search step of one block")
-    dump.add_argument("--tile", type=int, required=True)
+    dump.add_argument("--tile", type=int)
     dump.add_argument("--config", type=int, default=0)
-    dump.add_argument("--block", type=int, required=True)
+    dump.add_argument("--block", type=int)
+    dump.add_argument("--texels", nargs=16, metavar="WORD",
+                      help="16 pix_data words in hex instead of a committed block")
+    dump.add_argument("--signed", action="store_true", help="format of --texels")
     encode = commands.add_parser("encode", help="the 16 blocks of one tile, with addresses")
     encode.add_argument("--tile", type=int, required=True)
     encode.add_argument("--config", type=int, default=0)
@@ -749,6 +752,13 @@ def main(argv=None):
             out.write("tile %d partitions %s modes %s weights %s\n" % (
                 k, format(tile.partitions, "04b"), format(tile.modes, "010b"), tile.weights))
         return 0
+
+    if args.command == "dump" and args.texels:
+        texels = [pixel_channels(int(word, 16)) for word in args.texels]
+        dump_block(texels, args.signed, config, out)
+        return 0
+    if args.tile is None or (args.command == "dump" and args.block is None):
+        parser.error("--tile and --block, or --texels, are required")
 
     signed = cases.tile_signed(args.tile)
     if args.command == "dump":
