@@ -752,6 +752,11 @@ module bce_top
       if (block_write) begin
         write_index <= write_index + 3'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
       if (read_index != write_index) begin
         assert (8'(cycle - read_stamp[write_index]) <= 8'(BLOCK_LATENCY_LIMIT)) else $error("block latency over %0d cycles", BLOCK_LATENCY_LIMIT);
       end
