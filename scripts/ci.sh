@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($((SECONDS - started)) s), see $logs/$name.log"
+    tail -n 5 "$logs/$name.log" | sed 's/^/      /'
+  fi
+}
+
+step tile_function signoff run signoff/bce_tile.toml --only lock,design,bench -j 4 --out build/signoff-ci/bce_tile
+step top_function signoff run signoff/bce_top.toml --only lock,design,bench -j 4 --out build/signoff-ci/bce_top
+step model python3 -m pytest -q model/test_model.py
+
+step tile_place make place LEVEL=bce_tile THREADS=4
+step tile_equivalence make equiv LEVEL=bce_tile THREADS=4
+step tile_early signoff run signoff/bce_tile.toml --early build/bce_tile/3_place/bce_tile.def -j 4 --out build/signoff-ci/bce_tile.early
+step tile_floorplan python3 scripts/check_floorplan.py bce_tile
+
+step top_synth make synth LEVEL=bce_top THREADS=4
+step top_early signoff run signoff/bce_top.toml --early build/bce_top/1_synth/bce_top.v -j 4 --out build/signoff-ci/bce_top.early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
