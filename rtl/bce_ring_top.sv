@@ -73,9 +73,10 @@ module bce_ring_top
     .stable(stable)
   );
 
+  // an update still in the late stages at reset entry is not sent on, so its return cannot flip the epoch after the reset
   assign tile_ring_rst = ring_rst;
   assign tile_ring_shift = shift_late[2];
-  assign tile_ring_update = segment_update;
+  assign tile_ring_update = segment_update & ~ring_rst;
 
   // return from tile 0
   always_ff @(posedge ring_clk) begin
