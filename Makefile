@@ -1,0 +1,75 @@
+LEVEL ?= bce_tile
+THREADS ?= 8
+export THREADS
+
+include flow/platform.mk
+include flow/$(LEVEL).mk
+include tools/tools.mk
+
+BUILD ?= build/$(LEVEL)
+export SYNTH_DIR = $(BUILD)/1_synth
+export FLOORPLAN_DIR = $(BUILD)/2_floorplan
+export PLACE_DIR = $(BUILD)/3_place
+export SDC_HELPER_DIR = /opt/signoff
+
+RTL_FILES ?= rtl/bce_pkg.sv $(filter-out rtl/bce_pkg.sv,$(wildcard rtl/*.sv))
+
+# A trial at another sizing parameter synthesizes a build copy of the package.
+ifdef TEXELS_PER_CYCLE
+BUILD = build/$(LEVEL)/trial_tpc$(TEXELS_PER_CYCLE)
+TRIAL_PACKAGE = $(BUILD)/rtl/bce_pkg.sv
+RTL_FILES := $(TRIAL_PACKAGE) $(filter-out rtl/bce_pkg.sv,$(RTL_FILES))
+$(TRIAL_PACKAGE): rtl/bce_pkg.sv
+	@mkdir -p $(@D)
+	sed 's/parameter int TEXELS_PER_CYCLE = [0-9]*;/parameter int TEXELS_PER_CYCLE = $(TEXELS_PER_CYCLE);/' $< > $@
+	grep -q 'TEXELS_PER_CYCLE = $(TEXELS_PER_CYCLE);' $@
+endif
+export RTL_FILES
+export LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_PARAMETERS ?=
+
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+FLOORPLAN_DB = $(FLOORPLAN_DIR)/$(DESIGN).odb
+PLACE_DB = $(PLACE_DIR)/$(DESIGN).odb
+
+.PHONY: synth floorplan place clean-level FORCE
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DB)
+
+# A stage reruns when the hash of its inputs and settings changes, not when a date does.
+define input_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(foreach variable,$(2),'$(variable)=$($(variable))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_SETTINGS = DESIGN LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS SYNTH_BLACKBOXES SYNTH_KEEP_MODULES \
+  SYNTH_RESETS SYNTH_EFFORT SYNTH_SLVT_PRICE SYNTH_PARAMETERS SLVT_MAX_SHARE
+$(SYNTH_DIR)/inputs.sha256: $(TRIAL_PACKAGE) FORCE
+	$(call input_hash,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(SYNTH_SETTINGS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(SYNTH_DIR))
+
+FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_HEIGHT CORE_MARGIN KEEPOUT_SIZE KEEPOUT_X CLOCK_BAND_Y \
+  CLOCK_BAND_HEIGHT CLOCK_PIN_REACH MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_FLOP_MAP DONT_USE_CELLS
+$(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call input_hash,$(NETLIST) $(SDC_FILE) flow/load.tcl flow/floorplan.tcl flow/scan.tcl \
+	  $(FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(PDN_TCL) $(wildcard $(FLOW_HOOKS)/floorplan.tcl),$(FLOORPLAN_SETTINGS))
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
+	$(call layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
+
+PLACE_SETTINGS = PLACE_DENSITY SCAN_SEGMENTS DONT_USE_CELLS
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
+	$(call input_hash,$(FLOORPLAN_DB) $(SDC_FILE) flow/load.tcl flow/place.tcl flow/scan.tcl \
+	  $(wildcard $(FLOW_HOOKS)/place.tcl),$(PLACE_SETTINGS))
+
+$(PLACE_DB): $(PLACE_DIR)/inputs.sha256
+	$(call layout,flow/place.tcl,$(PLACE_DIR)/place.log)
+
+clean-level:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,34 @@
+export DESIGN = bce_tile
+
+# synthesis
+export SDC_FILE = constraints/bce_tile_func.sdc
+export SYNTH_BLACKBOXES =
+export SYNTH_KEEP_MODULES =
+export SYNTH_RESETS = rst_in ring_rst_in
+export SYNTH_EFFORT = medium
+export SYNTH_SLVT_PRICE = 0.2
+
+# floorplan
+export CORE_UTILIZATION = 58
+export DIE_HEIGHT = 140.4
+export CORE_MARGIN = 1.08
+export KEEPOUT_SIZE = 20
+export KEEPOUT_X = 2.16
+export CLOCK_BAND_Y = 70.2
+export CLOCK_BAND_HEIGHT = 2.56
+export CLOCK_PIN_REACH = 2.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export FLOORPLAN_TCL = flow/tile_floorplan.tcl
+export IO_CONSTRAINTS = flow/tile_pins.tcl
+export PDN_TCL = flow/tile_pdn.tcl
+
+# scan
+export SCAN_ENABLE_PORT = scan_en_in
+export SCAN_SEGMENTS = $(strip clk {$(foreach chain,0 1 2 3 4 5 6 7,\
+  {$(chain) east scan_east_in[$(chain)] scan_east_out[$(chain)]}\
+  {$(chain) west scan_west_in[$(chain)] scan_west_out[$(chain)]})}\
+  ring_clk {{8 east scan_east_in[8] scan_east_out[8]} {8 west scan_west_in[8] scan_west_out[8]}})
+
+# placement
+export PLACE_DENSITY = 0.70

@@ -1,0 +1,29 @@
+source flow/load.tcl
+load_design $::env(FLOORPLAN_DIR)/$::env(DESIGN).odb
+set out $::env(PLACE_DIR)
+
+# first placement only gives the scan flops their places
+global_placement -density $::env(PLACE_DENSITY) -skip_io
+source flow/scan.tcl
+stitch_scan_chains $out/scan_chains.txt
+
+source_hook place
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# placed timing, ideal clocks
+estimate_parasitics -placement
+report_design_area > $out/area.rpt
+report_worst_slack -max > $out/timing.rpt
+report_tns >> $out/timing.rpt
+report_checks -path_delay max -group_path_count 20 -format end >> $out/timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+check_setup -verbose > $out/check_setup.rpt
+
+write_db $out/$::env(DESIGN).odb
+write_def $out/$::env(DESIGN).def
