@@ -32,7 +32,7 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 FLOORPLAN_DB = $(FLOORPLAN_DIR)/$(DESIGN).odb
 PLACE_DB = $(PLACE_DIR)/$(DESIGN).odb
 
-.PHONY: synth floorplan place clean-level FORCE
+.PHONY: synth floorplan place equiv clean-level FORCE
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
@@ -68,6 +68,30 @@ $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	$(call layout,flow/place.tcl,$(PLACE_DIR)/place.log)
+
+EQUIV_DIR = $(BUILD)/equiv
+export EQUIV_NETLIST = $(EQUIV_DIR)/inputs/netlist.v
+EQUIV_WALL_S ?= 1800
+EQUIV_REMOVED_PORTS = $(foreach pattern,$(SCAN_OUTPUTS),$(subst *,,$(pattern)))
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+$(EQUIV_DIR)/inputs.sha256: $(PLACE_DB) FORCE
+	$(call input_hash,$(PLACE_DB) $(RTL_FILES) flow/netlist.tcl,SCAN_OUTPUTS EQUIV_CONSTANTS EQUIV_CLOCKS)
+
+# passes only on a proof
+$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha256
+	rm -f $@
+	rm -rf $(EQUIV_DIR)/inputs && mkdir -p $(EQUIV_DIR)/inputs
+	$(call layout,flow/netlist.tcl,$(EQUIV_DIR)/netlist.log)
+	$(call reference,$(EQUIV_DIR)/inputs/reference.v)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	$(file >$(EQUIV_DIR)/job.yaml,$(equiv_job))
+	$(call equivalence,$(EQUIV_DIR))
+	touch $@
+
+equiv: $(EQUIV_DIR)/equiv.pass
 
 clean-level:
 	rm -rf $(BUILD)

@@ -32,3 +32,8 @@ export SCAN_SEGMENTS = $(strip clk {$(foreach chain,0 1 2 3 4 5 6 7,\
 
 # placement
 export PLACE_DENSITY = 0.70
+
+# equivalence
+export SCAN_OUTPUTS = scan_east_out* scan_west_out*
+export EQUIV_CONSTANTS = scan_en_in: 0
+export EQUIV_CLOCKS = clk ring_clk
