@@ -32,10 +32,10 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 FLOORPLAN_DB = $(FLOORPLAN_DIR)/$(DESIGN).odb
 PLACE_DB = $(PLACE_DIR)/$(DESIGN).odb
 
-.PHONY: synth floorplan place equiv clean-level FORCE
+.PHONY: place synth floorplan equiv ci clean-level FORCE
+place: $(PLACE_DB)
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
-place: $(PLACE_DB)
 
 # A stage reruns when the hash of its inputs and settings changes, not when a date does.
 define input_hash
@@ -92,6 +92,9 @@ $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha256
 	touch $@
 
 equiv: $(EQUIV_DIR)/equiv.pass
+
+ci:
+	bash scripts/ci.sh
 
 clean-level:
 	rm -rf $(BUILD)

@@ -1,8 +1,6 @@
 source flow/load.tcl
 read_db $::env(PLACE_DIR)/$::env(DESIGN).odb
 set block [ord::get_db_block]
-set physical_only [list $::env(TAP_CELL_NAME)]
-write_verilog -remove_cells $physical_only $::env(PLACE_DIR)/$::env(DESIGN).v
 
 # the equivalence check compares the functional ports only, so the stitched scan outputs go
 foreach pattern $::env(SCAN_OUTPUTS) {
@@ -13,4 +11,4 @@ foreach pattern $::env(SCAN_OUTPUTS) {
     }
   }
 }
-write_verilog -remove_cells $physical_only $::env(EQUIV_NETLIST)
+write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $::env(EQUIV_NETLIST)

@@ -27,3 +27,4 @@ check_setup -verbose > $out/check_setup.rpt
 
 write_db $out/$::env(DESIGN).odb
 write_def $out/$::env(DESIGN).def
+write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $out/$::env(DESIGN).v
