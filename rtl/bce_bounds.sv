@@ -31,8 +31,15 @@ module bce_bounds
   localparam logic signed [VALUE_W-1:0] VALUE_MAX = 17'sh0ffff;
   localparam logic signed [VALUE_W-1:0] VALUE_MIN = -17'sh10000;
 
+  logic                            pass_waiting;
   logic                            pass_active;
+  logic [2:0]                      pass_idle;
+  logic [2:0]                      idle_next;
+  logic                            launch;
   logic [5:0]                      pass_count;
+  logic                            next_half;
+  logic                            next_signed;
+  logic                            next_epoch;
   logic                            pass_half;
   logic                            pass_signed;
   logic                            pass_epoch;
@@ -71,22 +78,44 @@ module bce_bounds
   // pass sequencer, one partition every PART_CYCLES cycles
   always_ff @(posedge clk) begin
     if (rst) begin
+      pass_waiting <= 1'b0;
       pass_active <= 1'b0;
       pass_count <= '0;
-    end else if (start) begin
-      pass_active <= 1'b1;
-      pass_count <= '0;
-    end else if (pass_active) begin
-      pass_active <= (pass_count != 6'(LAST_COUNT));
-      pass_count <= pass_count + 6'd1;
+      pass_idle <= 3'd7;
+    end else begin
+      pass_waiting <= (start || pass_waiting) && !launch;
+      pass_idle <= idle_next;
+      if (launch) begin
+        pass_active <= 1'b1;
+        pass_count <= '0;
+      end else if (pass_active) begin
+        pass_active <= (pass_count != 6'(LAST_COUNT));
+        pass_count <= pass_count + 6'd1;
+      end
+    end
+  end
+
+  // A pass starts right behind the last one or at least four cycles later, because a gap of
+  // one to three cycles would put the quantizer's swap and length products in the same cycle.
+  // The delay is three cycles at most and never grows from block to block.
+  assign idle_next = pass_active ? 3'd1 : ((pass_idle == 3'd7) ? 3'd7 : pass_idle + 3'd1);
+  assign launch = (start || pass_waiting)
+                  && (!pass_active || (pass_count == 6'(LAST_COUNT)))
+                  && ((idle_next == 3'd1) || (idle_next >= 3'd5));
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      next_half <= start_half;
+      next_signed <= start_signed;
+      next_epoch <= start_epoch;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      pass_half <= start_half;
-      pass_signed <= start_signed;
-      pass_epoch <= start_epoch;
+    if (launch) begin
+      pass_half <= start ? start_half : next_half;
+      pass_signed <= start ? start_signed : next_signed;
+      pass_epoch <= start ? start_epoch : next_epoch;
     end
   end
 
