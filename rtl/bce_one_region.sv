@@ -20,28 +20,29 @@ module bce_one_region
 );
 
   localparam int ITEMS = 16 / TEXELS_PER_CYCLE;
-  localparam int LAG = 7;
-  localparam int PASS_CYCLES = ITEMS + LAG;
+  localparam int PASS_CYCLES = 2 * ITEMS;
+  localparam int INDEX_DELAY = ITEMS - 7;
+  localparam int SQUARE_STAGE = INDEX_DELAY + 9;
+  localparam int ACCUMULATE_STAGE = SQUARE_STAGE + 1;
 
-  // Beat 0 is in cycle 0. The bounds are complete in cycle 9, the pass starts in
-  // cycle 17 and item k is accumulated in cycle 28 + k, so the error is final in
-  // cycle DONE_CYCLE. The result is captured CAPTURE_DELAY cycles later, late
-  // enough that the next block's capture comes after CAND_IN_CYCLE.
-  localparam int DONE_CYCLE = 28 + ITEMS;
-  localparam int CAPTURE_DELAY = 3;
-  localparam int SEED_WAIT = CAND_IN_CYCLE - DONE_CYCLE - CAPTURE_DELAY - 1;
+  // Beat 0 is in cycle 0 and the bounds are complete in cycle 9. The pass starts
+  // in cycle 16 and rotates the store twice, for the indices and then for the
+  // squares. Item k is added to the channel sums in cycle 25 + INDEX_DELAY + k and
+  // the weights take four more cycles, so the result is captured in cycle
+  // CAPTURE_CYCLE, late enough that the next capture comes after CAND_IN_CYCLE.
+  localparam int CAPTURE_CYCLE = 23 + 2 * ITEMS;
+  localparam int SEED_WAIT = CAND_IN_CYCLE - CAPTURE_CYCLE - 1;
 
   // front steps, cycle 10 onward
   localparam int MEASURE = 0;
   localparam int CHECK = 1;
   localparam int SWAP_SUM = 2;
   localparam int CHOOSE = 3;
-  localparam int SPLIT = 4;
-  localparam int REBUILD = 5;
-  localparam int SUBTRACT = 6;
-  localparam int LENGTH_PRODUCT = 7;
-  localparam int LENGTH_SUM = 8;
-  localparam int SIZE = 9;
+  localparam int REBUILD = 4;
+  localparam int SUBTRACT = 5;
+  localparam int LENGTH_PRODUCT = 6;
+  localparam int LENGTH_SUM = 7;
+  localparam int SIZE = 8;
 
   logic                                beat_first;
   logic                                beat_last;
@@ -63,14 +64,13 @@ module bce_one_region
   logic [4:0]                          pass_cycle;
   logic                                pass_shift;
   logic                                item_valid;
-  logic [13:2]                         stage_valid;
-  logic [11:1]                         lane_valid;
+  logic [ACCUMULATE_STAGE+1:2]         stage_valid;
+  logic [SQUARE_STAGE:1]               lane_valid;
   logic                                anchor;
   logic                                accumulate_first;
-  logic                                done;
+  logic                                accumulate_done;
   logic [101:0]                        head;
   logic [101:0]                        tail;
-  logic [101:0]                        revisit;
   logic [50:0]                         low;
   logic [50:0]                         high;
   logic [53:0]                         spread;
@@ -88,21 +88,24 @@ module bce_one_region
   logic                                job_multiply;
   logic                                job_add;
   logic [53:0]                         job_operand;
+  logic [53:0]                         job_factor;
   logic [35:0]                         job_sum;
   logic [TEXELS_PER_CYCLE*36-1:0]      lane_sums;
   logic                                unused_lane_sums;
-  logic [TEXELS_PER_CYCLE-1:0][50:0]   texel_project;
-  logic [TEXELS_PER_CYCLE-1:0][50:0]   texel_error;
+  logic [TEXELS_PER_CYCLE-1:0][50:0]   texel;
   logic [TEXELS_PER_CYCLE-1:0][3:0]    lane_index;
-  logic [TEXELS_PER_CYCLE-1:0][37:0]   lane_total;
+  logic [TEXELS_PER_CYCLE-1:0][95:0]   lane_square;
   logic                                weights_clk;
   logic [11:0]                         pass_weights;
   logic                                index_clk;
   logic [63:0]                         index_bits;
-  logic [41:0]                         pass_error;
+  logic [2:0][35:0]                    channel_total;
   logic                                accumulate_clk;
+  logic [2:0][35:0]                    channel_error;
+  logic [3:0]                          weigh;
+  logic                                weigh_clk;
+  logic [2:0]                          weight_bit;
   logic [41:0]                         block_error;
-  logic [CAPTURE_DELAY-1:0]            capture_shift;
   logic                                capture;
   logic                                capture_clk;
   logic [95:0]                         endpoint_bits;
@@ -141,7 +144,8 @@ module bce_one_region
       pass_running <= 1'b0;
       pass_cycle <= 5'd0;
       stage_valid <= '0;
-      capture_shift <= '0;
+      weigh <= 4'd0;
+      capture <= 1'b0;
       seed_count <= 7'd0;
       seed_valid <= 1'b0;
     end else begin
@@ -163,8 +167,9 @@ module bce_one_region
         pass_cycle <= pass_cycle + 5'd1;
       end
 
-      stage_valid <= {stage_valid[12:2], item_valid};
-      capture_shift <= {capture_shift[CAPTURE_DELAY-2:0], done};
+      stage_valid <= {stage_valid[ACCUMULATE_STAGE:2], item_valid};
+      weigh <= {weigh[2:0], accumulate_done};
+      capture <= weigh[3];
 
       if (capture)
         seed_count <= 7'(SEED_WAIT);
@@ -181,11 +186,10 @@ module bce_one_region
 
   assign item_valid = pass_running && pass_cycle < 5'(ITEMS);
   assign pass_shift = pass_running && (TEXELS_PER_CYCLE == 2 || pass_cycle[0]);
-  assign lane_valid = {stage_valid[11:2], item_valid};
+  assign lane_valid = {stage_valid[SQUARE_STAGE:2], item_valid};
   assign anchor = stage_valid[6] && !stage_valid[7];
-  assign accumulate_first = stage_valid[12] && !stage_valid[13];
-  assign done = stage_valid[13] && !stage_valid[12];
-  assign capture = capture_shift[CAPTURE_DELAY-1];
+  assign accumulate_first = stage_valid[ACCUMULATE_STAGE] && !stage_valid[ACCUMULATE_STAGE+1];
+  assign accumulate_done = stage_valid[ACCUMULATE_STAGE+1] && !stage_valid[ACCUMULATE_STAGE];
 
   // map and hold the block
   bce_one_region_map u_map_even (
@@ -206,17 +210,14 @@ module bce_one_region
     .value(mapped_odd)
   );
 
-  bce_one_region_store #(
-    .LAG(LAG)
-  ) u_store (
+  bce_one_region_store u_store (
     .clk(clk),
     .scan_en(scan_en),
     .shift(map_valid || pass_shift),
     .recirculate(pass_running),
     .pair_in({mapped_odd, mapped_even}),
     .head(head),
-    .tail(tail),
-    .revisit(revisit)
+    .tail(tail)
   );
 
   bce_one_region_bounds u_bounds (
@@ -252,8 +253,6 @@ module bce_one_region
   bce_one_region_unquantize u_unquantize (
     .clk(clk),
     .scan_en(scan_en),
-    .measure(step[MEASURE]),
-    .split(step[SPLIT]),
     .rebuild(step[REBUILD]),
     .subtract(step[SUBTRACT]),
     .size(step[SIZE]),
@@ -261,7 +260,6 @@ module bce_one_region
     .mode(mode),
     .endpoint0(endpoint0),
     .endpoint1(endpoint1),
-    .width(width),
     .length_sum(job_sum),
     .difference(difference),
     .unquantized0(unquantized0),
@@ -272,23 +270,21 @@ module bce_one_region
   );
 
   // The swap test and the line length use lane 0's multipliers and adder before
-  // the pass: the operands are loaded in cycles 10 and 16.
+  // the pass. Their operands are loaded in cycles 10 and 15.
   assign job_load = step[MEASURE] || step[SUBTRACT];
   assign job_operand = step[MEASURE] ? spread : difference;
+  assign job_factor = step[MEASURE] ? width : difference;
   assign job_multiply = step[CHECK] || step[LENGTH_PRODUCT];
   assign job_add = step[SWAP_SUM] || step[LENGTH_SUM];
   assign job_sum = lane_sums[35:0];
   assign unused_lane_sums = ^lane_sums;
 
-  // texels for the projection and, LAG cycles later, for the error
+  // both passes read the head of the store
   if (TEXELS_PER_CYCLE == 2) begin : g_two
-    assign texel_project[0] = head[50:0];
-    assign texel_project[1] = head[101:51];
-    assign texel_error[0] = revisit[50:0];
-    assign texel_error[1] = revisit[101:51];
+    assign texel[0] = head[50:0];
+    assign texel[1] = head[101:51];
   end else begin : g_one
-    assign texel_project[0] = pass_cycle[0] ? head[101:51] : head[50:0];
-    assign texel_error[0] = pass_cycle[0] ? revisit[50:0] : revisit[101:51];
+    assign texel[0] = pass_cycle[0] ? head[101:51] : head[50:0];
   end
 
   bce_clock_gate u_gate_weights (
@@ -302,26 +298,27 @@ module bce_one_region
     pass_weights <= block_config[15:4];
 
   for (genvar l = 0; l < TEXELS_PER_CYCLE; l++) begin : g_lane
-    bce_one_region_lane u_lane (
+    bce_one_region_lane #(
+      .INDEX_DELAY(INDEX_DELAY)
+    ) u_lane (
       .clk(clk),
       .scan_en(scan_en),
       .valid(lane_valid),
-      .job_load(l == 0 && job_load),
+      .job_load(job_load),
       .job_multiply(l == 0 && job_multiply),
       .job_add(l == 0 && job_add),
       .job_operand(job_operand),
+      .job_factor(job_factor),
       .anchor(l == 0 && anchor),
-      .texel_project(texel_project[l]),
-      .texel_error(texel_error[l]),
+      .texel(texel[l]),
       .unquantized0(unquantized0),
       .direction(direction),
       .length(length),
       .length3(length3),
       .length_zero(length_zero),
-      .weights(pass_weights),
       .sum(lane_sums[36*l +: 36]),
       .index(lane_index[l]),
-      .total(lane_total[l])
+      .square(lane_square[l])
     );
   end
 
@@ -336,22 +333,42 @@ module bce_one_region
   always_ff @(posedge index_clk)
     index_bits <= {lane_index, index_bits[63:4*TEXELS_PER_CYCLE]};
 
-  // error sum
+  // squared error by channel
   always_comb begin
-    pass_error = 42'd0;
-    for (int l = 0; l < TEXELS_PER_CYCLE; l++)
-      pass_error = pass_error + 42'(lane_total[l]);
+    channel_total = '0;
+    for (int c = 0; c < 3; c++)
+      for (int l = 0; l < TEXELS_PER_CYCLE; l++)
+        channel_total[c] = channel_total[c] + 36'(lane_square[l][32*c +: 32]);
   end
 
   bce_clock_gate u_gate_accumulate (
     .clk(clk),
-    .enable(stage_valid[12]),
+    .enable(stage_valid[ACCUMULATE_STAGE]),
     .test_enable(scan_en),
     .gated_clk(accumulate_clk)
   );
 
   always_ff @(posedge accumulate_clk)
-    block_error <= (accumulate_first ? 42'd0 : block_error) + pass_error;
+    for (int c = 0; c < 3; c++)
+      channel_error[c] <= (accumulate_first ? 36'd0 : channel_error[c]) + channel_total[c];
+
+  // channel weights, one bit a cycle from the top
+  bce_clock_gate u_gate_weigh (
+    .clk(clk),
+    .enable(|weigh),
+    .test_enable(scan_en),
+    .gated_clk(weigh_clk)
+  );
+
+  for (genvar c = 0; c < 3; c++) begin : g_weight
+    assign weight_bit[c] = |(weigh & {pass_weights[4*c], pass_weights[4*c+1], pass_weights[4*c+2], pass_weights[4*c+3]});
+  end
+
+  always_ff @(posedge weigh_clk)
+    block_error <= (weigh[0] ? 42'd0 : {block_error[40:0], 1'b0})
+      + (weight_bit[0] ? 42'(channel_error[0]) : 42'd0)
+      + (weight_bit[1] ? 42'(channel_error[1]) : 42'd0)
+      + (weight_bit[2] ? 42'(channel_error[2]) : 42'd0);
 
   // seed, held until CAND_IN_CYCLE
   bce_clock_gate u_gate_capture (

@@ -1,63 +1,74 @@
-module bce_one_region_lane (
-  input  logic        clk,
-  input  logic        scan_en,
-  input  logic [11:1] valid,
-  input  logic        job_load,
-  input  logic        job_multiply,
-  input  logic        job_add,
-  input  logic [53:0] job_operand,
-  input  logic        anchor,
-  input  logic [50:0] texel_project,
-  input  logic [50:0] texel_error,
-  input  logic [50:0] unquantized0,
-  input  logic [53:0] direction,
-  input  logic [33:0] length,
-  input  logic [35:0] length3,
-  input  logic        length_zero,
-  input  logic [11:0] weights,
-  output logic [35:0] sum,
-  output logic [3:0]  index,
-  output logic [37:0] total
+module bce_one_region_lane #(
+  parameter int INDEX_DELAY = 1
+) (
+  input  logic                    clk,
+  input  logic                    scan_en,
+  input  logic [INDEX_DELAY+9:1]  valid,
+  input  logic                    job_load,
+  input  logic                    job_multiply,
+  input  logic                    job_add,
+  input  logic [53:0]             job_operand,
+  input  logic [53:0]             job_factor,
+  input  logic                    anchor,
+  input  logic [50:0]             texel,
+  input  logic [50:0]             unquantized0,
+  input  logic [53:0]             direction,
+  input  logic [33:0]             length,
+  input  logic [35:0]             length3,
+  input  logic                    length_zero,
+  output logic [35:0]             sum,
+  output logic [3:0]              index,
+  output logic [95:0]             square
 );
 
-  logic             operand_clk;
-  logic             product_clk;
-  logic             sum_clk;
-  logic             scale_clk;
-  logic             quotient_clk;
-  logic             index_clk;
-  logic             palette_clk;
-  logic             error_clk;
-  logic             square_clk;
-  logic             weighted_clk;
-  logic             total_clk;
-  logic [2:0][35:0] product;
-  logic [2:0][35:0] weighted;
-  logic signed [35:0] projection;
-  logic        [38:0] scaled;
-  logic               below;
-  logic               above;
-  logic        [39:0] minus8;
-  logic        [39:0] minus16;
-  logic        [39:0] minus24;
-  logic        [38:0] remainder;
-  logic        [1:0]  quotient_high;
-  logic        [1:0]  quotient_low;
-  logic               below_held;
-  logic               above_held;
-  logic        [3:0]  index_next;
-  logic        [6:0]  weight;
+  localparam int WEIGHT_STAGE = INDEX_DELAY + 6;
+  localparam int PALETTE_STAGE = INDEX_DELAY + 7;
+  localparam int ERROR_STAGE = INDEX_DELAY + 8;
+  localparam int SQUARE_STAGE = INDEX_DELAY + 9;
+
+  logic                    operand_clk;
+  logic                    factor_clk;
+  logic                    product_clk;
+  logic                    sum_clk;
+  logic                    scale_clk;
+  logic                    quotient_clk;
+  logic                    index_clk;
+  logic                    weight_clk;
+  logic                    palette_clk;
+  logic [2:0][35:0]        product;
+  logic signed [35:0]      projection;
+  logic        [38:0]      scaled;
+  logic                    below;
+  logic                    above;
+  logic        [39:0]      minus8;
+  logic        [39:0]      minus16;
+  logic        [39:0]      minus24;
+  logic        [38:0]      remainder;
+  logic        [1:0]       quotient_high;
+  logic        [1:0]       quotient_low;
+  logic                    below_held;
+  logic                    above_held;
+  logic        [3:0]       index_next;
+  logic [INDEX_DELAY-1:0][3:0] delayed_index;
+  logic        [6:0]       weight;
 
   bce_clock_gate u_gate_operand (
     .clk(clk),
-    .enable(valid[1] || job_load),
+    .enable(valid[1] || valid[ERROR_STAGE] || job_load),
     .test_enable(scan_en),
     .gated_clk(operand_clk)
   );
 
+  bce_clock_gate u_gate_factor (
+    .clk(clk),
+    .enable(valid[ERROR_STAGE] || job_load),
+    .test_enable(scan_en),
+    .gated_clk(factor_clk)
+  );
+
   bce_clock_gate u_gate_product (
     .clk(clk),
-    .enable(valid[2] || job_multiply),
+    .enable(valid[2] || valid[SQUARE_STAGE] || job_multiply),
     .test_enable(scan_en),
     .gated_clk(product_clk)
   );
@@ -90,63 +101,51 @@ module bce_one_region_lane (
     .gated_clk(index_clk)
   );
 
+  bce_clock_gate u_gate_weight (
+    .clk(clk),
+    .enable(valid[WEIGHT_STAGE]),
+    .test_enable(scan_en),
+    .gated_clk(weight_clk)
+  );
+
   bce_clock_gate u_gate_palette (
     .clk(clk),
-    .enable(valid[7]),
+    .enable(valid[PALETTE_STAGE]),
     .test_enable(scan_en),
     .gated_clk(palette_clk)
   );
 
-  bce_clock_gate u_gate_error (
-    .clk(clk),
-    .enable(valid[8]),
-    .test_enable(scan_en),
-    .gated_clk(error_clk)
-  );
-
-  bce_clock_gate u_gate_square (
-    .clk(clk),
-    .enable(valid[9]),
-    .test_enable(scan_en),
-    .gated_clk(square_clk)
-  );
-
-  bce_clock_gate u_gate_weighted (
-    .clk(clk),
-    .enable(valid[10]),
-    .test_enable(scan_en),
-    .gated_clk(weighted_clk)
-  );
-
-  bce_clock_gate u_gate_total (
-    .clk(clk),
-    .enable(valid[11]),
-    .test_enable(scan_en),
-    .gated_clk(total_clk)
-  );
-
-  // projection and palette, one channel each
+  // The multipliers take v * d in the first pass and e * e in the second, which
+  // comes one full rotation of the store later and never overlaps the first.
   for (genvar c = 0; c < 3; c++) begin : g_channel
-    logic signed [16:0] project_value;
-    logic signed [16:0] error_value;
+    logic signed [16:0] value;
     logic signed [16:0] start;
     logic signed [17:0] step;
     logic signed [17:0] operand;
+    logic signed [17:0] factor;
     logic signed [25:0] offset;
     logic signed [16:0] palette;
-    logic signed [16:0] error;
-    logic        [31:0] square;
+    logic signed [17:0] error;
 
-    assign project_value = texel_project[17*c +: 17];
-    assign error_value = texel_error[17*c +: 17];
+    assign value = texel[17*c +: 17];
     assign start = unquantized0[17*c +: 17];
     assign step = direction[18*c +: 18];
+    assign error = 18'(17'(value - palette));
 
-    always_ff @(posedge operand_clk)
-      operand <= job_load ? signed'(job_operand[18*c +: 18]) : project_value - start;
+    always_ff @(posedge operand_clk) begin
+      if (job_load)
+        operand <= signed'(job_operand[18*c +: 18]);
+      else if (valid[1])
+        operand <= value - start;
+      else
+        operand <= error;
+    end
+
+    always_ff @(posedge factor_clk)
+      factor <= job_load ? signed'(job_factor[18*c +: 18]) : error;
 
     always_ff @(posedge product_clk)
-      product[c] <= operand * step;
+      product[c] <= operand * factor;
 
     // palette entry as (64 * start + 32 + weight * step) >> 6
     assign offset = signed'({1'b0, weight}) * step;
@@ -154,14 +153,7 @@ module bce_one_region_lane (
     always_ff @(posedge palette_clk)
       palette <= 17'((offset + 26'(signed'({start, 6'd32}))) >>> 6);
 
-    always_ff @(posedge error_clk)
-      error <= 17'(error_value - palette);
-
-    always_ff @(posedge square_clk)
-      square <= error * error;
-
-    always_ff @(posedge weighted_clk)
-      weighted[c] <= weights[4*c +: 4] * square;
+    assign square[32*c +: 32] = product[c][31:0];
   end
 
   always_ff @(posedge sum_clk)
@@ -223,12 +215,18 @@ module bce_one_region_lane (
       index_next = {quotient_high, quotient_low};
   end
 
-  always_ff @(posedge index_clk) begin
+  always_ff @(posedge index_clk)
     index <= index_next;
-    weight <= bce_pkg::weight4(index_next);
+
+  // the index waits until the multipliers are free for the squares
+  assign delayed_index[0] = index;
+
+  for (genvar k = 1; k < INDEX_DELAY; k++) begin : g_delay
+    always_ff @(posedge clk)
+      delayed_index[k] <= delayed_index[k - 1];
   end
 
-  always_ff @(posedge total_clk)
-    total <= 38'(weighted[0]) + 38'(weighted[1]) + 38'(weighted[2]);
+  always_ff @(posedge weight_clk)
+    weight <= bce_pkg::weight4(delayed_index[INDEX_DELAY-1]);
 
 endmodule

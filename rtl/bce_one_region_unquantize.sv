@@ -1,8 +1,6 @@
 module bce_one_region_unquantize (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic        measure,
-  input  logic        split,
   input  logic        rebuild,
   input  logic        subtract,
   input  logic        size,
@@ -10,7 +8,6 @@ module bce_one_region_unquantize (
   input  logic [3:0]  mode,
   input  logic [50:0] endpoint0,
   input  logic [50:0] endpoint1,
-  input  logic [53:0] width,
   input  logic [35:0] length_sum,
   output logic [53:0] difference,
   output logic [50:0] unquantized0,
@@ -20,19 +17,11 @@ module bce_one_region_unquantize (
   output logic        length_zero
 );
 
-  logic          split_clk;
-  logic          rebuild_clk;
-  logic          direction_clk;
-  logic          size_clk;
-  logic [101:0]  endpoints;
-  logic [101:0]  unquantized;
-
-  bce_clock_gate u_gate_split (
-    .clk(clk),
-    .enable(split),
-    .test_enable(scan_en),
-    .gated_clk(split_clk)
-  );
+  logic         rebuild_clk;
+  logic         direction_clk;
+  logic         size_clk;
+  logic [101:0] endpoints;
+  logic [101:0] unquantized;
 
   bce_clock_gate u_gate_rebuild (
     .clk(clk),
@@ -43,7 +32,7 @@ module bce_one_region_unquantize (
 
   bce_clock_gate u_gate_direction (
     .clk(clk),
-    .enable(measure || subtract),
+    .enable(subtract),
     .test_enable(scan_en),
     .gated_clk(direction_clk)
   );
@@ -57,51 +46,45 @@ module bce_one_region_unquantize (
 
   assign endpoints = {endpoint1, endpoint0};
 
+  // For q < 0 the decoder's -(((|q| << s) + 2^(s-1))) equals ((q - 1) << s) | 2^(s-1),
+  // so both signs take one decrement and no negation.
   for (genvar i = 0; i < 6; i++) begin : g_value
     logic signed [16:0] quantized;
-    logic               saturating;
-    logic        [15:0] magnitude;
-    logic               negative;
-    logic               zero;
+    logic signed [12:0] adjusted;
     logic               saturated;
-    logic        [15:0] rebuilt;
+    logic signed [16:0] rebuilt;
 
     assign quantized = endpoints[17*i +: 17];
+    assign adjusted = 13'(quantized) - 13'(quantized[16]);
 
-    // largest code of the precision, which decodes to full scale
     always_comb begin
       case (mode)
-        4'd11: saturating = is_signed ? (quantized == 17'sd511 || quantized == -17'sd511) : (quantized == 17'sd1023);
-        4'd12: saturating = is_signed ? (quantized == 17'sd1023 || quantized == -17'sd1023) : (quantized == 17'sd2047);
-        4'd13: saturating = is_signed ? (quantized == 17'sd2047 || quantized == -17'sd2047) : (quantized == 17'sd4095);
-        default: saturating = 1'b0;
+        4'd11: saturated = is_signed ? (quantized == 17'sd511 || quantized == -17'sd511) : (quantized == 17'sd1023);
+        4'd12: saturated = is_signed ? (quantized == 17'sd1023 || quantized == -17'sd1023) : (quantized == 17'sd2047);
+        4'd13: saturated = is_signed ? (quantized == 17'sd2047 || quantized == -17'sd2047) : (quantized == 17'sd4095);
+        default: saturated = 1'b0;
       endcase
-    end
-
-    always_ff @(posedge split_clk) begin
-      magnitude <= 16'(quantized[16] ? -quantized : quantized);
-      negative <= quantized[16];
-      zero <= quantized == 17'sd0;
-      saturated <= saturating;
     end
 
     always_comb begin
       if (mode == 4'd14)
-        rebuilt = magnitude;
-      else if (zero)
-        rebuilt = 16'd0;
+        rebuilt = quantized;
+      else if (quantized == 17'sd0)
+        rebuilt = 17'sd0;
+      else if (saturated && !is_signed)
+        rebuilt = 17'sh0ffff;
       else if (saturated)
-        rebuilt = is_signed ? 16'h7fff : 16'hffff;
+        rebuilt = quantized[16] ? -17'sh07fff : 17'sh07fff;
       else if (mode == 4'd13)
-        rebuilt = {magnitude[11:0], 4'b1000};
+        rebuilt = {adjusted[12:0], 4'b1000};
       else if (mode == 4'd12)
-        rebuilt = {magnitude[10:0], 5'b10000};
+        rebuilt = {adjusted[11:0], 5'b10000};
       else
-        rebuilt = {magnitude[9:0], 6'b100000};
+        rebuilt = {adjusted[10:0], 6'b100000};
     end
 
     always_ff @(posedge rebuild_clk)
-      unquantized[17*i +: 17] <= negative ? -{1'b0, rebuilt} : {1'b0, rebuilt};
+      unquantized[17*i +: 17] <= rebuilt;
   end
 
   assign unquantized0 = unquantized[50:0];
@@ -116,9 +99,8 @@ module bce_one_region_unquantize (
     assign step = finish - start;
     assign difference[18*c +: 18] = step;
 
-    // holds the swap test's width until the direction replaces it
     always_ff @(posedge direction_clk)
-      direction[18*c +: 18] <= measure ? width[18*c +: 18] : step;
+      direction[18*c +: 18] <= step;
   end
 
   always_ff @(posedge size_clk) begin
