@@ -39,3 +39,53 @@ xcheck: xcheck-bad
 	  grep -q '^XCHECK PASS' $$log || status=1; \
 	done; \
 	exit $$status
+
+# scan shift simulation of a stitched netlist
+
+SCAN_STAGE_DIR ?= $(PLACE_DIR)
+SCAN_STAGE = $(notdir $(SCAN_STAGE_DIR))
+SCAN_NETLIST ?= $(SCAN_STAGE_DIR)/$(DESIGN).v
+SCAN_CHAIN_LIST ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_DIR = build/scan/$(LEVEL)/$(SCAN_STAGE)
+SCAN_TILE_DIR ?= build/scan/bce_tile/$(SCAN_STAGE)
+CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+
+# the top reads the tile's prepared netlist of the same stage and its segment lengths
+ifeq ($(LEVEL),bce_top)
+SCAN_INPUTS = $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_TILE_DIR)/segments.json $(SCAN_TILE_DIR)/netlist.v
+SCAN_BELOW = --macro $(SCAN_TILE_DIR)/segments.json
+SCAN_EXTRA_FILES = $(SCAN_TILE_DIR)/netlist.v models/fakeram7_128x64.sv
+SCAN_DEFINES = +define+SCAN_TOP
+else
+SCAN_INPUTS = $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
+endif
+
+# $(1) output folder, $(2) more options
+scan_prepare = python3 scripts/scan/prepare.py --level $(LEVEL) --netlist $(SCAN_NETLIST) \
+  --chains $(SCAN_CHAIN_LIST) --models $(CELL_MODELS) $(SCAN_BELOW) --out $(1) $(2) > $(1)/prepare.log 2>&1
+
+# $(1) output folder
+scan_files = printf '%s\n' $(addprefix -v ,$(CELL_MODELS)) $(SCAN_EXTRA_FILES) $(1)/netlist.v \
+  tb/bce_scan_tb.sv > $(1)/files.f
+
+scan_simulate = $(call simulate,$(1)/files.f,bce_scan_tb,$(1)/scan.log,-nospecify $(SCAN_DEFINES) \
+  +segments=$(1)/segments.txt)
+
+.PHONY: scan-sim
+
+scan-sim:
+	@for input in $(SCAN_INPUTS); do \
+	  test -s $$input || { echo "scan-sim: $$input is missing"; exit 1; }; done
+	@test -n "$(CELL_MODELS)" || { echo "scan-sim: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(SCAN_DIR)/cut
+	@echo "scan-sim: tracing the chains of $(SCAN_NETLIST)"
+	@$(call scan_prepare,$(SCAN_DIR)) || { cat $(SCAN_DIR)/prepare.log; exit 1; }
+	@$(call scan_prepare,$(SCAN_DIR)/cut,--cut) || { cat $(SCAN_DIR)/cut/prepare.log; exit 1; }
+	@$(call scan_files,$(SCAN_DIR))
+	@$(call scan_files,$(SCAN_DIR)/cut)
+	@cat $(SCAN_DIR)/cut/cut.txt
+	@if $(call scan_simulate,$(SCAN_DIR)/cut); then echo "scan-sim: the cut copy passed"; exit 1; fi
+	@grep -F "SCAN FAIL $$(cut -d: -f1 $(SCAN_DIR)/cut/cut.txt)" $(SCAN_DIR)/cut/scan.log
+	@echo "scan-sim: cut copy rejected"
+	@$(call scan_simulate,$(SCAN_DIR)) || { grep -h '^SCAN F\|^ERROR\|^FATAL' $(SCAN_DIR)/scan.log; exit 1; }
+	@grep -h '^SCAN PASS [0-9]' $(SCAN_DIR)/scan.log
