@@ -38,7 +38,7 @@ module bce_error_path
   localparam int LANES = TEXELS_PER_CYCLE;
   localparam int PASS_CYCLES = BLOCK_INTERVAL / 4;
   // stage s holds the registers written at the end of step s (read, map, ... accumulate)
-  localparam int STAGES = 12;
+  localparam int STAGES = 11;
 
   logic                        pass_active;
   logic [3:0]                  pass_slot;
@@ -49,13 +49,13 @@ module bce_error_path
 
   logic [STAGES-1:0]           stage_valid;
   logic [STAGES-1:0]           stage_first;
-  logic [STAGES-1:0]           stage_last;
+  logic [STAGES-2:0]           stage_last;
   logic [1:0]                  stage_part [STAGES];
-  logic [9:0]                  stage_epoch;
+  logic [10:0]                 stage_epoch;
   logic                        fetch_signed;
   logic [LANES-1:0]            stage_region [8];
   logic [LANES-1:0]            stage_anchor [6];
-  logic [LANES-1:0][2:0]       stage_index [6:11];
+  logic [LANES-1:0][2:0]       stage_index [6:10];
 
   logic [LANES-1:0][TEXEL_W-1:0]            fetched;
   logic [LANES-1:0][2:0][VALUE_W-1:0]       mapped;
@@ -72,12 +72,13 @@ module bce_error_path
   logic [LANES-1:0][2:0][23:0]              palette_step;
   logic [LANES-1:0][2:0][VALUE_W-1:0]       difference;
   logic [LANES-1:0][2:0][31:0]              square;
-  logic [LANES-1:0][2:0][35:0]              weighted;
-  logic [LANES-1:0][37:0]                   texel_err;
   logic [11:0]                              weights;
-  logic [ERR_W-1:0]                         lane_sum;
 
   logic                        accumulate_clk;
+  logic                        index_clk;
+  logic [2:0][36:0]            channel_sum;
+  logic [2:0][36:0]            channel_next;
+  logic                        sum_done;
   logic                        pending_clk;
   logic [ERR_W-1:0]            err;
   logic [47:0]                 index_shift;
@@ -124,8 +125,8 @@ module bce_error_path
 
   always_ff @(posedge clk) begin
     stage_first <= {stage_first[STAGES-2:0], pass_slot == 4'd0};
-    stage_last <= {stage_last[STAGES-2:0], pass_slot == 4'(PASS_CYCLES - 1)};
-    stage_epoch <= {stage_epoch[8:0], epoch};
+    stage_last <= {stage_last[STAGES-3:0], pass_slot == 4'(PASS_CYCLES - 1)};
+    stage_epoch <= {stage_epoch[9:0], epoch};
     fetch_signed <= signed_format;
     stage_part[0] <= part;
     for (int stage = 1; stage < STAGES; stage++) begin
@@ -282,16 +283,6 @@ module bce_error_path
                                  * 32'($signed(difference[lane][channel]));
       end
 
-      // stage 10: channel weight
-      always_ff @(posedge clk) begin
-        weighted[lane][channel] <= 36'(square[lane][channel])
-                                   * 36'(weights[4*channel +: 4]);
-      end
-    end
-
-    // stage 11: texel error
-    always_ff @(posedge clk) begin
-      texel_err[lane] <= 38'(weighted[lane][0]) + 38'(weighted[lane][1]) + 38'(weighted[lane][2]);
     end
   end
 
@@ -302,52 +293,75 @@ module bce_error_path
     end
   end
 
-  assign weights = stage_epoch[9] ? weights1 : weights0;
-
-  always_comb begin
-    lane_sum = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_sum = lane_sum + ERR_W'(texel_err[lane]);
-    end
-  end
-
-  // step 12: sum over the partition, indices in texel order
+  // step 10: squares summed per channel over the partition, weighted once at the end
   bce_clock_gate u_accumulate_gate (
     .clk(clk),
-    .enable(stage_valid[11]),
+    .enable(stage_valid[9]),
     .test_enable(scan_en),
     .gated_clk(accumulate_clk)
   );
 
-  always_ff @(posedge accumulate_clk) begin
-    err <= (stage_first[11] ? '0 : err) + lane_sum;
-    index_shift <= {stage_index[11], index_shift[47:3*LANES]};
+  for (genvar channel = 0; channel < 3; channel++) begin : g_accumulate
+    always_comb begin
+      channel_next[channel] = stage_first[9] ? '0 : channel_sum[channel];
+      for (int lane = 0; lane < LANES; lane++) begin
+        channel_next[channel] = channel_next[channel] + 37'(square[lane][channel]);
+      end
+    end
+
+    always_ff @(posedge accumulate_clk) begin
+      channel_sum[channel] <= channel_next[channel];
+    end
   end
 
-  // candidate of the partition, taken before its projection buffer is reused
+  assign weights = stage_epoch[10] ? weights1 : weights0;
+
+  always_ff @(posedge clk) begin
+    if (sum_done) begin
+      err <= (ERR_W'(channel_sum[0]) * ERR_W'(weights[3:0]))
+             + (ERR_W'(channel_sum[1]) * ERR_W'(weights[7:4]))
+             + (ERR_W'(channel_sum[2]) * ERR_W'(weights[11:8]));
+    end
+  end
+
+  // Indices and the candidate are taken at step 11, late enough that the previous partition's
+  // result has been compared and early enough that the projection buffer still holds them.
+  bce_clock_gate u_index_gate (
+    .clk(clk),
+    .enable(stage_valid[10]),
+    .test_enable(scan_en),
+    .gated_clk(index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    index_shift <= {stage_index[10], index_shift[47:3*LANES]};
+  end
+
   bce_clock_gate u_pending_gate (
     .clk(clk),
-    .enable(stage_valid[11] && stage_first[11]),
+    .enable(stage_valid[10] && stage_first[10]),
     .test_enable(scan_en),
     .gated_clk(pending_clk)
   );
 
   always_ff @(posedge pending_clk) begin
-    pending_valid <= cand_valid[stage_part[11][0]];
-    pending_mode <= cand_mode[stage_part[11][0]];
-    pending_endpoint <= endpoint_q[stage_part[11][0]];
+    pending_valid <= cand_valid[stage_part[10][0]];
+    pending_mode <= cand_mode[stage_part[10][0]];
+    pending_endpoint <= endpoint_q[stage_part[10][0]];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      sum_done <= 1'b0;
       done <= 1'b0;
     end else begin
-      done <= stage_valid[11] && stage_last[11];
+      sum_done <= stage_valid[9] && stage_last[9];
+      done <= sum_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    done_part <= stage_part[11];
+    done_part <= stage_part[10];
   end
 
   assign result_valid = done;

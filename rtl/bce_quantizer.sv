@@ -30,15 +30,27 @@ module bce_quantizer
   output logic                                pass_epoch
 );
 
-  // sign(x) (|x| >> (16 - p)) as floor(x / 2^(16 - p)) plus one where a negative x drops bits
-  function automatic logic signed [12:0] quantized(input logic signed [VALUE_W-1:0] value, input int precision);
+  // sign(x) (|x| >> (16 - p)) is floor(x / 2^(16 - p)) plus one where a negative x drops bits,
+  // so a delta is a difference of floors corrected by -1, 0 or +1
+  function automatic logic dropped_carry(input logic signed [VALUE_W-1:0] value, input int precision);
     logic [VALUE_W-1:0] dropped;
     dropped = VALUE_W'(value) & ((VALUE_W'(1) << (16 - precision)) - VALUE_W'(1));
-    quantized = 13'(value >>> (16 - precision)) + 13'(value[VALUE_W-1] && (dropped != '0));
+    dropped_carry = value[VALUE_W-1] && (dropped != '0);
   endfunction
 
-  function automatic logic fits(input logic signed [12:0] value, input int bits);
-    fits = (value >= -(13'sd1 <<< (bits - 1))) && (value <= (13'sd1 <<< (bits - 1)) - 13'sd1);
+  function automatic logic fits(input logic signed [12:0] floor_delta, input logic carry_other,
+                                input logic carry_base, input int bits);
+    logic signed [12:0] low;
+    logic signed [12:0] high;
+    low = -(13'sd1 <<< (bits - 1));
+    high = (13'sd1 <<< (bits - 1)) - 13'sd1;
+    if (carry_other && !carry_base) begin
+      fits = (floor_delta >= low - 13'sd1) && (floor_delta <= high - 13'sd1);
+    end else if (!carry_other && carry_base) begin
+      fits = (floor_delta >= low + 13'sd1) && (floor_delta <= high + 13'sd1);
+    end else begin
+      fits = (floor_delta >= low) && (floor_delta <= high);
+    end
   endfunction
 
   logic [13:0]                        phase;
@@ -70,6 +82,9 @@ module bce_quantizer
   logic                               swap_sum_positive;
   logic                               swap0;
 
+  logic signed [12:0]                 floor_value [7:11][4][3];
+  logic                               carry_bit [7:11][4][3];
+  logic signed [12:0]                 floor_delta [7:11][1:3][3];
   logic [9:1]                         fit;
   logic [13:0]                        mode_config;
   logic [3:0]                         part_enable;
@@ -85,7 +100,10 @@ module bce_quantizer
   logic [3:0][2:0]                    negative;
   logic                               unq_b_clk;
   logic [1:0][2:0][VALUE_W-1:0]       unq_b;
+  logic [10:0]                        largest_code;
   logic [3:0][2:0][VALUE_W-1:0]       unquantized;
+  logic [3:0][2:0][11:0]              quantized;
+  logic [1:0][2:0][VALUE_W-1:0]       delta_next;
 
   // phase k is high k cycles after a box is complete
   always_ff @(posedge clk) begin
@@ -212,17 +230,32 @@ module bce_quantizer
   end
 
   // delta transform and fit of the transformed modes
+  for (genvar bits = 7; bits <= 11; bits++) begin : g_bits
+    for (genvar index = 0; index < 4; index++) begin : g_endpoint
+      for (genvar channel = 0; channel < 3; channel++) begin : g_channel
+        assign floor_value[bits][index][channel] = 13'($signed(endpoint[index][channel]) >>> (16 - bits));
+        assign carry_bit[bits][index][channel] = dropped_carry(endpoint[index][channel], bits);
+      end
+    end
+
+    for (genvar other = 1; other <= 3; other++) begin : g_delta
+      for (genvar channel = 0; channel < 3; channel++) begin : g_channel
+        assign floor_delta[bits][other][channel] = floor_value[bits][other][channel]
+                                           - floor_value[bits][0][channel];
+      end
+    end
+  end
+
   for (genvar mode_index = 1; mode_index <= 9; mode_index++) begin : g_fit
     localparam int PRECISION = mode_precision(mode_index);
     logic [3:1][2:0] in_range;
 
     for (genvar other = 1; other <= 3; other++) begin : g_endpoint
       for (genvar channel = 0; channel < 3; channel++) begin : g_channel
-        logic signed [12:0] difference;
-
-        assign difference = quantized(endpoint[other][channel], PRECISION)
-                            - quantized(endpoint[0][channel], PRECISION);
-        assign in_range[other][channel] = fits(difference, mode_delta_bits(mode_index, channel));
+        assign in_range[other][channel] = fits(floor_delta[PRECISION][other][channel],
+                                               carry_bit[PRECISION][other][channel],
+                                               carry_bit[PRECISION][0][channel],
+                                               mode_delta_bits(mode_index, channel));
       end
     end
 
@@ -317,12 +350,22 @@ module bce_quantizer
     end
   end
 
-  // unquantize as the decoder does
+  // unquantize as the decoder does; the largest code has all of its p (signed p - 1) bits set
+  always_comb begin
+    largest_code = '0;
+    for (int k = 0; k < 6; k++) begin
+      if (precision[k]) begin
+        largest_code = late_signed ? 11'((1 << (5 + k)) - 1) : 11'((1 << (6 + k)) - 1);
+      end
+    end
+  end
+
   for (genvar index = 0; index < 4; index++) begin : g_unquantize
     for (genvar channel = 0; channel < 3; channel++) begin : g_channel
       logic [10:0] size;
       logic negate;
       logic [VALUE_W-1:0] flipped;
+      logic [VALUE_W-1:0] placed;
 
       assign size = magnitude[index][channel];
       assign negate = negative[index][channel];
@@ -330,21 +373,25 @@ module bce_quantizer
 
       // a negative result is the complement of the magnitude with the same rounding bit
       always_comb begin
-        unquantized[index][channel] = '0;
+        placed = '0;
         for (int k = 0; k < 6; k++) begin
           if (precision[k]) begin
-            if (size == '0) begin
-              unquantized[index][channel] = '0;
-            end else if (!late_signed && (size == 11'((1 << (6 + k)) - 1))) begin
-              unquantized[index][channel] = 17'h0ffff;
-            end else if (late_signed && (size == 11'((1 << (5 + k)) - 1))) begin
-              unquantized[index][channel] = negate ? 17'h18001 : 17'h07fff;
-            end else begin
-              unquantized[index][channel] = (flipped << (10 - k)) | (VALUE_W'(1) << (9 - k));
-            end
+            placed = (flipped << (10 - k)) | (VALUE_W'(1) << (9 - k));
           end
         end
       end
+
+      always_comb begin
+        if (size == '0) begin
+          unquantized[index][channel] = '0;
+        end else if (&(size | ~largest_code)) begin
+          unquantized[index][channel] = !late_signed ? 17'h0ffff : (negate ? 17'h18001 : 17'h07fff);
+        end else begin
+          unquantized[index][channel] = placed;
+        end
+      end
+
+      assign quantized[index][channel] = negate ? 12'(-{1'b0, size}) : {1'b0, size};
     end
   end
 
@@ -358,6 +405,12 @@ module bce_quantizer
   always_ff @(posedge unq_b_clk) begin
     unq_b[0] <= unquantized[1];
     unq_b[1] <= unquantized[3];
+  end
+
+  for (genvar region = 0; region < 2; region++) begin : g_delta_next
+    for (genvar channel = 0; channel < 3; channel++) begin : g_channel
+      assign delta_next[region][channel] = unq_b[region][channel] - unq_a[late_buffer][region][channel];
+    end
   end
 
   // projection buffers, one a partition parity
@@ -407,21 +460,11 @@ module bce_quantizer
       buffer_unq_a[1] <= unquantized[2];
       buffer_mode <= mode;
       buffer_valid <= valid;
-      for (int index = 0; index < 4; index++) begin
-        for (int channel = 0; channel < 3; channel++) begin
-          buffer_endpoint[index][channel] <= negative[index][channel]
-                                             ? 12'(-{1'b0, magnitude[index][channel]})
-                                             : {1'b0, magnitude[index][channel]};
-        end
-      end
+      buffer_endpoint <= quantized;
     end
 
     always_ff @(posedge delta_clk) begin
-      for (int region = 0; region < 2; region++) begin
-        for (int channel = 0; channel < 3; channel++) begin
-          buffer_delta[region][channel] <= unq_b[region][channel] - buffer_unq_a[region][channel];
-        end
-      end
+      buffer_delta <= delta_next;
     end
 
     always_ff @(posedge length0_clk) begin
