@@ -5,6 +5,7 @@ export THREADS
 include flow/platform.mk
 include flow/$(LEVEL).mk
 include tools/tools.mk
+include tools/verify.mk
 
 BUILD ?= build/$(LEVEL)
 export SYNTH_DIR = $(BUILD)/1_synth
@@ -32,7 +33,7 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 FLOORPLAN_DB = $(FLOORPLAN_DIR)/$(DESIGN).odb
 PLACE_DB = $(PLACE_DIR)/$(DESIGN).odb
 
-.PHONY: place synth floorplan equiv ci clean-level FORCE
+.PHONY: place synth floorplan abstract equiv image ci clean-level FORCE
 place: $(PLACE_DB)
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -53,21 +54,37 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR))
 
 FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_HEIGHT CORE_MARGIN KEEPOUT_SIZE KEEPOUT_X CLOCK_BAND_Y \
-  CLOCK_BAND_HEIGHT CLOCK_PIN_REACH MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_FLOP_MAP DONT_USE_CELLS
-$(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) FORCE
-	$(call input_hash,$(NETLIST) $(SDC_FILE) flow/load.tcl flow/floorplan.tcl flow/scan.tcl \
+  CLOCK_BAND_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_FLOP_MAP DONT_USE_CELLS $(LEVEL_FLOORPLAN_SETTINGS)
+$(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) $(BLOCK_LEF_FILES) FORCE
+	$(call input_hash,$(NETLIST) $(SDC_FILE) $(BLOCK_LEF_FILES) $(BLOCK_LIB_FILES) flow/load.tcl flow/floorplan.tcl flow/scan.tcl \
 	  $(FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(PDN_TCL) $(wildcard $(FLOW_HOOKS)/floorplan.tcl),$(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 	$(call layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
 
-PLACE_SETTINGS = PLACE_DENSITY SCAN_SEGMENTS DONT_USE_CELLS
+PLACE_SETTINGS = BUFFER_PORTS OUTPUT_BUFFER_CELL PLACE_DENSITY SCAN_SEGMENTS DONT_USE_CELLS
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call input_hash,$(FLOORPLAN_DB) $(SDC_FILE) flow/load.tcl flow/place.tcl flow/scan.tcl \
+	$(call input_hash,$(FLOORPLAN_DB) $(SDC_FILE) $(BLOCK_LIB_FILES) flow/load.tcl flow/place.tcl flow/scan.tcl \
 	  $(wildcard $(FLOW_HOOKS)/place.tcl),$(PLACE_SETTINGS))
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	$(call layout,flow/place.tcl,$(PLACE_DIR)/place.log)
+
+# abstract and slow timing view of the placed block, for the top's floorplan and placement
+export VIEWS_DIR = $(PLACE_DIR)/views
+export ABSTRACT_DB = $(PLACE_DB)
+export ABSTRACT_SDC = $(VIEWS_DIR)/$(DESIGN)_views.sdc
+ABSTRACT = $(VIEWS_DIR)/$(DESIGN).lef
+
+$(VIEWS_DIR)/inputs.sha256: $(PLACE_DB) FORCE
+	$(call input_hash,$(PLACE_DB) $(SDC_FILE) flow/abstract.tcl,CLOCK_BAND_Y CLOCK_BAND_HEIGHT)
+
+# the views are timed without the input driver, which the top replaces by its own cells
+$(ABSTRACT): $(VIEWS_DIR)/inputs.sha256
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(ABSTRACT_SDC)
+	$(call layout,flow/abstract.tcl,$(VIEWS_DIR)/abstract.log)
+
+abstract: $(ABSTRACT)
 
 EQUIV_DIR = $(BUILD)/equiv
 export EQUIV_NETLIST = $(EQUIV_DIR)/inputs/netlist.v
@@ -95,6 +112,20 @@ equiv: $(EQUIV_DIR)/equiv.pass
 
 ci:
 	bash scripts/ci.sh
+
+# the top takes the tile's views, which the tile's own make keeps up to date
+ifneq ($(BLOCK_LEF_FILES),)
+$(BLOCK_LEF_FILES) $(BLOCK_LIB_FILES): FORCE
+	$(MAKE) --no-print-directory abstract LEVEL=bce_tile
+endif
+
+# picture of the placed level, drawn by OpenROAD's own viewer
+IMAGE_WIDTH ?= 1600
+export IMAGE_WIDTH
+$(PLACE_DIR)/$(DESIGN).png: $(PLACE_DB) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(PLACE_DIR)/image.log 2>&1
+
+image: $(PLACE_DIR)/$(DESIGN).png
 
 clean-level:
 	rm -rf $(BUILD)

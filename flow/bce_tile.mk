@@ -1,4 +1,5 @@
 export DESIGN = bce_tile
+include flow/geometry.mk
 
 # synthesis
 export SDC_FILE = constraints/bce_tile_func.sdc
@@ -10,18 +11,13 @@ export SYNTH_SLVT_PRICE = 0.2
 
 # floorplan
 export CORE_UTILIZATION = 58
-export DIE_HEIGHT = 140.4
-export CORE_MARGIN = 1.08
-export KEEPOUT_SIZE = 20
-export KEEPOUT_X = 2.16
-export CLOCK_BAND_Y = 70.2
-export CLOCK_BAND_HEIGHT = 2.56
 export CLOCK_PIN_REACH = 2.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export FLOORPLAN_TCL = flow/tile_floorplan.tcl
 export IO_CONSTRAINTS = flow/tile_pins.tcl
 export PDN_TCL = flow/tile_pdn.tcl
+LEVEL_FLOORPLAN_SETTINGS = CLOCK_PIN_REACH
 
 # scan
 export SCAN_ENABLE_PORT = scan_en_in
@@ -31,9 +27,15 @@ export SCAN_SEGMENTS = $(strip clk {$(foreach chain,0 1 2 3 4 5 6 7,\
   ring_clk {{8 east scan_east_in[8] scan_east_out[8]} {8 west scan_west_in[8] scan_west_out[8]}})
 
 # placement
+export BUFFER_PORTS = 1
+export OUTPUT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export PLACE_DENSITY = 0.70
 
 # equivalence
 export SCAN_OUTPUTS = scan_east_out* scan_west_out*
 export EQUIV_CONSTANTS = scan_en_in: 0
 export EQUIV_CLOCKS = clk ring_clk
+
+# blocks
+export BLOCK_LEF_FILES =
+export BLOCK_LIB_FILES =

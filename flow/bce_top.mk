@@ -1,4 +1,5 @@
 export DESIGN = bce_top
+include flow/geometry.mk
 
 # synthesis
 export SDC_FILE = constraints/bce_top_func.sdc
@@ -7,3 +8,39 @@ export SYNTH_KEEP_MODULES =
 export SYNTH_RESETS = rst_n ring_rst_n
 export SYNTH_EFFORT = medium
 export SYNTH_SLVT_PRICE = 0.2
+
+# blocks: the tile's abstract and slow view from its placed database
+TILE_VIEWS = build/bce_tile/3_place/views
+export BLOCK_LEF_FILES = $(TILE_VIEWS)/bce_tile.lef
+export BLOCK_LIB_FILES = $(TILE_VIEWS)/bce_tile_slow.lib
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CHANNEL_WIDTH = 5.4
+export TILE_INSTANCES = u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
+export INPUT_SRAMS = u_feeder.*
+export OUTPUT_SRAMS = u_output_buffer.*
+export SRAM_SPACING = 1.08
+export MONITOR_SHARE = 0.6667
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FLOORPLAN_TCL = flow/top_floorplan.tcl
+export IO_CONSTRAINTS = flow/top_pins.tcl
+export PDN_TCL = flow/top_pdn.tcl
+LEVEL_FLOORPLAN_SETTINGS = CHANNEL_WIDTH TILE_INSTANCES INPUT_SRAMS OUTPUT_SRAMS SRAM_SPACING MONITOR_SHARE
+
+# scan: each chain ends in a top segment behind tile 0's westbound output
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_SEGMENTS = $(strip clk {$(foreach chain,0 1 2 3 4 5 6 7,\
+  {$(chain) west u_tile_0/scan_west_out[$(chain)] scan_out[$(chain)]})}\
+  ring_clk {{8 west u_tile_0/scan_west_out[8] scan_out[8]}})
+
+# placement
+export BUFFER_PORTS = 1
+export OUTPUT_BUFFER_CELL = BUFx4_ASAP7_75t_L
+export PLACE_DENSITY = 0.60
+
+# equivalence
+export SCAN_OUTPUTS = scan_out*
+export EQUIV_CONSTANTS = scan_en: 0
+export EQUIV_CLOCKS = clk ring_clk

@@ -1,8 +1,8 @@
 read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES)] {
+foreach lef [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES) $::env(BLOCK_LEF_FILES)] {
   read_lef $lef
 }
-foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES) $::env(BLOCK_LIB_FILES)] {
   read_liberty $lib
 }
 

@@ -2,10 +2,37 @@ source flow/load.tcl
 load_design $::env(FLOORPLAN_DIR)/$::env(DESIGN).odb
 set out $::env(PLACE_DIR)
 
+# links between hardened blocks stay plain wires across their channel
+set links 0
+foreach net [[ord::get_db_block] getNets] {
+  set pins [$net getITerms]
+  if {[llength $pins] < 2 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set between_blocks 1
+  foreach pin $pins {
+    if {![[[$pin getInst] getMaster] isBlock]} {
+      set between_blocks 0
+      break
+    }
+  }
+  if {$between_blocks} {
+    set_dont_touch [$net getName]
+    incr links
+  }
+}
+puts "place: $links links between blocks kept as wires"
+
 # first placement only gives the scan flops their places
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 source flow/scan.tcl
 stitch_scan_chains $out/scan_chains.txt
+
+# port buffers, strong on outputs that drive a neighbour across a channel
+if {$::env(BUFFER_PORTS)} {
+  buffer_ports -inputs
+  buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER_CELL)
+}
 
 source_hook place
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

@@ -1,0 +1,110 @@
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
+    set site [$lib findSite $::env(PLACE_SITE)]
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+proc to_sites {length} {
+  return [expr {ceil($length / $::site_width - 1e-6) * $::site_width}]
+}
+
+# macros by query
+set tiles {}
+foreach name $::env(TILE_INSTANCES) {
+  lappend tiles [$block findInst $name]
+}
+set input_srams {}
+set output_srams {}
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master getName] eq "bce_tile"} {
+    continue
+  } elseif {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+    if {[string match $::env(INPUT_SRAMS) [$inst getName]]} {
+      lappend input_srams $inst
+    } elseif {[string match $::env(OUTPUT_SRAMS) [$inst getName]]} {
+      lappend output_srams $inst
+    }
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set input_srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $input_srams]
+set output_srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $output_srams]
+
+# west region from the utilization, then the row of tiles with a channel before each and the
+# east strip for the U-turns
+set die_height $::env(DIE_HEIGHT)
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
+set channel $::env(CHANNEL_WIDTH)
+set west_width [to_sites [expr {($cell_area + $sram_area) * 100.0 / $::env(CORE_UTILIZATION) / $die_height}]]
+set tile_pitch [expr {$tile_width + $channel}]
+set die_width [expr {$west_width + [llength $tiles] * $tile_pitch + $channel}]
+puts [format "top: cells %.1f um2, SRAMs %.1f um2, west region %.3f um, tile pitch %.3f um, die %.3f x %.3f um" \
+  $cell_area $sram_area $west_width $tile_pitch $die_width $die_height]
+
+initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $::env(MAKE_TRACKS)
+
+# SRAM column flush with the west edge, mirrored so that the M4 pins face the logic;
+# input buffers to the north beside the pixel port, output buffers to the south
+set spacing $::env(SRAM_SPACING)
+set y [expr {$die_height - $spacing}]
+foreach inst $input_srams {
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  set y [expr {$y - $height}]
+  place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY -exact
+  $inst setPlacementStatus FIRM
+  set y [expr {$y - $spacing}]
+}
+set y $spacing
+foreach inst $output_srams {
+  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+  place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY -exact
+  $inst setPlacementStatus FIRM
+  set y [expr {$y + $height + $spacing}]
+}
+
+# tiles in one row, tile 0 next to the logic
+set x [expr {$west_width + $channel}]
+foreach inst $tiles {
+  place_macro -macro_name [$inst getName] -location [list $x 0] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $tile_pitch}]
+}
+
+# the tile whose keep-out lies nearest the monitor is closed on the top's layers too
+set monitor_x [expr {$::env(MONITOR_SHARE) * $die_width}]
+set best ""
+foreach inst $tiles {
+  set x0 [expr {double([[$inst getBBox] xMin]) / $dbu + $::env(KEEPOUT_X)}]
+  set distance [expr {abs($x0 + $::env(KEEPOUT_SIZE) / 2.0 - $monitor_x)}]
+  if {$best eq "" || $distance < $best_distance} {
+    set best $inst
+    set best_distance $distance
+    set monitor_box [list $x0 [expr {$die_height - $::env(KEEPOUT_SIZE)}] \
+      [expr {$x0 + $::env(KEEPOUT_SIZE)}] $die_height]
+  }
+}
+foreach layer {M7 M8 M9} {
+  create_obstruction -region $monitor_box -layer $layer
+}
+puts [format "top: monitor keep-out in %s at %s, centre at %.1f%% of the die length" [$best getName] \
+  $monitor_box [expr {100.0 * ([lindex $monitor_box 0] + $::env(KEEPOUT_SIZE) / 2.0) / $die_width}]]
+
+# channels and the east strip hold only clock buffers, ties and taps
+set x $west_width
+for {set index 0} {$index <= [llength $tiles]} {incr index} {
+  create_blockage -soft -region [list $x 0 [expr {$x + $channel}] $die_height]
+  set x [expr {$x + $tile_pitch}]
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
