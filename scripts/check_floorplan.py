@@ -297,33 +297,43 @@ class Design:
     def trace(self, start_port, end_port, through_blocks):
         net = self.layout.pins[start_port]["net"]
         flops = []
-        for _ in range(len(self.layout.components) + 1):
-            connections = self.layout.nets.get(net, [])
-            if ("PIN", end_port) in connections:
+        visited = set()
+        while True:
+            step = self.next_hop(net, end_port, through_blocks, visited)
+            if step == "end":
                 return flops, None
-            step = None
-            for inst, pin in self.loads.get(net, []):
-                if pin == "SI" and self.master(inst).startswith("SDF"):
-                    step = (inst, "QN")
-                    flops.append(inst)
-                    break
-            if step is None:
-                for inst, pin in self.loads.get(net, []):
-                    if inst in through_blocks and pin.startswith(("scan_east_in", "scan_west_in")):
-                        out = pin.replace("_in", "_out")
-                        step = (inst, out)
-                        break
-            if step is None:
-                for inst, pin in self.loads.get(net, []):
-                    if PASS_THROUGH.match(self.master(inst)) and pin == "A":
-                        step = (inst, "Y")
-                        break
             if step is None:
                 return flops, f"stops at net {net} after {len(flops)} flops"
+            inst, pin = step
+            visited.add(inst)
+            if pin == "QN":
+                flops.append(inst)
             net = self.pin_nets.get(step)
             if net is None:
-                return flops, f"{step[0]}/{step[1]} is unconnected"
-        return flops, "loops"
+                return flops, f"{inst}/{pin} is unconnected"
+
+    def next_hop(self, net, end_port, through_blocks, visited):
+        frontier = [net]
+        for _ in range(8):
+            following = []
+            for current in frontier:
+                if ("PIN", end_port) in self.layout.nets.get(current, []):
+                    return "end"
+                for inst, pin in self.loads.get(current, []):
+                    if inst in visited:
+                        continue
+                    if pin == "SI" and self.master(inst).startswith("SDF"):
+                        return inst, "QN"
+                    if inst in through_blocks and pin.startswith(("scan_east_in", "scan_west_in")):
+                        return inst, pin.replace("_in", "_out")
+                    if pin == "A" and PASS_THROUGH.match(self.master(inst)):
+                        output = self.pin_nets.get((inst, "Y"))
+                        if output:
+                            following.append(output)
+            frontier = following
+            if not frontier:
+                return None
+        return None
 
 
 def check_settings(report, level, settings):
@@ -406,7 +416,8 @@ def check_tile(report, lef, layout, settings, netlist):
 
     # utilization
     synthesized = netlist_area(lef, netlist)
-    free = core_area - KEEPOUT_UM * KEEPOUT_UM
+    reserved = max(0.0, min(keepout[2], core[2]) - max(keepout[0], core[0])) * max(0.0, min(keepout[3], core[3]) - max(keepout[1], core[1]))
+    free = core_area - reserved
     sized = 100.0 * synthesized / free
     report.item("utilization", abs(sized - TILE_UTILIZATION) <= UTILIZATION_TOLERANCE,
                 f"synthesized cells {synthesized:.1f} um2 over core {core_area:.1f} less keep-out: {sized:.1f}%, target {TILE_UTILIZATION:g}%")
@@ -453,6 +464,7 @@ def check_tile(report, lef, layout, settings, netlist):
     # scan chains
     design = Design(lef, layout)
     problems = []
+    chained = set()
     for chain in range(CHAINS):
         clock = "ring_clk" if chain == RING_CHAIN else "clk"
         for start, end in ((f"scan_east_in[{chain}]", f"scan_east_out[{chain}]"), (f"scan_west_in[{chain}]", f"scan_west_out[{chain}]")):
@@ -463,10 +475,15 @@ def check_tile(report, lef, layout, settings, netlist):
             if error or not flops:
                 problems.append(f"{start}: {error or 'no flops'}")
                 continue
+            chained.update(flops)
             foreign = [flop for flop in flops if design.clock_root(flop) != clock]
             if foreign:
                 problems.append(f"{start}: {len(foreign)} flops not on {clock}, such as {foreign[0]}")
     report.item("scan_chains", not problems, f"{CHAINS} chains east and west, problems {problems[:3] or 'none'}")
+    flops = {name for name, component in layout.components.items()
+             if lef.macros[component["master"]]["pins"].get("CLK") and not component["master"].startswith("ICG")}
+    unchained = sorted(flops - chained)
+    report.item("full_scan", not unchained, f"{len(chained)} of {len(flops)} flops on the chains, such as missing {unchained[:3]}")
 
 
 def netlist_area(lef, netlist):

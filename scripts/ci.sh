@@ -3,26 +3,28 @@ set -u
 cd "$(dirname "$0")/.."
 
 logs=build/ci
+rm -rf "$logs"
 mkdir -p "$logs"
-passed=0
-failed=0
 
 step() {
   local name=$1
   shift
   local started=$SECONDS
   if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - started)) s)"
+    echo "PASS  $name ($((SECONDS - started)) s)" > "$logs/$name.result"
   else
-    failed=$((failed + 1))
-    echo "FAIL  $name ($((SECONDS - started)) s), see $logs/$name.log"
-    tail -n 5 "$logs/$name.log" | sed 's/^/      /'
+    {
+      echo "FAIL  $name ($((SECONDS - started)) s), see $logs/$name.log"
+      tail -n 5 "$logs/$name.log" | sed 's/^/      /'
+    } > "$logs/$name.result"
   fi
+  cat "$logs/$name.result"
 }
 
-step tile_function signoff run signoff/bce_tile.toml --only lock,design,bench -j 4 --out build/signoff-ci/bce_tile
-step top_function signoff run signoff/bce_top.toml --only lock,design,bench -j 4 --out build/signoff-ci/bce_top
+# the bench builds take most of the time, so they run beside the flow
+step tile_function signoff run signoff/bce_tile.toml --only lock,design,bench -j 2 --out build/signoff-ci/bce_tile &
+step top_function signoff run signoff/bce_top.toml --only lock,design,bench -j 2 --out build/signoff-ci/bce_top &
+
 step model python3 -m pytest -q model/test_model.py
 
 step tile_place make place LEVEL=bce_tile THREADS=4
@@ -33,5 +35,17 @@ step tile_floorplan python3 scripts/check_floorplan.py bce_tile
 step top_synth make synth LEVEL=bce_top THREADS=4
 step top_early signoff run signoff/bce_top.toml --early build/bce_top/1_synth/bce_top.v -j 4 --out build/signoff-ci/bce_top.early
 
+wait
+
+names="tile_function top_function model tile_place tile_equivalence tile_early tile_floorplan top_synth top_early"
+passed=0
+failed=0
+for name in $names; do
+  if grep -q '^PASS' "$logs/$name.result" 2>/dev/null; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

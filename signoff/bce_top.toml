@@ -31,19 +31,19 @@ reason = "asynchronous resets from outside, each taken in by a two-flop synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_top.u_segment.stable"]
+from = ["u_ring.u_segment.stable"]
 reason = "the top segment's stable flag, taken into clk by the config stage's two flops"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_top.u_segment.shadow"]
-to = ["u_config_stage.staged"]
+from = ["u_ring.u_segment.shadow"]
+to = ["u_config.staged"]
 reason = "the staged copy loads the shadow registers only while the synchronized stable flag is high"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_top.update_toggle"]
-reason = "the update return toggles one ring_clk bit, and clk requests an epoch flip on each change"
+from = ["u_ring.update_toggle", "u_ring.configured"]
+reason = "the update return toggles one ring_clk bit and the first return sets configured, each taken into clk by two flops"
 
 [[inserted]]
 hold = { scan_en = 0 }
