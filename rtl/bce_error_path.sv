@@ -56,9 +56,13 @@ module bce_error_path
   logic [LANES-1:0]            stage_region [8];
   logic [LANES-1:0]            stage_anchor [6];
   logic [LANES-1:0][2:0]       stage_index [6:10];
+  logic [LANES-1:0]            region_now;
+  logic [LANES-1:0]            anchor_now;
+  logic [LANES-1:0][2:0]       index_now;
 
   logic [LANES-1:0][TEXEL_W-1:0]            fetched;
   logic [LANES-1:0][2:0][VALUE_W-1:0]       mapped;
+  logic [LANES-1:0][2:0][VALUE_W-1:0]       offset_now;
   logic [LANES-1:0][2:0][VALUE_W-1:0]       offset [2:7];
   logic [LANES-1:0][2:0][26:0]              product_low;
   logic [LANES-1:0][2:0][24:0]              product_high;
@@ -139,13 +143,14 @@ module bce_error_path
 
     assign texel = 4'(LANES * pass_slot + lane);
 
-    always_ff @(posedge clk) begin
-      stage_region[0][lane] <= masks[part][texel];
-      stage_anchor[0][lane] <= (texel == 4'd0) || (texel == anchors[part]);
-    end
+    assign region_now[lane] = masks[part][texel];
+    assign anchor_now[lane] = (texel == 4'd0) || (texel == anchors[part]);
   end
 
   always_ff @(posedge clk) begin
+    stage_region[0] <= region_now;
+    stage_anchor[0] <= anchor_now;
+    stage_index[6] <= index_now;
     for (int stage = 1; stage < 8; stage++) begin
       stage_region[stage] <= stage_region[stage-1];
     end
@@ -193,9 +198,7 @@ module bce_error_path
       end
 
       // stage 2: offset from endpoint A
-      always_ff @(posedge clk) begin
-        offset[2][lane][channel] <= mapped[lane][channel] - unq_a[buffer2][region2][channel];
-      end
+      assign offset_now[lane][channel] = mapped[lane][channel] - unq_a[buffer2][region2][channel];
 
       // stage 3: partial products of the projection
       always_ff @(posedge clk) begin
@@ -259,9 +262,7 @@ module bce_error_path
       end
     end
 
-    always_ff @(posedge clk) begin
-      stage_index[6][lane] <= rounded;
-    end
+    assign index_now[lane] = rounded;
 
     for (genvar channel = 0; channel < 3; channel++) begin : g_error
       // stage 7: palette step, P_k - A' = (w_k d + 32) >> 6
@@ -288,6 +289,7 @@ module bce_error_path
 
   // v travels beside the index to the palette step
   always_ff @(posedge clk) begin
+    offset[2] <= offset_now;
     for (int stage = 3; stage <= 7; stage++) begin
       offset[stage] <= offset[stage-1];
     end
