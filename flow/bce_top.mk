@@ -37,6 +37,7 @@ export SCAN_SEGMENTS = $(strip clk {$(foreach chain,0 1 2 3 4 5 6 7,\
 
 # placement
 export BUFFER_PORTS = 1
+export INPUT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export OUTPUT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export PLACE_DENSITY = 0.60
 

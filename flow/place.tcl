@@ -30,7 +30,7 @@ stitch_scan_chains $out/scan_chains.txt
 
 # port buffers, strong on outputs that drive a neighbour across a channel
 if {$::env(BUFFER_PORTS)} {
-  buffer_ports -inputs
+  buffer_ports -inputs -buffer_cell $::env(INPUT_BUFFER_CELL)
   buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER_CELL)
 }
 
@@ -51,6 +51,23 @@ report_checks -path_delay max -group_path_count 20 -format end >> $out/timing.rp
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 check_setup -verbose > $out/check_setup.rpt
+
+# threshold mix of the placed cells
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || $master eq $::env(TAP_CELL_NAME)} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL $master]} {
+    incr slvt
+  }
+}
+set report [open $out/vt.rpt w]
+puts $report [format "cells %d slvt %d share %.4f limit %.2f" $cells $slvt [expr {double($slvt) / $cells}] $::env(SLVT_MAX_SHARE)]
+close $report
 
 write_db $out/$::env(DESIGN).odb
 write_def $out/$::env(DESIGN).def
