@@ -1,0 +1,1077 @@
+`timescale 1ns / 1ps
+
+module bce_tb;
+
+  localparam int TILES = 24;
+  localparam int CONFIGS = 6;
+  localparam int BLOCKS = 16;
+  localparam int PIXELS = 256;
+  localparam int RING_BITS = 224;
+  localparam logic [15:0] TOP_DEFAULT = 16'b0001_0001_0001_1111;
+  localparam logic [25:0] TILE_DEFAULT = 26'b0001_0001_0001_1111111111_1111;
+
+  // ring timing, in ring_clk cycles
+  localparam int SDO_DELAY = 22;
+  localparam int UPDATE_SPACING = 64;
+  localparam int STAGED_DELAY = 20;
+  localparam int AUTO_STAGED_DELAY = 24;
+  localparam int AUTO_RETURN_MIN = 16;
+  localparam int RING_RESET_SWEEP = 27;
+
+  // resets
+  localparam int CLK_RESET_CYCLES = 64;
+  localparam int RING_RESET_CYCLES = 16;
+  localparam int RESET_ENTRY_CYCLES = 3;
+
+  localparam real RING_PERIOD = 5.0;
+  localparam real RING_PHASE = 1.37;
+  localparam real NEVER = 1.0e30;
+  localparam int STUCK_CYCLES = 3000;
+
+  typedef int tile_list_t[$];
+
+  typedef struct packed {
+    int tile;
+    int block;
+    logic [39:0] address;
+    int floor;
+  } expected_block_t;
+
+  typedef struct packed {
+    longint due;
+    logic value;
+  } sdo_check_t;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic pix_valid = 1'b0;
+  logic pix_ready;
+  logic [63:0] pix_data = '0;
+  logic [39:0] pix_addr = '0;
+  logic pix_signed = 1'b0;
+  logic blk_valid;
+  logic blk_ready = 1'b0;
+  logic [127:0] blk_data;
+  logic [39:0] blk_addr;
+  logic ring_sdi = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_update = 1'b0;
+  logic ring_sdo;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  bce_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .pix_data(pix_data),
+    .pix_addr(pix_addr),
+    .pix_signed(pix_signed),
+    .blk_valid(blk_valid),
+    .blk_ready(blk_ready),
+    .blk_data(blk_data),
+    .blk_addr(blk_addr),
+    .ring_sdi(ring_sdi),
+    .ring_shift(ring_shift),
+    .ring_update(ring_update),
+    .ring_sdo(ring_sdo),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  bce_port_checker #(
+    .RESET_ENTRY_CYCLES(RESET_ENTRY_CYCLES)
+  ) port_checker (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pix_ready(pix_ready),
+    .blk_valid(blk_valid),
+    .blk_ready(blk_ready),
+    .blk_data(blk_data),
+    .blk_addr(blk_addr)
+  );
+
+  // test cases
+  logic [63:0] pixels [TILES * PIXELS];
+  logic [40:0] tile_info [TILES];
+  logic [RING_BITS-1:0] configs [CONFIGS];
+  logic [127:0] expected [TILES * CONFIGS * BLOCKS];
+
+  // bookkeeping
+  string test_name = "workload";
+  int failures = 0;
+  bit finished = 1'b0;
+  bit stuck = 1'b0;
+  longint clk_cycle = 0;
+  longint ring_cycle = 0;
+  int clk_reset_age = 0;
+  int blocks_checked = 0;
+  int tiles_accepted = 0;
+  int tiles_sent = 0;
+  int ring_bits_checked = 0;
+  int config_changes = 0;
+  int blocks_by_config [CONFIGS];
+  longint block_cycles [$];
+
+  // configuration stages: one entry a ring_update or ring reset, in order
+  int stage_config [$];
+  real stage_settle [$];
+  real stage_staged [$];
+  int stage_pointer = 0;
+  int stage_floor = 0;
+  int default_stage = 0;
+
+  expected_block_t scoreboard [$];
+
+  // run-time loop bounds keep the simulator from unrolling the searches over the test cases
+  int tile_count = TILES;
+  int block_count = BLOCKS;
+  int config_count = CONFIGS;
+
+  // pixel and block port agents
+  int pixel_queue [$];
+  int feed_list [$];
+  int feed_position = 0;
+  bit feeding = 1'b0;
+  int current_tile = -1;
+  int pixel_index = 0;
+  int pix_valid_percent = 100;
+  int pix_stall_cycles = 0;
+  bit blk_ready_hold = 1'b0;
+  bit blk_ready_random = 1'b0;
+  bit ready_state = 1'b1;
+  int ready_run = 0;
+  int idle_cycles = 0;
+
+  // ring agent
+  logic [RING_BITS-1:0] ring_model = '0;
+  sdo_check_t sdo_checks [$];
+  bit ring_in_reset = 1'b1;
+  longint ring_release_cycle = 0;
+  longint last_update_cycle = -1000;
+  longint update_cycle = 0;
+  real ring_release_time = 0.0;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 10) begin
+      $display("BENCH FAIL %s (%0.3f ns)", message, $realtime);
+    end
+  endfunction
+
+  function automatic logic [RING_BITS-1:0] default_ring();
+    logic [RING_BITS-1:0] vector;
+    vector[15:0] = TOP_DEFAULT;
+    for (int k = 0; k < 8; k++) begin
+      vector[16 + 26 * k +: 26] = TILE_DEFAULT;
+    end
+    return vector;
+  endfunction
+
+  function automatic logic [127:0] expected_block(int tile, int config_index, int block);
+    return expected[(tile * CONFIGS + config_index) * BLOCKS + block];
+  endfunction
+
+  // test case files
+
+  function automatic int count_data_lines(string path);
+    int file;
+    int count;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      return -1;
+    end
+    count = 0;
+    while ($fgets(line, file) != 0) begin
+      int position;
+      position = 0;
+      while (position < line.len() && (line.getc(position) == " " || line.getc(position) == "\t")) begin
+        position++;
+      end
+      if (position < line.len() && line.getc(position) != "/" && line.getc(position) != "\n"
+          && line.getc(position) != "\r") begin
+        count++;
+      end
+    end
+    $fclose(file);
+    return count;
+  endfunction
+
+  function automatic bit case_file_ok(string path, int lines);
+    int count;
+    count = count_data_lines(path);
+    if (count < 0) begin
+      fail($sformatf("%s cannot be read", path));
+      return 1'b0;
+    end
+    if (count != lines) begin
+      fail($sformatf("%s has %0d data lines, %0d expected", path, count, lines));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_cases();
+    bit ok;
+    ok = case_file_ok("tests/cases/pixels.hex", TILES * PIXELS);
+    ok &= case_file_ok("tests/cases/tiles.hex", TILES);
+    ok &= case_file_ok("tests/cases/configs.hex", CONFIGS);
+    ok &= case_file_ok("tests/cases/expected.hex", TILES * CONFIGS * BLOCKS);
+    if (!ok) begin
+      return 1'b0;
+    end
+    $readmemh("tests/cases/pixels.hex", pixels);
+    $readmemh("tests/cases/tiles.hex", tile_info);
+    $readmemh("tests/cases/configs.hex", configs);
+    $readmemh("tests/cases/expected.hex", expected);
+    if (configs[0] !== default_ring()) begin
+      fail("configuration 0 of tests/cases/configs.hex is not the default configuration");
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // tile choice
+
+  function automatic int block_differences(int tile, int config_a, int config_b);
+    int count;
+    count = 0;
+    for (int b = 0; b < block_count; b++) begin
+      if (expected_block(tile, config_a, b) !== expected_block(tile, config_b, b)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // tiles ordered by how many blocks tell the configurations apart, most first
+  function automatic tile_list_t rank_tiles(int config_a, int config_b);
+    tile_list_t ranked;
+    int score [TILES];
+    bit taken [TILES];
+    for (int n = 0; n < tile_count; n++) begin
+      score[n] = config_b < 0 ? 0 : block_differences(n, config_a, config_b);
+      if (config_b < 0) begin
+        for (int k = 1; k < config_count; k++) begin
+          score[n] += block_differences(n, 0, k);
+        end
+      end
+      taken[n] = 1'b0;
+    end
+    for (int i = 0; i < tile_count; i++) begin
+      int best;
+      best = -1;
+      for (int n = 0; n < tile_count; n++) begin
+        if (!taken[n] && (best < 0 || score[n] > score[best])) begin
+          best = n;
+        end
+      end
+      taken[best] = 1'b1;
+      ranked.push_back(best);
+    end
+    return ranked;
+  endfunction
+
+  function automatic tile_list_t alternate_signed(tile_list_t tiles);
+    tile_list_t ordered;
+    tile_list_t rest;
+    bit last_signed;
+    rest = tiles;
+    last_signed = 1'b1;
+    while (rest.size() > 0) begin
+      int pick;
+      pick = 0;
+      for (int i = 0; i < rest.size(); i++) begin
+        if (tile_info[rest[i]][40] != last_signed) begin
+          pick = i;
+          break;
+        end
+      end
+      ordered.push_back(rest[pick]);
+      last_signed = tile_info[rest[pick]][40];
+      rest.delete(pick);
+    end
+    return ordered;
+  endfunction
+
+  // configuration stages
+
+  function automatic void add_stage(int config_index);
+    stage_config.push_back(config_index);
+    stage_settle.push_back($realtime + UPDATE_SPACING * RING_PERIOD);
+    stage_staged.push_back($realtime + STAGED_DELAY * RING_PERIOD);
+  endfunction
+
+  function automatic int settled_stage();
+    int stage;
+    stage = stage_floor;
+    for (int j = 0; j < stage_settle.size(); j++) begin
+      if (stage_settle[j] <= $realtime && j > stage) begin
+        stage = j;
+      end
+    end
+    return stage;
+  endfunction
+
+  // an update that a ring reset overtakes may never land, so it no longer binds later blocks
+  function automatic void ring_reset_entered();
+    for (int j = 0; j < stage_config.size(); j++) begin
+      if (stage_settle[j] > $realtime) begin
+        stage_settle[j] = NEVER;
+      end
+      if (stage_staged[j] > $realtime) begin
+        stage_staged[j] = NEVER;
+      end
+    end
+    stage_config.push_back(0);
+    stage_settle.push_back(NEVER);
+    stage_staged.push_back(NEVER);
+    default_stage = stage_config.size() - 1;
+  endfunction
+
+  function automatic void ring_reset_released();
+    ring_release_time = $realtime;
+    stage_settle[default_stage] = $realtime + UPDATE_SPACING * RING_PERIOD;
+    stage_staged[default_stage] = $realtime + AUTO_STAGED_DELAY * RING_PERIOD;
+  endfunction
+
+  // the active copies reload from the staged copies as a clk reset ends
+  function automatic void clk_reset_released();
+    for (int j = 0; j < stage_staged.size(); j++) begin
+      if (stage_staged[j] <= $realtime && j > stage_floor) begin
+        stage_floor = j;
+      end
+    end
+  endfunction
+
+  // scoreboard
+
+  function automatic void accept_tile(int tile);
+    expected_block_t entry;
+    int floor;
+    floor = settled_stage();
+    for (int b = 0; b < block_count; b++) begin
+      entry.tile = tile;
+      entry.block = b;
+      entry.address = tile_info[tile][39:0] + 40'(16 * b);
+      entry.floor = floor;
+      scoreboard.push_back(entry);
+    end
+    tiles_accepted++;
+  endfunction
+
+  function automatic string allowed_configs(int lowest);
+    string text;
+    text = "";
+    for (int j = lowest; j < stage_config.size(); j++) begin
+      text = {text, $sformatf(" %0d", stage_config[j])};
+    end
+    return text;
+  endfunction
+
+  function automatic void check_block(logic [127:0] data, logic [39:0] address);
+    expected_block_t entry;
+    int lowest;
+    int found;
+    if (scoreboard.size() == 0) begin
+      fail($sformatf("block %h at address %h with none outstanding", data, address));
+      return;
+    end
+    entry = scoreboard.pop_front();
+    blocks_checked++;
+    if (address !== entry.address) begin
+      fail($sformatf("tile %0d block %0d: address expected %h got %h", entry.tile, entry.block,
+                     entry.address, address));
+    end
+    lowest = stage_pointer > entry.floor ? stage_pointer : entry.floor;
+    found = -1;
+    for (int j = lowest; j < stage_config.size() && found < 0; j++) begin
+      if (data === expected_block(entry.tile, stage_config[j], entry.block)) begin
+        found = j;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("tile %0d block %0d configuration %0d (allowed:%s): expected %h got %h",
+                     entry.tile, entry.block, stage_config[lowest], allowed_configs(lowest),
+                     expected_block(entry.tile, stage_config[lowest], entry.block), data));
+      return;
+    end
+    if (stage_config[found] != stage_config[stage_pointer]) begin
+      config_changes++;
+    end
+    stage_pointer = found;
+    blocks_by_config[stage_config[found]]++;
+  endfunction
+
+  // clocks
+
+  real period_ns = 0.909;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(RING_PHASE);
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_cycle++;
+    clk_reset_age = rst_n ? 0 : clk_reset_age + 1;
+  end
+
+  // pixel port
+
+  function automatic void drive_pixels();
+    bit present;
+    if (current_tile < 0 && pixel_queue.size() == 0 && feeding && feed_list.size() > 0) begin
+      pixel_queue.push_back(feed_list[feed_position % feed_list.size()]);
+      feed_position++;
+    end
+    if (current_tile < 0 && pixel_queue.size() > 0) begin
+      current_tile = pixel_queue.pop_front();
+      pixel_index = 0;
+    end
+    if (!rst_n) begin
+      pixel_index = 0;
+    end
+
+    // pixel 0 stays on the port through a clk reset, so the first cycle after it has an access
+    present = current_tile >= 0 && (!rst_n || $urandom_range(99) < pix_valid_percent);
+    pix_valid = present;
+    {pix_signed, pix_addr} = 41'({$urandom, $urandom});
+    if (present) begin
+      pix_data = pixels[current_tile * PIXELS + pixel_index];
+      if (pixel_index == 0) begin
+        {pix_signed, pix_addr} = tile_info[current_tile];
+      end
+    end else begin
+      pix_data = {$urandom, $urandom};
+    end
+
+    if (present && rst_n && pix_ready === 1'b0) begin
+      pix_stall_cycles++;
+    end else begin
+      pix_stall_cycles = 0;
+    end
+    if (present && rst_n && pix_ready === 1'b1) begin
+      if (pixel_index == 0) begin
+        accept_tile(current_tile);
+      end
+      pixel_index++;
+      if (pixel_index == PIXELS) begin
+        current_tile = -1;
+        tiles_sent++;
+      end
+    end
+  endfunction
+
+  // block port
+
+  function automatic void drive_blocks();
+    bit ready;
+    bit taken;
+    if (!rst_n && clk_reset_age >= RESET_ENTRY_CYCLES) begin
+      scoreboard.delete();
+    end
+
+    if (blk_ready_hold) begin
+      ready = 1'b0;
+    end else if (blk_ready_random) begin
+      if (ready_run == 0) begin
+        ready_state = !ready_state;
+        if (!ready_state && $urandom_range(7) == 0) begin
+          ready_run = $urandom_range(320, 200);
+        end else begin
+          ready_run = $urandom_range(40, 1);
+        end
+      end
+      ready_run--;
+      ready = ready_state;
+    end else begin
+      ready = 1'b1;
+    end
+    blk_ready = ready;
+
+    taken = ready && blk_valid === 1'b1 && (rst_n || clk_reset_age < RESET_ENTRY_CYCLES);
+    if (taken) begin
+      check_block(blk_data, blk_addr);
+      block_cycles.push_back(clk_cycle);
+    end
+
+    if (taken || scoreboard.size() == 0 || blk_ready_hold) begin
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+      if (idle_cycles == STUCK_CYCLES) begin
+        fail($sformatf("no block for %0d cycles with %0d outstanding", STUCK_CYCLES, scoreboard.size()));
+        stuck = 1'b1;
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    drive_pixels();
+    drive_blocks();
+  end
+
+  // ring port
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_model = default_ring();
+      sdo_checks.delete();
+      ring_in_reset = 1'b1;
+    end else begin
+      if (ring_in_reset) begin
+        ring_release_cycle = ring_cycle;
+        ring_in_reset = 1'b0;
+      end
+      if (ring_update) begin
+        if (ring_shift) begin
+          fail("bench drove ring_shift with ring_update");
+        end
+        if (ring_cycle - last_update_cycle < 64'(UPDATE_SPACING) || ring_cycle - ring_release_cycle < 64'(UPDATE_SPACING)) begin
+          fail("bench drove ring_update too soon");
+        end
+        last_update_cycle = ring_cycle;
+      end
+      if (ring_shift) begin
+        if (ring_cycle - last_update_cycle <= 2) begin
+          fail("bench drove ring_shift within two cycles of ring_update");
+        end
+        sdo_checks.push_back(sdo_check_t'{due: ring_cycle + 64'(SDO_DELAY), value: ring_model[RING_BITS-1]});
+        ring_model = {ring_model[RING_BITS-2:0], ring_sdi};
+      end
+    end
+    ring_cycle++;
+  end
+
+  always @(negedge ring_clk) begin
+    while (sdo_checks.size() > 0 && sdo_checks[0].due <= ring_cycle) begin
+      sdo_check_t check;
+      check = sdo_checks.pop_front();
+      ring_bits_checked++;
+      if (ring_sdo !== check.value) begin
+        fail($sformatf("ring_sdo in ring cycle %0d: expected %b got %b", ring_cycle, check.value, ring_sdo));
+      end
+    end
+  end
+
+  // protocol actions
+
+  task automatic send_tile(int tile);
+    pixel_queue.push_back(tile);
+  endtask
+
+  task automatic send_tiles(tile_list_t tiles, int count);
+    for (int i = 0; i < count; i++) begin
+      send_tile(tiles[i % tiles.size()]);
+    end
+  endtask
+
+  task automatic ring_drive(bit shift, bit data, bit update);
+    @(negedge ring_clk);
+    ring_shift = shift;
+    ring_sdi = data;
+    ring_update = update;
+  endtask
+
+  task automatic ring_idle(int cycles);
+    repeat (cycles) begin
+      ring_drive(1'b0, 1'($urandom), 1'b0);
+    end
+  endtask
+
+  task automatic shift_bits(logic [RING_BITS-1:0] vector, int first, int count);
+    for (int i = first; i > first - count; i--) begin
+      ring_drive(1'b1, vector[i], 1'b0);
+    end
+  endtask
+
+  task automatic shift_config(logic [RING_BITS-1:0] vector);
+    shift_bits(vector, RING_BITS - 1, RING_BITS);
+    ring_idle(1);
+  endtask
+
+  // an update presented while ring_rst_n is low is ignored
+  task automatic pulse_update(int config_index);
+    ring_drive(1'b0, 1'b0, 1'b1);
+    update_cycle = ring_cycle;
+    if (config_index >= 0 && ring_rst_n) begin
+      add_stage(config_index);
+    end
+    ring_idle(2);
+  endtask
+
+  // shifting the model's own contents leaves the ring as it was
+  task automatic read_back();
+    ring_idle(1);
+    shift_config(ring_model);
+    while (sdo_checks.size() > 0) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic clk_reset(int cycles);
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    repeat (cycles) begin
+      @(posedge clk);
+    end
+    #0.1;
+    rst_n = 1'b1;
+    clk_reset_released();
+  endtask
+
+  task automatic ring_reset_at(longint start_cycle, int cycles);
+    wait (ring_cycle >= start_cycle);
+    #0.1;
+    ring_rst_n = 1'b0;
+    ring_reset_entered();
+    repeat (cycles) begin
+      @(posedge ring_clk);
+    end
+    #0.1;
+    ring_rst_n = 1'b1;
+    ring_reset_released();
+  endtask
+
+  // pix_ready must wait for the automatic update's flip after a clk reset that ends inside a ring reset
+  task automatic watch_pixel_port_opening();
+    forever begin
+      @(negedge clk);
+      if (pix_ready === 1'b1) begin
+        if (ring_rst_n !== 1'b1 || $realtime < ring_release_time + AUTO_RETURN_MIN * RING_PERIOD) begin
+          fail("pix_ready rose before the automatic update could return");
+        end else begin
+          $display("pixel port opened %0.1f ns after the ring reset ended", $realtime - ring_release_time);
+        end
+        break;
+      end
+      if (ring_rst_n === 1'b1 && $realtime > ring_release_time + UPDATE_SPACING * RING_PERIOD + 16 * period_ns) begin
+        fail("pix_ready still low 64 ring cycles after the ring reset ended");
+        break;
+      end
+    end
+  endtask
+
+  // both resets fall at once, away from either clock's edges
+  task automatic both_resets(int ring_cycles);
+    real phase;
+    do begin
+      @(posedge clk);
+      #0.1;
+      phase = $realtime - RING_PHASE;
+      phase = phase - $floor(phase / (RING_PERIOD / 2.0)) * (RING_PERIOD / 2.0);
+    end while (phase < 0.1 || phase > RING_PERIOD / 2.0 - 0.1);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_reset_entered();
+    fork
+      begin
+        repeat (CLK_RESET_CYCLES) begin
+          @(posedge clk);
+        end
+        #0.1;
+        rst_n = 1'b1;
+        clk_reset_released();
+        stage_floor = default_stage;
+        watch_pixel_port_opening();
+      end
+      begin
+        repeat (ring_cycles) begin
+          @(posedge ring_clk);
+        end
+        #0.1;
+        ring_rst_n = 1'b1;
+        ring_reset_released();
+      end
+    join
+  endtask
+
+  // waits
+
+  task automatic wait_clk(int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_tiles_accepted(int count);
+    int target;
+    target = tiles_accepted + count;
+    while (tiles_accepted < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_blocks(int count);
+    int target;
+    target = blocks_checked + count;
+    while (blocks_checked < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_drained();
+    while (pixel_queue.size() > 0 || current_tile >= 0 || scoreboard.size() > 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // start of every run: the ring leaves reset first, and rst_n follows once the automatic update is back
+  task automatic start_up();
+    stage_config.push_back(0);
+    stage_settle.push_back(0.0);
+    stage_staged.push_back(0.0);
+    repeat (RING_RESET_CYCLES) begin
+      @(posedge ring_clk);
+    end
+    #0.1;
+    ring_rst_n = 1'b1;
+    ring_release_time = $realtime;
+    repeat (UPDATE_SPACING) begin
+      @(posedge ring_clk);
+    end
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+  endtask
+
+  // random start: both resets from time 0 at their minimum lengths, so rst_n ends first
+  task automatic start_up_together();
+    stage_config.push_back(0);
+    stage_settle.push_back(NEVER);
+    stage_staged.push_back(NEVER);
+    fork
+      begin
+        repeat (CLK_RESET_CYCLES) begin
+          @(posedge clk);
+        end
+        #0.1;
+        rst_n = 1'b1;
+        watch_pixel_port_opening();
+      end
+      begin
+        repeat (RING_RESET_CYCLES) begin
+          @(posedge ring_clk);
+        end
+        #0.1;
+        ring_rst_n = 1'b1;
+        ring_reset_released();
+      end
+    join
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int first;
+    real interval;
+    for (int n = 0; n < tile_count; n++) begin
+      send_tile(n);
+    end
+    wait_drained();
+
+    // steady state: the first two tiles fill the pipeline
+    first = 2 * BLOCKS;
+    interval = real'(block_cycles[block_cycles.size() - 1] - block_cycles[first])
+               / real'(block_cycles.size() - 1 - first);
+    if (interval == $floor(interval)) begin
+      $display("FIGURE block_interval_cycles %0d", int'(interval));
+    end else begin
+      $display("FIGURE block_interval_cycles %0.2f", interval);
+    end
+    $display("FIGURE texels_per_cycle %0d", bce_pkg::TEXELS_PER_CYCLE);
+    if (interval > real'(bce_pkg::BLOCK_INTERVAL) + 0.005) begin
+      fail($sformatf("sustained block interval %0.2f cycles, %0d required", interval, bce_pkg::BLOCK_INTERVAL));
+    end
+  endtask
+
+  task automatic run_stalls();
+    tile_list_t tiles;
+    int released;
+    longint hold_cycle;
+    tiles = rank_tiles(0, -1);
+
+    // random stalls on both ports
+    pix_valid_percent = 70;
+    blk_ready_random = 1'b1;
+    send_tiles(tiles, 4);
+    wait_drained();
+
+    // hold blk_ready until the output buffer is full and the pixel port backs up
+    pix_valid_percent = 100;
+    blk_ready_random = 1'b0;
+    blk_ready_hold = 1'b1;
+    hold_cycle = clk_cycle;
+    for (int i = 4; i < 16; i++) begin
+      send_tile(tiles[i % TILES]);
+    end
+    fork
+      begin : fill
+        while (pix_stall_cycles < 4 * BLOCKS * bce_pkg::BLOCK_INTERVAL) begin
+          @(negedge clk);
+        end
+      end
+      begin : limit
+        wait_clk(400 * bce_pkg::BLOCK_INTERVAL);
+      end
+    join_any
+    if (pix_stall_cycles < 4 * BLOCKS * bce_pkg::BLOCK_INTERVAL) begin
+      fail("pixel port kept accepting tiles while blk_ready was held low");
+    end
+    released = blocks_checked;
+    $display("blk_ready held low for %0d cycles", clk_cycle - hold_cycle);
+    blk_ready_hold = 1'b0;
+    wait_clk(300);
+    $display("%0d blocks left in the 300 cycles after blk_ready rose", blocks_checked - released);
+
+    pix_valid_percent = 70;
+    blk_ready_random = 1'b1;
+    send_tiles(tiles, 4);
+    wait_drained();
+  endtask
+
+  task automatic run_configs();
+    int previous;
+    tile_list_t tiles;
+    previous = 0;
+    for (int k = 1; k < config_count; k++) begin
+      shift_config(configs[k]);
+      wait_drained();
+      pulse_update(k);
+      ring_idle(UPDATE_SPACING);
+      tiles = rank_tiles(previous, k);
+      send_tiles(tiles, 3);
+      previous = k;
+    end
+    read_back();
+    wait_drained();
+  endtask
+
+  task automatic run_update_traffic();
+    int order [3] = '{1, 0, 1};
+    feed_list = alternate_signed(rank_tiles(0, 1));
+    feeding = 1'b1;
+    wait_tiles_accepted(2);
+    foreach (order[i]) begin
+      ring_idle($urandom_range(40));
+      shift_config(configs[order[i]]);
+      pulse_update(order[i]);
+    end
+    ring_idle(UPDATE_SPACING);
+    wait_tiles_accepted(2);
+    feeding = 1'b0;
+    wait_drained();
+  endtask
+
+  // the first update carries a ring still 61 shifts short of the target, so no block may ever show it
+  task automatic run_update_stalled();
+    int target;
+    tile_list_t tiles;
+    target = 2;
+    tiles = rank_tiles(0, target);
+    blk_ready_hold = 1'b1;
+    send_tiles(tiles, 14);
+    shift_bits(configs[target], RING_BITS - 1, RING_BITS - (UPDATE_SPACING - 3));
+    ring_idle(1);
+    while (pix_stall_cycles < 4 * BLOCKS * bce_pkg::BLOCK_INTERVAL) begin
+      @(negedge clk);
+    end
+    pulse_update(-1);
+    shift_bits(configs[target], UPDATE_SPACING - 4, UPDATE_SPACING - 3);
+    pulse_update(target);
+    ring_idle(UPDATE_SPACING);
+    blk_ready_hold = 1'b0;
+    send_tiles(tiles, 2);
+    wait_drained();
+  endtask
+
+  task automatic run_clk_reset();
+    int sent;
+    feed_list = rank_tiles(0, 1);
+    feeding = 1'b1;
+    shift_config(configs[1]);
+    pulse_update(1);
+    ring_idle(UPDATE_SPACING);
+    wait_tiles_accepted(1);
+    wait_blocks(BLOCKS);
+
+    // part of a tile received, blocks in flight
+    while (pixel_index < 100) begin
+      @(negedge clk);
+    end
+    clk_reset(CLK_RESET_CYCLES);
+    wait_blocks(2 * BLOCKS);
+
+    // output buffer holding blocks
+    blk_ready_hold = 1'b1;
+    wait_clk(24 * bce_pkg::BLOCK_INTERVAL);
+    clk_reset(CLK_RESET_CYCLES);
+    blk_ready_hold = 1'b0;
+    wait_blocks(2 * BLOCKS);
+
+    // a tile just complete in its input buffer
+    sent = tiles_sent;
+    while (tiles_sent == sent) begin
+      @(negedge clk);
+    end
+    clk_reset(CLK_RESET_CYCLES);
+    wait_blocks(2 * BLOCKS);
+
+    // across the return of an update
+    shift_config(configs[2]);
+    pulse_update(2);
+    wait (ring_cycle >= update_cycle + 16);
+    clk_reset(CLK_RESET_CYCLES);
+    wait_tiles_accepted(3);
+    feeding = 1'b0;
+    wait_drained();
+  endtask
+
+  task automatic run_ring_reset();
+    int target;
+    feed_list = rank_tiles(0, -1);
+    feeding = 1'b1;
+    wait_tiles_accepted(1);
+    for (int offset = 0; offset < RING_RESET_SWEEP; offset++) begin
+      target = 1 + offset % (CONFIGS - 1);
+      shift_bits(configs[target], RING_BITS - 1, RING_BITS);
+      fork
+        pulse_update(target);
+        ring_reset_at(ring_cycle + 64'(1 + offset), RING_RESET_CYCLES);
+      join
+    end
+
+    // shift from the first cycle after the reset, then use and read back what was loaded
+    target = 2;
+    shift_config(configs[target]);
+    pulse_update(target);
+    ring_idle(UPDATE_SPACING);
+    wait_tiles_accepted(2);
+    read_back();
+    feeding = 1'b0;
+    wait_drained();
+  endtask
+
+  task automatic run_both_resets();
+    feed_list = rank_tiles(0, 1);
+    feeding = 1'b1;
+    shift_config(configs[1]);
+    pulse_update(1);
+    ring_idle(UPDATE_SPACING);
+    wait_tiles_accepted(1);
+    wait_blocks(BLOCKS);
+    both_resets(200);
+    wait_tiles_accepted(2);
+    read_back();
+    feeding = 1'b0;
+    wait_drained();
+  endtask
+
+  task automatic run_random_start();
+    send_tiles(rank_tiles(0, -1), 3);
+    read_back();
+    wait_drained();
+  endtask
+
+  function automatic real watchdog_ns(string name);
+    case (name)
+      "workload": return 20000.0;
+      "stalls": return 30000.0;
+      "configs": return 25000.0;
+      "update_traffic": return 20000.0;
+      "update_stalled": return 20000.0;
+      "clk_reset": return 25000.0;
+      "ring_reset": return 60000.0;
+      "both_resets": return 15000.0;
+      "random_start": return 8000.0;
+      default: return 1000.0;
+    endcase
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "workload": run_workload();
+      "stalls": run_stalls();
+      "configs": run_configs();
+      "update_traffic": run_update_traffic();
+      "update_stalled": run_update_stalled();
+      "clk_reset": run_clk_reset();
+      "ring_reset": run_ring_reset();
+      "both_resets": run_both_resets();
+      "random_start": run_random_start();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  initial begin
+    int total;
+    foreach (blocks_by_config[k]) begin
+      blocks_by_config[k] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+
+    if (load_cases()) begin
+      fork
+        begin
+          if (test_name == "random_start") begin
+            start_up_together();
+          end else begin
+            start_up();
+          end
+          run_test();
+          finished = 1'b1;
+        end
+        begin
+          #(watchdog_ns(test_name));
+        end
+        begin
+          wait (stuck);
+        end
+      join_any
+      if (!finished) begin
+        fail($sformatf("run did not finish: %0d tiles accepted, %0d blocks checked, %0d outstanding",
+                       tiles_accepted, blocks_checked, scoreboard.size()));
+      end
+      if (finished && blocks_checked == 0) begin
+        fail("no block was checked");
+      end
+    end
+
+    $display("FIGURE cycles %0d", clk_cycle);
+    $display("%s: %0d blocks checked from %0d tiles, %0d ring_sdo bits checked, %0d clk cycles",
+             test_name, blocks_checked, tiles_accepted, ring_bits_checked, clk_cycle);
+    $display("%s: blocks by configuration 0..5: %0d %0d %0d %0d %0d %0d, %0d configuration changes seen",
+             test_name, blocks_by_config[0], blocks_by_config[1], blocks_by_config[2], blocks_by_config[3],
+             blocks_by_config[4], blocks_by_config[5], config_changes);
+    total = failures + port_checker.failures;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d failures", test_name, total);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
