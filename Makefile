@@ -119,13 +119,15 @@ $(BLOCK_LEF_FILES) $(BLOCK_LIB_FILES): FORCE
 	$(MAKE) --no-print-directory abstract LEVEL=bce_tile
 endif
 
-# picture of the placed level, drawn by OpenROAD's own viewer
+# picture of the placed level, or of an area of it in um, drawn by OpenROAD's own viewer
 IMAGE_WIDTH ?= 1600
-export IMAGE_WIDTH
-$(PLACE_DIR)/$(DESIGN).png: $(PLACE_DB) flow/image.tcl
+IMAGE_AREA ?=
+export IMAGE_FILE ?= $(PLACE_DIR)/$(DESIGN).png
+export IMAGE_WIDTH IMAGE_AREA
+$(IMAGE_FILE): $(PLACE_DB) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(PLACE_DIR)/image.log 2>&1
 
-image: $(PLACE_DIR)/$(DESIGN).png
+image: $(IMAGE_FILE)
 
 clean-level:
 	rm -rf $(BUILD)

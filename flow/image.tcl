@@ -3,5 +3,9 @@ foreach lef [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES) $::env(BLOCK_LE
   read_lef $lef
 }
 read_def $::env(PLACE_DIR)/$::env(DESIGN).def
-save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(PLACE_DIR)/$::env(DESIGN).png
+
+set options [list -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {$::env(IMAGE_AREA) ne ""} {
+  lappend options -area $::env(IMAGE_AREA)
+}
+save_image {*}$options $::env(IMAGE_FILE)

@@ -42,6 +42,20 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# every supply pin must reach the grid's nets
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[lsearch {POWER GROUND} [[$iterm getMTerm] getSigType]] >= 0 && [$iterm getNet] eq "NULL"} {
+      puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "$open_supplies supply pins are unconnected"
+}
+
 # placed timing, ideal clocks
 estimate_parasitics -placement
 report_design_area > $out/area.rpt
