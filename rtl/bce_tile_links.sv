@@ -123,8 +123,18 @@ module bce_tile_links
     ring_sdi <= ring_in_sdi;
     ring_shift <= ring_in_shift;
     ring_update <= ring_in_update;
-    ring_ret_out_sdi <= ring_ret_in_sdi;
-    ring_ret_out_update <= ring_ret_in_update;
+  end
+
+  // the return line is cleared through a ring reset so that an update dropped by the
+  // segments cannot come back after the reset and flip the epoch early
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_in) begin
+      ring_ret_out_sdi <= 1'b0;
+      ring_ret_out_update <= 1'b0;
+    end else begin
+      ring_ret_out_sdi <= ring_ret_in_sdi;
+      ring_ret_out_update <= ring_ret_in_update;
+    end
   end
 
 endmodule
