@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 TILE_UTILIZATION = 58.0
@@ -16,7 +18,7 @@ SRAM_MASTER = "fakeram7_128x64"
 CHAINS = 9
 RING_CHAIN = 8
 TOP_LAYER = {"bce_tile": "M6", "bce_top": "M7"}
-SUPPLY_LAYERS = ["M8", "M9"]
+TOP_KEEPOUT_LAYERS = ["M7", "M8", "M9"]
 
 LINK_PARTNERS = [
     ("tex_in_", "tex_out_"),
@@ -305,7 +307,7 @@ class Design:
             if step is None:
                 return flops, f"stops at net {net} after {len(flops)} flops"
             inst, pin = step
-            visited.add(inst)
+            visited.add(inst if pin == "QN" else step)
             if pin == "QN":
                 flops.append(inst)
             net = self.pin_nets.get(step)
@@ -320,12 +322,12 @@ class Design:
                 if ("PIN", end_port) in self.layout.nets.get(current, []):
                     return "end"
                 for inst, pin in self.loads.get(current, []):
-                    if inst in visited:
-                        continue
-                    if pin == "SI" and self.master(inst).startswith("SDF"):
+                    if pin == "SI" and self.master(inst).startswith("SDF") and inst not in visited:
                         return inst, "QN"
                     if inst in through_blocks and pin.startswith(("scan_east_in", "scan_west_in")):
-                        return inst, pin.replace("_in", "_out")
+                        step = (inst, pin.replace("_in", "_out"))
+                        if step not in visited:
+                            return step
                     if pin == "A" and PASS_THROUGH.match(self.master(inst)):
                         output = self.pin_nets.get((inst, "Y"))
                         if output:
@@ -339,9 +341,13 @@ class Design:
 def check_settings(report, level, settings):
     layer = settings["MAX_ROUTING_LAYER"]
     report.item("routing_layers", layer == TOP_LAYER[level], f"flow routes signals up to {layer}, target {TOP_LAYER[level]}")
+    target = TILE_UTILIZATION if level == "bce_tile" else TOP_UTILIZATION
+    utilization = float(settings["CORE_UTILIZATION"])
+    report.item("utilization_setting", utilization == target, f"CORE_UTILIZATION {utilization:g}, target {target:g}")
+    if level == "bce_top":
+        channel = float(settings["CHANNEL_WIDTH"])
+        report.item("channel_setting", 0 < channel <= CHANNEL_MAX_UM, f"CHANNEL_WIDTH {channel:g} um, limit {CHANNEL_MAX_UM:g}")
     if level == "bce_tile":
-        utilization = float(settings["CORE_UTILIZATION"])
-        report.item("utilization_setting", utilization == TILE_UTILIZATION, f"CORE_UTILIZATION {utilization:g}, target {TILE_UTILIZATION:g}")
         keepout = float(settings["KEEPOUT_SIZE"])
         report.item("keepout_setting", keepout == KEEPOUT_UM, f"KEEPOUT_SIZE {keepout:g} um, target {KEEPOUT_UM:g}")
         segments = re.findall(r"\{(\d+) (east|west) (\S+) (\S+)\}", settings["SCAN_SEGMENTS"])
@@ -486,78 +492,104 @@ def check_tile(report, lef, layout, settings, netlist):
     report.item("full_scan", not unchained, f"{len(chained)} of {len(flops)} flops on the chains, such as missing {unchained[:3]}")
 
 
-def netlist_area(lef, netlist):
+def netlist_area(lef, netlist, skip=()):
     area = 0.0
     for master, _name in re.findall(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(", Path(netlist).read_text(), re.M):
-        if master in lef.macros:
+        if master in lef.macros and master not in skip:
             area += lef.area(master)
     return area
 
 
 def check_top(report, lef, layout, settings, netlist):
     die = layout.die
-    core_x0 = min(row[1] for row in layout.rows)
 
     # ports
     off = [name for name, pin in layout.pins.items() if not pin["shapes"] or abs(pin["shapes"][0][1][0] - die[0]) > 0.001]
-    report.item("ports_west", layout.pins and not off, f"{len(layout.pins)} ports, {len(off)} off the west edge {sorted(off)[:3]}")
+    report.item("ports_west", bool(layout.pins) and not off, f"{len(layout.pins)} ports, {len(off)} off the west edge {sorted(off)[:3]}")
 
     # tile row
-    tiles = sorted((component["placed"][0], name) for name, component in layout.components.items()
-                   if component["master"] == "bce_tile" and component["placed"])
-    boxes = [component_box(lef, layout.components[name]) for _x, name in tiles]
+    names = settings["TILE_INSTANCES"].split()
+    tiles = [name for name in names if layout.components.get(name, {}).get("placed")]
+    boxes = [component_box(lef, layout.components[name]) for name in tiles]
     rows = {box[1] for box in boxes}
-    orients = {layout.components[name]["orient"] for _x, name in tiles}
-    report.item("tile_row", len(tiles) == TILE_COUNT and len(rows) == 1 and orients == {"N"},
-                f"{len(tiles)} tiles, {len(rows)} row heights, orientations {sorted(orients)}")
+    orients = {layout.components[name]["orient"] for name in tiles}
+    in_order = all(boxes[index][2] <= boxes[index + 1][0] for index in range(len(boxes) - 1))
+    report.item("tile_row", len(tiles) == TILE_COUNT and len(rows) == 1 and orients == {"N"} and in_order,
+                f"{len(tiles)} tiles placed west to east: {in_order}, {len(rows)} row heights, orientations {sorted(orients)}")
     if len(tiles) != TILE_COUNT:
         return
     gaps = [boxes[index + 1][0] - boxes[index][2] for index in range(TILE_COUNT - 1)]
+    channel = float(settings["CHANNEL_WIDTH"])
+    west_end = boxes[0][0] - channel
     strip = die[2] - boxes[-1][2]
-    channel = max(gaps)
-    report.item("channels", channel <= CHANNEL_MAX_UM and strip <= CHANNEL_MAX_UM + (core_x0 - die[0]) and min(gaps) >= 0,
-                f"gaps between tiles {min(gaps):.2f} to {channel:.2f} um, east strip {strip:.2f} um, limit {CHANNEL_MAX_UM:g}")
+    widths = gaps + [channel, strip]
+    report.item("channels", max(widths) <= CHANNEL_MAX_UM and min(gaps) >= 0,
+                f"channels {min(widths):.2f} to {max(widths):.2f} um (east strip {strip:.2f}), limit {CHANNEL_MAX_UM:g}")
 
     # sram column
     srams = sorted((component["placed"][1], name) for name, component in layout.components.items() if component["master"] == SRAM_MASTER)
     columns = {layout.components[name]["placed"][0] for _y, name in srams}
     orients = {layout.components[name]["orient"] for _y, name in srams}
-    flush = columns == {core_x0} or columns == {die[0]}
-    report.item("sram_column", len(srams) == SRAM_COUNT and len(columns) == 1 and flush,
-                f"{len(srams)} SRAMs at x {sorted(columns)}, core edge {core_x0:g}")
+    report.item("sram_column", len(srams) == SRAM_COUNT and columns == {die[0]},
+                f"{len(srams)} SRAMs at x {sorted(columns)}, west edge {die[0]:g}")
     report.item("sram_orientation", bool(srams) and orients <= {"FN", "S"}, f"orientations {sorted(orients)}, pins must face east")
     order = [name for _y, name in srams]
-    inputs_north = all("out" in name for name in order[:2]) and all("out" not in name for name in order[2:])
-    report.item("sram_order", len(order) == SRAM_COUNT and inputs_north, f"south to north {order}")
+    kinds = ["in" if fnmatch.fnmatchcase(name, settings["INPUT_SRAMS"]) else
+             "out" if fnmatch.fnmatchcase(name, settings["OUTPUT_SRAMS"]) else "?" for name in order]
+    report.item("sram_order", kinds == ["out"] * 2 + ["in"] * 4, f"south to north {kinds}")
 
     # west region
-    west_end = boxes[0][0] - channel
-    region = (west_end - core_x0) * (die[3] - 2 * (layout.rows[0][2] - die[1]))
-    synthesized = netlist_area(lef, netlist)
+    region = (west_end - die[0]) * (die[3] - die[1])
+    synthesized = netlist_area(lef, netlist, skip=("bce_tile",))
     sized = 100.0 * synthesized / region
     report.item("utilization", abs(sized - TOP_UTILIZATION) <= UTILIZATION_TOLERANCE,
                 f"top cells and SRAMs {synthesized:.1f} um2 over the west region {region:.1f} um2: {sized:.1f}%, target {TOP_UTILIZATION:g}%")
+    strays = [name for name, component in layout.components.items()
+              if component["placed"] and lef.macros[component["master"]]["class"] == "CORE"
+              and component_box(lef, component)[0] >= west_end
+              and not PASS_THROUGH.match(component["master"]) and not component["master"].startswith(("TAP", "TIE"))]
+    report.item("channels_empty", not strays, f"{len(strays)} logic cells east of the west region {strays[:3]}")
 
     # keep-out over the monitor
-    squares = [box for layer, box in layout.blockages if layer in SUPPLY_LAYERS
-               and abs(box[2] - box[0] - KEEPOUT_UM) < 0.1 and abs(box[3] - box[1] - KEEPOUT_UM) < 0.1 and abs(box[3] - die[3]) < 0.001]
-    report.item("keepout_region", len(squares) == len(SUPPLY_LAYERS), f"{len(squares)} blockages of {KEEPOUT_UM:g} um on {SUPPLY_LAYERS} at the north edge")
-    if squares:
-        keepout = squares[0]
+    squares = {}
+    for layer, box in layout.blockages:
+        if layer in TOP_KEEPOUT_LAYERS and abs(box[2] - box[0] - KEEPOUT_UM) < 0.1 and abs(box[3] - box[1] - KEEPOUT_UM) < 0.1 \
+                and abs(box[3] - die[3]) < 0.001:
+            squares.setdefault(tuple(box), set()).add(layer)
+    full = [box for box, layers in squares.items() if layers == set(TOP_KEEPOUT_LAYERS)]
+    report.item("keepout_region", len(full) == 1, f"{len(full)} keep-outs of {KEEPOUT_UM:g} um blocked on {TOP_KEEPOUT_LAYERS} at the north edge")
+    if len(full) == 1:
+        keepout = list(full[0])
         share = 100.0 * ((keepout[0] + keepout[2]) / 2 - die[0]) / (die[2] - die[0])
-        hosts = [name for (_x, name), box in zip(tiles, boxes) if box[0] <= keepout[0] and keepout[2] <= box[2]]
+        hosts = [name for name, box in zip(tiles, boxes) if box[0] <= keepout[0] and keepout[2] <= box[2]]
         power = [(net, layer) for net, layer, box in layout.special_shapes if overlaps(box, keepout)]
-        report.item("keepout_power", not power and len(hosts) == 1,
-                    f"keep-out at {share:.0f}% of the die length inside {hosts}, {len(power)} supply shapes over it")
+        wires = sorted({net for net, _layer, segment in layout.wires
+                        if any(inside((int(x) / layout.dbu, int(y) / layout.dbu), keepout)
+                               for x, y in re.findall(r"\( (-?\d+) (-?\d+)", segment))})
+        report.item("keepout_clear", not power and not wires and len(hosts) == 1,
+                    f"keep-out centre at {share:.1f}% of the die length inside {hosts}, {len(power)} supply shapes and {len(wires)} nets over it")
+
+    # bump feed points
+    sources = tomllib.loads(Path("signoff/bce_top.toml").read_text()).get("power", {}).get("sources", {})
+    straps = {}
+    for net, layer, box in layout.special_shapes:
+        if layer == "M9":
+            straps.setdefault(net, []).append(box)
+    stray = [(net, point) for net, points in sources.items() for point in points
+             if point[0] != "M9" or not any(box[0] <= point[1] <= box[2] and box[1] <= point[2] <= box[3] for box in straps.get(net, []))]
+    bare = [(net, round((box[0] + box[2]) / 2, 3)) for net, boxes in straps.items() for box in boxes
+            if not any(box[0] <= point[1] <= box[2] and box[1] <= point[2] <= box[3] for point in sources.get(net, []))]
+    report.item("power_sources", bool(sources) and not stray and not bare,
+                f"{sum(len(points) for points in sources.values())} feed points, {len(stray)} off the M9 straps {stray[:2]}, "
+                f"straps without one {bare[:3] or 'none'}")
 
     # scan chains
     design = Design(lef, layout)
-    names = {name for _x, name in tiles}
     problems = []
     for chain in range(CHAINS):
-        flops, error = design.trace(f"scan_in[{chain}]", f"scan_out[{chain}]", names)
-        if error:
-            problems.append(f"scan_in[{chain}]: {error}")
+        flops, error = design.trace(f"scan_in[{chain}]", f"scan_out[{chain}]", set(tiles))
+        if error or not flops:
+            problems.append(f"scan_in[{chain}]: {error or 'no top flops'}")
     report.item("scan_chains", not problems, f"{CHAINS} chains through the tile row, problems {problems[:3] or 'none'}")
 
 
@@ -576,6 +608,8 @@ def main():
     names = ["MAX_ROUTING_LAYER", "TECH_LEF", "SC_LEF_FILES", "MACRO_LEF_FILES"]
     if level == "bce_tile":
         names += ["CORE_UTILIZATION", "KEEPOUT_SIZE", "SCAN_SEGMENTS", "CLOCK_BAND_Y", "CLOCK_BAND_HEIGHT"]
+    else:
+        names += ["CORE_UTILIZATION", "TILE_INSTANCES", "INPUT_SRAMS", "OUTPUT_SRAMS", "CHANNEL_WIDTH", "BLOCK_LEF_FILES"]
     try:
         settings = flow_settings(level, names)
     except (subprocess.CalledProcessError, RuntimeError) as error:
@@ -585,7 +619,8 @@ def main():
         report.item("inputs", path.is_file(), f"{path}")
     if settings and layout_path.is_file() and netlist_path.is_file():
         check_settings(report, level, settings)
-        lef_files = [settings["TECH_LEF"]] + settings["SC_LEF_FILES"].split() + settings["MACRO_LEF_FILES"].split() + args.lef
+        lef_files = [settings["TECH_LEF"]] + settings["SC_LEF_FILES"].split() + settings["MACRO_LEF_FILES"].split()
+        lef_files += settings.get("BLOCK_LEF_FILES", "").split() + args.lef
         lef = Lef(lef_files)
         layout = Def(layout_path)
         check_placed(report, lef, layout)
