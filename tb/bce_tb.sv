@@ -112,6 +112,7 @@ module bce_tb;
   longint clk_cycle = 0;
   longint ring_cycle = 0;
   int clk_reset_age = 0;
+  bit clk_reset_acted = 1'b0;
   int blocks_checked = 0;
   int tiles_accepted = 0;
   int tiles_sent = 0;
@@ -434,6 +435,9 @@ module bce_tb;
   always @(posedge clk) begin
     clk_cycle++;
     clk_reset_age = rst_n ? 0 : clk_reset_age + 1;
+    if (clk_reset_age >= RESET_ENTRY_CYCLES) begin
+      clk_reset_acted = 1'b1;
+    end
   end
 
   // pixel port
@@ -509,7 +513,8 @@ module bce_tb;
     end
     blk_ready = ready;
 
-    taken = ready && blk_valid === 1'b1 && (rst_n || clk_reset_age < RESET_ENTRY_CYCLES);
+    // outputs mean nothing until the first reset has acted
+    taken = ready && blk_valid === 1'b1 && clk_reset_acted && (rst_n || clk_reset_age < RESET_ENTRY_CYCLES);
     if (taken) begin
       check_block(blk_data, blk_addr);
       block_cycles.push_back(clk_cycle);
