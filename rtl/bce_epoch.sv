@@ -1,6 +1,7 @@
 module bce_epoch (
   input  logic clk,
   input  logic rst,
+  input  logic ring_in_reset,
   input  logic update_toggle,
   input  logic configured,
   input  logic reading,
@@ -11,23 +12,25 @@ module bce_epoch (
   logic toggle_sync;
   logic toggle_seen;
   logic configured_sync;
+  logic ring_reset_sync;
   logic request;
   logic pending;
   logic flip;
 
   bce_sync #(
-    .WIDTH(2)
+    .WIDTH(3)
   ) u_sync (
     .clk(clk),
-    .d({configured, update_toggle}),
-    .q({configured_sync, toggle_sync})
+    .d({ring_in_reset, configured, update_toggle}),
+    .q({ring_reset_sync, configured_sync, toggle_sync})
   );
 
   always_ff @(posedge clk) begin
     toggle_seen <= toggle_sync;
   end
 
-  assign request = toggle_sync != toggle_seen;
+  // a ring reset clears the toggle, which is no update
+  assign request = (toggle_sync != toggle_seen) & ~ring_reset_sync;
 
   // flip between blocks, or with the next block's first beat
   assign flip = pending & ~reading;

@@ -15,6 +15,7 @@ module bce_ring_top
   input  logic                 tile_ret_update,
   output logic [TOP_CFG_W-1:0] shadow,
   output logic                 stable,
+  output logic                 in_reset,
   output logic                 update_toggle,
   output logic                 configured
 );
@@ -87,14 +88,23 @@ module bce_ring_top
     if (ring_rst) begin
       returned <= 1'b0;
       returned_seen <= 1'b0;
-      update_toggle <= 1'b0;
       configured <= 1'b0;
     end else begin
       returned <= tile_ret_update;
       returned_seen <= returned;
-      update_toggle <= update_toggle ^ returned;
       configured <= configured | returned_seen;
     end
   end
+
+  // the toggle clears one cycle after in_reset rises, so the clock side never takes the clearing for a returned update
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst && ring_rst_seen) begin
+      update_toggle <= 1'b0;
+    end else begin
+      update_toggle <= update_toggle ^ returned;
+    end
+  end
+
+  assign in_reset = ring_rst;
 
 endmodule

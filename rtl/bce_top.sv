@@ -47,6 +47,7 @@ module bce_top
   logic [127:0]         read_data;
   logic [TOP_CFG_W-1:0] shadow;
   logic                 stable;
+  logic                 ring_in_reset;
   logic                 update_toggle;
   logic                 configured;
   logic [TOP_CFG_W-1:0] active0;
@@ -167,6 +168,7 @@ module bce_top
     .tile_ret_update(ring_ret_update[0]),
     .shadow(shadow),
     .stable(stable),
+    .in_reset(ring_in_reset),
     .update_toggle(update_toggle),
     .configured(configured)
   );
@@ -174,6 +176,7 @@ module bce_top
   bce_epoch u_epoch (
     .clk(clk),
     .rst(rst),
+    .ring_in_reset(ring_in_reset),
     .update_toggle(update_toggle),
     .configured(configured),
     .reading(reading),
