@@ -13,7 +13,7 @@ module bce_output_buffer (
   logic [7:0] count;
   logic [6:0] addr;
 
-  // a packer write takes the cycle, so nothing after the feeder stalls
+  // packer writes have priority because nothing after the feeder can stall
   assign read = read_request && (count != 8'd0) && !write;
   assign addr = write ? write_pointer : read_pointer;
 

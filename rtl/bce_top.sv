@@ -53,7 +53,8 @@ module bce_top
   logic [TOP_CFG_W-1:0] active0;
   logic [TOP_CFG_W-1:0] active1;
 
-  // tile row links, index k enters tile k; the east end of each chain is left open or turned
+  // tile row links, index k enters tile k
+  // the east end of each chain is turned or left open
   /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0]           tile_rst;
   logic [8:0]           tile_ring_rst;
