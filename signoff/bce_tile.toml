@@ -1,10 +1,13 @@
 include = "signoff/bce_tile.limits.toml"
 design = "designs/bce_tile.json"
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/bce_tile/1_synth/bce_tile.v"
-def = "build/bce_tile/6_final/bce_tile.def"
-gds = "build/bce_tile/6_final/bce_tile.gds"
+def = "build/bce_tile/$stage/bce_tile.def"
+gds = "build/bce_tile/$stage/bce_tile.gds"
 
 [[mode]]
 name = "func"

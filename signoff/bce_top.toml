@@ -2,12 +2,13 @@ include = "signoff/bce_top.limits.toml"
 design = "designs/bce_top.json"
 
 [vars]
+stage = "6_final"
 tile_views = "build/bce_tile/views"
 
 [files]
 synth = "build/bce_top/1_synth/bce_top.v"
-def = "build/bce_top/6_final/bce_top.def"
-gds = "build/bce_top/6_final/bce_top.gds"
+def = "build/bce_top/$stage/bce_top.def"
+gds = "build/bce_top/$stage/bce_top.gds"
 
 [[mode]]
 name = "func"
@@ -45,8 +46,15 @@ reason = "the staged copy loads the shadow registers only while the synchronized
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.update_toggle", "u_ring.configured"]
-reason = "the update return toggles one ring_clk bit and the first return sets configured, each taken into clk by two flops"
+from = ["u_ring.update_toggle", "u_ring.configured", "u_ring.u_reset_sync.q"]
+reason = "single ring_clk bits taken into clk by two flops each: the update-return toggle, the configured flag and the synchronized ring reset"
+
+[[allow]]
+what = "unread_input"
+names = ["pix_data[48]", "pix_data[49]", "pix_data[50]", "pix_data[51]", "pix_data[52]", "pix_data[53]", "pix_data[54]",
+         "pix_data[55]", "pix_data[56]", "pix_data[57]", "pix_data[58]", "pix_data[59]", "pix_data[60]", "pix_data[61]",
+         "pix_data[62]", "pix_data[63]"]
+reason = "the alpha half of each pixel is dropped"
 
 [[inserted]]
 hold = { scan_en = 0 }
