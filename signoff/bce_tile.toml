@@ -17,6 +17,11 @@ sdc = ["constraints/bce_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/bce_tile_shift.sdc"]
 
+# the top's SRAMs, which the tile's bench simulates around it
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
 # neighbor links, flop to flop across the channel
 [[timing.port]]
 name = "*"
