@@ -30,21 +30,21 @@ are those of the top-level testbench under the sign-off command's bench check.
      - The epoch and the signed flag travel with each block in every level.
        Each level keeps two active copies, and each stage reads the copy of
        its block's epoch.
-     - planned: test=update_traffic
+     - test=update_traffic
    * - R2
      - The output buffer holds blocks only, so with ``blk_ready`` low for 200
        cycles the queued blocks had no source for ``blk_addr``.
      - serious
      - Addresses are rebuilt on the read side from a 10-entry FIFO of tile
        surface addresses and a block counter, because blocks leave in order.
-     - planned: test=stalls
+     - test=stalls
    * - R3
      - The last partition of a block is quantized at cycles 34 to 40, after
        the next block has begun its bounding boxes at cycle 33, and one set of
        boxes served both blocks.
      - serious
      - The bounding boxes are double-buffered by block parity.
-     - planned: test=workload
+     - test=workload
    * - R4
      - The epoch flip waited for the next block. With the output buffer full,
        a second update reached the western tiles' staged copies before the
@@ -54,7 +54,7 @@ are those of the top-level testbench under the sign-off command's bench check.
      - The flip is sent at once on an epoch-only beat when no block is being
        sent, so it reaches tile 7 within a fixed time, from which the minimum
        update spacing is derived.
-     - planned: test=update_stalled
+     - test=update_stalled
    * - R5
      - A compute reset alone dropped an update that was returning to the top,
        so the active copies kept the old configuration while the staged copies
@@ -62,7 +62,7 @@ are those of the top-level testbench under the sign-off command's bench check.
      - serious
      - While a level is in compute reset it loads both active copies from its
        staged copy.
-     - planned: test=clk_reset
+     - test=clk_reset
    * - R6
      - At the start of a ring reset the shadow registers and the stable flag
        changed on the same ring edge, so a staged copy could take a default or
@@ -70,7 +70,7 @@ are those of the top-level testbench under the sign-off command's bench check.
      - serious
      - The stable flag is lowered one ring cycle before the shadow registers
        reset.
-     - planned: test=ring_reset
+     - test=ring_reset
    * - R7
      - The ring reset was released two registers a hop while ``ring_shift``
        moved one, so shifts in the first cycles after the reset were dropped
@@ -79,7 +79,7 @@ are those of the top-level testbench under the sign-off command's bench check.
      - Each reset passes the register stages of the signals that it guards:
        the compute reset those of the texel stream, the ring reset those of
        ``ring_shift`` and ``ring_update``.
-     - planned: test=ring_reset
+     - test=ring_reset
    * - R8
      - At 1.2 to 1.6 W/mm2 with feed points at the 50 um bump pitch, the top's
        drop is about 2.0 to 2.7% against a 2.0% share, while a tile's own drop
@@ -100,8 +100,8 @@ are those of the top-level testbench under the sign-off command's bench check.
        settings alone move the count by half. The plan is held by the sizing
        rule, the floorplan and the die-area goal added at RTL freeze, and
        insertion is measured across both levels.
-     - planned: first synthesis cell counts in runs/ against 26,000 and
-       17,500, and the clock insertion script across both levels
+     - runs record Tile sizing trial (37,168 and 21,486 cells); planned: the
+       clock insertion script across both levels
    * - R10
      - The sizing rule (the setting nearer 26,000 cells) chose one texel a
        cycle for a tile 9% over at two, halving throughput.
@@ -115,7 +115,7 @@ are those of the top-level testbench under the sign-off command's bench check.
      - minor
      - The top's utilization is taken over its west region, and the channels
        are held to their width.
-     - planned: floorplan check script
+     - floorplan check script in CI
    * - R12
      - Top registers allowed within 30 ps of the tiles' mean could put port
        registers 50 ps from the top's own mean, outside the 45 ps port window
@@ -131,7 +131,7 @@ are those of the top-level testbench under the sign-off command's bench check.
      - serious
      - The top keeps ``pix_ready`` low until the automatic update's flip has
        been sent.
-     - planned: test=both_resets
+     - test=both_resets
    * - S2
      - Ring bits sent right after a ring reset were lost, because the port's
        shifts reached the top segment while it was still loading its
@@ -141,7 +141,7 @@ are those of the top-level testbench under the sign-off command's bench check.
        synchronizer, are gated with the synchronized reset, and pass three
        more flops, so a shift in the first cycle after the reset is taken
        behind the automatic update.
-     - planned: test=ring_reset
+     - test=ring_reset
    * - S3
      - The sizing rule could halve throughput with no need, since a tile
        slightly over its estimate at two texels a cycle still meets every
@@ -150,7 +150,7 @@ are those of the top-level testbench under the sign-off command's bench check.
      - ``TEXELS_PER_CYCLE`` stays 2 unless trial synthesis shows that the
        tile cannot meet a stated target at 2 (timing, clock insertion or the
        cell limit), and the failing figure is recorded.
-     - planned: trial synthesis record in runs/
+     - runs record Tile sizing trial (kept at 2, insertion still open)
    * - F1
      - The ring side clears the update-return bit on a ring reset. If the bit
        was 1, the clear is seen as a return. With an update at ring cycle c
@@ -160,11 +160,11 @@ are those of the top-level testbench under the sign-off command's bench check.
        tiles, and their later partitions are scored with the new
        configuration.
      - serious
-     - A ring reset must cause no flip of its own. The ``clk`` side follows the
-       update-return bit without a flip while the synchronized ring reset is
-       high. Open in the RTL.
-     - planned: test=ring_reset with the reset asserted just after an
-       update's flip, in mid-traffic
+     - A ring reset must cause no flip of its own. The ``clk`` side ignores
+       the update-return bit while the synchronized ring reset is high, and the
+       ring side clears the bit one ring cycle after that reset is seen.
+     - test=ring_reset, with the reset asserted 1 to 27 ring cycles after an
+       update in mid-traffic
    * - F2
      - A level loads the active copy of a new epoch at the end of the cycle in
        which the epoch reaches its configuration stage. A stage that samples
@@ -174,8 +174,10 @@ are those of the top-level testbench under the sign-off command's bench check.
      - serious
      - A stage reads a block's configuration no earlier than the cycle after
        the block's first beat has passed its configuration stage. The top
-       feeds its configuration stage one cycle ahead of the texel stream.
-     - planned: test=update_traffic
+       feeds its configuration stage one cycle ahead of the texel stream, and
+       a tile reads its configuration first in the quantizer, about 10 cycles
+       after beat 0.
+     - test=update_traffic
    * - F3
      - An update in the first ring cycle after a ring reset (which the port
        takes) reaches each segment 3 ring cycles behind the automatic update,
@@ -186,8 +188,8 @@ are those of the top-level testbench under the sign-off command's bench check.
      - The automatic update counts as an update at the release of the ring
        reset, so the 64-cycle update spacing applies from there. Shifts are
        still taken from the first cycle.
-     - planned: test=ring_reset with its first update 64 ring cycles after
-       the release
+     - test=ring_reset, which shifts from the first cycle after the reset and
+       checks the update spacing
    * - F4
      - The tiles' ring return flops have no reset. An update sampled one to
        three ring cycles before ``ring_rst_n`` falls is dropped by every
@@ -200,7 +202,6 @@ are those of the top-level testbench under the sign-off command's bench check.
        the old configuration in the eastern ones.
      - serious
      - Each tile clears the update bit of its ring return while it is in ring
-       reset, so a return in flight meets the reset in some tile. Open in the
-       RTL.
-     - planned: test=ring_reset with the reset asserted one to three ring
-       cycles after an update, at the minimum length
+       reset, so a return in flight meets the reset in some tile.
+     - test=ring_reset, with the reset asserted 1 to 27 ring cycles after an
+       update, at the minimum length

@@ -1,8 +1,8 @@
 Featherback-BCE Integration
 ===========================
 
-``bce_top`` is a hard macro on ASAP7, a rectangle 140.4 um high with all of its
-ports on the west edge. It contains eight instances of the hardened tile
+``bce_top`` is a hard macro on ASAP7, a rectangle 714.96 um long and 140.4 um
+high with all of its ports on the west edge. It contains eight instances of the hardened tile
 ``bce_tile`` and six ``fakeram7_128x64`` SRAMs. The chip places one macro for
 each ROP partition. The macro's behaviour at its ports is given in the
 Featherback-BCE Interface, and its floorplan and budgets in the
@@ -45,20 +45,21 @@ the chip's own clock driver must be timed in its own netlist.
 Pins and placement
 ------------------
 
-All pins are on the west edge. The pixel port lies to the north, beside the
-input SRAMs, and the block port to the south, beside the output SRAMs. The
-clocks, resets, ring and scan pins lie between them. The pin order file gives
-each pin's layer and position.
+All pins are on the west edge, on M6. The clocks, resets, ring and scan pins
+lie around the middle of the edge (y = 66.2 to 74.5 um), the pixel port to the
+north of them, beside the input SRAMs, and the block port to the south, beside
+the output SRAMs. The pin order file gives each pin's layer and position.
 
 Monitor keep-out
 ~~~~~~~~~~~~~~~~
 
 The chip's thermal and process monitor has a 20 x 20 um keep-out on the
 macro's north edge. The macro has no cells, wires or power in it on any
-layer from M1 to M9, so the monitor's sense wiring can land there. At the
-plan's estimated sizes the keep-out is at about x = 432 to 452 um and
-y = 120.4 to 140.4 um from the macro's south-west corner, about two thirds of
-the way east. The coordinates in the abstract are binding.
+layer from M1 to M9, so the monitor's sense wiring can land there. It lies at
+x = 478.494 to 498.494 um and y = 120.4 to 140.4 um from the macro's
+south-west corner, with its centre at 68.3% of the macro's length. These are
+the coordinates of the placed floorplan, and the abstract of the final layout
+is binding.
 
 Power
 -----
@@ -68,8 +69,9 @@ straps from bumps at a 50 um pitch on each rail, and each bump is expected
 over an M9 strap of its rail. The static drop inside the macro is at most 3%
 of the supply (18.9 mV at 0.63 V), from the bumps to any cell. The chip's
 grid must hold the supply at the bumps. At the plan's estimate of 1.2 to 1.6
-W/mm2 the macro draws about 110 to 145 mW, which is an estimate. Each SRAM is
-taken at 1.5 mW.
+W/mm2 the macro's 0.100 mm2 draw about 120 to 160 mW, which is an estimate
+until the power of the routed design is measured. Each SRAM is taken at
+1.5 mW.
 
 Clocks
 ------

@@ -458,8 +458,8 @@ assertions in the RTL.
 Floorplan
 ---------
 
-The die is a rectangle 140 um high. From west to east it holds the top's west
-region, eight tiles in one row, and an east strip for the U-turns of the
+The die is a rectangle 140.4 um high. From west to east it holds the top's
+west region, eight tiles in one row, and an east strip for the U-turns of the
 candidate chain, the ring and the scan chains. All chip ports are on the west
 edge.
 
@@ -473,24 +473,42 @@ column is 16.72 um wide and 6 x 21.6 = 129.6 um tall. Ports cross the column on
 M6. The feeder, the one-region search, the packer and the top segment fill the
 area between the column and the first channel.
 
-Tiles
+Sizes
 ~~~~~
 
-The tiles are placed at the same height with channels of at most 10 um,
-including the channel between the west region and tile 0. The strip east of
-tile 7 has the width of a channel.
+A tile's core is sized from its synthesized cell area at 58% of the core less
+the 400 um2 keep-out region. The top's west region is sized from the top's
+cell area and the SRAMs' 2,166.9 um2 together at 52% of the region. The
+channels and the east strip are 5.4 um wide, within the 10 um limit, and a
+channel also separates the west region from tile 0.
 
-A tile's width W follows from its cell area at 58% utilization of its core
-less the keep-out region, 0.58 x (140 W - 400 um2) = cell area. The plan's
-estimate of 26,000 cells at about 0.185 um2 a cell gives about 4,800 um2 and
-W = 62 um. The west region's width follows in the same way from the top's
-17,500 cells (about 3,240 um2) at 52% plus the SRAM column's 2,170 um2,
-which gives about 60 um. The die is then about 60 + 8 x 10 + 8 x 62 + 10 =
-646 um long, or 0.090 mm2. These are estimates from the plan and are replaced
-by the measured sizes once the floorplan has been built.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
 
-Utilization is the standard-cell area over the region's area less its macros
-and its keep-out region.
+   * - item
+     - derivation
+     - size
+   * - tile core
+     - 5,538.0 / 0.58 + 400 = 9,948 um2 over a core height of 138.24 um
+     - 71.98 um wide (1,333 sites)
+   * - tile
+     - core and a 1.08 um margin on each side
+     - 74.142 x 140.4 um
+   * - west region
+     - (3,176.1 + 2,166.9) / 0.52 / 140.4 = 73.19 um, rounded up to the site grid
+     - 73.224 um wide
+   * - tile pitch
+     - 74.142 + 5.4
+     - 79.542 um
+   * - die
+     - 73.224 + 8 x 79.542 + 5.4
+     - 714.96 x 140.4 um (0.100 mm2)
+
+The cell areas are those of the first synthesis at ``TEXELS_PER_CYCLE`` = 2
+(37,168 cells a tile and 21,486 for the top), so the tile is 12 um wider than
+the 62 um that the plan's estimate of 26,000 cells gave. The figures come from
+the runs records Tile floorplan and placement and Top floorplan and placement.
 
 Keep-out
 ~~~~~~~~
@@ -498,13 +516,14 @@ Keep-out
 The chip's thermal and process monitor needs a 20 x 20 um keep-out on the
 north edge about two thirds of the way east. The tiles stay identical, so
 every tile reserves a 20 x 20 um region on its north edge at the same offset,
-with no cells, wires or power in it. At the estimated sizes two thirds of the
-die length (431 um) falls in the channel before tile 5, which spans 430 to
-492 um. The offset is therefore about 2 um from the tile's west edge, which
-puts the keep-out of tile 5 at about x = 432 to 452 um and y = 120 to 140 um,
-68% of the way east. At the top only that one region is a keep-out, on all
-layers from M1 to M9. The reserved regions of the other tiles are covered by
-the top's M7 to M9 as usual.
+with no cells, wires or power in it on M1 to M6. Two thirds of the die length
+is x = 476.6 um, just inside tile 5, which starts at 476.334 um. The region is
+therefore placed 2.16 um from the tile's west edge (tile coordinates x = 2.16
+to 22.16 um, y = 120.4 to 140.4 um), which puts the keep-out of ``u_tile_5``
+at x = 478.494 to 498.494 um and y = 120.4 to 140.4 um, with its centre at
+68.3% of the die length. At the top only that region is a keep-out, blocked on
+M7 to M9 as well. The reserved regions of the other tiles are covered by the
+top's M7 to M9 as usual.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -512,8 +531,9 @@ Routing layers
 The tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
 only. M7 is vertical, so the top cannot cross a tile horizontally on its own
 layers. Each tile therefore leaves a band of M6 tracks free across its full
-width at one height, clear of the keep-out and of the tile's power straps, and
-its ``clk`` and ``ring_clk`` pins sit on the west edge at that height.
+width (y = 68.92 to 71.48 um), clear of the keep-out and of the tile's power
+straps, and its ``clk`` and ``ring_clk`` pins sit on the west edge in that
+band.
 
 Clocking
 --------
@@ -647,6 +667,29 @@ the choice. At 1 the block interval becomes 64 cycles, ``CAND_IN_CYCLE`` becomes
 102 and the candidate limit 112, while the texel stream still carries two
 texels a cycle.
 
+.. list-table:: Trial synthesis of the tile
+   :header-rows: 1
+
+   * - setting
+     - cells
+     - area
+     - slack estimate
+   * - 2 texels a cycle
+     - 37,168
+     - 5,538.0 um2
+     - +2 ps
+   * - 1 texel a cycle
+     - 29,503
+     - 4,480.8 um2
+     - 0 ps
+
+At 2 the tile is 43% over the estimate of 26,000 cells, but it meets the clock
+after placement (+44 ps), stays under the locked 52,000 cells with 39,770 cells
+after placement, and keeps its SLVT share at 9.9%. ``TEXELS_PER_CYCLE``
+therefore stays 2. Clock insertion, the one target that is not measured before
+the clock trees are built, remains open for this choice. The figures come from
+the runs records Tile sizing trial and Tile floorplan and placement.
+
 Scan
 ----
 
@@ -718,3 +761,8 @@ RTL freeze
 
 The RTL is not frozen. The die-area goal joins the limits at RTL freeze, from
 the measured floorplan.
+
+At this revision the sign-off command's design and bench checks pass on
+``bce_top`` (all eight runs, with a measured interval of 32 cycles a block at
+two texels a cycle), and the model test passes. Coverage, mutants, gate-level
+simulation and every check after placement have not been run yet.
