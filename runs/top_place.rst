@@ -1,0 +1,113 @@
+Top floorplan and placement
+===========================
+
+Run: ``make place LEVEL=bce_top`` on 8 threads, func constraints, with the tile's abstract and
+slow timing view written from its placed database (``tile_place.rst``). Timing is at SS with
+the scan flops, clock gates, 5% derates (10% on the SRAMs), 27 ps setup uncertainty, estimated
+wires and ideal clocks. The tile's view counts its clock network as ideal as well.
+
+Floorplan
+---------
+
+The west region holds the SRAM column and the top's logic. Its width comes from the synthesized
+cell area and the SRAMs at 52%: (3,176.1 + 2,166.9) / 0.52 / 140.4 = 73.19 um, rounded up to
+73.224 um. Each tile is followed by a 5.4 um channel, and the east strip has the same width, so
+the tile pitch is 79.542 um and the die is 73.224 + 8 x 79.542 + 5.4 = 714.96 um long and
+140.4 um high.
+
+=============================== ==============================================================
+Item                            Placement (die coordinates, um)
+=============================== ==============================================================
+SRAM column                     x 0 to 16.72, mirrored (MY) so the M4 pins face east; input
+                                buffers at y 117.72, 95.04, 72.36, 49.68, output buffers at
+                                y 1.08 and 23.76
+Top logic                       x 16.72 to 73.224
+Tiles                           x 78.624 + 79.542 k (k = 0 to 7), y 0, orientation R0
+Channels and east strip         5.4 um each, soft placement blockages, ties and taps only
+Monitor keep-out                in ``u_tile_5``: x 478.494 to 498.494, y 120.4 to 140.4, centre
+                                at 68.3% of the die length, blocked on M1 to M6 by the tile's
+                                abstract and on M7 to M9 by the top
+Ports                           west edge, M6 over the SRAM column, 5 tracks apart: clocks,
+                                resets, ring and scan around the clock band (y 66.2 to 74.5),
+                                the pixel port north of them, the block port south
+Power grid                      M1 and M2 rails, M5 and M6 straps where the top has rows,
+                                M7 0.544 um at 10.8 um, M8 1.6 um at 27 um, M9 1.6 um with each
+                                rail's straps 50 um apart; SRAMs get an M5 and M6 grid down to
+                                their M4 pins, tiles join M7 at their M6 supply pins
+=============================== ==============================================================
+
+Buffers in the channels
+-----------------------
+
+The first top placement put 2,341 buffers into the channels, on the nets between neighboring
+tiles: 1,466 from the electrical repair (``load_slew``), 866 from timing-driven placement
+(``rebuffer``) and 9 for wire length. The tile's view showed why::
+
+  1   14.2  188.1  406.9  406.9 v u_tile_0/ret_out_endpt[0] (bce_tile)
+
+A tile output was driven by its register through the tile's own wire, with no port buffer, so the
+view gave it a slew of 188 ps at 14 fF, and the repair buffered every link for slew. Two changes
+followed. Tile ports now get buffers (BUFx2 at inputs, BUFx4 at outputs), which left 609 buffers
+from timing-driven placement. Nets between two blocks are then kept as plain wires
+(``set_dont_touch``), since every link is flop to flop with budgets on both sides.
+
+=========================== =============== ============ ==============
+Run                         Channel buffers WNS (ps)     TNS (ps)
+=========================== =============== ============ ==============
+First placement             2,341           -197.8 (a)   -32,264 (a)
+Tile port buffers           609             +50.3        0
+Links kept as wires         0               +52.7        0
+=========================== =============== ============ ==============
+
+(a) The first run used an earlier RTL of ``u_one_region`` whose lane missed the clock; its
+failing paths were all in that unit and in the packer, so the two figures do not compare with
+the later rows.
+
+Results
+-------
+
+=============================== ==========================================
+Figure                          Value
+=============================== ==========================================
+WNS (clk)                       +57.27 ps
+TNS                             0
+Cells after placement           26,416 (taps, SRAMs and tiles not counted)
+SLVT share                      16.0%
+Top cells and SRAMs over the    52.0% synthesized, 59.7% placed
+west region
+Scan                            4,410 scan flops; chains 0 to 7 end in top
+                                segments of 543 or 544 flops, chain 8 in
+                                one of 59
+Links kept as wires             5,177 nets
+Run time (synthesis, floorplan, 6 s, 1 s, 16 s
+placement)
+=============================== ==========================================
+
+The worst paths end in the one-region unit::
+
+  u_one_region.channel_error[34]$_DFF_P_/D                      853.51  796.24   57.27 (MET)
+  u_one_region.g_lane[0].u_lane.product[69]$_DFF_P_/D           858.65  798.32   60.34 (MET)
+
+About 4,500 buffers were added in the west region by timing-driven placement, most of them trees
+on nets of high fan-out that synthesis leaves to layout; 237 of them carry ``scan_en``.
+
+Layout
+------
+
+.. image:: ../doc/images/bce_top_place.png
+
+.. image:: ../doc/images/bce_top_west_place.png
+   :width: 400
+
+The pictures are drawn by ``make image LEVEL=bce_top`` from this run's DEF, the second with
+``IMAGE_AREA="0 0 160 140.4"``. The standard cells are too small to show at the scale of the
+whole die. The keep-out of ``u_tile_5`` is drawn darker than those of the other tiles.
+
+Not checked
+-----------
+
+The tile is represented by a view of its placed database with ideal clocks, so every figure here
+that rests on it, and every figure that rests on the SRAMs' typical-only view, is an estimate.
+Hold, the clock trees, global-route overflow, DRC and IR drop are not measured before clock tree
+synthesis and routing. The two reset synchronizer inputs (``u_reset_sync.meta`` and
+``u_ring.u_reset_sync.meta``) are reported as unconstrained endpoints by the timer.
