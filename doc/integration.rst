@@ -2,8 +2,8 @@ Featherback-BCE Integration
 ===========================
 
 ``bce_top`` is a hard macro on ASAP7, a rectangle 714.96 um long and 140.4 um
-high with all of its ports on the west edge. It contains eight instances of the hardened tile
-``bce_tile`` and six ``fakeram7_128x64`` SRAMs. The chip places one macro for
+high with all of its ports on the west edge. It contains eight instances of
+the hardened tile ``bce_tile`` and six ``fakeram7_128x64`` SRAMs. The chip places one macro for
 each ROP partition. The macro's behaviour at its ports is given in the
 Featherback-BCE Interface, and its floorplan and budgets in the
 Featherback-BCE Specification.
@@ -93,9 +93,10 @@ domain. Both are active low, may be asserted asynchronously, and are
 synchronized inside the macro, so the chip needs no synchronizer of its own.
 
 At power-up both resets must be asserted, with both clocks running, because
-the copies of the configuration in the ``clk`` domain have no reset. ``rst_n``
-must stay low for at least 64 ``clk`` cycles and ``ring_rst_n`` for at least
-16 ``ring_clk`` cycles. They may be released in either order. The pixel port
+the copies of the configuration in the ``clk`` domain have no reset. Each
+reset must stay low for at least its minimum length, given in the
+Featherback-BCE Interface, section Resets. They may be released in either
+order. The pixel port
 stays closed until the ring's automatic update has set the default
 configuration, so pixels can be offered at once.
 
@@ -118,14 +119,14 @@ configuration V[223:0] is loaded as follows.
    ``ring_shift`` low for the two cycles after it.
 
 The new configuration applies from the next block that leaves the feeder
-after the update has returned to the top, about 22 ring cycles later. Each
-block is encoded with one configuration. Two updates must be at least 64 ring
-cycles apart, and the first update after a ring reset must come at least 64
-ring cycles after ``ring_rst_n`` rises. Shifting is allowed from the first
-cycle after the ring reset.
+after the update has returned to the top. Each block is encoded with one
+configuration. Updates must keep the minimum spacing given in the
+Featherback-BCE Interface, section Updates, which also counts from the
+release of a ring reset. Shifting is allowed from the first cycle after the
+ring reset.
 
-The bits pushed out of position 223 appear on ``ring_sdo`` 22 ring cycles
-after their shift. Shifting the same vector in a second time therefore
+The bits pushed out of position 223 appear on ``ring_sdo`` at the latency
+given in the Interface. Shifting the same vector in a second time therefore
 returns the first copy on ``ring_sdo``, which reads back what was loaded.
 
 Scan
