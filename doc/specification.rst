@@ -463,6 +463,12 @@ west region, eight tiles in one row, and an east strip for the U-turns of the
 candidate chain, the ring and the scan chains. All chip ports are on the west
 edge.
 
+.. image:: images/bce_top_place.png
+
+The picture shows the placed top of the runs record Top floorplan and
+placement. The SRAM column is at the west edge, and the keep-out of
+``u_tile_5`` is drawn darker than the reserved regions of the other tiles.
+
 West region
 ~~~~~~~~~~~
 
