@@ -57,7 +57,7 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_HEIGHT CORE_MARGIN KEEPOUT_SIZE KEEPOU
   CLOCK_BAND_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_FLOP_MAP DONT_USE_CELLS $(LEVEL_FLOORPLAN_SETTINGS)
 $(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) $(BLOCK_LEF_FILES) FORCE
 	$(call input_hash,$(NETLIST) $(SDC_FILE) $(BLOCK_LEF_FILES) $(BLOCK_LIB_FILES) flow/load.tcl flow/floorplan.tcl flow/scan.tcl \
-	  $(FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(PDN_TCL) $(wildcard $(FLOW_HOOKS)/floorplan.tcl),$(FLOORPLAN_SETTINGS))
+	  $(FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(PDN_TCL),$(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 	$(call layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
@@ -65,7 +65,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 PLACE_SETTINGS = BUFFER_PORTS INPUT_BUFFER_CELL OUTPUT_BUFFER_CELL PLACE_DENSITY SCAN_SEGMENTS DONT_USE_CELLS
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
 	$(call input_hash,$(FLOORPLAN_DB) $(SDC_FILE) $(BLOCK_LIB_FILES) flow/load.tcl flow/place.tcl flow/scan.tcl \
-	  $(wildcard $(FLOW_HOOKS)/place.tcl),$(PLACE_SETTINGS))
+	  $(wildcard $(FLOW_HOOKS)/place_reports.tcl),$(PLACE_SETTINGS))
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	$(call layout,flow/place.tcl,$(PLACE_DIR)/place.log)
@@ -95,7 +95,7 @@ space := $(empty) $(empty)
 comma := ,
 
 $(EQUIV_DIR)/inputs.sha256: $(PLACE_DB) FORCE
-	$(call input_hash,$(PLACE_DB) $(RTL_FILES) flow/netlist.tcl,SCAN_OUTPUTS EQUIV_CONSTANTS EQUIV_CLOCKS)
+	$(call input_hash,$(PLACE_DB) $(RTL_FILES) flow/netlist.tcl,SCAN_OUTPUTS EQUIV_CONSTANTS EQUIV_CLOCKS EQUIV_RESET EQUIV_RESET_CYCLES)
 
 # passes only on a proof
 $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha256

@@ -9,6 +9,5 @@ source $::env(PDN_TCL)
 source flow/scan.tcl
 swap_scan_flops
 
-source_hook floorplan
 report_design_area
 write_db $::env(FLOORPLAN_DIR)/$::env(DESIGN).odb

@@ -34,7 +34,6 @@ if {$::env(BUFFER_PORTS)} {
   buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER_CELL)
 }
 
-source_hook place
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design -case_ports
@@ -62,9 +61,10 @@ report_design_area > $out/area.rpt
 report_worst_slack -max > $out/timing.rpt
 report_tns >> $out/timing.rpt
 report_checks -path_delay max -group_path_count 20 -format end >> $out/timing.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/paths.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 check_setup -verbose > $out/check_setup.rpt
+source_hook place_reports
 
 # threshold mix of the placed cells
 set cells 0
