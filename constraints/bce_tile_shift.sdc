@@ -49,7 +49,8 @@ set_output_delay {*}$ring_outside -max 300 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # tile_id is tied off at the top and never changes while the tile runs. it is bounded to the functional clk period to
-# keep the partition tables short, and needs no hold check.
+# keep the partition tables short, and needs no hold check. the zero input delay only gives the timer a start.
+set_input_delay {*}$clk_outside 0 [get_ports tile_id*]
 set_max_delay -ignore_clock_latency 909 -from [get_ports tile_id*]
 set_false_path -hold -from [get_ports tile_id*]
 

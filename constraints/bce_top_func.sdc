@@ -57,9 +57,11 @@ set_output_delay {*}$ring_outside -max 2000 [get_ports scan_out[8]]
 set_output_delay {*}$ring_outside -min 0 [get_ports scan_out[8]]
 
 # rst_n and ring_rst_n are asynchronous and reach only their own two-flop synchronizers. each is bounded to its
-# domain's period and has no hold check.
+# domain's period and has no hold check. the zero input delay only gives the timer a start for the bounded path.
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
