@@ -27,6 +27,7 @@ module bce_tb;
   localparam real RING_PHASE = 1.37;
   localparam real NEVER = 1.0e30;
   localparam int STUCK_CYCLES = 3000;
+  localparam int CYCLES_AFTER_FAILURE = 1000;
 
   typedef int tile_list_t[$];
 
@@ -531,6 +532,8 @@ module bce_tb;
     end
   endfunction
 
+  // Both ports are driven and sampled on the falling edge of clk. This is safe because every output
+  // of bce_top comes from a flop, and a handshake seen there is the one the next rising edge takes.
   always @(negedge clk) begin
     drive_pixels();
     drive_blocks();
@@ -866,7 +869,7 @@ module bce_tb;
       pulse_update(k);
       ring_idle(UPDATE_SPACING);
       tiles = rank_tiles(previous, k);
-      send_tiles(tiles, 3);
+      send_tiles(tiles, tile_count);
       previous = k;
     end
     read_back();
@@ -1003,7 +1006,7 @@ module bce_tb;
     case (name)
       "workload": return 20000.0;
       "stalls": return 30000.0;
-      "configs": return 25000.0;
+      "configs": return 100000.0;
       "update_traffic": return 20000.0;
       "update_stalled": return 20000.0;
       "clk_reset": return 25000.0;
@@ -1053,10 +1056,17 @@ module bce_tb;
         begin
           wait (stuck);
         end
+        begin
+          wait (failures + port_checker.failures > 0);
+          wait_clk(CYCLES_AFTER_FAILURE);
+        end
       join_any
-      if (!finished) begin
+      if (!finished && failures + port_checker.failures == 0) begin
         fail($sformatf("run did not finish: %0d tiles accepted, %0d blocks checked, %0d outstanding",
                        tiles_accepted, blocks_checked, scoreboard.size()));
+      end
+      if (!finished) begin
+        $display("%s: stopped before the end of the run", test_name);
       end
       if (finished && blocks_checked == 0) begin
         fail("no block was checked");
