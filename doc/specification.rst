@@ -84,21 +84,29 @@ Search tile
 
 Tile k tests partitions 4k to 4k + 3, where k comes from its ``tile_id`` pins.
 As a block arrives, the tile writes it into one half of its 1,536-bit block
-store (two banks of 16 texels of 48 bits, halves by block parity), maps each
-texel to the integer domain and accumulates the bounding boxes of both regions
-of all four partitions. The bounding boxes are double-buffered by block parity
-like the store, because the last partition of a block is quantized after the
-next block has begun to arrive.
+store (two banks of 16 texels of 48 bits, halves by block parity). The store is
+the only per-block buffer that the front of the tile needs, because each
+partition's bounding boxes are built in a pass of their own over the stored
+block: partition j reads the store in cycles 2 + 8j to 9 + 8j, maps each texel
+to the integer domain and has the boxes of both regions at the end of cycle
+11 + 8j. A block's last partition therefore reads its own half of the store
+while the next block is written into the other half, so the double buffering
+of the store is what keeps consecutive blocks apart.
 
 A shared quantizer takes one partition every 8 cycles (16 at one texel a
-cycle). It decides the anchor swap, quantizes at the six precisions 6 to 11,
-forms the deltas and overflow checks of all ten two-region modes, selects the
-mode, unquantizes, and builds both regions' palettes and projection data.
-Palettes are double-buffered. The error path then reads the block store at
-``TEXELS_PER_CYCLE`` texels a cycle, maps each texel again, projects it onto its
-region's endpoint line, rounds the index, and adds the weighted squared error
-against the palette entry. Four partitions at 8 cycles each fill the 32-cycle
-interval (16 cycles each fill 64 at one texel a cycle).
+cycle). It decides the anchor swap on shared multipliers, quantizes at the six
+precisions 6 to 11, forms the deltas and overflow checks of all ten two-region
+modes, selects the mode and unquantizes. It passes A', d = B' - A' and the
+line length L of both regions, with the quantized endpoints and the mode, to
+the error path through a double buffer. The error path reads the block store
+at ``TEXELS_PER_CYCLE`` texels a cycle, maps each texel again, projects it
+onto its region's endpoint line, rounds the index and forms the palette entry
+of that index as A' + ((w d + 32) >> 6), which equals the palette formula of
+the encoding algorithm exactly, so no palette is stored. Squared differences
+are summed per channel, and the channel weights are applied once to the three
+sums of a partition. Four partitions at 8 cycles each fill the 32-cycle
+interval (16 cycles each fill 64 at one texel a cycle). The tile's own best is
+ready by cycle 68 after beat 0 (100 at one texel a cycle).
 
 The tile keeps its best partition, compares it with the candidate arriving on
 ``cand_in`` and sends the better one east on ``cand_out``. The lower error
