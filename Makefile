@@ -95,7 +95,7 @@ space := $(empty) $(empty)
 comma := ,
 
 $(EQUIV_DIR)/inputs.sha256: $(PLACE_DB) FORCE
-	$(call input_hash,$(PLACE_DB) $(RTL_FILES) flow/netlist.tcl,SCAN_OUTPUTS EQUIV_CONSTANTS EQUIV_CLOCKS EQUIV_RESET EQUIV_RESET_CYCLES)
+	$(call input_hash,$(PLACE_DB) $(RTL_FILES) flow/netlist.tcl,SCAN_OUTPUTS EQUIV_CONSTANTS EQUIV_CLOCKS)
 
 # passes only on a proof
 $(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.sha256

@@ -17,7 +17,8 @@ export MAX_ROUTING_LAYER = M6
 export FLOORPLAN_TCL = flow/tile_floorplan.tcl
 export IO_CONSTRAINTS = flow/tile_pins.tcl
 export PDN_TCL = flow/tile_pdn.tcl
-LEVEL_FLOORPLAN_SETTINGS = CLOCK_PIN_REACH
+export LINK_PINS_FROM = 4.0
+LEVEL_FLOORPLAN_SETTINGS = CLOCK_PIN_REACH LINK_PINS_FROM
 
 # scan
 export SCAN_ENABLE_PORT = scan_en_in

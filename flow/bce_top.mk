@@ -21,13 +21,15 @@ export TILE_INSTANCES = u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_
 export INPUT_SRAMS = u_feeder.*
 export OUTPUT_SRAMS = u_output_buffer.*
 export SRAM_SPACING = 1.08
+export SRAM_HALO = 2.0
 export MONITOR_SHARE = 0.6667
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FLOORPLAN_TCL = flow/top_floorplan.tcl
 export IO_CONSTRAINTS = flow/top_pins.tcl
 export PDN_TCL = flow/top_pdn.tcl
-LEVEL_FLOORPLAN_SETTINGS = CHANNEL_WIDTH TILE_INSTANCES INPUT_SRAMS OUTPUT_SRAMS SRAM_SPACING MONITOR_SHARE
+LEVEL_FLOORPLAN_SETTINGS = CHANNEL_WIDTH TILE_INSTANCES INPUT_SRAMS OUTPUT_SRAMS SRAM_SPACING SRAM_HALO \
+  MONITOR_SHARE
 
 # scan: each chain ends in a top segment behind tile 0's westbound output
 export SCAN_ENABLE_PORT = scan_en

@@ -3,7 +3,8 @@ load_design netlist
 
 source $::env(FLOORPLAN_TCL)
 source $::env(IO_CONSTRAINTS)
-tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x 0 -halo_width_y 0
 source $::env(PDN_TCL)
 
 source flow/scan.tcl

@@ -38,27 +38,39 @@ set partners {
   ring_rst_in ring_rst_out rst_in rst_out scan_en_in scan_en_out
 }
 
-# groups south of the clock band, nearest first
-set y [on_track [expr {$band_y0 - $group_gap}] 0]
-foreach pattern {ret_out_* {tex_in_* rst_in scan_en_in}} {
-  foreach west [lreverse [bits $pattern]] {
-    place_pair $west [string map $partners $west] $y
-    set y [expr {$y - $pin_pitch}]
+# The candidate chain and the return path share fields, so their bits alternate: at tile 7 each
+# U-turn from cand_out to ret_in is then one short jog in the east strip.
+proc interleaved {first second} {
+  set names {}
+  foreach name [bits $first] {
+    lappend names $name
+    set partner [string map [list [string trimright $first *] [string trimright $second *]] $name]
+    if {[llength [get_ports -quiet $partner]] > 0} {
+      lappend names $partner
+    }
   }
-  set y [on_track [expr {$y - $group_gap}] 0]
+  return $names
 }
 
-# groups north of the band
-set y [on_track [expr {$band_y1 + $group_gap}] 0]
-foreach pattern {cand_in_* {ring_in_* ring_ret_out_* ring_rst_in}} {
-  foreach west [bits $pattern] {
-    place_pair $west [string map $partners $west] $y
-    set y [expr {$y + $pin_pitch}]
+set west_order [concat [bits {tex_in_* rst_in scan_en_in}] [list GAP] \
+  [interleaved cand_in_* ret_out_*] [list GAP] \
+  [interleaved ring_in_* ring_ret_out_*] ring_rst_in [bits tile_id*]]
+
+# from the south, skipping the clock band
+set y [on_track $::env(LINK_PINS_FROM) 0]
+foreach west $west_order {
+  if {$west eq "GAP"} {
+    set y [on_track [expr {$y + $group_gap}] 0]
+    continue
   }
-  set y [on_track [expr {$y + $group_gap}] 0]
-}
-foreach west [bits tile_id*] {
-  place_pair $west "" $y
+  if {$y > $band_y0 - $group_gap && $y < $band_y1 + $group_gap} {
+    set y [on_track [expr {$band_y1 + $group_gap}] 0]
+  }
+  set east ""
+  if {![string match tile_id* $west]} {
+    set east [string map $partners $west]
+  }
+  place_pair $west $east $y
   set y [expr {$y + $pin_pitch}]
 }
 

@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
 set input_srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $input_srams]
 set output_srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $output_srams]
 
+set sram_width [expr {double([[[lindex $input_srams 0] getMaster] getWidth]) / $dbu}]
+
 # west region from the utilization, then the row of tiles with a channel before each and the
 # east strip for the U-turns
 set die_height $::env(DIE_HEIGHT)
@@ -100,11 +102,39 @@ foreach layer {M7 M8 M9} {
 puts [format "top: monitor keep-out in %s at %s, centre at %.1f%% of the die length" [$best getName] \
   $monitor_box [expr {100.0 * ([lindex $monitor_box 0] + $::env(KEEPOUT_SIZE) / 2.0) / $die_width}]]
 
-# channels and the east strip hold only clock buffers, ties and taps
-set x $west_width
-for {set index 0} {$index <= [llength $tiles]} {incr index} {
-  create_blockage -soft -region [list $x 0 [expr {$x + $channel}] $die_height]
-  set x [expr {$x + $tile_pitch}]
+# rows only in the west region, the channels and the east strip, each a piece of its own; a strip
+# beside the SRAM column stays free for the buffers on its pins
+set step [$site getWidth]
+set sram_edge [expr {[to_sites [expr {$sram_width + $::env(SRAM_HALO)}]] * $dbu}]
+set pieces [list $sram_edge [expr {$west_width * $dbu}] [expr {$west_width * $dbu}]]
+foreach inst $tiles {
+  lappend pieces [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+}
+lappend pieces [expr {$die_width * $dbu}]
+foreach row [$block getRows] {
+  set name [$row getName]
+  set origin_y [lindex [$row getOrigin] 1]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach {x0 x1} $pieces {
+    set x0 [expr {round($x0)}]
+    odb::dbRow_create $block ${name}_$index $site $x0 $origin_y $orient HORIZONTAL \
+      [expr {round(($x1 - $x0) / $step)}] $step
+    incr index
+  }
+}
+
+# The channel next to the logic is closed between its end caps, so that legalization cannot spill
+# logic into it. The other channels and the east strip are blocked softly: they take the tie
+# cells of their tile's tile_id pins, since the top has no horizontal layer across a tile.
+set cap_width [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]
+set die_top [expr {round($die_height * $dbu)}]
+foreach {x0 x1} [lrange $pieces 2 end] {
+  set blockage [odb::dbBlockage_create $block [expr {round($x0) + $cap_width}] 0 [expr {round($x1) - $cap_width}] $die_top]
+  if {$x0 != [lindex $pieces 2]} {
+    $blockage setSoft
+  }
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
