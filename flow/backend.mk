@@ -1,0 +1,121 @@
+# clock tree, routing, finishing and the hand-off views of a placed level
+export CTS_DIR = $(BUILD)/4_cts
+export ROUTE_DIR = $(BUILD)/5_route
+export ECO_DIR = $(BUILD)/5_eco
+export FINAL_DIR = $(BUILD)/6_final
+export HANDOFF_DIR = $(BUILD)/views
+CTS_DB = $(CTS_DIR)/$(DESIGN).odb
+ROUTE_DB = $(ROUTE_DIR)/$(DESIGN).odb
+ECO_DB = $(ECO_DIR)/$(DESIGN).odb
+FINAL_DB = $(FINAL_DIR)/$(DESIGN).odb
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
+
+export TYPICAL_LIB_FILES = $(call lib_files,TT)
+block_libs = $(patsubst %_slow.lib,%_$(1).lib,$(BLOCK_LIB_FILES))
+export BLOCK_FAST_LIB_FILES = $(call block_libs,fast)
+BACKEND_SCRIPTS = flow/corners.tcl flow/report.tcl
+
+# clock tree and repair
+export CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 32
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_MAX_SKEW = 30
+export CLOCK_WIRE_LAYER = M5
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+export HOLD_BUFFER_PERCENT = 30
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# routing
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.2
+export CONGESTION_ITERATIONS = 100
+export DETAILED_ROUTE_ITERATIONS = 64
+
+# finishing
+physical_cells = $(foreach vt,L SL,$(foreach cell,$(1),$(cell)_ASAP7_75t_$(vt)))
+export FILL_CELLS = $(call physical_cells,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5)
+export PHYSICAL_CELLS = $(TAP_CELL_NAME) $(FILL_CELLS)
+GDS_LEF_FILES = $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) $(BLOCK_LEF_FILES)
+GDS_CELL_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(BLOCK_GDS_FILES)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+.PHONY: cts route eco final gds views backend
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+eco: $(ECO_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+backend: views gds
+
+CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_WIRE_LAYER \
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT HOLD_BUFFER_CELLS DONT_USE_CELLS
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) FORCE
+	$(call input_hash,$(PLACE_DB) $(SDC_FILE) $(BLOCK_LIB_FILES) $(BLOCK_FAST_LIB_FILES) flow/cts.tcl $(BACKEND_SCRIPTS) \
+	  $(wildcard $(FLOW_HOOKS)/cts.tcl),$(CTS_SETTINGS))
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha256
+	$(call layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
+
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT CONGESTION_ITERATIONS \
+  DETAILED_ROUTE_ITERATIONS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT HOLD_BUFFER_CELLS
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
+	$(call input_hash,$(CTS_DB) flow/route.tcl $(BACKEND_SCRIPTS) $(wildcard $(FLOW_HOOKS)/global_route.tcl) \
+	  $(wildcard $(FLOW_HOOKS)/detailed_route.tcl),$(ROUTE_SETTINGS))
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call input_hash,$(ROUTE_DB) flow/eco.tcl $(BACKEND_SCRIPTS),$(ROUTE_SETTINGS))
+
+$(ECO_DB): $(ECO_DIR)/inputs.sha256
+	$(call layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
+
+$(FINAL_DIR)/inputs.sha256: $(ECO_DB) FORCE
+	$(call input_hash,$(ECO_DB) flow/finish.tcl $(BACKEND_SCRIPTS),FILL_CELLS PHYSICAL_CELLS DETAILED_ROUTE_ITERATIONS)
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha256
+	$(call layout,flow/finish.tcl,$(FINAL_DIR)/finish.log)
+
+# GDS merged from the final DEF and the cells' own layouts
+$(FINAL_GDS): $(FINAL_DB) flow/gds.py $(BLOCK_GDS_FILES)
+	KLAYOUT_TECH=$(KLAYOUT_TECH) GDS_LEF_FILES="$(GDS_LEF_FILES)" GDS_CELL_FILES="$(GDS_CELL_FILES)" \
+	  GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" GDS_DEF=$(FINAL_DIR)/$(DESIGN).def GDS_OUT=$@ \
+	  klayout -zz -r flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 || { rm -f $@; cat $(FINAL_DIR)/gds.log; exit 1; }
+
+# hand-off views: a timing model per corner, each in a session of its own and without the input driver,
+# which the next level replaces by its own cells; LEF, netlist, SPEF and pin order come with the slow one
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+VIEW_SDC_FILE = $(HANDOFF_DIR)/$(DESIGN)_models.sdc
+view_libs = $($(call uppercase,$(1))_LIB_FILES) $(MACRO_LIB_FILES) $(call block_libs,$(1))
+uppercase = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
+
+$(HANDOFF_DIR)/inputs.sha256: $(FINAL_DB) FORCE
+	$(call input_hash,$(FINAL_DB) $(SDC_FILE) $(foreach mode,$(VIEW_MODES),$(subst _func.sdc,_$(mode).sdc,$(SDC_FILE))) \
+	  flow/views.tcl,PHYSICAL_CELLS CLOCK_BAND_Y CLOCK_BAND_HEIGHT)
+
+$(VIEW_SDC_FILE): $(HANDOFF_DIR)/inputs.sha256
+	grep -v '^set_driving_cell' $(SDC_FILE) > $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(VIEW_SDC_FILE)
+	VIEW_KIND=model VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC_FILE) VIEW_LIB_FILES="$(call view_libs,$*)" \
+	  $(call layout,flow/views.tcl,$(HANDOFF_DIR)/views_$*.log)
+
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/inputs.sha256
+	VIEW_KIND=sdc VIEW_CORNER=slow VIEW_MODE=$* VIEW_SDC=$(subst _func.sdc,_$*.sdc,$(SDC_FILE)) \
+	  VIEW_LIB_FILES="$(call view_libs,slow)" $(call layout,flow/views.tcl,$(HANDOFF_DIR)/sdc_$*.log)
+
+views: $(VIEW_MODELS) $(VIEW_SDCS)
+
+# picture of the final layout
+FINAL_IMAGE ?= $(FINAL_DIR)/$(DESIGN).png
+$(FINAL_IMAGE): $(FINAL_DB) flow/image.tcl
+	PLACE_DIR=$(FINAL_DIR) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl \
+	  > $(FINAL_DIR)/image.log 2>&1
+
+final-image: $(FINAL_IMAGE)

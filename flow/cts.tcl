@@ -1,0 +1,34 @@
+source flow/corners.tcl
+load_stage $::env(PLACE_DIR)/$::env(DESIGN).odb 0
+set out $::env(CTS_DIR)
+estimate_parasitics -placement
+
+# tree from the clock pins on the west edge
+set_cts_config -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+source_hook cts
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew > $out/skew_tree.rpt
+report_clock_latency > $out/latency_tree.rpt
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# setup at slow, then hold at fast with margin for the flat timing at the top
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# the kit's delay cells give about twice the hold delay of a buffer for their area
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source flow/report.tcl
+report_stage $out
+write_db $out/$::env(DESIGN).odb

@@ -1,0 +1,57 @@
+source flow/corners.tcl
+load_stage $::env(ROUTE_DIR)/$::env(DESIGN).odb
+set out $::env(ECO_DIR)
+set block [ord::get_db_block]
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+extract_parasitics -for_timing
+report_worst_slack -max > $out/before.rpt
+report_worst_slack -min >> $out/before.rpt
+report_checks -path_delay min_max -group_path_count 10 -format end >> $out/before.rpt
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+puts [format "eco: setup %.2f hold %.2f on the routed layout" $setup_slack $hold_slack]
+
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  detailed_placement
+
+  # new, resized or moved cells lose the wires of every net on their pins
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $out/drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  extract_parasitics -for_timing
+}
+
+write_db $out/$::env(DESIGN).odb
+source flow/report.tcl
+report_stage $out
