@@ -86,6 +86,8 @@ $(ABSTRACT): $(VIEWS_DIR)/inputs.sha256
 
 abstract: $(ABSTRACT)
 
+include flow/backend.mk
+
 EQUIV_DIR = $(BUILD)/equiv
 export EQUIV_NETLIST = $(EQUIV_DIR)/inputs/netlist.v
 EQUIV_WALL_S ?= 1800
