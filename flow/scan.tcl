@@ -51,6 +51,36 @@ proc clock_source {net} {
   return ""
 }
 
+# the flop or port behind a net, through buffers and inverters, since synthesis may put an
+# inverter between a synchronizer's first stage and the register that it samples
+proc data_source {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return port
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm CLK] ne "NULL"} {
+      return [expr {$driver eq "" ? "" : [$driver getName]}]
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
 proc net_of {object} {
   set net [$object getNet]
   if {$net eq "NULL"} {
@@ -100,22 +130,12 @@ proc stitch_scan_chains {record} {
   }
   set first_stages [dict create]
   dict for {name clock} $domain {
-    set data [[[$block findInst $name] findITerm D] getNet]
-    if {$data eq "NULL"} {
-      continue
-    }
-    foreach iterm [$data getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getName]
-        if {[dict exists $domain $driver] && [dict get $domain $driver] ne $clock} {
-          dict set first_stages $name 1
-        }
-      }
-    }
-    if {[llength [$data getBTerms]] > 0} {
+    set source [data_source [[[$block findInst $name] findITerm D] getNet]]
+    if {$source eq "port" || ([dict exists $domain $source] && [dict get $domain $source] ne $clock)} {
       dict set first_stages $name 1
     }
   }
+  puts "scan: [dict size $first_stages] flops sample a port or the other clock and end no segment"
 
   # segments of one clock take bands of equal flop count, from the south, in the order of their pins
   set out [open $record w]
