@@ -9,12 +9,17 @@ Area is the placed area of standard cells and SRAMs, without the tiles at the to
 ===================== ======== =========== ========= ========= ======= ======== ======= ======== ======================
 Run                   Level    Stage       WNS (ps)  TNS (ps)  Hold    Overflow DRC     Area     Record
 ===================== ======== =========== ========= ========= ======= ======== ======= ======== ======================
-sizing, 2 texels      bce_tile synthesis   +2 (a)    0 (a)     not run not run  not run 5,538    tile_sizing_trial.rst
-sizing, 1 texel       bce_tile synthesis   0 (a)     0 (a)     not run not run  not run 4,481    tile_sizing_trial.rst
+sizing, 2 texels      bce_tile synthesis   0 (a)     0 (a)     not run not run  not run 5,543    tile_sizing_trial.rst
+sizing, 1 texel       bce_tile synthesis   0 (a)     0 (a)     not run not run  not run 4,477    tile_sizing_trial.rst
 top, first synthesis  bce_top  synthesis   -103 (a)  not read  not run not run  not run 5,715    tile_sizing_trial.rst
-tile placement        bce_tile placement   +43.98    0         not run not run  not run 6,391    tile_place.rst
+tile, grouped pins    bce_tile placement   +43.95    0         not run 113% (b) not run 6,395    tile_place.rst
+tile, alternating     bce_tile placement   +59.86    0         not run 96% (b)  not run 6,394    tile_place.rst
 top, first placement  bce_top  placement   -197.8    -32,264   not run not run  not run not read top_place.rst
-top, links as wires   bce_top  placement   +57.27    0         not run not run  not run 6,134    top_place.rst
+top, links as wires   bce_top  placement   +52.66    0         not run not run  not run 6,134    top_place.rst
+top, channel closed   bce_top  placement   +36.99    0         not run 89% (b)  not run 6,227    top_place.rst
 ===================== ======== =========== ========= ========= ======= ======== ======= ======== ======================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
+
+(b) the router's routability check of the placed design: demand at the tightest spot against
+what detailed routing fills with ease; no global route was run.

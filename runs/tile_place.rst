@@ -1,16 +1,16 @@
 Tile floorplan and placement
 ============================
 
-Run: ``make place LEVEL=bce_tile`` and ``make equiv LEVEL=bce_tile`` on 8 threads, tile at two
-texels a cycle, func constraints. Timing is at SS with the scan flops, the RTL's clock gates, 5%
-derates, 27 ps setup uncertainty, estimated wires and ideal clocks.
+Run: ``make place LEVEL=bce_tile`` and ``make equiv LEVEL=bce_tile`` on 8 threads at commit
+4975490, tile at two texels a cycle, func constraints. Timing is at SS with the scan flops, the
+RTL's clock gates, 5% derates, 27 ps setup uncertainty, estimated wires and ideal clocks.
 
 Floorplan
 ---------
 
 The core is sized from the synthesized cell area at 58% of the core less the keep-out:
-5,538.0 / 0.58 + 400 = 9,948 um2 over a core height of 138.24 um gives a core width of 71.98 um
-(1,333 sites). With a margin of 1.08 um all round the die is 74.142 x 140.4 um.
+5,542.7 / 0.58 + 400 = 9,957 um2 over a core height of 138.24 um gives a core width of 72.04 um
+(1,334 sites). With a margin of 1.08 um all round the die is 74.196 x 140.4 um.
 
 =============================== ==============================================================
 Item                            Placement (tile coordinates, um)
@@ -18,9 +18,10 @@ Item                            Placement (tile coordinates, um)
 Monitor keep-out                2.16 120.4 to 22.16 140.4, no rows, blocked on M1 to M6
 Clock band (M6)                 y 68.92 to 71.48, across the full width, no power straps
 ``clk``, ``ring_clk``           west edge, M6, y 69.72 and 70.68
-Return path, texel stream,      west and east edges, M4, south of the band, each west pin
-reset and ``scan_en``           level with its east partner
-Candidate chain, ring, resets   north of the band, same rule
+Link pins                       M4, three tracks apart from y 4.0 upward, skipping the band:
+                                texel stream, ``rst_in`` and ``scan_en_in``; then candidate
+                                chain and return path bit by bit; then ring and ``tile_id``.
+                                Each west pin is level with its east partner.
 Scan segments                   18 slots from the south below the keep-out, one track off the
                                 link pins, chain 8 in the two northern slots
 Power grid                      M1 and M2 rails, M5 straps 0.12 um and M6 straps 0.288 um at a
@@ -33,32 +34,59 @@ Scan and placement
 The floorplan swapped 7,893 flops for scan flops. A first global placement gave them places,
 and the chains were stitched by location: the clk flops in 16 bands of 489 or 490 flops, each
 band an eastbound or westbound segment of chains 0 to 7, and the ring_clk flops in two segments
-of chain 8 with 31 and 32 flops. No segment ends on a flop whose data comes from a port or from
-the other clock. Inputs got 702 LVT port buffers and outputs 699 BUFx4, then placement was run
-again, timing-driven, before repair and detailed placement.
+of chain 8 with 31 and 32 flops. None of the 678 flops that sample a port or the other clock ends
+a segment. Inputs got 702 LVT port buffers and outputs 699 BUFx4, then placement was run again,
+timing-driven, before repair and detailed placement.
 
-=============================== ===========
+=============================== ============================
 Figure                          Value
-=============================== ===========
-WNS (clk)                       +43.98 ps
+=============================== ============================
+WNS (clk)                       +59.86 ps
 TNS                             0
-Cells after placement           39,770
-SLVT share                      9.9%
+Routing estimate                tightest spot 96% of easy
+                                capacity, none over 115%
+Cells after placement           39,738
+SLVT share                      11.5%
 Synthesized area over core      57.9%
 less keep-out
-Placed area over core less      66.3%
+Placed area over core less      66.2%
 keep-out
-Run time (synthesis, floorplan, 8 s, 1 s, 12 s, 19 s
-placement, equivalence)
-=============================== ===========
+Run time                        synthesis 8 s, floorplan 1 s,
+                                placement 12 s, equivalence
+                                19 s
+=============================== ============================
 
-The worst paths end in the error path's product and sum registers::
+The worst paths end in the quantizer's and the error path's product registers, and logic takes
+almost all of their time::
 
-  u_error_path.err[39]$_DFFE_PP_/D               852.93  808.96   43.98 (MET)
-  u_error_path.product_low[51]$_DFF_P_/D         858.39  814.30   44.09 (MET)
-  u_error_path.product_high[23]$_DFF_P_/D        845.39  800.56   44.83 (MET)
+  register                       slack  logic  buffer  wire
+  u_quantizer.product_high        59.9  653.9     0.0  59.3
+  u_error_path.stage_index[6]     59.9  703.6     0.0  20.9
 
-They run through a row of eight full adders. No RTL change is needed at this stage.
+No RTL change is needed at this stage.
+
+Pin order
+---------
+
+The first floorplan placed the candidate chain and the return path as two groups. At tile 7 the
+top joins each ``cand_out`` bit to the same ``ret_in`` bit, so 266 U-turns ran up to about 100 um along
+the east strip, and the top's routing estimate read there::
+
+  The tightest area, (707.9, 71.8) (710.2, 74.1) um, asks for 116% of what detailed routing
+  fills with ease; ... what passes 115% adds up to 11 tracks.
+
+The two buses share their fields, so their bits now alternate on both edges and every U-turn is
+one short jog. The tile gained as well, since the return registers now sit beside the candidate
+registers of the same field. Both runs below used the same netlist:
+
+=============================== ============== ==============
+Figure                          Grouped pins   Alternating
+=============================== ============== ==============
+Tile WNS                        +43.95 ps      +59.86 ps
+Tile, tightest routing spot     113%           96%
+Top, tightest routing spot      116% (east     89% (west
+                                strip)         region)
+=============================== ============== ==============
 
 Equivalence
 -----------
@@ -85,4 +113,5 @@ Not checked
 -----------
 
 Hold, clock insertion and skew, global-route overflow, DRC and IR drop are not measured before
-clock tree synthesis and routing.
+clock tree synthesis and routing. The routing estimate is the router's own check of the placed
+design, not a global route.

@@ -1,7 +1,8 @@
 Tile sizing trial
 =================
 
-The tile was synthesized at both settings of ``TEXELS_PER_CYCLE`` from the same RTL, the setting
+The tile was synthesized at both settings of ``TEXELS_PER_CYCLE`` from the same RTL (commit
+4975490), the setting
 of 1 from a build copy of ``rtl/bce_pkg.sv`` (``make synth LEVEL=bce_tile TEXELS_PER_CYCLE=1``).
 The top's own logic was synthesized with the tiles as black boxes. Synthesis used the SS
 libraries, LVT first with SLVT allowed, the func constraints of each level and flat hierarchy.
@@ -12,8 +13,8 @@ Results
 =================== ========== ========= =========== ======== ============== ===========
 Run                 Cells      Registers Area (um2)  SLVT     Slack estimate Estimate
 =================== ========== ========= =========== ======== ============== ===========
-tile, 2 texels      37,168     7,893     5,538.0     2.6%     +2 ps          26,000
-tile, 1 texel       29,503     6,881     4,480.8     2.2%     0 ps           26,000
+tile, 2 texels      37,250     7,893     5,542.7     2.4%     0 ps           26,000
+tile, 1 texel       29,520     6,881     4,476.8     2.2%     0 ps           26,000
 top, tiles as boxes 21,486     4,410     5,240.0 (a) 7.7%     0 ps           17,500
 =================== ========== ========= =========== ======== ============== ===========
 
@@ -23,18 +24,18 @@ levels.
 
 Each synthesis took 6 to 8 s on 8 threads. The lines behind the tile rows::
 
-  [FLOW-040] 37168 cells, 7893 of them registers, area 5538.0; the clock of 909 ps is met with 2 ps to spare
-  [FLOW-040] 29503 cells, 6881 of them registers, area 4480.8; the clock of 909 ps is met with 0 ps to spare
+  [FLOW-040] 37250 cells, 7893 of them registers, area 5542.7; the clock of 909 ps is met with 0 ps to spare
+  [FLOW-040] 29520 cells, 6881 of them registers, area 4476.8; the clock of 909 ps is met with 0 ps to spare
 
 Decision
 --------
 
 The tile stays at two texels a cycle. At 2 it is 43% over the estimate of 26,000 cells and at 1 it
-is 13% over, but the setting of 2 meets every stated target that synthesis and placement can
-judge: the clock (placed WNS +44 ps, see ``tile_place.rst``), the cell limit of 52,000 (39,770 cells
-after placement, port buffers and scan) and the SLVT share. Clock insertion is not measured
+is 14% over, but the setting of 2 meets every stated target that synthesis and placement can
+judge: the clock (placed WNS +60 ps, see ``tile_place.rst``), the cell limit of 52,000 (39,738
+cells after placement, port buffers and scan) and the SLVT share. Clock insertion is not measured
 before the clock tree is built, so it is the one target still open for this choice. The tile
-width follows from the count at 2: a die of 74.142 x 140.4 um.
+width follows from the count at 2: a die of 74.196 x 140.4 um.
 
 About 7,000 of the tile's cells are single inverters at the flops. The scan flops of the kit have an
 inverted output only, and synthesis keeps every register at the polarity of the RTL so that the

@@ -1,9 +1,10 @@
 Top floorplan and placement
 ===========================
 
-Run: ``make place LEVEL=bce_top`` on 8 threads, func constraints, with the tile's abstract and
-slow timing view written from its placed database (``tile_place.rst``). Timing is at SS with
-the scan flops, clock gates, 5% derates (10% on the SRAMs), 27 ps setup uncertainty, estimated
+Run: ``make place LEVEL=bce_top`` on 8 threads at commit 4975490, func constraints, with the
+tile's abstract and
+slow timing view written from its placed database (``tile_place.rst``). Timing is at SS with the
+scan flops, clock gates, 5% derates (10% on the SRAMs), 27 ps setup uncertainty, estimated
 wires and ideal clocks. The tile's view counts its clock network as ideal as well.
 
 Floorplan
@@ -12,7 +13,7 @@ Floorplan
 The west region holds the SRAM column and the top's logic. Its width comes from the synthesized
 cell area and the SRAMs at 52%: (3,176.1 + 2,166.9) / 0.52 / 140.4 = 73.19 um, rounded up to
 73.224 um. Each tile is followed by a 5.4 um channel, and the east strip has the same width, so
-the tile pitch is 79.542 um and the die is 73.224 + 8 x 79.542 + 5.4 = 714.96 um long and
+the tile pitch is 79.596 um and the die is 73.224 + 8 x 79.596 + 5.4 = 715.392 um long and
 140.4 um high.
 
 =============================== ==============================================================
@@ -21,10 +22,12 @@ Item                            Placement (die coordinates, um)
 SRAM column                     x 0 to 16.72, mirrored (MY) so the M4 pins face east; input
                                 buffers at y 117.72, 95.04, 72.36, 49.68, output buffers at
                                 y 1.08 and 23.76
-Top logic                       x 16.72 to 73.224
-Tiles                           x 78.624 + 79.542 k (k = 0 to 7), y 0, orientation R0
-Channels and east strip         5.4 um each, soft placement blockages, ties and taps only
-Monitor keep-out                in ``u_tile_5``: x 478.494 to 498.494, y 120.4 to 140.4, centre
+Top logic                       rows from x 18.738 (2 um clear of the SRAM pins) to 73.224
+Tiles                           x 78.624 + 79.596 k (k = 0 to 7), y 0, orientation R0
+Channels and east strip         5.4 um each, rows of their own; the channel beside the logic
+                                is blocked between its end caps, the others softly, and they
+                                hold only end caps and each tile's ``tile_id`` ties
+Monitor keep-out                in ``u_tile_5``: x 478.764 to 498.764, y 120.4 to 140.4, centre
                                 at 68.3% of the die length, blocked on M1 to M6 by the tile's
                                 abstract and on M7 to M9 by the top
 Ports                           west edge, M6 over the SRAM column, 5 tracks apart: clocks,
@@ -59,6 +62,11 @@ Tile port buffers           609             +50.3        0
 Links kept as wires         0               +52.7        0
 =========================== =============== ============ ==============
 
+A later run put one XOR of the packer into the channel beside the logic, at the edge of a soft
+blockage. The top's rows are now cut at the west region's edge and that channel is blocked
+between its end caps, so no logic can be legalized there; the other channels stay soft so that
+each tile's ``tile_id`` ties stand next to it, as the top has no horizontal layer across a tile.
+
 (a) The first run used an earlier RTL of ``u_one_region`` whose lane missed the clock; its
 failing paths were all in that unit and in the packer, so the two figures do not compare with
 the later rows.
@@ -69,27 +77,31 @@ Results
 =============================== ==========================================
 Figure                          Value
 =============================== ==========================================
-WNS (clk)                       +57.27 ps
+WNS (clk)                       +36.99 ps
 TNS                             0
-Cells after placement           26,416 (taps, SRAMs and tiles not counted)
-SLVT share                      16.0%
-Top cells and SRAMs over the    52.0% synthesized, 59.7% placed
+Routing estimate                tightest spot 89% of easy capacity, in the
+                                west region, none over 115%
+Cells after placement           27,326 (taps, SRAMs and tiles not counted)
+SLVT share                      15.9%
+Top cells and SRAMs over the    52.0% synthesized, 60.6% placed
 west region
 Scan                            4,410 scan flops; chains 0 to 7 end in top
                                 segments of 543 or 544 flops, chain 8 in
                                 one of 59
 Links kept as wires             5,177 nets
-Run time (synthesis, floorplan, 6 s, 1 s, 16 s
-placement)
+Run time                        synthesis 6 s, floorplan 1 s,
+                                placement 16 s
 =============================== ==========================================
 
 The worst paths end in the one-region unit::
 
-  u_one_region.channel_error[34]$_DFF_P_/D                      853.51  796.24   57.27 (MET)
-  u_one_region.g_lane[0].u_lane.product[69]$_DFF_P_/D           858.65  798.32   60.34 (MET)
+  u_one_region.g_lane[1].u_lane.g_channel[1].operand[14]$_DFF_P_/D   837.47  800.48   36.99 (MET)
+  u_one_region.channel_error[35]$_DFF_P_/D                          853.40  804.71   48.69 (MET)
 
-About 4,500 buffers were added in the west region by timing-driven placement, most of them trees
-on nets of high fan-out that synthesis leaves to layout; 237 of them carry ``scan_en``.
+The placed count is 5,840 above the synthesized 21,486: about 5,000 buffers come from
+timing-driven placement, most of them trees on nets of high fan-out that synthesis leaves to
+layout (the ``scan_en`` tree alone has 237), and 285 are port buffers. The ties that synthesis
+shares among 190 constant pins were split again by the placer, with 188 buffers behind them.
 
 Layout
 ------
