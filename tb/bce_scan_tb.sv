@@ -9,7 +9,7 @@ module bce_scan_tb;
 `else
   localparam int SEGMENTS = 2 * CHAINS;
 `endif
-  localparam int MAX_SHIFTS = 8192;
+  localparam int MAX_SHIFTS = 32768;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;

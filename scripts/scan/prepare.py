@@ -76,8 +76,11 @@ class Netlist:
 
 def trace(netlist, start, stop, macros):
     flops = []
+    parts = []
     inverting = 0
     length = 0
+    own = 0
+    boundary = start
     net = start
     seen = set()
     while net != stop:
@@ -86,7 +89,7 @@ def trace(netlist, start, stop, macros):
         seen.add(net)
         hop = netlist.drivers.get(net)
         if hop is None:
-            raise ValueError(f"net {net} has no driver on the scan path")
+            raise ValueError(f"net {net} has no driver")
         if hop[0] == "assign":
             net = hop[1]
             continue
@@ -95,6 +98,7 @@ def trace(netlist, start, stop, macros):
         if SCAN_FLOP.match(cell):
             flops.append(name)
             length += 1
+            own += 1
             inverting += 1
             net = pins.get("SI", "")
         elif BUFFER.match(cell):
@@ -102,17 +106,21 @@ def trace(netlist, start, stop, macros):
         elif INVERTER.match(cell):
             inverting += 1
             net = pins.get("A", "")
-        elif cell in macros:
+        elif cell in macros and pin in macros[cell]:
             in_pin, macro_length, macro_polarity = macros[cell][pin]
+            parts.append((f"{name}/{pin}", boundary, own))
+            boundary = f"{name}/{in_pin}"
+            own = 0
             length += macro_length
             inverting += macro_polarity
             flops.append(f"{name}/{in_pin}->{pin}")
             net = pins.get(in_pin, "")
         else:
-            raise ValueError(f"{cell} {name} drives net {net} on the scan path")
+            raise ValueError(f"{cell} {name} drives net {net}")
         if not net:
-            raise ValueError(f"{name} has an open input on the scan path")
-    return length, inverting % 2, flops
+            raise ValueError(f"{name} has an open input")
+    parts.append((stop, boundary, own))
+    return length, inverting % 2, flops[::-1], parts
 
 
 def read_chain_file(path):
@@ -181,19 +189,33 @@ def main():
 
     problems = []
     segments = []
+    matched = set()
     for index, (source, sink, chain) in enumerate(segment_ports(args.level)):
-        length, polarity, flops = trace(netlist, sink, source, macros)
-        listed = declared.get((source, sink))
-        clock = listed["clock"] if listed else ("ring_clk" if chain == CHAINS - 1 else "clk")
-        if args.level == "bce_tile":
+        try:
+            length, polarity, flops, parts = trace(netlist, sink, source, macros)
+        except ValueError as error:
+            problems.append(f"{source} -> {sink}: {error}")
+            continue
+        clock = "ring_clk" if chain == CHAINS - 1 else "clk"
+        for part_source, part_sink, count in parts:
+            listed = declared.get((part_source, part_sink))
             if listed is None:
-                problems.append(f"{source} -> {sink} is not in {args.chains}")
-            elif listed["count"] != length or listed["flops"] != length:
-                problems.append(f"{source} -> {sink}: {length} scan flops in the netlist, "
+                if count:
+                    problems.append(f"{part_source} -> {part_sink} has {count} scan flops and is not in {args.chains}")
+                continue
+            matched.add((part_source, part_sink))
+            clock = listed["clock"]
+            if listed["count"] != count or listed["flops"] != count:
+                problems.append(f"{part_source} -> {part_sink}: {count} scan flops in the netlist, "
                                 f"{listed['count']} in {args.chains}")
         segments.append({"index": index, "from": source, "to": sink, "chain": chain, "clock": clock,
-                         "length": length, "polarity": polarity, "first": flops[-1], "last": flops[0],
-                         "path": flops[::-1]})
+                         "length": length, "polarity": polarity, "path": flops})
+    for key in declared.keys() - matched:
+        problems.append(f"{key[0]} -> {key[1]} of {args.chains} is on no traced chain")
+    if len(segments) != len(segment_ports(args.level)):
+        for problem in problems:
+            print(f"scan netlist: {problem}", file=sys.stderr)
+        return 1
 
     stitched = {name for segment in segments for name in segment["path"]}
     loose = sorted(name for name, (cell, _) in netlist.instances.items()
