@@ -47,12 +47,15 @@ SCAN_STAGE = $(notdir $(SCAN_STAGE_DIR))
 SCAN_NETLIST ?= $(SCAN_STAGE_DIR)/$(DESIGN).v
 SCAN_CHAIN_LIST ?= $(PLACE_DIR)/scan_chains.txt
 SCAN_DIR = build/scan/$(LEVEL)/$(SCAN_STAGE)
-SCAN_TILE_DIR ?= build/scan/bce_tile/$(SCAN_STAGE)
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
 
-# the top reads the tile's prepared netlist of the same stage and its segment lengths
+# the top holds the tiles as instances, so the tile's netlist of the same stage is read with it
+SCAN_TILE_NETLIST ?= build/bce_tile/$(SCAN_STAGE)/bce_tile.v
+SCAN_TILE_CHAIN_LIST ?= build/bce_tile/3_place/scan_chains.txt
+SCAN_TILE_DIR = $(SCAN_DIR)/bce_tile
+
 ifeq ($(LEVEL),bce_top)
-SCAN_INPUTS = $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_TILE_DIR)/segments.json $(SCAN_TILE_DIR)/netlist.v
+SCAN_INPUTS = $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_TILE_NETLIST) $(SCAN_TILE_CHAIN_LIST)
 SCAN_BELOW = --macro $(SCAN_TILE_DIR)/segments.json
 SCAN_EXTRA_FILES = $(SCAN_TILE_DIR)/netlist.v models/fakeram7_128x64.sv
 SCAN_DEFINES = +define+SCAN_TOP
@@ -60,9 +63,9 @@ else
 SCAN_INPUTS = $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
 endif
 
-# $(1) output folder, $(2) more options
-scan_prepare = python3 scripts/scan/prepare.py --level $(LEVEL) --netlist $(SCAN_NETLIST) \
-  --chains $(SCAN_CHAIN_LIST) --models $(CELL_MODELS) $(SCAN_BELOW) --out $(1) $(2) > $(1)/prepare.log 2>&1
+# $(1) level, $(2) netlist, $(3) chain list, $(4) output folder, $(5) more options
+scan_prepare = mkdir -p $(4) && python3 scripts/scan/prepare.py --level $(1) --netlist $(2) --chains $(3) \
+  --models $(CELL_MODELS) --out $(4) $(5) > $(4)/prepare.log 2>&1 || { cat $(4)/prepare.log; exit 1; }
 
 # $(1) output folder
 scan_files = printf '%s\n' $(addprefix -v ,$(CELL_MODELS)) $(SCAN_EXTRA_FILES) $(1)/netlist.v \
@@ -77,10 +80,13 @@ scan-sim:
 	@for input in $(SCAN_INPUTS); do \
 	  test -s $$input || { echo "scan-sim: $$input is missing"; exit 1; }; done
 	@test -n "$(CELL_MODELS)" || { echo "scan-sim: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
-	@mkdir -p $(SCAN_DIR)/cut
+ifeq ($(LEVEL),bce_top)
+	@echo "scan-sim: tracing the chains of $(SCAN_TILE_NETLIST)"
+	@$(call scan_prepare,bce_tile,$(SCAN_TILE_NETLIST),$(SCAN_TILE_CHAIN_LIST),$(SCAN_TILE_DIR))
+endif
 	@echo "scan-sim: tracing the chains of $(SCAN_NETLIST)"
-	@$(call scan_prepare,$(SCAN_DIR)) || { cat $(SCAN_DIR)/prepare.log; exit 1; }
-	@$(call scan_prepare,$(SCAN_DIR)/cut,--cut) || { cat $(SCAN_DIR)/cut/prepare.log; exit 1; }
+	@$(call scan_prepare,$(LEVEL),$(SCAN_NETLIST),$(SCAN_CHAIN_LIST),$(SCAN_DIR),$(SCAN_BELOW))
+	@$(call scan_prepare,$(LEVEL),$(SCAN_NETLIST),$(SCAN_CHAIN_LIST),$(SCAN_DIR)/cut,$(SCAN_BELOW) --cut)
 	@$(call scan_files,$(SCAN_DIR))
 	@$(call scan_files,$(SCAN_DIR)/cut)
 	@cat $(SCAN_DIR)/cut/cut.txt
