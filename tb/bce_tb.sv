@@ -147,6 +147,7 @@ module bce_tb;
   int pix_valid_percent = 100;
   int pix_stall_cycles = 0;
   bit blk_ready_hold = 1'b0;
+  int blocks_to_release = 0;
   bit blk_ready_random = 1'b0;
   bit ready_state = 1'b1;
   int ready_run = 0;
@@ -497,7 +498,7 @@ module bce_tb;
     end
 
     if (blk_ready_hold) begin
-      ready = 1'b0;
+      ready = blocks_to_release > 0;
     end else if (blk_ready_random) begin
       if (ready_run == 0) begin
         ready_state = !ready_state;
@@ -519,6 +520,9 @@ module bce_tb;
     if (taken) begin
       check_block(blk_data, blk_addr);
       block_cycles.push_back(clk_cycle);
+      if (blocks_to_release > 0) begin
+        blocks_to_release--;
+      end
     end
 
     if (taken || scoreboard.size() == 0 || blk_ready_hold) begin
@@ -892,22 +896,34 @@ module bce_tb;
     wait_drained();
   endtask
 
-  // the first update carries a ring still 61 shifts short of the target, so no block may ever show it
+  // The second update comes at the minimum spacing with only 61 bits of the third shifted in, so its
+  // contents are unknown and no block may show them. One block is let out while it travels the ring:
+  // that block must use the first update everywhere, which a flip held back for the next block would break.
   task automatic run_update_stalled();
-    int target;
+    int first;
+    int last;
+    int partial;
     tile_list_t tiles;
-    target = 2;
-    tiles = rank_tiles(0, target);
+    first = 5;
+    last = 2;
+    partial = UPDATE_SPACING - 3;
+    tiles = rank_tiles(0, first);
     blk_ready_hold = 1'b1;
     send_tiles(tiles, 14);
-    shift_bits(configs[target], RING_BITS - 1, RING_BITS - (UPDATE_SPACING - 3));
-    ring_idle(1);
+    shift_config(configs[first]);
     while (pix_stall_cycles < 4 * BLOCKS * bce_pkg::BLOCK_INTERVAL) begin
       @(negedge clk);
     end
+
+    pulse_update(first);
+    shift_bits(configs[last], RING_BITS - 1, partial);
     pulse_update(-1);
-    shift_bits(configs[target], UPDATE_SPACING - 4, UPDATE_SPACING - 3);
-    pulse_update(target);
+    ring_idle(8);
+    blocks_to_release = 1;
+    shift_bits(configs[last], RING_BITS - 1 - partial, RING_BITS - partial);
+    ring_idle(1);
+    pulse_update(last);
+
     ring_idle(UPDATE_SPACING);
     blk_ready_hold = 1'b0;
     send_tiles(tiles, 2);
