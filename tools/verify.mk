@@ -15,7 +15,7 @@ XCHECK_BAD = $(XCHECK_DIR)/bad
 
 .PHONY: xcheck xcheck-bad
 
-# The bad copy leaves blk_valid out of the block port's reset, and the check must name it.
+# the bad copy leaves blk_valid out of the block port's reset, and the check must name it
 xcheck-bad:
 	@mkdir -p $(XCHECK_BAD)
 	sed "/^ *blk_valid <= 1'b0;/d" rtl/bce_block_port.sv > $(XCHECK_BAD)/bce_block_port.sv
