@@ -56,12 +56,12 @@ Run time                        synthesis 8 s, floorplan 1 s,
                                 19 s
 =============================== ============================
 
-The worst paths end in the quantizer's and the error path's product registers, and logic takes
-almost all of their time::
+The worst paths end in the quantizer's and the error path's product registers. Logic takes
+almost all of their time, wire some 20 to 60 ps::
 
-  register                       slack  logic  buffer  wire
-  u_quantizer.product_high        59.9  653.9     0.0  59.3
-  u_error_path.stage_index[6]     59.9  703.6     0.0  20.9
+  u_quantizer.product_high[73]$_DFF_P_/D          845.33  785.47   59.86 (MET)
+  u_error_path.stage_index[6][4]$_DFF_P_/D        858.50  798.61   59.90 (MET)
+  u_error_path.product_low[21]$_DFF_P_/D          858.77  797.56   61.21 (MET)
 
 No RTL change is needed at this stage.
 
@@ -69,15 +69,15 @@ Pin order
 ---------
 
 The first floorplan placed the candidate chain and the return path as two groups. At tile 7 the
-top joins each ``cand_out`` bit to the same ``ret_in`` bit, so 266 U-turns ran up to about 100 um along
-the east strip, and the top's routing estimate read there::
-
-  The tightest area, (707.9, 71.8) (710.2, 74.1) um, asks for 116% of what detailed routing
-  fills with ease; ... what passes 115% adds up to 11 tracks.
+top joins each ``cand_out`` bit to the same ``ret_in`` bit, so 266 U-turns ran up to about 100 um
+along the east strip. The router's routability check of the top found its tightest spot there, at 116%
+of what detailed routing fills with ease, with 11 tracks of demand beyond 115%
+(``tools/logs/placement.txt``).
 
 The two buses share their fields, so their bits now alternate on both edges and every U-turn is
-one short jog. The tile gained as well, since the return registers now sit beside the candidate
-registers of the same field. Both runs below used the same netlist:
+one short jog. The tile's two runs below used the same netlist; part of its change in WNS may be
+the placer's draw, which moves a period by 1 to 2%. The top's figures come from its runs before
+and after the change.
 
 =============================== ============== ==============
 Figure                          Grouped pins   Alternating
@@ -92,12 +92,10 @@ Equivalence
 -----------
 
 The placed netlist, less the stitched scan outputs and with ``scan_en_in`` held at 0, was proved
-equal to the RTL::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
-
-The same job on a copy of the netlist with one XOR2 changed to XNOR2 ended ``NOT-EQUIVALENT
-(exit 1)``, and make stops on it.
+equal to the RTL, with both clocks listed and registers matched freely. The check of glitches on
+clocks and resets is off for this two-clock design. The same job on a copy of the netlist with one
+XOR2 changed to XNOR2 was found unequal (exit code 1), and make stops on it. The checker's verdict
+lines are kept in ``tools/logs/equivalence.txt``.
 
 Layout
 ------

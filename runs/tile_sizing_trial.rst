@@ -22,10 +22,8 @@ top, tiles as boxes 21,486     4,410     5,240.0 (a) 7.7%     0 ps           17,
 figure with estimated wires and clock tree; placement figures are in the records of the placed
 levels.
 
-Each synthesis took 6 to 8 s on 8 threads. The lines behind the tile rows::
-
-  [FLOW-040] 37250 cells, 7893 of them registers, area 5542.7; the clock of 909 ps is met with 0 ps to spare
-  [FLOW-040] 29520 cells, 6881 of them registers, area 4476.8; the clock of 909 ps is met with 0 ps to spare
+Each synthesis took 6 to 8 s on 8 threads. The result lines of the synthesis logs are kept in
+``tools/logs/synthesis.txt``.
 
 Decision
 --------
