@@ -65,7 +65,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 PLACE_SETTINGS = BUFFER_PORTS INPUT_BUFFER_CELL OUTPUT_BUFFER_CELL PLACE_DENSITY SCAN_SEGMENTS DONT_USE_CELLS
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
 	$(call input_hash,$(FLOORPLAN_DB) $(SDC_FILE) $(BLOCK_LIB_FILES) flow/load.tcl flow/place.tcl flow/scan.tcl \
-	  $(wildcard $(FLOW_HOOKS)/place_reports.tcl),$(PLACE_SETTINGS))
+	  $(wildcard $(FLOW_HOOKS)/repair_design.tcl $(FLOW_HOOKS)/place_reports.tcl),$(PLACE_SETTINGS))
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	$(call layout,flow/place.tcl,$(PLACE_DIR)/place.log)

@@ -36,7 +36,9 @@ if {$::env(BUFFER_PORTS)} {
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
-repair_design -case_ports
+if {![source_hook repair_design]} {
+  repair_design
+}
 detailed_placement
 improve_placement
 check_placement -verbose
