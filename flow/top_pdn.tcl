@@ -31,4 +31,20 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 # tiles: their M6 supply pins meet the top's M7 straps
 define_pdn_grid -name tile -macro -cells bce_tile -grid_over_boundary
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# The tiles own M1 to M6 over their area, so the top's M5 and M6 straps are kept off them by
+# blockages that last only while the grid is built.
+set grid_blockages {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "bce_tile"} {
+    set box [$inst getBBox]
+    foreach layer {M5 M6} {
+      lappend grid_blockages [odb::dbObstruction_create [ord::get_db_block] \
+        [[ord::get_db_tech] findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
 pdngen
+foreach blockage $grid_blockages {
+  odb::dbObstruction_destroy $blockage
+}

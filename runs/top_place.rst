@@ -71,6 +71,15 @@ each tile's ``tile_id`` ties stand next to it, as the top has no horizontal laye
 failing paths were all in that unit and in the packer, so the two figures do not compare with
 the later rows.
 
+Power grid over the tiles
+-------------------------
+
+The first top grid ran its own M6 straps across every tile (23 of each net over tile 0) and put
+M5 straps inside them, on the layers that the tiles own; over ``u_tile_5`` the tile's VDD pins got
+no via to the top's M7 at all. The top's M5 and M6 straps are now kept off the tiles by blockages
+that stand only while the grid is built. After that, no top M5 or M6 shape lies over a tile, and
+every tile's M6 supply pins meet the M7 straps with 148 to 178 vias a net.
+
 Results
 -------
 
