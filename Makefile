@@ -87,6 +87,7 @@ $(ABSTRACT): $(VIEWS_DIR)/inputs.sha256
 abstract: $(ABSTRACT)
 
 include flow/backend.mk
+include flow/checks.mk
 
 EQUIV_DIR = $(BUILD)/equiv
 export EQUIV_NETLIST = $(EQUIV_DIR)/inputs/netlist.v

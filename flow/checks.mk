@@ -1,0 +1,97 @@
+CHECK_STAGE ?= 6_final
+CHECK_DIR = build/checks/$(CHECK_STAGE)
+CHECK_THREADS ?= 4
+CHECK_TIMER = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_TILES = u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
+CHECK_MODES = func shift
+
+# final data comes from the sign-off runs, which extract each corner afresh
+ifeq ($(CHECK_STAGE),6_final)
+CHECK_TILE_NETLIST ?= build/signoff/bce_tile/layout/final.v
+CHECK_TOP_NETLIST ?= build/signoff/bce_top/layout/final.v
+CHECK_TILE_PARASITICS ?= build/signoff/bce_tile/parasitics/CORNER.spef
+CHECK_TOP_PARASITICS ?= build/signoff/bce_top/parasitics/CORNER.spef
+CHECK_TILE_LEF ?= build/bce_tile/views/bce_tile.lef
+else
+CHECK_TILE_NETLIST ?= build/bce_tile/$(CHECK_STAGE)/bce_tile.v
+CHECK_TOP_NETLIST ?= build/bce_top/$(CHECK_STAGE)/bce_top.v
+CHECK_TILE_PARASITICS ?=
+CHECK_TOP_PARASITICS ?=
+CHECK_TILE_LEF ?= build/bce_tile/3_place/views/bce_tile.lef
+endif
+CHECK_TILE_DEF ?= build/bce_tile/$(CHECK_STAGE)/bce_tile.def
+CHECK_TOP_DEF ?= build/bce_top/$(CHECK_STAGE)/bce_top.def
+CHECK_CLOCK_TREE ?= $(if $(filter 1_synth 2_floorplan 3_place,$(CHECK_STAGE)),0,1)
+
+check_libs = $(call lib_files,$(1)) $(MACRO_LIB_FILES)
+
+# $(1) script, $(2) mode, $(3) corners, $(4) report folder
+flat_check = CHECK_CORNERS="$(3)" LIBS_SS="$(call check_libs,SS)" LIBS_FF="$(call check_libs,FF)" \
+  LIBS_TT="$(call check_libs,TT)" TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  TOP_DESIGN=bce_top TILE_INSTANCES="$(CHECK_TILES)" TILE_PARASITICS=$(CHECK_TILE_PARASITICS) \
+  TOP_PARASITICS=$(CHECK_TOP_PARASITICS) CLOCK_TREE_BUILT=$(CHECK_CLOCK_TREE) CHECK_MODE=$(2) \
+  MODE_SDC=constraints/bce_top_$(2).sdc CLOCK_SLEW_SDCS="$(wildcard constraints/bce_*.sdc)" REPORT_DIR=$(4) \
+  $(CHECK_TIMER) scripts/signoff/$(1)
+
+OWN_CHECKS = check-flat-timing check-clock-tree check-utilization check-cell-mix check-ir-drop check-clock-slew
+
+.PHONY: own-checks check-scripts signoff $(OWN_CHECKS)
+
+check-flat-timing:
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  mkdir -p $(CHECK_DIR)/timing_$$mode; \
+	  $(call flat_check,flat_timing.tcl,$$mode,SS FF,$(CHECK_DIR)/timing_$$mode) || status=1; \
+	done; \
+	exit $$status
+
+check-clock-tree:
+	@mkdir -p $(CHECK_DIR)/clock_tree
+	@$(call flat_check,clock_tree.tcl,func,SS,$(CHECK_DIR)/clock_tree)
+
+check-utilization:
+	@python3 scripts/signoff/utilization.py --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) --tile-lef $(CHECK_TILE_LEF)
+
+check-cell-mix:
+	@python3 scripts/signoff/cell_mix.py --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) --tile-lef $(CHECK_TILE_LEF)
+
+check-ir-drop:
+	@python3 scripts/signoff/ir_drop.py
+
+check-clock-slew:
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in SS FF TT; do \
+	    mkdir -p $(CHECK_DIR)/clock_slew; \
+	    $(call flat_check,clock_slew.tcl,$$mode,$$corner,$(CHECK_DIR)/clock_slew) || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# every check runs, and the target fails at the end if one failed
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+check-scripts:
+	@LIBS_SS="$(call check_libs,SS)" LIBS_FF="$(call check_libs,FF)" LIBS_TT="$(call check_libs,TT)" \
+	  CHECK_TIMER="$(CHECK_TIMER)" bash scripts/signoff/tests/run.sh
+
+# clean build of both levels to GDS and views, the sign-off command at each level, then the own checks
+SIGNOFF_LEVELS = bce_tile bce_top
+signoff:
+	@for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory clean-level LEVEL=$$level && \
+	  $(MAKE) --no-print-directory backend LEVEL=$$level || exit 1; \
+	done
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

@@ -1,0 +1,119 @@
+source [file dirname [info script]]/flat_load.tcl
+
+set insertion_limit 595.0
+set skew_limit 100.0
+set tile_pin_limit 30.0
+set top_offset_limit 20.0
+set tile_spread_limit 40.0
+
+set out $::env(REPORT_DIR)
+file mkdir $out
+if {!$::clock_tree_built} {
+  error "clocks are ideal before the tree, so no insertion can be measured"
+}
+
+# latency of each register, midway between the early and the late arrival
+proc latency {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || $late > 1e6} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($late + $early) / 2.0}]
+}
+
+proc spread {values} {
+  set sorted [lsort -real $values]
+  list [lindex $sorted 0] [lindex $sorted end]
+}
+
+set group_of {}
+foreach instance $tile_instances {
+  dict set group_of $instance/ $instance
+}
+set arrivals {}
+set table [open $out/clock_arrivals.tsv w]
+puts $table "pin\tgroup\tlatency_ps"
+set skipped 0
+foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} {
+    incr skipped
+    continue
+  }
+  set name [get_full_name $pin]
+  set group top
+  set slash [string first / $name]
+  if {$slash > 0 && [dict exists $group_of [string range $name 0 $slash]]} {
+    set group [dict get $group_of [string range $name 0 $slash]]
+  }
+  set time [latency $pin]
+  dict lappend arrivals $group $time
+  puts $table [format "%s\t%s\t%.2f" $name $group $time]
+}
+close $table
+if {![dict exists $arrivals top]} {
+  error "no top register on clk"
+}
+foreach instance $tile_instances {
+  if {![dict exists $arrivals $instance]} {
+    error "no register on clk inside $instance"
+  }
+}
+
+set failed 0
+proc judge {name value limit text} {
+  if {$value <= $limit} {
+    puts [format "pass %s: %s, limit %g ps" $name $text $limit]
+  } else {
+    puts [format "FAIL %s: %s, limit %g ps" $name $text $limit]
+    incr ::failed
+  }
+}
+
+# whole tree
+set everything [concat {*}[dict values $arrivals]]
+lassign [spread $everything] earliest latest
+judge insertion $latest $insertion_limit [format "%.1f ps at the latest of %d registers" $latest [llength $everything]]
+judge skew [expr {$latest - $earliest}] $skew_limit [format "%.1f ps (%.1f to %.1f ps)" [expr {$latest - $earliest}] $earliest $latest]
+if {$skipped} {
+  puts "note: $skipped macro clock pins are left out of the register counts"
+}
+
+# tile clock pins, taken at the loads of each tile's clk net
+set pin_times {}
+foreach instance $tile_instances {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $instance/clk]] {
+    if {[get_property $pin direction] eq "input" && [string match $instance/* [get_full_name $pin]]} {
+      lappend loads [latency $pin]
+    }
+  }
+  if {![llength $loads]} {
+    error "no load on the clk net inside $instance"
+  }
+  lappend pin_times [lindex [spread $loads] 0]
+}
+lassign [spread $pin_times] earliest latest
+judge tile_pins [expr {$latest - $earliest}] $tile_pin_limit \
+  [format "tile clock pins at %s ps, spread %.1f ps" [join [lmap time $pin_times {format %.1f $time}] ", "] [expr {$latest - $earliest}]]
+
+# top registers against the mean of the tiles' registers
+set tile_times [concat {*}[lmap instance $tile_instances {dict get $arrivals $instance}]]
+set mean [expr {[tcl::mathop::+ {*}$tile_times] / [llength $tile_times]}]
+lassign [spread [dict get $arrivals top]] earliest latest
+set offset [expr {max($latest - $mean, $mean - $earliest)}]
+judge top_registers $offset $top_offset_limit \
+  [format "%d top registers at %.1f to %.1f ps, tiles' mean %.1f ps, %.1f ps off" [llength [dict get $arrivals top]] $earliest $latest $mean $offset]
+
+# inside each tile
+foreach instance $tile_instances {
+  lassign [spread [dict get $arrivals $instance]] earliest latest
+  judge tile_spread/$instance [expr {$latest - $earliest}] $tile_spread_limit \
+    [format "%.1f to %.1f ps" $earliest $latest]
+}
+
+if {$failed} {
+  puts "clock tree: $failed limits missed"
+  exit 1
+}
+puts "clock tree: every limit met"

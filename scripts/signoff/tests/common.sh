@@ -1,0 +1,93 @@
+set -u
+cd "$(dirname "$0")/../../.."
+TEST_DIR=build/checks/tests/$(basename "$0" .sh)
+rm -rf "$TEST_DIR"
+mkdir -p "$TEST_DIR"
+failures=0
+
+# $1 name, $2 text the failure must print, $3 log, then the command
+expect_failure() {
+  local name=$1 pattern=$2 log=$3
+  shift 3
+  if "$@" > "$log" 2>&1; then
+    echo "FAIL $name: a bad input passed, see $log"
+    failures=$((failures + 1))
+  elif ! grep -q -- "$pattern" "$log"; then
+    echo "FAIL $name: failed without '$pattern', see $log"
+    failures=$((failures + 1))
+  else
+    echo "pass $name: $(grep -m 1 -- "$pattern" "$log")"
+  fi
+}
+
+expect_success() {
+  local name=$1 log=$2
+  shift 2
+  if "$@" > "$log" 2>&1; then
+    echo "pass $name"
+  else
+    echo "FAIL $name: a good input failed, see $log"
+    failures=$((failures + 1))
+  fi
+}
+
+finish() {
+  exit $((failures > 0))
+}
+
+# two copies of a two-flop tile behind a top flop, clocked alike, with $2 extra clock buffers in front of u_tile_1
+tiny_design() {
+  local folder=$1 delay=$2
+  mkdir -p "$folder"
+  cat > "$folder/tile.v" <<'VERILOG'
+module tiny_tile (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire clk_root;
+  wire first_q;
+  wire between;
+  BUFx4_ASAP7_75t_L clock_root (.A(clk), .Y(clk_root));
+  DFFHQNx1_ASAP7_75t_L first (.CLK(clk_root), .D(d), .QN(first_q));
+  INVx1_ASAP7_75t_L invert (.A(first_q), .Y(between));
+  DFFHQNx1_ASAP7_75t_L second (.CLK(clk_root), .D(between), .QN(q));
+endmodule
+VERILOG
+  {
+    echo "module tiny_top (clk, d, q);"
+    echo "  input clk;"
+    echo "  input d;"
+    echo "  output q;"
+    echo "  wire clk_root;"
+    echo "  wire top_q;"
+    echo "  wire link;"
+    echo "  wire late_0;"
+    echo "  BUFx4_ASAP7_75t_L clock_root (.A(clk), .Y(clk_root));"
+    echo "  BUFx2_ASAP7_75t_L late_buffer_0 (.A(clk_root), .Y(late_0));"
+    for step in $(seq 1 "$delay"); do
+      echo "  wire late_$step;"
+      echo "  BUFx2_ASAP7_75t_L late_buffer_$step (.A(late_$((step - 1))), .Y(late_$step));"
+    done
+    echo "  wire top_leaf;"
+    echo "  BUFx4_ASAP7_75t_L top_leaf_buffer (.A(late_0), .Y(top_leaf));"
+    echo "  DFFHQNx1_ASAP7_75t_L capture (.CLK(top_leaf), .D(d), .QN(top_q));"
+    echo "  tiny_tile u_tile_0 (.clk(late_0), .d(top_q), .q(link));"
+    echo "  tiny_tile u_tile_1 (.clk(late_$delay), .d(link), .q(q));"
+    echo "endmodule"
+  } > "$folder/top.v"
+  cat > "$folder/func.sdc" <<'SDC'
+create_clock -name clk -period 909 [get_ports clk]
+set_input_delay 150 -clock clk [get_ports d]
+set_output_delay 150 -clock clk [get_ports q]
+SDC
+}
+
+# $1 design folder, $2 script, $3 corners, then settings as NAME=VALUE
+tiny_check() {
+  local folder=$1 script=$2 corners=$3
+  shift 3
+  env CHECK_CORNERS="$corners" TILE_NETLIST="$folder/tile.v" TOP_NETLIST="$folder/top.v" TOP_DESIGN=tiny_top \
+    TILE_INSTANCES="u_tile_0 u_tile_1" TILE_PARASITICS= TOP_PARASITICS= CLOCK_TREE_BUILT=1 CHECK_MODE=func \
+    MODE_SDC="$folder/func.sdc" CLOCK_SLEW_SDCS="$folder/func.sdc" REPORT_DIR="$folder/reports" "$@" \
+    $CHECK_TIMER "scripts/signoff/$script"
+}
