@@ -1,6 +1,7 @@
 LEVEL ?= bce_tile
 THREADS ?= 8
 export THREADS
+.DEFAULT_GOAL := place
 
 include flow/platform.mk
 include flow/$(LEVEL).mk
