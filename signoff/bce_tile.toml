@@ -36,17 +36,6 @@ input_ns = [-0.06, 0.30]         # a neighbor's clock may arrive 60 ps after thi
 name = ["tex_out_*", "cand_out_*", "ret_out_*", "rst_out", "ring_out_*", "ring_ret_out_*", "ring_rst_out", "scan_east_out*", "scan_west_out*"]
 output_ns = [0.0, 0.30]
 
-# scan_en feedthrough
-[[timing.port]]
-name = ["scan_en_in"]
-modes = ["shift"]
-input_ns = [0.0, 0.30]
-
-[[timing.port]]
-name = ["scan_en_out"]
-modes = ["shift"]
-output_ns = [0.0, 0.30]
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_segment.stable"]
