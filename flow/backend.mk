@@ -11,9 +11,17 @@ FINAL_DB = $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
 
 export TYPICAL_LIB_FILES = $(call lib_files,TT)
-block_libs = $(patsubst %_slow.lib,%_$(1).lib,$(BLOCK_LIB_FILES))
-export BLOCK_FAST_LIB_FILES = $(call block_libs,fast)
 BACKEND_SCRIPTS = flow/corners.tcl flow/report.tcl
+
+# hardened blocks from their own level's final views
+BLOCK_NAMES = $(basename $(notdir $(BLOCK_LEF_FILES)))
+block_views = $(foreach name,$(BLOCK_NAMES),build/$(name)/views/$(name)_$(1))
+block_libs = $(call block_views,$(1).lib)
+export BLOCK_SLOW_LIB_FILES = $(call block_libs,slow)
+export BLOCK_FAST_LIB_FILES = $(call block_libs,fast)
+export BLOCK_LATENCY_FILES = $(call block_views,slow.latency)
+export BLOCK_GDS_FILES = $(foreach name,$(BLOCK_NAMES),build/$(name)/6_final/$(name).gds)
+export CLOCK_TRUNK = $(if $(BLOCK_NAMES),1,0)
 
 # clock tree and repair
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
@@ -26,6 +34,12 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 export HOLD_BUFFER_PERCENT = 30
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# top clock trunk along the row, in the blocks' M6 band
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export TRUNK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export TRUNK_BALANCE_STEP = 20
+export TRUNK_MAX_DELAY_STAGES = 16
 
 # routing
 export MIN_CLOCK_ROUTING_LAYER = M4
@@ -40,6 +54,7 @@ export PHYSICAL_CELLS = $(TAP_CELL_NAME) $(FILL_CELLS)
 GDS_LEF_FILES = $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) $(BLOCK_LEF_FILES)
 GDS_CELL_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(BLOCK_GDS_FILES)
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY = fakeram7_.*
 
 .PHONY: cts route eco final gds views backend
 cts: $(CTS_DB)
@@ -49,11 +64,16 @@ final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 backend: views gds
 
+.PHONY: block-views
+block-views:
+	$(foreach name,$(BLOCK_NAMES),$(MAKE) --no-print-directory views gds LEVEL=$(name) &&) true
+
 CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_WIRE_LAYER \
-  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT HOLD_BUFFER_CELLS DONT_USE_CELLS
-$(CTS_DIR)/inputs.sha256: $(PLACE_DB) FORCE
-	$(call input_hash,$(PLACE_DB) $(SDC_FILE) $(BLOCK_LIB_FILES) $(BLOCK_FAST_LIB_FILES) flow/cts.tcl $(BACKEND_SCRIPTS) \
-	  $(wildcard $(FLOW_HOOKS)/cts.tcl),$(CTS_SETTINGS))
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT HOLD_BUFFER_CELLS DONT_USE_CELLS CLOCK_TRUNK TRUNK_BUFFER \
+  TRUNK_DELAY_BUFFER TRUNK_BALANCE_STEP TRUNK_MAX_DELAY_STAGES
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(if $(BLOCK_NAMES),block-views) FORCE
+	$(call input_hash,$(PLACE_DB) $(SDC_FILE) $(BLOCK_SLOW_LIB_FILES) $(BLOCK_FAST_LIB_FILES) $(BLOCK_LATENCY_FILES) \
+	  flow/cts.tcl $(if $(BLOCK_NAMES),flow/clock_trunk.tcl) $(BACKEND_SCRIPTS) $(wildcard $(FLOW_HOOKS)/cts.tcl),$(CTS_SETTINGS))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha256
 	$(call layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
@@ -67,11 +87,15 @@ $(ROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
 
+# shift mode first, where scan_en is timed, then the functional mode
+SHIFT_SDC_FILE = $(subst _func.sdc,_shift.sdc,$(SDC_FILE))
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call input_hash,$(ROUTE_DB) flow/eco.tcl $(BACKEND_SCRIPTS),$(ROUTE_SETTINGS))
+	$(call input_hash,$(ROUTE_DB) $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl $(BACKEND_SCRIPTS),$(ROUTE_SETTINGS))
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha256
-	$(call layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
+	ECO_MODE=shift SDC_FILE=$(SHIFT_SDC_FILE) ECO_INPUT=$(ROUTE_DB) ECO_OUTPUT=$(ECO_DIR)/$(DESIGN)_shift.odb \
+	  $(call layout,flow/eco.tcl,$(ECO_DIR)/eco_shift.log)
+	ECO_MODE=func ECO_INPUT=$(ECO_DIR)/$(DESIGN)_shift.odb ECO_OUTPUT=$@ $(call layout,flow/eco.tcl,$(ECO_DIR)/eco_func.log)
 
 $(FINAL_DIR)/inputs.sha256: $(ECO_DB) FORCE
 	$(call input_hash,$(ECO_DB) flow/finish.tcl $(BACKEND_SCRIPTS),FILL_CELLS PHYSICAL_CELLS DETAILED_ROUTE_ITERATIONS)

@@ -5,7 +5,7 @@ foreach lef [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES) $::env(BLOCK_LE
 
 # slow for setup, fast for hold; the SRAM's typical view serves both
 define_corners slow fast
-foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES) $::env(BLOCK_LIB_FILES)] {
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES) $::env(BLOCK_SLOW_LIB_FILES)] {
   read_liberty -corner slow $lib
 }
 foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES) $::env(BLOCK_FAST_LIB_FILES)] {

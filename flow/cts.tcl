@@ -7,8 +7,22 @@ estimate_parasitics -placement
 set_cts_config -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 source_hook cts
+if {$::env(CLOCK_TRUNK)} {
+  source flow/clock_trunk.tcl
+}
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
 set_propagated_clock [all_clocks]
+
+# blocks on trunks along the row, SRAMs on the register tree, and the registers at the blocks' mean arrival
+if {$::env(CLOCK_TRUNK)} {
+  hang_srams
+  set latency [open [lindex $::env(BLOCK_LATENCY_FILES) 0]]
+  foreach {clock mean} [read $latency] {
+    build_trunk $clock
+    balance_top_tree $clock $mean
+  }
+  close $latency
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew > $out/skew_tree.rpt

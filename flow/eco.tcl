@@ -1,6 +1,7 @@
 source flow/corners.tcl
-load_stage $::env(ROUTE_DIR)/$::env(DESIGN).odb
+load_stage $::env(ECO_INPUT)
 set out $::env(ECO_DIR)
+set mode $::env(ECO_MODE)
 set block [ord::get_db_block]
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -8,12 +9,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 extract_parasitics -for_timing
-report_worst_slack -max > $out/before.rpt
-report_worst_slack -min >> $out/before.rpt
-report_checks -path_delay min_max -group_path_count 10 -format end >> $out/before.rpt
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-puts [format "eco: setup %.2f hold %.2f on the routed layout" $setup_slack $hold_slack]
+report_worst_slack -max > $out/before_$mode.rpt
+report_worst_slack -min >> $out/before_$mode.rpt
+report_checks -path_delay min_max -group_path_count 10 -format end >> $out/before_$mode.rpt
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: %s setup %.2f hold %.2f on the routed layout" $mode $setup_slack $hold_slack]
 
 if {$setup_slack < 0 || $hold_slack < 0} {
   set places {}
@@ -48,10 +49,12 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   puts "eco: [dict size $touched] nets rerouted"
   global_route -end_incremental
-  detailed_route -output_drc $out/drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  detailed_route -output_drc $out/drc_$mode.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
   extract_parasitics -for_timing
 }
 
-write_db $out/$::env(DESIGN).odb
-source flow/report.tcl
-report_stage $out
+write_db $::env(ECO_OUTPUT)
+if {$mode eq "func"} {
+  source flow/report.tcl
+  report_stage $out
+}

@@ -19,6 +19,9 @@ proc report_stage {out} {
     set latest 0.0
     set earliest 1e9
     foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property [get_property $pin instance] is_macro]} {
+        continue
+      }
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival eq "" || $arrival eq "INF"} {
         continue

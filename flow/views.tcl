@@ -22,6 +22,19 @@ if {$::env(VIEW_KIND) eq "sdc"} {
   write_sdc -no_timestamp $out/${design}_$::env(VIEW_MODE).sdc
 } else {
   write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+
+  # mean late clock arrival at the registers, for the next level to balance its own registers against
+  set report [open $out/${design}_$corner.latency w]
+  foreach clock [all_clocks] {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    puts $report [format "%s %.2f" [get_name $clock] [expr {$total / $count}]]
+  }
+  close $report
 }
 
 # netlist, SPEF, abstract and pin order come with the slow model

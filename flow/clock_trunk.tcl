@@ -1,0 +1,179 @@
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc micron {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# the row under a point, and the nearest legal site in it
+proc place_cell {name master x y} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$x * $::dbu >= [$box xMin] && $x * $::dbu < [$box xMax] && $y * $::dbu >= [$box yMin] && $y * $::dbu < [$box yMax]} {
+      set site [[$row getSite] getWidth]
+      set width [$master getWidth]
+      set column [expr {round(($x * $::dbu - [$box xMin] - $width / 2.0) / $site)}]
+      set column [expr {max(0, min($column, ([$box xMax] - [$box xMin] - $width) / $site))}]
+      set inst [odb::dbInst_create $::block $master $name]
+      $inst setOrient [$row getOrient]
+      $inst setLocation [expr {[$box xMin] + $column * $site}] [$box yMin]
+      $inst setPlacementStatus PLACED
+      return $inst
+    }
+  }
+  error "clock trunk: no row at $x $y for $name"
+}
+
+proc add_buffer {name master x y input} {
+  set inst [place_cell $name $master $x $y]
+  set output [odb::dbNet_create $::block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# tiles from west to east, each with its channel to the west; the east strip follows the last
+set tiles [lsort -real -index 0 [lmap name $::env(TILE_INSTANCES) {
+  set inst [$block findInst $name]
+  list [micron [lindex [$inst getLocation] 0]] $inst
+}]]
+set tile_width [micron [[[lindex $tiles 0 1] getMaster] getWidth]]
+proc channel_x {index} {
+  if {$index < [llength $::tiles]} {
+    return [expr {[lindex $::tiles $index 0] - $::env(CHANNEL_WIDTH) / 2.0}]
+  }
+  return [expr {[lindex $::tiles end 0] + $::tile_width + $::env(CHANNEL_WIDTH) / 2.0}]
+}
+
+# repeaters in each channel strictly between two others, so that no hop is longer than a tile pitch
+proc run_between {clock tag from to y input} {
+  set step [expr {$to > $from ? 1 : -1}]
+  set net $input
+  for {set index [expr {$from + $step}]} {$index != $to} {incr index $step} {
+    set net [add_buffer ${clock}_trunk_${tag}_$index $::trunk_master [channel_x $index] $y $net]
+  }
+  return $net
+}
+
+# binary tree over tiles first to last - 1: a node stands in the channel at the middle of its range, and
+# a node over two tiles drives the pin beside it and the one a tile to the west, in the M6 band
+proc build_node {clock first last parent y input} {
+  set middle [expr {($first + $last) / 2}]
+  set net [run_between $clock $first$last $parent $middle $y $input]
+  set net [add_buffer ${clock}_trunk_$first$last $::trunk_master [channel_x $middle] $y $net]
+  if {$last - $first == 2} {
+    foreach index [list $first [expr {$first + 1}]] {
+      [[lindex $::tiles $index 1] findITerm $clock] connect $net
+    }
+  } else {
+    build_node $clock $first $middle $middle $y $net
+    build_node $clock $middle $last $middle $y $net
+  }
+}
+
+set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+set delay_master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
+set tile_master [[lindex $tiles 0 1] getMaster]
+set feed_x [expr {[lindex $tiles 0 0] - $::env(CHANNEL_WIDTH) - 2.0}]
+set port_x [micron [expr {[[[lindex [$block getRows] 0] getBBox] xMin] + 1000}]]
+
+# blocks and SRAMs leave the clock nets while the register tree is built
+set sram_clock_pins {}
+foreach clock {clk ring_clk} {
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {$master ne $tile_master && [$master isBlock]} {
+      lappend sram_clock_pins [list $iterm $clock]
+      $iterm disconnect
+    } elseif {$master eq $tile_master} {
+      $iterm disconnect
+    }
+  }
+}
+
+# the trunk starts at the port beside the register tree, which then waits behind a delay line
+proc build_trunk {clock} {
+  set source [[$::block findBTerm $clock] getNet]
+  set loads [$source getITerms]
+  set box [[$::tile_master findMTerm $clock] getBBox]
+  set pin_y [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
+
+  set net [add_buffer ${clock}_feed_port $::trunk_master $::port_x $pin_y $source]
+  set net [add_buffer ${clock}_feed_west $::trunk_master $::feed_x $pin_y $net]
+  build_node $clock 0 [llength $::tiles] 0 $pin_y $net
+
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  set tap [add_buffer ${clock}_delay_0 $::delay_master [micron $x] [micron $y] $source]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+}
+
+# each SRAM clock pin joins the leaf of the register tree nearest to it
+proc hang_srams {} {
+  foreach pair $::sram_clock_pins {
+    lassign $pair iterm clock
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach inst [$::block getInsts] {
+      if {![regexp "^clkbuf_leaf_\\d+_${clock}\$" [$inst getName]]} {
+        continue
+      }
+      set clock_net [[$inst findITerm Y] getNet]
+      lassign [[$inst findITerm Y] getAvgXY] found bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $nearest} {
+        set best $clock_net
+        set nearest $distance
+      }
+    }
+    $iterm connect $best
+    puts "clock trunk: [[$iterm getInst] getName] on [$best getName], [format %.1f [micron $nearest]] um away"
+  }
+}
+
+# lengthen the delay line ahead of the top's tree until its registers meet the blocks' mean arrival
+proc late_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc balance_top_tree {clock block_latency} {
+  set tile_pins [lmap entry $::tiles {get_pins [[lindex $entry 1] getName]/$clock}]
+  set target [expr {[late_mean $tile_pins] + $block_latency}]
+  set registers {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {![get_property [get_property $pin instance] is_macro]} {
+      lappend registers $pin
+    }
+  }
+  set stage 0
+  while {1} {
+    estimate_parasitics -placement
+    set mean [late_mean $registers]
+    puts [format "clock trunk: %s top registers %.1f ps, blocks %.1f ps, %d delay stages" $clock $mean $target [expr {$stage + 1}]]
+    if {$mean + $::env(TRUNK_BALANCE_STEP) / 2.0 >= $target || $stage >= $::env(TRUNK_MAX_DELAY_STAGES)} {
+      return
+    }
+    set last [$::block findInst ${clock}_delay_$stage]
+    set output [[$last findITerm Y] getNet]
+    incr stage
+    lassign [[$last findITerm Y] getAvgXY] found x y
+    set net [odb::dbNet_create $::block ${clock}_delay_${stage}_out]
+    $net setSigType CLOCK
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set inst [place_cell ${clock}_delay_$stage $::delay_master [micron $x] [micron $y]]
+    [$inst findITerm A] connect $output
+    [$inst findITerm Y] connect $net
+  }
+}
