@@ -51,8 +51,10 @@ export DETAILED_ROUTE_ITERATIONS = 64
 physical_cells = $(foreach vt,L SL,$(foreach cell,$(1),$(cell)_ASAP7_75t_$(vt)))
 export FILL_CELLS = $(call physical_cells,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5)
 export PHYSICAL_CELLS = $(TAP_CELL_NAME) $(FILL_CELLS)
-GDS_LEF_FILES = $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) $(BLOCK_LEF_FILES)
-GDS_CELL_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(BLOCK_GDS_FILES)
+# the reader takes relative paths from the DEF's folder
+GDS_LEF_FILES = $(abspath $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) $(BLOCK_LEF_FILES))
+GDS_CELL_FILES = $(abspath $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(BLOCK_GDS_FILES))
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_ALLOW_EMPTY = fakeram7_.*
 
@@ -90,7 +92,8 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 # shift mode first, where scan_en is timed, then the functional mode
 SHIFT_SDC_FILE = $(subst _func.sdc,_shift.sdc,$(SDC_FILE))
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call input_hash,$(ROUTE_DB) $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl $(BACKEND_SCRIPTS),$(ROUTE_SETTINGS))
+	$(call input_hash,$(ROUTE_DB) $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl $(BACKEND_SCRIPTS) \
+	  $(if $(BLOCK_NAMES),flow/clock_trunk.tcl $(BLOCK_LATENCY_FILES)),$(ROUTE_SETTINGS))
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha256
 	ECO_MODE=shift SDC_FILE=$(SHIFT_SDC_FILE) ECO_INPUT=$(ROUTE_DB) ECO_OUTPUT=$(ECO_DIR)/$(DESIGN)_shift.odb \

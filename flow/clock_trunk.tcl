@@ -79,15 +79,17 @@ set feed_x [expr {[lindex $tiles 0 0] - $::env(CHANNEL_WIDTH) - 2.0}]
 set port_x [micron [expr {[[[lindex [$block getRows] 0] getBBox] xMin] + 1000}]]
 
 # blocks and SRAMs leave the clock nets while the register tree is built
-set sram_clock_pins {}
-foreach clock {clk ring_clk} {
-  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {$master ne $tile_master && [$master isBlock]} {
-      lappend sram_clock_pins [list $iterm $clock]
-      $iterm disconnect
-    } elseif {$master eq $tile_master} {
-      $iterm disconnect
+proc detach_blocks {} {
+  set ::sram_clock_pins {}
+  foreach clock {clk ring_clk} {
+    foreach iterm [[[$::block findBTerm $clock] getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {$master ne $::tile_master && [$master isBlock]} {
+        lappend ::sram_clock_pins [list $iterm $clock]
+        $iterm disconnect
+      } elseif {$master eq $::tile_master} {
+        $iterm disconnect
+      }
     }
   }
 }
@@ -111,21 +113,44 @@ proc build_trunk {clock} {
   }
 }
 
-# each SRAM clock pin joins the leaf of the register tree nearest to it
+# each SRAM clock pin joins the nearest of the deepest leaves of its register tree, so that it is
+# clocked with the registers and not with the clock gates that hang from shorter branches
+proc buffer_depth {inst} {
+  set depth 0
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    incr depth
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+  }
+  return $depth
+}
+
 proc hang_srams {} {
   foreach pair $::sram_clock_pins {
     lassign $pair iterm clock
+    set leaves {}
+    set deepest 0
+    foreach inst [$::block getInsts] {
+      if {[regexp "^clkbuf_leaf_\\d+_${clock}\$" [$inst getName]]} {
+        set depth [buffer_depth $inst]
+        lappend leaves [list $inst $depth]
+        set deepest [expr {max($deepest, $depth)}]
+      }
+    }
     lassign [$iterm getAvgXY] found x y
     set best ""
-    foreach inst [$::block getInsts] {
-      if {![regexp "^clkbuf_leaf_\\d+_${clock}\$" [$inst getName]]} {
+    foreach leaf $leaves {
+      lassign $leaf inst depth
+      if {$depth < $deepest} {
         continue
       }
-      set clock_net [[$inst findITerm Y] getNet]
       lassign [[$inst findITerm Y] getAvgXY] found bx by
       set distance [expr {abs($bx - $x) + abs($by - $y)}]
       if {$best eq "" || $distance < $nearest} {
-        set best $clock_net
+        set best [[$inst findITerm Y] getNet]
         set nearest $distance
       }
     }
@@ -143,37 +168,90 @@ proc late_mean {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-proc balance_top_tree {clock block_latency} {
-  set tile_pins [lmap entry $::tiles {get_pins [[lindex $entry 1] getName]/$clock}]
-  set target [expr {[late_mean $tile_pins] + $block_latency}]
+proc top_registers {clock} {
   set registers {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     if {![get_property [get_property $pin instance] is_macro]} {
       lappend registers $pin
     }
   }
-  set stage 0
+  return $registers
+}
+
+proc blocks_mean {clock block_latency} {
+  set pins [lmap entry $::tiles {get_pins [[lindex $entry 1] getName]/$clock}]
+  return [expr {[late_mean $pins] + $block_latency}]
+}
+
+proc delay_stages {clock} {
+  set count 0
+  while {[$::block findInst ${clock}_delay_$count] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
+
+proc add_delay_stage {clock} {
+  set stage [delay_stages $clock]
+  set last [$::block findInst ${clock}_delay_[expr {$stage - 1}]]
+  set output [[$last findITerm Y] getNet]
+  lassign [[$last findITerm Y] getAvgXY] found x y
+  set net [odb::dbNet_create $::block ${clock}_delay_${stage}_out]
+  $net setSigType CLOCK
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set inst [place_cell ${clock}_delay_$stage $::delay_master [micron $x] [micron $y]]
+  [$inst findITerm A] connect $output
+  [$inst findITerm Y] connect $net
+  return $output
+}
+
+proc remove_delay_stage {clock} {
+  set stage [expr {[delay_stages $clock] - 1}]
+  set last [$::block findInst ${clock}_delay_$stage]
+  set input [[$last findITerm A] getNet]
+  set output [[$last findITerm Y] getNet]
+  odb::dbInst_destroy $last
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  return $input
+}
+
+proc balance_top_tree {clock block_latency} {
+  set target [blocks_mean $clock $block_latency]
+  set registers [top_registers $clock]
   while {1} {
     estimate_parasitics -placement
     set mean [late_mean $registers]
-    puts [format "clock trunk: %s top registers %.1f ps, blocks %.1f ps, %d delay stages" $clock $mean $target [expr {$stage + 1}]]
-    if {$mean + $::env(TRUNK_BALANCE_STEP) / 2.0 >= $target || $stage >= $::env(TRUNK_MAX_DELAY_STAGES)} {
+    puts [format "clock trunk: %s top registers %.1f ps, blocks %.1f ps, %d delay stages" $clock $mean $target [delay_stages $clock]]
+    if {$mean + $::env(TRUNK_BALANCE_STEP) / 2.0 >= $target || [delay_stages $clock] > $::env(TRUNK_MAX_DELAY_STAGES)} {
       return
     }
-    set last [$::block findInst ${clock}_delay_$stage]
-    set output [[$last findITerm Y] getNet]
-    incr stage
-    lassign [[$last findITerm Y] getAvgXY] found x y
-    set net [odb::dbNet_create $::block ${clock}_delay_${stage}_out]
-    $net setSigType CLOCK
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    set inst [place_cell ${clock}_delay_$stage $::delay_master [micron $x] [micron $y]]
-    [$inst findITerm A] connect $output
-    [$inst findITerm Y] connect $net
+    add_delay_stage $clock
   }
+}
+
+# on the routed layout, where the trunk is faster than its estimate, the delay line is trimmed to the
+# measured difference; returns the names of the nets whose wires changed
+proc trim_delay_line {clock block_latency} {
+  set target [blocks_mean $clock $block_latency]
+  set mean [late_mean [top_registers $clock]]
+  set stage [expr {[get_property [get_pins ${clock}_delay_1/Y] arrival_max_rise] - [get_property [get_pins ${clock}_delay_0/Y] arrival_max_rise]}]
+  set change [expr {round(($mean - $target) / $stage)}]
+  puts [format "clock trunk: %s top registers %.1f ps, blocks %.1f ps, %.1f ps a stage, %+d stages" $clock $mean $target $stage [expr {-$change}]]
+  set nets {}
+  for {set count 0} {$count < $change && [delay_stages $clock] > 1} {incr count} {
+    lappend nets [[remove_delay_stage $clock] getName]
+  }
+  for {set count 0} {$count < -$change} {incr count} {
+    lappend nets [[add_delay_stage $clock] getName]
+  }
+  return [lmap name $nets {expr {[$::block findNet $name] eq "NULL" ? [continue] : $name}}]
 }

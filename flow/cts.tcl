@@ -9,6 +9,7 @@ set_cts_config -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
 source_hook cts
 if {$::env(CLOCK_TRUNK)} {
   source flow/clock_trunk.tcl
+  detach_blocks
 }
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
 set_propagated_clock [all_clocks]

@@ -8,28 +8,21 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-extract_parasitics -for_timing
-report_worst_slack -max > $out/before_$mode.rpt
-report_worst_slack -min >> $out/before_$mode.rpt
-report_checks -path_delay min_max -group_path_count 10 -format end >> $out/before_$mode.rpt
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: %s setup %.2f hold %.2f on the routed layout" $mode $setup_slack $hold_slack]
-
-if {$setup_slack < 0 || $hold_slack < 0} {
+proc cell_places {} {
   set places {}
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
+  return $places
+}
 
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-  detailed_placement
-
-  # new, resized or moved cells lose the wires of every net on their pins
+# new, resized or moved cells lose the wires of every net on their pins, and so do the nets named
+proc reroute {places nets round} {
   set touched {}
-  foreach inst [$block getInsts] {
+  foreach name $nets {
+    dict set touched $name [$::block findNet $name]
+  }
+  foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
       continue
@@ -47,10 +40,43 @@ if {$setup_slack < 0 || $hold_slack < 0} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [dict size $touched] nets rerouted"
+  puts "eco: $round, [dict size $touched] nets rerouted"
   global_route -end_incremental
-  detailed_route -output_drc $out/drc_$mode.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  detailed_route -output_drc $::out/drc_${::mode}_$round.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
   extract_parasitics -for_timing
+}
+
+extract_parasitics -for_timing
+report_worst_slack -max > $out/before_$mode.rpt
+report_worst_slack -min >> $out/before_$mode.rpt
+report_checks -path_delay min_max -group_path_count 10 -format end >> $out/before_$mode.rpt
+
+# the top's registers follow the routed trunks
+if {$::env(CLOCK_TRUNK) && $mode eq "func"} {
+  source flow/clock_trunk.tcl
+  set places [cell_places]
+  global_route -start_incremental
+  set nets {}
+  set latency [open [lindex $::env(BLOCK_LATENCY_FILES) 0]]
+  foreach {clock mean} [read $latency] {
+    lappend nets {*}[trim_delay_line $clock $mean]
+  }
+  close $latency
+  detailed_placement
+  reroute $places $nets trunk
+}
+
+# setup and hold repair where the margins are not met
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: %s setup %.2f hold %.2f on the routed layout" $mode $setup_slack $hold_slack]
+if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK_MARGIN)} {
+  set places [cell_places]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  detailed_placement
+  reroute $places {} repair
 }
 
 write_db $::env(ECO_OUTPUT)

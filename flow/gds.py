@@ -25,7 +25,7 @@ for cell in layout.each_cell():
     if cell.is_empty() and cell.child_cells() == 0:
         empty.append(cell.name)
 if empty:
-    raise SystemExit("cells without layout: " + " ".join(sorted(empty)))
+    raise RuntimeError("cells without layout: " + " ".join(sorted(empty)))
 
 layout.write(os.environ["GDS_OUT"])
 print("gds: %s, top %s, %d cells" % (os.environ["GDS_OUT"], top.name, layout.cells()))
