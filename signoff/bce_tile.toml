@@ -22,12 +22,12 @@ sdc = ["constraints/bce_tile_shift.sdc"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
-# neighbor links, flop to flop across the channel
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# neighbor links, flop to flop across the channel
 [[timing.port]]
 name = ["tex_in_*", "cand_in_*", "ret_in_*", "rst_in", "ring_in_*", "ring_ret_in_*", "ring_rst_in", "scan_east_in*", "scan_west_in*"]
 input_ns = [-0.06, 0.30]         # a neighbor's clock may arrive 60 ps after this tile's mean
