@@ -25,11 +25,23 @@ CHECK_CLOCK_TREE ?= $(if $(filter 1_synth 2_floorplan 3_place,$(CHECK_STAGE)),0,
 
 check_libs = $(call lib_files,$(1)) $(MACRO_LIB_FILES)
 
+# both levels' parasitics merged into one file a corner, the tile's once for each copy
+FLAT_PARASITICS = $(if $(CHECK_TILE_PARASITICS),$(CHECK_DIR)/parasitics/CORNER.spef)
+flat_parasitics = $(if $(CHECK_TILE_PARASITICS),$(foreach corner,$(1),$(CHECK_DIR)/parasitics/$(corner).spef))
+
+define merge_rule
+$(CHECK_DIR)/parasitics/$(1).spef: $(subst CORNER,$(1),$(CHECK_TILE_PARASITICS) $(CHECK_TOP_PARASITICS)) scripts/signoff/merge_spef.py
+	@mkdir -p $$(@D)
+	python3 scripts/signoff/merge_spef.py --tile $(subst CORNER,$(1),$(CHECK_TILE_PARASITICS)) \
+	  $(if $(CHECK_TOP_PARASITICS),--top $(subst CORNER,$(1),$(CHECK_TOP_PARASITICS))) --instances $(CHECK_TILES) -o $$@
+endef
+$(foreach corner,SS FF TT,$(eval $(call merge_rule,$(corner))))
+
 # $(1) script, $(2) mode, $(3) corners, $(4) report folder
 flat_check = CHECK_CORNERS="$(3)" LIBS_SS="$(call check_libs,SS)" LIBS_FF="$(call check_libs,FF)" \
   LIBS_TT="$(call check_libs,TT)" TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-  TOP_DESIGN=bce_top TILE_INSTANCES="$(CHECK_TILES)" TILE_PARASITICS=$(CHECK_TILE_PARASITICS) \
-  TOP_PARASITICS=$(CHECK_TOP_PARASITICS) CLOCK_TREE_BUILT=$(CHECK_CLOCK_TREE) CHECK_MODE=$(2) \
+  TOP_DESIGN=bce_top TILE_INSTANCES="$(CHECK_TILES)" FLAT_PARASITICS=$(FLAT_PARASITICS) \
+  FLAT_PARASITICS_COMPLETE=$(if $(CHECK_TOP_PARASITICS),1,0) CLOCK_TREE_BUILT=$(CHECK_CLOCK_TREE) CHECK_MODE=$(2) \
   MODE_SDC=constraints/bce_top_$(2).sdc CLOCK_SLEW_SDCS="$(wildcard constraints/bce_*.sdc)" REPORT_DIR=$(4) \
   $(CHECK_TIMER) scripts/signoff/$(1)
 
@@ -37,7 +49,7 @@ OWN_CHECKS = check-flat-timing check-clock-tree check-utilization check-cell-mix
 
 .PHONY: own-checks check-scripts signoff $(OWN_CHECKS)
 
-check-flat-timing:
+check-flat-timing: $(call flat_parasitics,SS FF)
 	@status=0; \
 	for mode in $(CHECK_MODES); do \
 	  mkdir -p $(CHECK_DIR)/timing_$$mode; \
@@ -45,7 +57,7 @@ check-flat-timing:
 	done; \
 	exit $$status
 
-check-clock-tree:
+check-clock-tree: $(call flat_parasitics,SS)
 	@mkdir -p $(CHECK_DIR)/clock_tree
 	@$(call flat_check,clock_tree.tcl,func,SS,$(CHECK_DIR)/clock_tree)
 
@@ -58,7 +70,7 @@ check-cell-mix:
 check-ir-drop:
 	@python3 scripts/signoff/ir_drop.py
 
-check-clock-slew:
+check-clock-slew: $(call flat_parasitics,SS FF TT)
 	@status=0; \
 	for mode in $(CHECK_MODES); do \
 	  for corner in SS FF TT; do \

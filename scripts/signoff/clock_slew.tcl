@@ -23,12 +23,13 @@ foreach sdc $::env(CLOCK_SLEW_SDCS) {
   }
 }
 
+# without a limit, only the typical corner in func is looked at
 set information 0
 if {$limit eq ""} {
-  puts "note: no SDC sets a clock-path max transition"
   if {$corner ne "TT" || $mode ne "func"} {
     exit 0
   }
+  puts "note: no SDC sets a clock-path max transition"
   set information 1
   set limit $typical_limit
 }

@@ -8,6 +8,17 @@ proc require_file {path} {
 # the kit's timing groups on output pins, and the SRAM view read once a corner
 suppress_msg 1140 1212
 
+proc has_loads {driver} {
+  set members [$driver connected_pin_iterator]
+  set found 0
+  while {!$found && [$members has_next]} {
+    set pin [$members next]
+    set found [expr {[$pin is_leaf] && [get_property $pin direction] eq "input"}]
+  }
+  $members finish
+  return $found
+}
+
 set corners $::env(CHECK_CORNERS)
 define_corners {*}$corners
 foreach corner $corners {
@@ -27,16 +38,35 @@ foreach instance $tile_instances {
   }
 }
 
-# parasitics of each level, where CORNER in a file name stands for the corner
-if {$::env(TILE_PARASITICS) eq "" || $::env(TOP_PARASITICS) eq ""} {
+# both levels' parasitics in one file a corner, since a second read_spef into a corner replaces the first
+if {$::env(FLAT_PARASITICS) eq ""} {
   puts "note: no parasitics read, so wires count as ideal"
 } else {
   foreach corner $corners {
-    set tile_spef [require_file [string map [list CORNER $corner] $::env(TILE_PARASITICS)]]
-    foreach instance $tile_instances {
-      read_spef -corner $corner -path $instance $tile_spef
+    read_spef -corner $corner [require_file [string map [list CORNER $corner] $::env(FLAT_PARASITICS)]]
+  }
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set counts [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation]
+  if {[llength $counts] != 4} {
+    error "unparsed annotation report"
+  }
+  set loaded {}
+  foreach line [split $annotation "\n"] {
+    if {[string match "Found * partially*" $line]} {
+      break
     }
-    read_spef -corner $corner [require_file [string map [list CORNER $corner] $::env(TOP_PARASITICS)]]
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin ne "" && [has_loads $pin]} {
+      lappend loaded [get_full_name $pin]
+    }
+  }
+  puts "note: [lindex $counts 1] drivers without parasitics, [llength $loaded] of them with loads,\
+    [lindex $counts 3] partly annotated"
+  if {$::env(FLAT_PARASITICS_COMPLETE) && [llength $loaded]} {
+    error "[llength $loaded] loaded nets have no parasitics, such as [lrange $loaded 0 2]"
+  }
+  if {$::env(FLAT_PARASITICS_COMPLETE) && [lindex $counts 3]} {
+    error "[lindex $counts 3] nets across a tile pin have parasitics on one side only"
   }
 }
 

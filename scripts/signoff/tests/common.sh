@@ -87,7 +87,53 @@ tiny_check() {
   local folder=$1 script=$2 corners=$3
   shift 3
   env CHECK_CORNERS="$corners" TILE_NETLIST="$folder/tile.v" TOP_NETLIST="$folder/top.v" TOP_DESIGN=tiny_top \
-    TILE_INSTANCES="u_tile_0 u_tile_1" TILE_PARASITICS= TOP_PARASITICS= CLOCK_TREE_BUILT=1 CHECK_MODE=func \
+    TILE_INSTANCES="u_tile_0 u_tile_1" FLAT_PARASITICS= FLAT_PARASITICS_COMPLETE=1 CLOCK_TREE_BUILT=1 CHECK_MODE=func \
     MODE_SDC="$folder/func.sdc" CLOCK_SLEW_SDCS="$folder/func.sdc" REPORT_DIR="$folder/reports" "$@" \
     $CHECK_TIMER "scripts/signoff/$script"
+}
+
+# parasitics of the tiny design: $1 tile SPEF, $2 top SPEF, then nets of the tile to leave out
+tiny_parasitics() {
+  python3 - "$@" <<'PYTHON'
+import sys
+tile_path, top_path, dropped = sys.argv[1], sys.argv[2], set(sys.argv[3:])
+
+def spef(path, design, ports, nets, capacitance_unit="1 PF"):
+    names = {}
+    def index(name):
+        return names.setdefault(name, len(names) + 1)
+    def node(pin):
+        if ":" not in pin:
+            return pin
+        instance, port = pin.split(":")
+        return f"*{index(instance)}:{port}"
+    body = []
+    for net, pins in nets:
+        body.append(f"*D_NET *{index(net)} {0.001 * len(pins):g}")
+        body.append("*CONN")
+        for position, pin in enumerate(pins):
+            kind = "*I" if ":" in pin else "*P"
+            body.append(f"{kind} {node(pin)} {'O' if position == 0 else 'I'}")
+        body.append("*CAP")
+        body += [f"{number} {node(pin)} 0.001" for number, pin in enumerate(pins, 1)]
+        body.append("*RES")
+        body += [f"{number} {node(pins[0])} {node(pin)} 100" for number, pin in enumerate(pins[1:], 1)]
+        body.append("*END")
+    head = ['*SPEF "ieee 1481-1999"', f'*DESIGN "{design}"', '*DATE ""', '*VENDOR ""', '*PROGRAM ""', '*VERSION ""',
+            '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER []",
+            "*T_UNIT 1 NS", f"*C_UNIT {capacitance_unit}", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", "", "*NAME_MAP"]
+    head += [f"*{number} {name}" for name, number in names.items()]
+    head += ["", "*PORTS"] + [f"{port} {direction}" for port, direction in ports.items()] + [""]
+    open(path, "w").write("\n".join(head + body) + "\n")
+
+tile_nets = [("clk", ["clk", "clock_root:A"]), ("clk_root", ["clock_root:Y", "first:CLK", "second:CLK"]),
+             ("d", ["d", "first:D"]), ("first_q", ["first:QN", "invert:A"]), ("between", ["invert:Y", "second:D"]),
+             ("q", ["second:QN", "q"])]
+spef(tile_path, "tiny_tile", {"clk": "I", "d": "I", "q": "O"}, [net for net in tile_nets if net[0] not in dropped])
+top_nets = [("clk", ["clk", "clock_root:A"]), ("clk_root", ["clock_root:Y", "late_buffer_0:A"]),
+            ("late_0", ["late_buffer_0:Y", "top_leaf_buffer:A", "u_tile_0:clk", "u_tile_1:clk"]),
+            ("top_leaf", ["top_leaf_buffer:Y", "capture:CLK"]), ("d", ["d", "capture:D"]),
+            ("top_q", ["capture:QN", "u_tile_0:d"]), ("link", ["u_tile_0:q", "u_tile_1:d"]), ("q", ["u_tile_1:q", "q"])]
+spef(top_path, "tiny_top", {"clk": "I", "d": "I", "q": "O"}, top_nets)
+PYTHON
 }
