@@ -122,7 +122,7 @@ module bce_tb;
   int blocks_by_config [CONFIGS];
   longint block_cycles [$];
 
-  // configuration stages: one entry a ring_update or ring reset, in order
+  // one configuration stage a ring_update or ring reset, in order
   int stage_config [$];
   real stage_settle [$];
   real stage_staged [$];
@@ -749,7 +749,7 @@ module bce_tb;
     end
   endtask
 
-  // start of every run: the ring leaves reset first, and rst_n follows once the automatic update is back
+  // the ring leaves reset first, and rst_n follows once the automatic update is back
   task automatic start_up();
     stage_config.push_back(0);
     stage_settle.push_back(0.0);
@@ -768,7 +768,7 @@ module bce_tb;
     rst_n = 1'b1;
   endtask
 
-  // random start: both resets from time 0 at their minimum lengths, so rst_n ends first
+  // both resets from time 0 at their minimum lengths, so rst_n ends first
   task automatic start_up_together();
     stage_config.push_back(0);
     stage_settle.push_back(NEVER);
@@ -897,8 +897,8 @@ module bce_tb;
   endtask
 
   // The second update comes at the minimum spacing with only 61 bits of the third shifted in, so its
-  // contents are unknown and no block may show them. One block is let out while it travels the ring:
-  // that block must use the first update everywhere, which a flip held back for the next block would break.
+  // contents are unknown and no block may show them. One block is let out while it travels the ring.
+  // That block must use the first update in every level, which a flip held back for the next block breaks.
   task automatic run_update_stalled();
     int first;
     int last;
