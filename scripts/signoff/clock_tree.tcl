@@ -34,12 +34,7 @@ foreach instance $tile_instances {
 set arrivals {}
 set table [open $out/clock_arrivals.tsv w]
 puts $table "pin\tgroup\tlatency_ps"
-set skipped 0
 foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] is_macro]} {
-    incr skipped
-    continue
-  }
   set name [get_full_name $pin]
   set group top
   set slash [string first / $name]
@@ -75,9 +70,6 @@ set everything [concat {*}[dict values $arrivals]]
 lassign [spread $everything] earliest latest
 judge insertion $latest $insertion_limit [format "%.1f ps at the latest of %d registers" $latest [llength $everything]]
 judge skew [expr {$latest - $earliest}] $skew_limit [format "%.1f ps (%.1f to %.1f ps)" [expr {$latest - $earliest}] $earliest $latest]
-if {$skipped} {
-  puts "note: $skipped macro clock pins are left out of the register counts"
-}
 
 # tile clock pins, taken at the loads of each tile's clk net
 set pin_times {}
@@ -104,6 +96,20 @@ lassign [spread [dict get $arrivals top]] earliest latest
 set offset [expr {max($latest - $mean, $mean - $earliest)}]
 judge top_registers $offset $top_offset_limit \
   [format "%d top registers at %.1f to %.1f ps, tiles' mean %.1f ps, %.1f ps off" [llength [dict get $arrivals top]] $earliest $latest $mean $offset]
+
+# SRAM clock pins, for information
+set sram_times {}
+foreach sram [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"] {
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      lappend sram_times [latency $pin]
+    }
+  }
+}
+if {[llength $sram_times]} {
+  lassign [spread $sram_times] earliest latest
+  puts [format "note: %d SRAM clock pins at %.1f to %.1f ps" [llength $sram_times] $earliest $latest]
+}
 
 # inside each tile
 foreach instance $tile_instances {
