@@ -1,6 +1,46 @@
 source flow/corners.tcl
 load_stage $::env(PLACE_DIR)/$::env(DESIGN).odb 0
 set out $::env(CTS_DIR)
+set block [ord::get_db_block]
+
+# a macro whose pins miss their layer's tracks gives the router no access to them, so it is moved
+# onto the nearest track here; the move is reported and should go back into the floorplan
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [$box getTechLayer]
+    if {[$layer getDirection] ne "HORIZONTAL"} {
+      continue
+    }
+    set center [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+    set tracks [[$block findTrackGrid $layer] getGridY]
+    set index [lsearch -bisect -integer $tracks $center]
+    set below [lindex $tracks $index]
+    set above [lindex $tracks [expr {$index + 1}]]
+    set shift [expr {$center - $below <= $above - $center ? $below - $center : $above - $center}]
+    if {$shift != 0} {
+      lassign [$inst getLocation] x y
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x [expr {$y + $shift}]
+      $inst setPlacementStatus $status
+      puts "cts: [$inst getName] moved by $shift database units onto the [$layer getName] tracks"
+      incr moved
+    }
+    break
+  }
+}
+if {$moved > 0} {
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # tree from the clock pins on the west edge
