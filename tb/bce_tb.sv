@@ -146,6 +146,7 @@ module bce_tb;
   int pixel_index = 0;
   int pix_valid_percent = 100;
   int pix_stall_cycles = 0;
+  int pixel_wait_cycles = 0;
   bit blk_ready_hold = 1'b0;
   int blocks_to_release = 0;
   bit blk_ready_random = 1'b0;
@@ -475,6 +476,15 @@ module bce_tb;
       pix_stall_cycles++;
     end else begin
       pix_stall_cycles = 0;
+    end
+    if (current_tile >= 0 && rst_n && pix_ready === 1'b0 && scoreboard.size() == 0 && !blk_ready_hold) begin
+      pixel_wait_cycles++;
+    end else begin
+      pixel_wait_cycles = 0;
+    end
+    if (pixel_wait_cycles == STUCK_CYCLES) begin
+      fail($sformatf("pixel port closed for %0d cycles with no block outstanding", STUCK_CYCLES));
+      stuck = 1'b1;
     end
     if (present && rst_n && pix_ready === 1'b1) begin
       if (pixel_index == 0) begin
