@@ -36,7 +36,7 @@ All ports are on the west edge.
      - in
      - 1
      -
-     - compute reset, asynchronous assertion, active low
+     - compute reset, asynchronous input, active low
    * - ``ring_clk``
      - in
      - 1
@@ -46,7 +46,7 @@ All ports are on the west edge.
      - in
      - 1
      -
-     - ring reset, asynchronous assertion, active low
+     - ring reset, asynchronous input, active low
    * - ``pix_valid``
      - in
      - 1
@@ -543,9 +543,13 @@ two configurations.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through two-flop
-synchronizers of their own clock. Each reset then travels east through the
-tiles with the signals that it guards. Both clocks must run during a reset.
+Both reset inputs may change at any time. Each passes a two-flop synchronizer
+of its own clock, with no reset of its own, for assertion and release alike,
+so a reset acts two edges of its clock after the input falls: ``pix_ready``
+and ``blk_valid`` are low from the third ``clk`` edge of a compute reset on,
+and the ring port ignores ``ring_shift`` and ``ring_update`` from the same
+point of a ring reset. Each reset then travels east through the tiles with the
+signals that it guards. Both clocks must run during a reset.
 
 .. list-table::
    :header-rows: 1
