@@ -17,6 +17,14 @@ tile, alternating     bce_tile placement   +59.86    0         not run 96% (b)  
 top, first placement  bce_top  placement   -197.8    -32,264   not run not run  not run not read top_place.rst
 top, links as wires   bce_top  placement   +52.66    0         not run not run  not run 6,134    top_place.rst
 top, channel closed   bce_top  placement   +36.99    0         not run 89% (b)  not run 6,227    top_place.rst
+tile, BUFx2 for hold  bce_tile clock tree  +20.99    0         +6.30   not run  not run 7,081    tile_backend.rst
+tile, delay cells     bce_tile clock tree  +24.96    0         +5.21   not run  not run 6,778    tile_backend.rst
+tile, routed          bce_tile route       +24.01    0         +3.88   0        0       6,794    tile_backend.rst
+tile, first sign-off  bce_tile sign-off    +31.34    0         -26.7   0        0       6,794    tile_backend.rst
+tile, shift-mode ECO  bce_tile final       +26.14    0         +7.34   0        0       6,836    tile_backend.rst
+top, gated branches   bce_top  clock tree  +14.24    0         +6.23   not run  not run not read top_backend.rst
+top, trunks, routed   bce_top  route       +11.65    0         +7.49   0        0       6,396    top_backend.rst
+top, delay line ECO   bce_top  final       +13.04    0         +10.25  0        0       6,411    top_backend.rst
 ===================== ======== =========== ========= ========= ======= ======== ======= ======== ======================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
