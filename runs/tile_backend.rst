@@ -75,6 +75,15 @@ Insertion includes the 11 to 12 ps of the port's driving cell from the constrain
 arrival of the clk registers without that driver, as written with the slow view, is 172.4 ps.
 The whole flow from placement to the views takes about 70 s.
 
+Layout
+------
+
+.. image:: ../doc/images/bce_tile_final.png
+   :width: 240
+
+The final tile. The keep-out at the north-west corner and the clock band across the middle carry
+no wire of the tile's own.
+
 Sign-off
 --------
 
