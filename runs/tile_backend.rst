@@ -39,7 +39,7 @@ register sits behind a clock gate up to 47 ps after that mean::
 Repair with the default buffer took 7,092 BUFx2 cells, 610 um2 or 8.6% of the cell area, over
 the 8% limit. The kit's delay cells (HB1xp67 to HB4xp67) give about twice the delay of a BUFx2 for
 their area at FF. They are kept out of synthesis and placement and freed for hold repair only.
-The same repair then took 4,029 cells and 308 um2 (4.5%).
+The same repair then took 3,816 cells and 292 um2 (4.3%).
 
 The sign-off run below found 17 hold misses of up to 27 ps in the shift mode, from ``scan_en_in``
 to scan enables next to the port, which the func mode holds constant. The ECO stage now times the
@@ -51,7 +51,7 @@ Routing
 
 The router's check before global routing put the tightest area at 96% of its easy capacity and
 none above 100%. Global routing on M2 to M6 ended without overflow, and detailed routing reached
-0 violations in its fifth pass (3,487 in the first). Antenna checks find nothing, since the kit
+0 violations in its fifth pass (3,321 in the first). Antenna checks find nothing, since the kit
 has no antenna rules. The decap and fill cells go in after routing, followed by a detailed route
 that clears any first-metal spacing they break; it found none.
 
