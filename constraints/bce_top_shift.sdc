@@ -48,8 +48,8 @@ set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# every ring_clk to clk path ends in a two-flop synchronizer (stable flag, update toggle, configured flag)
-# or in the staged copy, which loads the shadow registers only while the synchronized stable flag is high.
-# the functional clk period bounds the skew between the bits.
+# every ring_clk to clk path ends in a two-flop synchronizer (stable flag, update toggle, configured flag,
+# ring reset) or in the staged copy, which loads the shadow registers only while the synchronized stable flag
+# is high. the functional clk period bounds the skew between the bits.
 set_max_delay -ignore_clock_latency 909 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
