@@ -21,7 +21,8 @@
             "data": ["tests/cases"],
             "instance": "dut.u_tile_0",
             "plusargs": ["+test=workload", "+test=stalls", "+test=configs", "+test=update_traffic",
-                         "+test=update_stalled", "+test=clk_reset", "+test=ring_reset", "+test=both_resets"]},
+                         "+test=update_stalled", "+test=clk_reset", "+test=ring_reset", "+test=both_resets",
+                         "+test=random_start +verilator+rand+reset+2"]},
   "spec": "doc/specification.rst",
   "model": "model/bce_model.py",
   "macros": [],

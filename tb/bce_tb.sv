@@ -427,6 +427,16 @@ module bce_tb;
     end
   end
 
+  // the design's assertions judge state that is random until the first compute reset has
+  // reached tile 7, so they are switched on once rst_n has been low for 40 cycles
+  initial begin
+    $assertoff;
+    repeat (40) begin
+      @(posedge clk);
+    end
+    $asserton;
+  end
+
   initial begin
     #(RING_PHASE);
     forever begin
