@@ -119,6 +119,14 @@ The failures and their owners:
 - mutants: 25 of 30 caught (85% needed).
 - record: no row yet in ``runs/signoff.csv``.
 
+The second whole run, with ``--record``, judged the layout after the shift-mode ECO, with the
+shift constraints that hold ``scan_en_in`` at 1. Electrical, slack, crossings, exceptions and
+every layout check passed (25 checks). Setup slack is +31.3 ps, hold slack +7.3 ps at FF, mean
+clk arrival 174.6 ps at SS, clk skew 28.8 ps, IR drop 0.31%, power 17.8 mW, 0 router and 0 DRC
+markers. Two checks still fail and stand in ``signoff/pending``: gatesim, whose every test stops at
+time 0 on the top's block-latency assertion with the synthesized netlist as with the final one,
+and mutants (25 of 30 caught). Neither is a layout fault.
+
 Not checked
 -----------
 
