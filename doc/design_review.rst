@@ -70,7 +70,13 @@ are those of the top-level testbench under the sign-off command's bench check.
      - serious
      - The stable flag is lowered one ring cycle before the shadow registers
        reset.
-     - test=ring_reset
+     - test=ring_reset runs the reset in every cycle of a transfer, but a
+       design copy with the flag and the shadow reset on one edge also
+       passes it: a ring reset cancels the update return in flight, and the
+       active copies reload only at a flip or at the end of a compute reset,
+       both after the automatic update, so a staged copy that takes the
+       default early is never used. The fault cannot be seen at the ports in
+       this design, and the rule stays for the reason above.
    * - R7
      - The ring reset was released two registers a hop while ``ring_shift``
        moved one, so shifts in the first cycles after the reset were dropped
