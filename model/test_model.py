@@ -1,3 +1,4 @@
+import copy
 import filecmp
 import os
 import random
@@ -159,6 +160,104 @@ def test_every_mode_wins_under_default(encodings):
         if k == 0:
             fixed.update((result.best.region_count, texel) for texel in result.best.anchor_fixed)
     assert fixed >= {(1, 0), (2, 0), (2, 2), (2, 8), (2, 15)}
+
+
+def delta_limits(mode, channel):
+    bits = model.MODES[mode][2][channel]
+    return -(1 << (bits - 1)), (1 << (bits - 1)) - 1
+
+
+def element_deltas(search, mode):
+    """Quantized delta and carry of every endpoint against E0 at the mode's precision."""
+    precision = model.MODES[mode][1]
+    shift = 16 - precision
+    endpoints = [search.regions[0].a, search.regions[0].b, search.regions[1].a, search.regions[1].b]
+    quantized = search.quantized[precision]
+    deltas = {}
+    for e in (1, 2, 3):
+        for c in range(3):
+            value = endpoints[e][c]
+            carry = value < 0 and value % (1 << shift) != 0
+            deltas[(e, c)] = (quantized[e][c] - quantized[0][c], carry)
+    return deltas
+
+
+def forced_error(values, signed, search, mode, weights):
+    forced = model.Search(search.partition, 2)
+    forced.regions = [copy.copy(region) for region in search.regions]
+    forced.quantized = search.quantized
+    forced.mode = mode
+    model.score(forced, values, signed, weights)
+    return forced.err
+
+
+@pytest.fixture(scope="module")
+def range_hits(cases):
+    """Deltas at or one past a bound of modes 4 to 6 in blocks that they win or decide."""
+    config = model.Config.from_vector(cases.configs[0])
+    hits = set()
+    for tile in range(len(cases.tiles)):
+        signed = cases.tile_signed(tile)
+        for block in range(16):
+            result = model.encode_block(cases.block_texels(tile, block), signed, config,
+                                        keep_searches=True)
+            for search in result.searches[1:]:
+                for mode in (4, 5, 6):
+                    earlier = model.TWO_REGION_ORDER[:model.TWO_REGION_ORDER.index(mode)]
+                    if any(search.fits[m] for m in earlier):
+                        continue
+                    deltas = element_deltas(search, mode)
+                    outside = [(e, c) for (e, c), (d, carry) in deltas.items()
+                               if not delta_limits(mode, c)[0] <= d <= delta_limits(mode, c)[1]]
+                    if not outside and result.best is search:
+                        for (e, c), (d, carry) in deltas.items():
+                            low, high = delta_limits(mode, c)
+                            if d in (low, high):
+                                hits.add((mode, "at", "low" if d == low else "high", carry, e, c, d))
+                    elif len(outside) == 1:
+                        e, c = outside[0]
+                        d, carry = deltas[(e, c)]
+                        weights = config.tile_for_partition(search.partition).weights
+                        err = forced_error(result.values, signed, search, mode, weights)
+                        if (err, mode, search.partition) < (result.err, result.mode, result.partition):
+                            low, high = delta_limits(mode, c)
+                            side = "over" if d in (low - 1, high + 1) else "far"
+                            hits.add((mode, side, "low" if d < low else "high", carry, e, c, d))
+    return hits
+
+
+def test_deltas_meet_each_bound(range_hits):
+    sides = {hit[:4] for hit in range_hits}
+    for mode in (4, 5, 6):
+        for status in ("at", "over"):
+            for side in ("low", "high"):
+                for carry in (False, True):
+                    assert (mode, status, side, carry) in sides, (mode, status, side, carry)
+
+
+def test_range_checks_see_every_endpoint(range_hits):
+    elements = {(e, c) for e in (1, 2, 3) for c in range(3)}
+    far = {(e, c) for mode, status, side, carry, e, c, d in range_hits
+           if (mode, carry) == (5, True) and d <= -1024}
+    assert far == elements
+    over = {(e, c) for mode, status, side, carry, e, c, d in range_hits
+            if (mode, status, side, carry) == (6, "over", "high", True)}
+    assert over == elements
+
+
+def test_signedness_changes_between_tiles(cases, encodings):
+    """The last block before and the first block after a change of format depend on the format."""
+    config = model.Config.from_vector(cases.configs[0])
+    changes = 0
+    for tile in range(len(cases.tiles) - 1):
+        if cases.tile_signed(tile) == cases.tile_signed(tile + 1):
+            continue
+        changes += 1
+        for n, block in ((tile, 15), (tile + 1, 0)):
+            signed = cases.tile_signed(n)
+            other = model.encode_block(cases.block_texels(n, block), not signed, config)
+            assert other.block != encodings[(n, 0, block)].block, (n, block)
+    assert changes >= 15
 
 
 def block_problems(cases, encodings, tile, k, block, word):

@@ -2,6 +2,7 @@
 
 import argparse
 import bisect
+import copy
 import os
 import random
 import struct
@@ -337,6 +338,190 @@ def mode_tile(rng, signed, modes):
     return tile
 
 
+# delta range blocks
+
+def quantized_value(rng, q, carry, signed, shift):
+    """Mapped value that quantizes to q, negative with dropped bits exactly when carry is set."""
+    step = 1 << shift
+    if not signed:
+        choices = [q * step + r for r in range(step)]
+    elif carry:
+        choices = [-(abs(q) * step + r) for r in range(1, step)]
+    elif q > 0:
+        choices = [q * step + r for r in range(step)]
+    elif q == 0:
+        choices = list(range(step))
+    else:
+        choices = [q * step]
+    rng.shuffle(choices)
+    for value in choices:
+        if model.map_half(half_for_value(value, signed), signed) == value:
+            return value
+    return None
+
+
+def delta_limits(mode, channel):
+    bits = model.MODES[mode][2][channel]
+    return -(1 << (bits - 1)), (1 << (bits - 1)) - 1
+
+
+def ordered(first, second):
+    return (all(x <= y for x, y in zip(first, second))
+            or all(x >= y for x, y in zip(first, second)))
+
+
+def forced_search(values, signed, search, mode, weights):
+    """The partition's candidate had the range check let mode through."""
+    forced = model.Search(search.partition, 2)
+    forced.regions = [copy.copy(region) for region in search.regions]
+    forced.quantized = search.quantized
+    forced.mode = mode
+    model.score(forced, values, signed, weights)
+    return forced
+
+
+def range_block(rng, signed, mode, target, every_carry=False, tries=6000):
+    """Two regions whose endpoint deltas sit where target asks, winning or deciding the block.
+
+    target is (endpoint, channel, delta, carry). A delta inside the mode's range must win the
+    block with that mode; one outside must lose it to a later mode while the mode itself, had it
+    been let through, would have won.
+    """
+    regions, precision, delta_bits, transformed = model.MODES[mode]
+    shift = 16 - precision
+    limit = 32764 >> shift if signed else 65530 >> shift
+    config = model.case_configs()[0]
+    endpoint, channel, delta, carry = target
+    low, high = delta_limits(mode, channel)
+    inside = low <= delta <= high
+    earlier = model.TWO_REGION_ORDER[:model.TWO_REGION_ORDER.index(mode)]
+    for _ in range(tries):
+        partition = rng.randrange(32)
+        base_q = [rng.randrange(-limit // 2 if signed else 0, limit // 2) for _ in range(3)]
+        if carry:
+            base_q[channel] = (max(0, -limit - delta) + rng.randrange(0, 4) if delta < 0
+                               else -rng.randrange(delta + 1, delta + 40))
+        if every_carry:
+            base_q = [rng.randrange(0, 3) for _ in range(3)]
+        wide = rng.randrange(3)
+        deltas = {}
+        for e in (1, 2, 3):
+            for c in range(3):
+                lo, hi = delta_limits(mode, c)
+                if every_carry:
+                    hi = -3
+                elif rng.random() < 0.5:
+                    lo, hi = lo // 2, hi // 2
+                deltas[(e, c)] = rng.randrange(lo, hi + 1)
+        wide_endpoint = rng.choice((1, 2, 3))
+        lo, hi = delta_limits(mode, wide)
+        edges = (lo, lo + 1) if every_carry else (lo, lo + 1, hi - 1, hi)
+        deltas[(wide_endpoint, wide)] = rng.choice(edges)
+        deltas[(endpoint, channel)] = delta
+        corners = [[quantized_value(rng, base_q[c], False, signed, shift) for c in range(3)]]
+        for e in (1, 2, 3):
+            corner = []
+            for c in range(3):
+                q = base_q[c] + deltas[(e, c)]
+                with_carry = (e, c) == (endpoint, channel) and carry
+                if signed and not with_carry and q <= 0 and (every_carry or rng.random() < 0.5):
+                    with_carry = True
+                corner.append(quantized_value(rng, q, with_carry, signed, shift))
+            corners.append(corner)
+        if None in corners[0] + corners[1] + corners[2] + corners[3]:
+            continue
+        texels = region_corner_texels(corners, partition, signed)
+        if texels is None:
+            continue
+        result = model.encode_block(texels, signed, config, keep_searches=True)
+        search = result.searches[1 + partition]
+        if [search.regions[0].a, search.regions[0].b,
+                search.regions[1].a, search.regions[1].b] != corners:
+            continue
+        quantized = search.quantized[precision]
+        actual = quantized[endpoint][channel] - quantized[0][channel]
+        dropped = corners[endpoint][channel] < 0 and corners[endpoint][channel] % (1 << shift) != 0
+        if actual != delta or dropped != carry or any(search.fits[m] for m in earlier):
+            continue
+        if inside:
+            if result.partition == partition and result.mode == mode:
+                return texels
+            continue
+        others = {(e, c): quantized[e][c] - quantized[0][c] for e in (1, 2, 3) for c in range(3)}
+        del others[(endpoint, channel)]
+        if any(not delta_limits(mode, c)[0] <= d <= delta_limits(mode, c)[1]
+               for (e, c), d in others.items()):
+            continue
+        if search.mode == mode or result.mode == mode:
+            continue
+        weights = config.tile_for_partition(partition).weights
+        forced = forced_search(result.values, signed, search, mode, weights)
+        if (forced.err, mode, partition) < (result.err, result.mode, result.partition):
+            return texels
+    raise RuntimeError("no block found for mode %d target %s" % (mode, target))
+
+
+def region_corner_texels(corners, partition, signed):
+    """Texels on the corners only, each region's anchor on its first corner."""
+    if not ordered(corners[0], corners[1]) or not ordered(corners[2], corners[3]):
+        return None
+    low, high = value_limits(signed)
+    values = [v for corner in corners for v in corner]
+    if min(values) < low or max(values) > high:
+        return None
+    halves = [tuple(half_for_value(v, signed) for v in corner) for corner in corners]
+    if any(model.map_texels([h], signed)[0] != corner for h, corner in zip(halves, corners)):
+        return None
+    mask = model.PARTITION_MASKS[partition]
+    anchors = (0, model.ANCHOR_REGION_1[partition])
+    texels = [None] * 16
+    for region in range(2):
+        members = [i for i in range(16) if (mask >> i) & 1 == region]
+        others = [i for i in members if i != anchors[region]]
+        texels[anchors[region]] = halves[2 * region]
+        for k, i in enumerate(others):
+            texels[i] = halves[2 * region + (1 - k % 2)]
+    return texels
+
+
+def range_tile(rng, signed, targets):
+    tile = empty_tile()
+    for block, (mode, target, every_carry) in enumerate(targets):
+        place_block(tile, block, range_block(rng, signed, mode, target, every_carry))
+    return tile
+
+
+ELEMENTS = [(endpoint, channel) for endpoint in (1, 2, 3) for channel in range(3)]
+
+# A negative endpoint that drops bits quantizes one step above its floor, so against a positive or
+# exact E0 its delta is checked against bounds shifted by one. The signed targets keep to that case.
+SIGNED_RANGE_TARGETS_A = (
+    [(5, (e, c, -1030 if c == 2 else -1027, True), False) for e, c in ELEMENTS]
+    + [(4, (1, 1, -16, True), True), (4, (3, 0, -8, True), True),
+       (5, (2, 2, -16, True), False), (5, (1, 2, -17, True), False),
+       (6, (3, 1, -16, True), False), (6, (2, 0, -17, True), False),
+       (4, (2, 2, -9, True), False)]
+)
+
+SIGNED_RANGE_TARGETS_B = (
+    [(6, (e, c, 16, True), False) for e, c in ELEMENTS]
+    + [(6, (1, 2, 15, True), False), (6, (3, 0, 15, True), False),
+       (4, (2, 1, 15, True), False), (4, (1, 1, 16, True), False),
+       (5, (3, 2, 15, True), False), (5, (2, 0, 7, True), False), (5, (1, 1, 8, True), False)]
+)
+
+UNSIGNED_RANGE_TARGETS = [
+    (4, (1, 0, -8, False), False), (4, (2, 0, -9, False), False),
+    (4, (3, 2, 7, False), False), (4, (1, 2, 8, False), False),
+    (4, (2, 1, -16, False), False), (4, (3, 1, 16, False), False),
+    (5, (1, 1, -8, False), False), (5, (2, 1, -9, False), False),
+    (5, (3, 0, 7, False), False), (5, (1, 0, 8, False), False),
+    (5, (2, 2, 15, False), False), (5, (3, 2, -17, False), False),
+    (6, (1, 0, -16, False), False), (6, (2, 1, -17, False), False),
+    (6, (3, 2, 15, False), False), (6, (1, 1, 16, False), False),
+]
+
+
 def mixed_tile(rng, signed):
     sources = [smooth_gradient(rng, signed), noise(rng, signed, 0x2000, 0x5000),
                special_values(rng, signed), hard_edges(rng, signed), denormals(rng, signed),
@@ -371,11 +556,11 @@ def build_tiles(rng):
         lambda rng, signed: mode_tile(rng, signed, ALL_MODES + ["anchor", "anchor"]),
         lambda rng, signed: mode_tile(rng, signed, ["anchor"] * 8 + [3, 4, 5, 2, 12, 13, 14, 10]),
         exponential_ramp,
-        exponential_ramp,
+        lambda rng, signed: range_tile(rng, signed, SIGNED_RANGE_TARGETS_A),
         hard_edges,
         mixed_tile,
-        mixed_tile,
-        small_noise_levels,
+        lambda rng, signed: range_tile(rng, signed, SIGNED_RANGE_TARGETS_B),
+        lambda rng, signed: range_tile(rng, signed, UNSIGNED_RANGE_TARGETS),
         lambda rng, signed: partition_tile(rng, signed, list(range(31, -1, -2))),
         lambda rng, signed: mode_tile(rng, signed, ALL_MODES[::-1] + ["anchor", "anchor 8"]),
     ]
