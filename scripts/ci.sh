@@ -22,8 +22,8 @@ step() {
 }
 
 # the bench builds take most of the time, so they run beside the flow
-step tile_function signoff run signoff/bce_tile.toml --only lock,design,bench -j 2 --out build/signoff-ci/bce_tile &
-step top_function signoff run signoff/bce_top.toml --only lock,design,bench -j 2 --out build/signoff-ci/bce_top &
+step tile_function signoff run signoff/bce_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff-ci/bce_tile &
+step top_function signoff run signoff/bce_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff-ci/bce_top &
 
 step model python3 -m pytest -q model/test_model.py
 
@@ -31,13 +31,15 @@ step tile_place make place LEVEL=bce_tile THREADS=4
 step tile_equivalence make equiv LEVEL=bce_tile THREADS=4
 step tile_early signoff run signoff/bce_tile.toml --early build/bce_tile/3_place/bce_tile.def -j 4 --out build/signoff-ci/bce_tile.early
 step tile_floorplan python3 scripts/check_floorplan.py bce_tile
+step tile_scan_shift make scan-sim LEVEL=bce_tile THREADS=4
+step reset_xcheck make xcheck
 
 step top_synth make synth LEVEL=bce_top THREADS=4
 step top_early signoff run signoff/bce_top.toml --early build/bce_top/1_synth/bce_top.v -j 4 --out build/signoff-ci/bce_top.early
 
 wait
 
-names="tile_function top_function model tile_place tile_equivalence tile_early tile_floorplan top_synth top_early"
+names="tile_function top_function model tile_place tile_equivalence tile_early tile_floorplan tile_scan_shift reset_xcheck top_synth top_early"
 passed=0
 failed=0
 for name in $names; do
