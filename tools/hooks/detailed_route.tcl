@@ -1,0 +1,1 @@
+set_edge_spacing -count
