@@ -12,6 +12,7 @@ FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
 
 export TYPICAL_LIB_FILES = $(call lib_files,TT)
 BACKEND_SCRIPTS = flow/corners.tcl flow/report.tcl
+ROUTE_HOOK = $(wildcard $(FLOW_HOOKS)/detailed_route.tcl)
 
 # hardened blocks from their own level's final views
 BLOCK_NAMES = $(basename $(notdir $(BLOCK_LEF_FILES)))
@@ -84,7 +85,7 @@ ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROU
   DETAILED_ROUTE_ITERATIONS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT HOLD_BUFFER_CELLS
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
 	$(call input_hash,$(CTS_DB) flow/route.tcl $(BACKEND_SCRIPTS) $(wildcard $(FLOW_HOOKS)/global_route.tcl) \
-	  $(wildcard $(FLOW_HOOKS)/detailed_route.tcl),$(ROUTE_SETTINGS))
+	  $(ROUTE_HOOK),$(ROUTE_SETTINGS))
 
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
@@ -92,7 +93,7 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 # shift mode first, where scan_en is timed, then the functional mode
 SHIFT_SDC_FILE = $(subst _func.sdc,_shift.sdc,$(SDC_FILE))
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call input_hash,$(ROUTE_DB) $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl $(BACKEND_SCRIPTS) \
+	$(call input_hash,$(ROUTE_DB) $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl $(BACKEND_SCRIPTS) $(ROUTE_HOOK) \
 	  $(if $(BLOCK_NAMES),flow/clock_trunk.tcl $(BLOCK_LATENCY_FILES)),$(ROUTE_SETTINGS))
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha256
@@ -101,7 +102,7 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha256
 	ECO_MODE=func ECO_INPUT=$(ECO_DIR)/$(DESIGN)_shift.odb ECO_OUTPUT=$@ $(call layout,flow/eco.tcl,$(ECO_DIR)/eco_func.log)
 
 $(FINAL_DIR)/inputs.sha256: $(ECO_DB) FORCE
-	$(call input_hash,$(ECO_DB) flow/finish.tcl $(BACKEND_SCRIPTS),FILL_CELLS PHYSICAL_CELLS DETAILED_ROUTE_ITERATIONS)
+	$(call input_hash,$(ECO_DB) flow/finish.tcl $(BACKEND_SCRIPTS) $(ROUTE_HOOK),FILL_CELLS PHYSICAL_CELLS DETAILED_ROUTE_ITERATIONS)
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
 	$(call layout,flow/finish.tcl,$(FINAL_DIR)/finish.log)
@@ -114,6 +115,8 @@ $(FINAL_GDS): $(FINAL_DB) flow/gds.py $(BLOCK_GDS_FILES)
 
 # hand-off views: a timing model per corner, each in a session of its own and without the input driver,
 # which the next level replaces by its own cells; LEF, netlist, SPEF and pin order come with the slow one
+# the abstract keeps the block's edge wires as drawn, so that the next level can reach pins between them
+export ABSTRACT_BLOAT = 0
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
@@ -124,7 +127,7 @@ uppercase = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
 
 $(HANDOFF_DIR)/inputs.sha256: $(FINAL_DB) FORCE
 	$(call input_hash,$(FINAL_DB) $(SDC_FILE) $(foreach mode,$(VIEW_MODES),$(subst _func.sdc,_$(mode).sdc,$(SDC_FILE))) \
-	  flow/views.tcl,PHYSICAL_CELLS CLOCK_BAND_Y CLOCK_BAND_HEIGHT)
+	  flow/views.tcl,PHYSICAL_CELLS CLOCK_BAND_Y CLOCK_BAND_HEIGHT ABSTRACT_BLOAT)
 
 $(VIEW_SDC_FILE): $(HANDOFF_DIR)/inputs.sha256
 	grep -v '^set_driving_cell' $(SDC_FILE) > $@

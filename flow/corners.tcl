@@ -32,3 +32,12 @@ proc source_hook {name} {
     }
   }
 }
+
+# a route that ends with markers stops the stage
+proc check_route {report} {
+  if {[file size $report] > 0} {
+    set markers [regexp -all -line {^violation type} [read [set channel [open $report]]]]
+    close $channel
+    error "$markers routing violations left, see $report"
+  }
+}

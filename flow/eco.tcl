@@ -42,7 +42,9 @@ proc reroute {places nets round} {
   }
   puts "eco: $round, [dict size $touched] nets rerouted"
   global_route -end_incremental
+  source_hook detailed_route
   detailed_route -output_drc $::out/drc_${::mode}_$round.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  check_route $::out/drc_${::mode}_$round.rpt
   extract_parasitics -for_timing
 }
 

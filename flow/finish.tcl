@@ -8,7 +8,9 @@ global_connect
 check_placement -verbose
 
 # decap cells carry first-metal shapes, so the router clears any spacing they break
+source_hook detailed_route
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+check_route $out/drc.rpt
 check_antennas -report_file $out/antenna.rpt
 
 write_db $out/$::env(DESIGN).odb

@@ -26,6 +26,7 @@ check_placement -verbose
 # detailed route
 source_hook detailed_route
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+check_route $out/drc.rpt
 check_antennas -report_file $out/antenna.rpt
 write_db $out/$::env(DESIGN).odb
 

@@ -54,7 +54,7 @@ if {$::env(VIEW_KIND) eq "model" && $corner eq "slow"} {
       odb::dbObstruction_destroy $obstruction
     }
   }
-  write_abstract_lef $out/$design.lef
+  write_abstract_lef -bloat_factor $::env(ABSTRACT_BLOAT) $out/$design.lef
 
   # pin order: edge, then position along it
   set die [$block getDieArea]
