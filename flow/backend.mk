@@ -14,8 +14,13 @@ export TYPICAL_LIB_FILES = $(call lib_files,TT)
 BACKEND_SCRIPTS = flow/corners.tcl flow/report.tcl
 ROUTE_HOOK = $(wildcard $(FLOW_HOOKS)/detailed_route.tcl)
 
-# hardened blocks from their own level's final views
+# hardened blocks from their own level's final views; the top is placed and routed against the
+# routed tile's abstract, since the placed one lacks the edge wires that the top's wires must clear
 BLOCK_NAMES = $(basename $(notdir $(BLOCK_LEF_FILES)))
+ifneq ($(BLOCK_NAMES),)
+TILE_VIEWS = build/bce_tile/views
+$(FLOORPLAN_DIR)/inputs.sha256: block-views
+endif
 block_views = $(foreach name,$(BLOCK_NAMES),build/$(name)/views/$(name)_$(1))
 block_libs = $(call block_views,$(1).lib)
 export BLOCK_SLOW_LIB_FILES = $(call block_libs,slow)
