@@ -26,6 +26,8 @@ tile, second sign-off bce_tile sign-off    +31.34    0         +7.35   0        
 top, gated branches   bce_top  clock tree  +14.24    0         +6.23   not run  not run not read top_backend.rst
 top, trunks, routed   bce_top  route       +11.65    0         +7.49   0        0       6,396    top_backend.rst
 top, delay line ECO   bce_top  final       +13.04    0         +10.25  0        0       6,411    top_backend.rst
+top, placed abstract  bce_top  sign-off    -4.0      -8.2      +10.0   0        2,400   6,411    top_backend.rst
+top, routed abstract  bce_top  final       +25.70    0         +9.55   0        0       6,553    top_backend.rst
 ===================== ======== =========== ========= ========= ======= ======== ======= ======== ======================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.

@@ -4,7 +4,7 @@ Top clock trunks, routing and finishing
 Run: ``make final gds views LEVEL=bce_top`` on 4 threads from the placed top of ``top_place.rst``,
 with the tile's final views of ``tile_backend.rst`` (timing model of each corner and its mean clock
 arrival). Timing is at SS for setup and FF for hold, func constraints, extracted wires from the
-ECO stage on.
+ECO stage on. The top is placed and routed against the routed tile's abstract.
 
 Clock structure
 ---------------
@@ -22,7 +22,7 @@ tiles and SRAMs taken off the clock net. Each SRAM clock pin then joins the near
 deepest ones of that tree, so that it is clocked with the registers and not with the clock gates,
 which hang from shorter branches. A line of BUFx4 cells between the port and the tree's root
 delays the registers to the tiles' mean register arrival (trunk arrival at the tile pin plus the
-tile's own mean, 172.4 ps for ``clk`` and 61.9 ps for ``ring_clk`` at SS).
+tile's own mean, 172.2 ps for ``clk`` and 62.5 ps for ``ring_clk`` at SS).
 
 The first attempt built the register tree on the delay line's net alone, which left every clock
 gate's branch unbalanced (registers spread over 170 ps, against 14 ps for the ordinary tree).
@@ -32,23 +32,25 @@ Trunk delay at placement against routing
 
 The delay line is first set on placement estimates, which put the trunk at 423 to 453 ps at the
 tile pins. Global-route estimates gave 372 to 390 ps and the routed, extracted layout 319 to
-329 ps, so the registers came out about 90 ps after the tiles. The ECO stage now measures both on
-the extracted layout and removes or adds delay stages (26 ps each at SS):
+339 ps, so the registers came out about 80 to 90 ps after the tiles. The ECO stage now measures
+both on the extracted layout and removes or adds delay stages (26 ps each at SS):
 
 ========================= ============= ============= ============
 Clock                     Top registers Tiles' mean   Stages
 ========================= ============= ============= ============
-``clk``, before the ECO   586.4 ps      496.5 ps      15
-``clk``, after            498 to 518 ps 496.5 ps      12
-``ring_clk``, before      480.7 ps      397.5 ps      15
-``ring_clk``, after       about 399 ps  397.5 ps      12
+``clk``, before the ECO   582.0 ps      505.0 ps      15
+``clk``, after            479 to 511 ps 505.0 ps      12
+``ring_clk``, before      505.6 ps      410.8 ps      16
+``ring_clk``, after       398 to 399 ps 410.8 ps      12
 ========================= ============= ============= ============
 
-With the registers earlier, setup from the tiles into the top missed by 43 ps, and the same ECO
-round repaired it to +2.4 ps before finishing.
+With the registers earlier, setup from the tiles into the packer missed by 49 ps, and the same ECO
+round repaired it before finishing. A sign-off timing run of an earlier build found the setup
+repair, aimed at 0 ps, 4 ps short (``u_tile_0/ret_out_mode[2]`` to ``u_packer.b1[7]``), so repair
+now aims 10 ps past zero.
 
-SRAM pins off the tracks
-------------------------
+Routing at the tile edges
+-------------------------
 
 Detailed routing first stopped because three SRAMs had no pin on an M4 track. Their pins sit at
 0.060 + 0.048k um inside the macro and the tracks at 0.012 + 0.048k um, so a macro's y origin must
@@ -57,28 +59,50 @@ stage now moves such a macro onto the nearest track (24 nm down for these three)
 A sign-off run of ``placement``, ``grid`` and ``macros`` on a layout with the moved SRAMs
 passed, so the SRAM grid still reaches them. The move belongs in the floorplan.
 
+The top was then routed clean against the placed tile's abstract, but the sign-off routing check,
+which reads the routed tile's abstract, found about 2,400 markers where the top's wires meet the
+tile pins (Metal Spacing on M2 and M4, end-of-line rules on M5 and M6, at x = 78.66 and 158.28 um
+and the like). The placed abstract has none of the tile's own wires at its edges. Three changes
+followed, each checked by the next route of the top:
+
+============================================== ===================================
+Change                                         Markers left by the top's route
+============================================== ===================================
+Top against the routed tile's abstract         54
+Tile routed half a spacing off its die edge    46
+Tile abstract with edge wires as drawn         0
+(no bloat)
+============================================== ===================================
+
+With the default bloat, the abstract merged the tile's M4 wires beside its pins into one
+obstruction along the edge, and an M3 wire 0.04 um inside the edge left no room for the top's
+end of line at y = 64.35 um in every tile. An abstract that also closed the inside of busy layers
+shut the clock band, and the trunks went round it (tile pins at 665 ps), so it was dropped. The
+route stages now stop when markers are left.
+
 Results
 -------
 
 ====================================== ============ ============ ============
 Figure                                 Clock tree   Routed       Final
 ====================================== ============ ============ ============
-Setup WNS, SS (ps)                     +17.1        +11.7        +13.0
-Hold WNS, FF (ps)                      +6.0         +7.5         +10.3
-Top registers, clk, SS late (ps)       592 to 617   576 to 595   494 to 514
-Tile clock pins, clk, SS late (ps)     not read     not read     319 to 329
-Cells (no taps or fill, no tiles)      27,350       29,371       29,638
-Hold buffers over cell area            2.8%         6.1%         6.5%
-SLVT share                             16.3%        11.7%        11.6%
-Detailed-route violations              not run      0            0
+Setup WNS, SS (ps)                     +21.5        +19.3        +25.7
+Hold WNS, FF (ps)                      +5.6         +7.8         +9.6
+Top registers, clk, SS late (ps)       578 to 625   562 to 592   479 to 511
+Tile clock pins, clk, SS late (ps)     not read     not read     327 to 339
+Cells (no taps or fill, no tiles)      29,360       31,359       31,610
+Hold buffers over cell area            2.9%         6.0%         6.3%
+SLVT share                             18.8%        14.9%        14.9%
+Detailed-route markers                 not run      0            0
 ====================================== ============ ============ ============
 
-Global routing on M2 to M7 ended without overflow, and detailed routing reached 0 violations in
-its fourth pass (1,767 in the first). The whole top from placement to the views takes about 90 s.
+Global routing on M2 to M7 ended without overflow (the tightest spot at 90% of easy capacity), and
+detailed routing reached 0 markers from 1,802 in its first pass. The whole top from placement to
+the views takes about 2 min.
 
-Across both levels the latest ``clk`` register is about 525 ps after the port at SS (tile pin
-329 ps plus 196 ps inside the tile), under the 595 ps limit, and the registers of both levels lie
-within about 45 ps of each other.
+Across both levels the latest ``clk`` register is about 535 ps after the port at SS (tile pin
+339 ps plus 196 ps inside the tile), under the 595 ps limit. The tile pins lie within 12 ps of
+each other, and the top's registers average within 5 ps of the tiles' mean.
 
 Layout
 ------
