@@ -77,8 +77,10 @@ Tile abstract with edge wires as drawn         0
 With the default bloat, the abstract merged the tile's M4 wires beside its pins into one
 obstruction along the edge, and an M3 wire 0.04 um inside the edge left no room for the top's
 end of line at y = 64.35 um in every tile. An abstract that also closed the inside of busy layers
-shut the clock band, and the trunks went round it (tile pins at 665 ps), so it was dropped. The
-route stages now stop when markers are left.
+shut the clock band, and the trunks went round it (tile pins at 665 ps), so it was dropped. A
+strip of routing blockage along the tile's edges, with holes at the pins, was tried before the
+edge spacing and left 7,400 markers inside the tile, where it cut the supply straps and the pin
+tracks. The route stages now stop when markers are left.
 
 Results
 -------
