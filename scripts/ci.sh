@@ -21,9 +21,10 @@ step() {
   cat "$logs/$name.result"
 }
 
-# the bench builds take most of the time, so they run beside the flow
+# the function checks take most of the time, so they run beside the flow; the top's mutants are the
+# longest step and get the most cores
 step tile_function signoff run signoff/bce_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff-ci/bce_tile &
-step top_function signoff run signoff/bce_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff-ci/bce_top &
+step top_function signoff run signoff/bce_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci/bce_top &
 
 step model python3 -m pytest -q model/test_model.py
 
