@@ -23,6 +23,7 @@ tile, routed          bce_tile route       +24.01    0         +3.88   0        
 tile, first sign-off  bce_tile sign-off    +31.34    0         -26.7   0        0       6,794    tile_backend.rst
 tile, shift-mode ECO  bce_tile final       +26.14    0         +7.34   0        0       6,836    tile_backend.rst
 tile, second sign-off bce_tile sign-off    +31.34    0         +7.35   0        0       6,836    tile_backend.rst
+tile, third sign-off  bce_tile sign-off    +33.78    0         +6.82   0        0       6,830    tile_backend.rst
 top, gated branches   bce_top  clock tree  +14.24    0         +6.23   not run  not run not read top_backend.rst
 top, trunks, routed   bce_top  route       +11.65    0         +7.49   0        0       6,396    top_backend.rst
 top, delay line ECO   bce_top  final       +13.04    0         +10.25  0        0       6,411    top_backend.rst

@@ -127,6 +127,13 @@ markers. Two checks still fail and stand in ``signoff/pending``: gatesim, whose 
 time 0 on the top's block-latency assertion with the synthesized netlist as with the final one,
 and mutants (25 of 30 caught). Neither is a layout fault.
 
+The third whole run judged the tile routed half a spacing off its die edge (see
+``top_backend.rst`` for why), with the benches and RTL of that time. It ended SIGNOFF PASS with
+27 checks passed: setup slack +33.8 ps, hold slack +6.8 ps, mean clk arrival 174.3 ps at SS, clk
+skew 29.8 ps, port register skew 12.7 ps, clock slew 25.3 ps at TT, IR drop 0.30%, power 17.8 mW,
+cell area 6,830 um2 in 45,404 placed cells, and 0 router and 0 DRC markers. Its figures are in
+``runs/signoff.csv``.
+
 Not checked
 -----------
 
