@@ -61,18 +61,22 @@ Results
 ====================================== ============ ============ ============
 Figure                                 Clock tree   Routed       Final
 ====================================== ============ ============ ============
-Setup WNS, SS (ps)                     +26.2        +24.0        +26.1
-Hold WNS, FF (ps)                      +5.2         +3.9         +3.6
-clk insertion, SS late (ps)            188 to 218   177 to 210   174 to 208
-clk skew, SS late (ps)                 29.8         33.2         33.9
-Cells (no taps or fill)                43,896       44,666       44,666
-Hold buffers over cell area            4.3%         5.0%         5.0%
-SLVT share                             6.0%         5.9%         5.9%
-Detailed-route violations              not run      0            0
+Setup WNS, SS (ps)                     +28.1        +28.1        +30.1
+Hold WNS, FF (ps)                      +5.7         +2.5         +7.2
+clk insertion, SS late (ps)            188 to 218   176 to 211   173 to 209
+clk skew, SS late (ps)                 29.8         34.8         35.5
+Cells (no taps or fill)                43,902       44,692       45,404
+Hold buffers over cell area            4.3%         5.0%         5.6%
+SLVT share                             6.9%         7.0%         6.9%
+Detailed-route markers                 not run      0            0
 ====================================== ============ ============ ============
 
+The figures are those of the current build (setup repair aimed 10 ps past zero, routing half a
+spacing off the die edge). Between routing and the final layout the ECO stage restored the hold
+margin of 5 ps in the shift and func modes with 710 more hold cells.
+
 Insertion includes the 11 to 12 ps of the port's driving cell from the constraints. The mean late
-arrival of the clk registers without that driver, as written with the slow view, is 172.4 ps.
+arrival of the clk registers without that driver, as written with the slow view, is 172.2 ps.
 The whole flow from placement to the views takes about 70 s.
 
 Layout
