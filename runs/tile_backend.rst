@@ -73,7 +73,7 @@ Detailed-route markers                 not run      0            0
 
 The figures are those of the current build (setup repair aimed 10 ps past zero, routing half a
 spacing off the die edge). Between routing and the final layout the ECO stage restored the hold
-margin of 5 ps in the shift and func modes with 710 more hold cells.
+margin of 5 ps in the shift and func modes with 712 more hold cells.
 
 Insertion includes the 11 to 12 ps of the port's driving cell from the constraints. The mean late
 arrival of the clk registers without that driver, as written with the slow view, is 172.2 ps.
