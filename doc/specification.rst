@@ -773,10 +773,27 @@ simulation through all chains.
 RTL freeze
 ----------
 
-The RTL is not frozen. The die-area goal joins the limits at RTL freeze, from
-the measured floorplan.
+The RTL is frozen at commit 9457dce, the last change under ``rtl/``. From
+here an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message. At the freeze the sign-off command's design,
+bench, coverage (100% of lines, 99.2% of branches at the top), mutant and
+gate-level checks pass on both levels, and the whole sign-off run of
+``bce_tile`` passes.
 
-At this revision the sign-off command's design and bench checks pass on
-``bce_top`` (all eight runs, with a measured interval of 32 cycles a block at
-two texels a cycle), and the model test passes. Coverage, mutants, gate-level
-simulation and every check after placement have not been run yet.
+The measured outline that the die-area goal takes from the freeze is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - width
+     - height
+     - die area
+   * - ``bce_tile``
+     - 74.196 um
+     - 140.4 um
+     - 10,417 um2
+   * - ``bce_top``
+     - 715.392 um
+     - 140.4 um
+     - 100,441 um2
