@@ -120,8 +120,8 @@ class Def:
         self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = [int(value) for value in re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
         self.die = [value / self.dbu for value in die]
-        for match in re.finditer(r"^ROW \S+ (\S+) (\S+) (\S+) (\S+) DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
-            site, x, y, orient, count_x, count_y, step_x, step_y = match.groups()
+        for match in re.finditer(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY \d+ STEP (\S+) \S+", text, re.M):
+            site, x, y, count_x, step_x = match.groups()
             self.rows.append((site, int(x) / self.dbu, int(y) / self.dbu, int(count_x) * int(step_x) / self.dbu))
         self.read_components(self.section(text, "COMPONENTS"))
         self.read_pins(self.section(text, "PINS"))
@@ -287,7 +287,7 @@ class Design:
             driver = self.drivers.get(net)
             if driver is None:
                 return None
-            source, pin = driver
+            source = driver[0]
             if self.master(source).startswith("ICG"):
                 net = self.pin_nets.get((source, "CLK"))
             elif PASS_THROUGH.match(self.master(source)):
