@@ -1,5 +1,6 @@
 include = "signoff/bce_top.limits.toml"
 design = "designs/bce_top.json"
+patience = 3                     # the routing check of the whole top ran past the default 30 minutes
 
 [vars]
 stage = "6_final"
