@@ -43,7 +43,16 @@ if {$::env(FLAT_PARASITICS) eq ""} {
   puts "note: no parasitics read, so wires count as ideal"
 } else {
   foreach corner $corners {
-    read_spef -corner $corner [require_file [string map [list CORNER $corner] $::env(FLAT_PARASITICS)]]
+    set spef [require_file [string map [list CORNER $corner] $::env(FLAT_PARASITICS)]]
+    sta::redirect_string_begin
+    set failed [catch {read_spef -corner $corner $spef} result]
+    set messages [sta::redirect_string_end]
+    if {$failed} {
+      error $result
+    }
+    if {[regexp {Warning[^\n]*} $messages warning]} {
+      error "parasitics that do not fit the netlist: $warning"
+    }
   }
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   set counts [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation]

@@ -12,6 +12,7 @@ class Net:
         self.name = name
         self.cap = cap
         self.top = top
+        self.pins = set()
         self.conn = []
         self.caps = []
         self.res = []
@@ -46,9 +47,16 @@ class Spef:
                     self.ports.append(words)
                 elif section == "*CONN" and key in ("*P", "*I") and len(words) >= 3:
                     self.nets[-1].conn.append(words)
-                elif section == "*CAP" and len(words) in (3, 4):
-                    # coupling is grounded at the first node, as the timer does when it reads a SPEF
-                    self.nets[-1].caps.append((words[1], float(words[-1])))
+                    self.nets[-1].pins.add(words[1])
+                elif section == "*CAP" and len(words) == 3:
+                    self.nets[-1].caps.append((words[1], float(words[2])))
+                elif section == "*CAP" and len(words) == 4:
+                    # coupling is grounded at this net's own node, as the timer does when it reads a SPEF
+                    net = self.nets[-1]
+                    own = [node for node in words[1:3] if node.startswith(net.name + ":") or node in net.pins]
+                    if not own:
+                        raise ValueError(f"{path}: coupling on neither node of {net.name}: {line.strip()!r}")
+                    net.caps.append((own[0], float(words[3])))
                 elif section == "*RES" and len(words) == 4:
                     self.nets[-1].res.append((words[1], words[2], float(words[3])))
                 else:

@@ -98,7 +98,7 @@ tiny_parasitics() {
 import sys
 tile_path, top_path, dropped = sys.argv[1], sys.argv[2], set(sys.argv[3:])
 
-def spef(path, design, ports, nets, capacitance_unit="1 PF"):
+def spef(path, design, ports, nets, capacitance_unit="1 PF", coupling=None):
     names = {}
     def index(name):
         return names.setdefault(name, len(names) + 1)
@@ -116,6 +116,8 @@ def spef(path, design, ports, nets, capacitance_unit="1 PF"):
             body.append(f"{kind} {node(pin)} {'O' if position == 0 else 'I'}")
         body.append("*CAP")
         body += [f"{number} {node(pin)} 0.001" for number, pin in enumerate(pins, 1)]
+        if coupling and net in coupling:
+            body.append(f"{len(pins) + 1} {node(coupling[net][0])} {node(coupling[net][1])} 0.0005")
         body.append("*RES")
         body += [f"{number} {node(pins[0])} {node(pin)} 100" for number, pin in enumerate(pins[1:], 1)]
         body.append("*END")
@@ -129,7 +131,9 @@ def spef(path, design, ports, nets, capacitance_unit="1 PF"):
 tile_nets = [("clk", ["clk", "clock_root:A"]), ("clk_root", ["clock_root:Y", "first:CLK", "second:CLK"]),
              ("d", ["d", "first:D"]), ("first_q", ["first:QN", "invert:A"]), ("between", ["invert:Y", "second:D"]),
              ("q", ["second:QN", "q"])]
-spef(tile_path, "tiny_tile", {"clk": "I", "d": "I", "q": "O"}, [net for net in tile_nets if net[0] not in dropped])
+# the coupling names the other net's node first, as an extractor may
+spef(tile_path, "tiny_tile", {"clk": "I", "d": "I", "q": "O"}, [net for net in tile_nets if net[0] not in dropped],
+     coupling={"between": ("invert:A", "invert:Y")})
 top_nets = [("clk", ["clk", "clock_root:A"]), ("clk_root", ["clock_root:Y", "late_buffer_0:A"]),
             ("late_0", ["late_buffer_0:Y", "top_leaf_buffer:A", "u_tile_0:clk", "u_tile_1:clk"]),
             ("top_leaf", ["top_leaf_buffer:Y", "capture:CLK"]), ("d", ["d", "capture:D"]),

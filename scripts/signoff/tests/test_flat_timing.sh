@@ -26,6 +26,10 @@ merge "$TEST_DIR/short.spef" "$TEST_DIR/short_merged.spef" > "$TEST_DIR/merge.lo
 expect_failure flat_timing_unannotated "loaded nets have no parasitics" "$TEST_DIR/short.log" \
   tiny_check "$TEST_DIR/good" flat_timing.tcl SS FLAT_PARASITICS="$TEST_DIR/short_merged.spef"
 
+sed '0,/^\*CAP$/s//*CAP\n99 q 0.001/' "$TEST_DIR/merged.spef" > "$TEST_DIR/stray.spef"
+expect_failure flat_timing_stray_node "do not fit the netlist" "$TEST_DIR/stray.log" \
+  tiny_check "$TEST_DIR/good" flat_timing.tcl SS FLAT_PARASITICS="$TEST_DIR/stray.spef"
+
 sed 's/^\*C_UNIT 1 PF/*C_UNIT 1 FF/' "$TEST_DIR/top.spef" > "$TEST_DIR/top_femto.spef"
 expect_failure merge_units "units differ" "$TEST_DIR/units.log" \
   python3 scripts/signoff/merge_spef.py --top "$TEST_DIR/top_femto.spef" --tile "$TEST_DIR/tile.spef" \
