@@ -106,6 +106,29 @@ Across both levels the latest ``clk`` register is about 535 ps after the port at
 339 ps plus 196 ps inside the tile), under the 595 ps limit. The tile pins lie within 12 ps of
 each other, and the top's registers average within 5 ps of the tiles' mean.
 
+Checks across both levels
+-------------------------
+
+``make check-clock-tree check-utilization check-cell-mix`` on the final layouts, with the
+sign-off run's parasitics, times ``clk`` midway between early and late at SS:
+
+=============================== ======================= ============
+Check                           Figure                  Limit
+=============================== ======================= ============
+Insertion, port to register     501.2 ps                595 ps
+Skew over both levels           48.9 ps                 100 ps
+Tile clock pins                 13.7 ps apart           30 ps
+Top registers from tiles' mean  20.0 ps at the earliest 20 ps
+Spread inside each tile         29.8 ps at most         40 ps
+Hold cells over cell area       5.64% (whole block)     8%
+SLVT share                      7.51% (whole block)     25%
+=============================== ======================= ============
+
+The top's registers spread over 28 ps, and their mean (470.2 ps) lies 3.4 ps before the tiles'
+mean (473.6 ps). The earliest of them lies 16.6 ps before their own mean, so it meets the 20 ps
+bound with nothing to spare. The delay line moves in steps of 26 ps and cannot place the mean
+closer.
+
 Layout
 ------
 
