@@ -92,5 +92,4 @@ The IR drop across the levels did not run, because the top had no full sign-off 
 checks ran. The tile's own report gave 0.302% on VDD and 0.299% on VSS, which leaves about 2.7%
 for the top. The slew check at every clock-tree pin ran only on the test design, since no SDC sets
 a clock-path limit. The top's parasitics in the third run came from a sign-off run of its timing
-and layout checks whose routing check timed out. Its DEF is the same as the final
-ones.
+and layout checks whose routing check timed out. Its DEF is the final one.
