@@ -106,6 +106,23 @@ Across both levels the latest ``clk`` register is about 535 ps after the port at
 339 ps plus 196 ps inside the tile), under the 595 ps limit. The tile pins lie within 12 ps of
 each other, and the top's registers average within 5 ps of the tiles' mean.
 
+Sign-off
+--------
+
+The whole run ``signoff run signoff/bce_top.toml --record`` on this layout passed placement, grid,
+macros, lvs, structure, design, equiv, crossings, parasitics, corners, slack, electrical, clocks,
+constrained, exceptions, sdc, bench, coverage, power, rtl and gatesim. Setup and hold slack are
+positive in both modes at every corner. Two checks failed:
+
+- routing: the router's checker did not finish one region of the top in 30 minutes with the
+  tile abstract written without bloat (61 MB), so the rules item could not run. The other four
+  routing items passed, and the flow's own detailed route ends with 0 markers and stops the stage
+  on any.
+- ir: 8.0% drop on VDD and on VSS at the SRAMs of the west column, against the top's 2.5%.
+
+Both stand in ``signoff/pending``. The run had not reached drc, mutants, goals and levels when
+this record was written.
+
 Checks across both levels
 -------------------------
 
