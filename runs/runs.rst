@@ -29,7 +29,7 @@ top, trunks, routed   bce_top  route       +11.65    0         +7.49   0        
 top, delay line ECO   bce_top  final       +13.04    0         +10.25  0        0       6,411    top_backend.rst
 top, placed abstract  bce_top  sign-off    -4.0      -8.2      +10.0   0        2,400   6,411    top_backend.rst
 top, routed abstract  bce_top  final       +25.70    0         +9.55   0        0       6,553    top_backend.rst
-top, sign-off         bce_top  sign-off    +24.17    0         +9.75   0        not run 6,553    top_backend.rst
+top, sign-off         bce_top  sign-off    +24.17    0         +9.75   0        4       6,553    top_backend.rst
 ===================== ======== =========== ========= ========= ======= ======== ======= ======== ======================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.

@@ -112,16 +112,20 @@ Sign-off
 The whole run ``signoff run signoff/bce_top.toml --record`` on this layout passed placement, grid,
 macros, lvs, structure, design, equiv, crossings, parasitics, corners, slack, electrical, clocks,
 constrained, exceptions, sdc, bench, coverage, power, rtl and gatesim. Setup and hold slack are
-positive in both modes at every corner. Two checks failed:
+positive in both modes at every corner (setup +24.2 ps, hold +9.8 ps). The mean clk arrival of the
+top's registers is 470.2 ps, their skew 26.7 ps and the port register skew 13.9 ps; levels and
+goals passed as well, with 319,301 cells over both levels. Three checks failed:
 
 - routing: the router's checker did not finish one region of the top in 30 minutes with the
   tile abstract written without bloat (61 MB), so the rules item could not run. The other four
   routing items passed, and the flow's own detailed route ends with 0 markers and stops the stage
   on any.
 - ir: 8.0% drop on VDD and on VSS at the SRAMs of the west column, against the top's 2.5%.
+- drc: 4 markers of V4 spacing (33 nm) where the top's vias land next to tile pins at the tile
+  edges, for example at (78.71, 34.28) um. The tile's abstract carries no cut shapes, so the
+  router could not keep clear of the tile's own vias there.
 
-Both stand in ``signoff/pending``. The run had not reached drc, mutants, goals and levels when
-this record was written.
+All three stand in ``signoff/pending``.
 
 Checks across both levels
 -------------------------
