@@ -88,8 +88,15 @@ pins at TT only.
 Not checked
 -----------
 
-The IR drop across the levels did not run, because the top had no full sign-off report when the
-checks ran. The tile's own report gave 0.302% on VDD and 0.299% on VSS, which leaves about 2.7%
-for the top. The slew check at every clock-tree pin ran only on the test design, since no SDC sets
+The IR drop across the levels ran after the checks above, once the top's full sign-off run had
+ended (05:19). It fails by far, and the top's own ir check fails too::
+
+  FAIL VDD: tile 0.302% (2.11 mV) and top 8.031% (56.20 mV) add to 8.333%, limit 3
+  FAIL VSS: tile 0.299% (2.09 mV) and top 7.988% (55.90 mV) add to 8.287%, limit 3
+
+The worst drops are at the SRAMs in the west column (x = 8.36 um), fed only from the bump points
+on the M9 straps. No fix has been tried.
+
+The slew check at every clock-tree pin ran only on the test design, since no SDC sets
 a clock-path limit. The top's parasitics in the third run came from a sign-off run of its timing
 and layout checks whose routing check timed out. Its DEF is the final one.
