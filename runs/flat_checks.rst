@@ -85,8 +85,8 @@ less the keep-out and the top's cells and SRAMs 63.7% of its west region. Hold c
 BUFx6f. No SDC sets a clock-path max transition, so the clock-slew check reads the register clock
 pins at TT only.
 
-Not checked
------------
+IR drop and what was not checked
+--------------------------------
 
 The IR drop across the levels ran after the checks above, once the top's full sign-off run had
 ended (05:19). It fails by far, and the top's own ir check fails too::
@@ -94,8 +94,7 @@ ended (05:19). It fails by far, and the top's own ir check fails too::
   FAIL VDD: tile 0.302% (2.11 mV) and top 8.031% (56.20 mV) add to 8.333%, limit 3
   FAIL VSS: tile 0.299% (2.09 mV) and top 7.988% (55.90 mV) add to 8.287%, limit 3
 
-The worst drops are at the SRAMs in the west column (x = 8.36 um), fed only from the bump points
-on the M9 straps. No fix has been tried.
+The worst drops are at SRAMs in the west column (x = 8.36 um). No fix has been tried.
 
 The slew check at every clock-tree pin ran only on the test design, since no SDC sets
 a clock-path limit. The top's parasitics in the third run came from a sign-off run of its timing
