@@ -26,3 +26,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0           # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+max = 13500                # final cells of about 6,830 um2 at 55% to 58% of the core less the 400 um2 keep-out, with the core margin

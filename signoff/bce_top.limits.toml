@@ -66,7 +66,10 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[goal]]
-figure = "throughput_texel_cycles"
-value = "bench_block_interval_cycles * bench_texels_per_cycle"
-max = 64                   # one block each 32 cycles at two texels a cycle, each 64 at one
+figure = "bench_block_interval_cycles"
+max = 32                   # one block each 32 cycles, sustained: 550 Mpixel/s at 1.1 GHz
+
+[[goal]]
+figure = "die_area_um2"
+max = 129000               # west region at 49% to 52% of its final cells and SRAMs, eight tiles at 55% to 58%, channels and the east strip
 
