@@ -3,6 +3,9 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock-path transition at every corner, from the tree's buffers at SS (specification, Clock tree)
+set_max_transition -clock_path 75 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -30,7 +33,8 @@ set clk_outputs [get_ports {
   scan_west_out[0] scan_west_out[1] scan_west_out[2] scan_west_out[3] scan_west_out[4] scan_west_out[5] scan_west_out[6] scan_west_out[7]
 }]
 set_input_delay {*}$clk_outside -max 300 $clk_inputs
-# a neighbor's clock may arrive up to 60 ps after this tile's mean, so its data can change that much earlier
+# a neighbor's clock may arrive up to 60 ps before this tile's mean, so its data can change that much
+# before this tile's edge
 set_input_delay {*}$clk_outside -min -60 $clk_inputs
 set_output_delay {*}$clk_outside -max 300 $clk_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_outputs
@@ -40,7 +44,7 @@ set ring_outside [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_in_* ring_ret_in_* ring_rst_in scan_east_in[8] scan_west_in[8]}]
 set ring_outputs [get_ports {ring_out_* ring_ret_out_* ring_rst_out scan_east_out[8] scan_west_out[8]}]
 set_input_delay {*}$ring_outside -max 300 $ring_inputs
-# same allowance for a late neighbor clock as on clk
+# same allowance for an early neighbor clock as on clk
 set_input_delay {*}$ring_outside -min -60 $ring_inputs
 set_output_delay {*}$ring_outside -max 300 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs

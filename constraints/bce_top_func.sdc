@@ -3,6 +3,9 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock-path transition at every corner, from the tree's buffers at SS (specification, Clock tree)
+set_max_transition -clock_path 75 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -3,6 +3,9 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock-path transition at every corner, from the tree's buffers at SS (specification, Clock tree)
+set_max_transition -clock_path 75 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -12,9 +15,6 @@ set_timing_derate -late 1.05 -net_delay
 # the SRAM macro has a typical view only, so its arcs carry 10% in place of 5%
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
-
-# scan_en is held high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
 
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -30,11 +30,22 @@ load_ff = 10.0
 # neighbor links, flop to flop across the channel
 [[timing.port]]
 name = ["tex_in_*", "cand_in_*", "ret_in_*", "rst_in", "ring_in_*", "ring_ret_in_*", "ring_rst_in", "scan_east_in*", "scan_west_in*"]
-input_ns = [-0.06, 0.30]         # a neighbor's clock may arrive 60 ps after this tile's mean
+input_ns = [-0.06, 0.30]         # a neighbor's clock may arrive 60 ps before this tile's mean
 
 [[timing.port]]
 name = ["tex_out_*", "cand_out_*", "ret_out_*", "rst_out", "ring_out_*", "ring_ret_out_*", "ring_rst_out", "scan_east_out*", "scan_west_out*"]
 output_ns = [0.0, 0.30]
+
+# scan enable, free in shift and fed through to the next tile: 40% of the shift period on each side
+[[timing.port]]
+name = ["scan_en_in"]
+modes = ["shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_en_out"]
+modes = ["shift"]
+output_pct = [0, 40]
 
 [[crossing]]
 scheme = "synchroniser"
