@@ -32,6 +32,17 @@ stitch_scan_chains $out/scan_chains.txt
 if {$::env(BUFFER_PORTS)} {
   buffer_ports -inputs -buffer_cell $::env(INPUT_BUFFER_CELL)
   buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER_CELL)
+
+  # the functional mode holds the scan enable by case analysis, so the port buffering passes it over;
+  # the shift mode times it, and it gets its own input buffer, from which repair builds its tree
+  set enable_net [[[ord::get_db_block] findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+  set enable_loads [$enable_net getITerms]
+  if {[llength $enable_loads] != 1 || [[[lindex $enable_loads 0] getInst] getMaster] ne \
+        [[ord::get_db] findMaster $::env(INPUT_BUFFER_CELL)]} {
+    insert_buffer -net [$enable_net getName] -buffer_cell $::env(INPUT_BUFFER_CELL) \
+      -buffer_name scan_enable_input -net_name scan_enable_buffered
+    puts "place: input buffer on $::env(SCAN_ENABLE_PORT)"
+  }
 }
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
