@@ -10,6 +10,8 @@ export SYNTH_EFFORT = medium
 export SYNTH_SLVT_PRICE = 0.2
 
 # floorplan
+# growth from synthesis to the final layout, measured on the last build: the final tile of 6,830 um2 over its 5,543 um2 synthesized
+export FINAL_AREA_GROWTH = 1.232
 export CORE_UTILIZATION = 58
 export CLOCK_PIN_REACH = 2.0
 export MIN_ROUTING_LAYER = M2

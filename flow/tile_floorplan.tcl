@@ -8,7 +8,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 
-# core from the synthesized cell area
+# core from the synthesized cell area, grown to the final layout's area with a margin
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -18,11 +18,12 @@ set margin $::env(CORE_MARGIN)
 set die_height $::env(DIE_HEIGHT)
 set core_height [expr {$die_height - 2 * $margin}]
 set keepout $::env(KEEPOUT_SIZE)
-set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION) + $keepout * $keepout}]
+set final_area [expr {$cell_area * $::env(FINAL_AREA_GROWTH) * $::env(AREA_MARGIN)}]
+set core_area [expr {$final_area * 100.0 / $::env(CORE_UTILIZATION) + $keepout * $keepout}]
 set core_sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set die_width [expr {$core_sites * $site_width + 2 * $margin}]
-puts [format "tile: cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area [expr {$core_sites * $site_width}] $core_height $die_width $die_height]
+puts [format "tile: cell area %.1f um2, final estimate %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $final_area [expr {$core_sites * $site_width}] $core_height $die_width $die_height]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \

@@ -40,13 +40,14 @@ set output_srams [lsort -command {apply {{a b} {string compare [$a getName] [$b 
 
 set sram_width [expr {double([[[lindex $input_srams 0] getMaster] getWidth]) / $dbu}]
 
-# west region from the utilization, then the row of tiles with a channel before each and the
+# west region from the final area of the cells (grown with a margin) and the SRAMs at the utilization target, then the row of tiles with a channel before each and the
 # east strip for the U-turns
 set die_height $::env(DIE_HEIGHT)
 set tile_master [[lindex $tiles 0] getMaster]
 set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
 set channel $::env(CHANNEL_WIDTH)
-set west_width [to_sites [expr {($cell_area + $sram_area) * 100.0 / $::env(CORE_UTILIZATION) / $die_height}]]
+set final_area [expr {$cell_area * $::env(FINAL_AREA_GROWTH) * $::env(AREA_MARGIN) + $sram_area}]
+set west_width [to_sites [expr {$final_area * 100.0 / $::env(CORE_UTILIZATION) / $die_height}]]
 set tile_pitch [expr {$tile_width + $channel}]
 set die_width [expr {$west_width + [llength $tiles] * $tile_pitch + $channel}]
 puts [format "top: cells %.1f um2, SRAMs %.1f um2, west region %.3f um, tile pitch %.3f um, die %.3f x %.3f um" \
@@ -56,22 +57,27 @@ initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $die_width $di
   -core_area [list 0 0 $die_width $die_height]
 source $::env(MAKE_TRACKS)
 
-# SRAM column flush with the west edge, mirrored so that the M4 pins face the logic;
-# input buffers to the north beside the pixel port, output buffers to the south
-set spacing $::env(SRAM_SPACING)
-set y [expr {$die_height - $spacing}]
-foreach inst $input_srams {
-  set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  set y [expr {$y - $height}]
-  place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY -exact
-  $inst setPlacementStatus FIRM
-  set y [expr {$y - $spacing}]
+# SRAM column flush with the west edge, mirrored so that the M4 pins face the logic; output
+# buffers to the south, input buffers to the north beside the pixel port. The six are spread evenly
+# over the height, so that the column's supply straps have room between them, and each origin sits
+# on the M4 track pitch, which puts every pin on a track (the pins' centres are whole pitches up).
+set m4_pitch 0.048
+set srams [concat $output_srams $input_srams]
+set sram_heights 0.0
+foreach inst $srams {
+  set sram_heights [expr {$sram_heights + double([[$inst getMaster] getHeight]) / $dbu}]
+}
+set spacing [expr {($die_height - $sram_heights) / ([llength $srams] + 1)}]
+if {$spacing < $::env(SRAM_SPACING)} {
+  error "the SRAM column does not fit: $spacing um between SRAMs, at least $::env(SRAM_SPACING)"
 }
 set y $spacing
-foreach inst $output_srams {
+foreach inst $srams {
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY -exact
+  set origin [expr {round($y / $m4_pitch) * $m4_pitch}]
+  place_macro -macro_name [$inst getName] -location [list 0 $origin] -orientation MY -exact
   $inst setPlacementStatus FIRM
+  puts [format "top: %s at y %.3f um" [$inst getName] $origin]
   set y [expr {$y + $height + $spacing}]
 }
 

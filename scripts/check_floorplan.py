@@ -422,11 +422,13 @@ def check_tile(report, lef, layout, settings, netlist):
 
     # utilization
     synthesized = netlist_area(lef, netlist)
+    final_estimate = synthesized * float(settings["FINAL_AREA_GROWTH"]) * float(settings["AREA_MARGIN"])
     reserved = max(0.0, min(keepout[2], core[2]) - max(keepout[0], core[0])) * max(0.0, min(keepout[3], core[3]) - max(keepout[1], core[1]))
     free = core_area - reserved
-    sized = 100.0 * synthesized / free
+    sized = 100.0 * final_estimate / free
     report.item("utilization", abs(sized - TILE_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                f"synthesized cells {synthesized:.1f} um2 over core {core_area:.1f} less keep-out: {sized:.1f}%, target {TILE_UTILIZATION:g}%")
+                f"synthesized cells {synthesized:.1f} um2 grown to {final_estimate:.1f} um2 over core {core_area:.1f} "
+                f"less keep-out: {sized:.1f}%, target {TILE_UTILIZATION:g}%")
     placed = sum(lef.area(component["master"]) for component in layout.components.values()
                  if component["master"] in lef.macros and lef.macros[component["master"]]["class"] == "CORE")
     print(f"note  utilization_placed: {100.0 * placed / free:.1f}% of core less keep-out")
@@ -540,10 +542,13 @@ def check_top(report, lef, layout, settings, netlist):
 
     # west region
     region = (west_end - die[0]) * (die[3] - die[1])
-    synthesized = netlist_area(lef, netlist, skip=("bce_tile",))
-    sized = 100.0 * synthesized / region
+    cells = netlist_area(lef, netlist, skip=("bce_tile", SRAM_MASTER))
+    srams = netlist_area(lef, netlist, skip=("bce_tile",)) - cells
+    final_estimate = cells * float(settings["FINAL_AREA_GROWTH"]) * float(settings["AREA_MARGIN"]) + srams
+    sized = 100.0 * final_estimate / region
     report.item("utilization", abs(sized - TOP_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                f"top cells and SRAMs {synthesized:.1f} um2 over the west region {region:.1f} um2: {sized:.1f}%, target {TOP_UTILIZATION:g}%")
+                f"top cells {cells:.1f} um2 grown to {final_estimate - srams:.1f} um2 and SRAMs {srams:.1f} um2 over the west "
+                f"region {region:.1f} um2: {sized:.1f}%, target {TOP_UTILIZATION:g}%")
     strays = [name for name, component in layout.components.items()
               if component["placed"] and lef.macros[component["master"]]["class"] == "CORE"
               and component_box(lef, component)[0] >= west_end
@@ -607,9 +612,9 @@ def main():
     report = Report()
     names = ["MAX_ROUTING_LAYER", "TECH_LEF", "SC_LEF_FILES", "MACRO_LEF_FILES"]
     if level == "bce_tile":
-        names += ["CORE_UTILIZATION", "KEEPOUT_SIZE", "SCAN_SEGMENTS", "CLOCK_BAND_Y", "CLOCK_BAND_HEIGHT"]
+        names += ["CORE_UTILIZATION", "FINAL_AREA_GROWTH", "AREA_MARGIN", "KEEPOUT_SIZE", "SCAN_SEGMENTS", "CLOCK_BAND_Y", "CLOCK_BAND_HEIGHT"]
     else:
-        names += ["CORE_UTILIZATION", "TILE_INSTANCES", "INPUT_SRAMS", "OUTPUT_SRAMS", "CHANNEL_WIDTH", "BLOCK_LEF_FILES"]
+        names += ["CORE_UTILIZATION", "FINAL_AREA_GROWTH", "AREA_MARGIN", "TILE_INSTANCES", "INPUT_SRAMS", "OUTPUT_SRAMS", "CHANNEL_WIDTH", "BLOCK_LEF_FILES"]
     try:
         settings = flow_settings(level, names)
     except (subprocess.CalledProcessError, RuntimeError) as error:
