@@ -466,63 +466,149 @@ assertions in the RTL.
 Floorplan
 ---------
 
-The die is a rectangle 140.4 um high. From west to east it holds the top's
-west region, eight tiles in one row, and an east strip for the U-turns of the
-candidate chain, the ring and the scan chains. All chip ports are on the west
-edge.
+The die is a rectangle 176.04 um high (652 rows of 0.27 um). From west to east
+it holds the top's west region, eight tiles in one row, and an east strip for
+the U-turns of the candidate chain, the ring and the scan chains. All chip
+ports are on the west edge.
+
+The outline grows in height rather than in length, because the clock's
+longest path runs through the west region and eight tile pitches. At the
+earlier height of 140.4 um a tile that holds its final cells at 58% would be
+about 90 to 93 um wide. Scaled from the first clock tree, whose latest
+register is about 535 ps after the port (runs record Top clock trunks, routing
+and finishing), the latest register would then move to 580 to 620 ps, beyond
+the 595 ps insertion limit. At 176.04 um the tile stays about 74 um wide and
+the row about 716 um long. Another outline is adopted only after a trial
+clock tree on it meets the insertion limit with margin.
 
 .. image:: images/bce_top_place.png
 
 The picture shows the placed top of the runs record Top floorplan and
-placement. The SRAM column is at the west edge, and the keep-out of
+placement, on the earlier outline 140.4 um high, with the SRAMs stacked at its
+north and south ends. The SRAM column is at the west edge, and the keep-out of
 ``u_tile_5`` is drawn darker than the reserved regions of the other tiles.
 
 West region
 ~~~~~~~~~~~
 
 The six SRAMs stand in one column flush with the west edge, mirrored so that
-their M4 pins face east. The four input SRAMs are to the north, beside the
-pixel port, and the two output SRAMs to the south, beside the block port. The
-column is 16.72 um wide and 6 x 21.6 = 129.6 um tall. Ports cross the column on
-M6. The feeder, the one-region search, the packer and the top segment fill the
-area between the column and the first channel.
+their M4 pins face east. The two output SRAMs are to the south, beside the
+block port, and the four input SRAMs to the north, beside the pixel port. The
+column is 16.72 um wide. The SRAMs are spread evenly over the height, 6.62 to
+6.67 um apart, to leave room for the column's supply straps between them. Each
+origin is rounded to the 0.048 um pitch of the M4 tracks, which puts every pin
+on a track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - origin y (um)
+   * - output buffer
+     - 6.624, 34.848
+   * - input buffer
+     - 63.120, 91.344, 119.568, 147.792
+
+Ports cross the column on M6. The feeder, the one-region search, the packer
+and the top segment fill the area between the column and the first channel.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is a figure of the final layout. It counts every placed standard
+cell except fill and decap, so scan flops, clock trees, repair and hold
+buffers and tap cells are included, and at the top the six SRAMs as well. A
+level must lie at or below its target and no more than 3 points below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - area
+     - target
+     - range
+   * - ``bce_tile``
+     - core less the 20 x 20 um keep-out region (400 um2)
+     - 58%
+     - 55% to 58%
+   * - ``bce_top``
+     - west region, from the west die edge to the channel before tile 0
+     - 52%
+     - 49% to 52%
+
+The die-area goal bounds the tile's utilization from below, at about 54%, but
+not the top's, so the lower end of the range is what holds the top's west
+region to its size.
 
 Sizes
 ~~~~~
 
-A tile's core is sized from its synthesized cell area at 58% of the core less
-the 400 um2 keep-out region. The top's west region is sized from the top's
-cell area and the SRAMs' 2,166.9 um2 together at 52% of the region. The
-channels and the east strip are 5.4 um wide, within the 10 um limit, and a
+Each level is sized from its synthesized cell area, grown by the factor that
+the last complete build measured from synthesis to the final layout, with a
+further 3% margin for the growth of the next build (``AREA_MARGIN`` in the
+flow's geometry settings), at its utilization target. The growth covers what
+the flow adds after synthesis: scan flops in place of plain ones, port
+buffers, clock trees, repair and hold buffers and tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - synthesized
+     - final layout
+     - growth
+   * - ``bce_tile``
+     - 5,542.7 um2
+     - 6,830 um2
+     - 1.232
+   * - ``bce_top``, own cells
+     - 3,176.1 um2
+     - 4,386 um2
+     - 1.381
+
+The synthesized areas are those of the runs records Tile sizing trial and Top
+floorplan and placement, and the final areas those of the runs records Tile
+clock tree, routing and sign-off and Top clock trunks, routing and finishing.
+The SRAMs add 2,166.9 um2 (six of 16.72 x 21.6 um) at the top, with no growth.
+
+The height is shared by both levels, and the tile's width follows from it.
+The channels and the east strip are 5.4 um wide, within the 10 um limit, and a
 channel also separates the west region from tile 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 45 30
+   :widths: 22 50 28
 
    * - item
      - derivation
      - size
+   * - tile cells, final estimate
+     - 5,542.7 x 1.232 x 1.03
+     - 7,033.5 um2
    * - tile core
-     - 5,538.0 / 0.58 + 400 = 9,948 um2 over a core height of 138.24 um
-     - 71.98 um wide (1,333 sites)
+     - 7,033.5 / 0.58 + 400 = 12,527 um2 over a core height of 173.88 um
+       (644 rows), rounded up to the site grid
+     - 72.090 x 173.880 um (1,335 sites)
    * - tile
      - core and a 1.08 um margin on each side
-     - 74.142 x 140.4 um
+     - 74.250 x 176.040 um (13,071 um2)
    * - west region
-     - (3,176.1 + 2,166.9) / 0.52 / 140.4 = 73.19 um, rounded up to the site grid
-     - 73.224 um wide
+     - (3,176.1 x 1.381 x 1.03 + 2,166.9) / 0.52 / 176.04 = 73.02 um,
+       rounded up to the site grid
+     - 73.062 um wide
    * - tile pitch
-     - 74.142 + 5.4
-     - 79.542 um
+     - 74.250 + 5.4
+     - 79.650 um
    * - die
-     - 73.224 + 8 x 79.542 + 5.4
-     - 714.96 x 140.4 um (0.100 mm2)
+     - 73.062 + 8 x 79.650 + 5.4
+     - 715.662 x 176.040 um (125,985 um2)
 
-The cell areas are those of the first synthesis at ``TEXELS_PER_CYCLE`` = 2
-(37,168 cells a tile and 21,486 for the top), so the tile is 12 um wider than
-the 62 um that the plan's estimate of 26,000 cells gave. The figures come from
-the runs records Tile floorplan and placement and Top floorplan and placement.
+The die-area goals of the sign-off limits are 13,500 um2 for the tile and
+129,000 um2 for the top, which leaves room for the margin. Without it the
+final cells are expected to fill 58 / 1.03 = 56.3% of the tile's core less the
+keep-out, and about 51.0% of the top's west region, whose SRAMs take no
+margin. These are expectations from the sizing. The measured figures are in
+the run records.
 
 Keep-out
 ~~~~~~~~
@@ -531,13 +617,13 @@ The chip's thermal and process monitor needs a 20 x 20 um keep-out on the
 north edge about two thirds of the way east. The tiles stay identical, so
 every tile reserves a 20 x 20 um region on its north edge at the same offset,
 with no cells, wires or power in it on M1 to M6. Two thirds of the die length
-is x = 476.6 um, just inside tile 5, which starts at 476.334 um. The region is
+is x = 477.1 um, just inside tile 5, which starts at 476.712 um. The region is
 therefore placed 2.16 um from the tile's west edge (tile coordinates x = 2.16
-to 22.16 um, y = 120.4 to 140.4 um), which puts the keep-out of ``u_tile_5``
-at x = 478.494 to 498.494 um and y = 120.4 to 140.4 um, with its centre at
-68.3% of the die length. At the top only that region is a keep-out, blocked on
-M7 to M9 as well. The reserved regions of the other tiles are covered by the
-top's M7 to M9 as usual.
+to 22.16 um, y = 156.04 to 176.04 um), which puts the keep-out of
+``u_tile_5`` at x = 478.872 to 498.872 um and y = 156.04 to 176.04 um, with
+its centre at 68.3% of the die length. At the top only that region is a
+keep-out, blocked on M7 to M9 as well. The reserved regions of the other tiles
+are covered by the top's M7 to M9 as usual.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -545,9 +631,9 @@ Routing layers
 The tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
 only. M7 is vertical, so the top cannot cross a tile horizontally on its own
 layers. Each tile therefore leaves a band of M6 tracks free across its full
-width (y = 68.92 to 71.48 um), clear of the keep-out and of the tile's power
-straps, and its ``clk`` and ``ring_clk`` pins sit on the west edge in that
-band.
+width at mid-height (y = 86.74 to 89.30 um, 2.56 um centred on 88.02 um), clear
+of the keep-out and of the tile's power straps, and its ``clk`` and
+``ring_clk`` pins sit on the west edge in that band.
 
 Clocking
 --------
@@ -558,38 +644,43 @@ buffers in the channels, so that the clock pins of all tiles see the same
 arrival. Each tile has a tree of its own from its clock pin. The top's
 registers are balanced to the tiles' mean arrival.
 
-.. list-table:: Clock budgets at SS
+.. list-table:: Clock budgets
    :header-rows: 1
 
    * - item
      - share
      - limit
-   * - insertion, ``clk`` port to tile clock pins
-     - 330 ps
-     -
-   * - insertion inside a tile
-     - 200 ps
-     -
-   * - insertion, port to any register
+   * - insertion, ``clk`` port to any register, SS
      - 530 ps
      - 595 ps
-   * - skew between tile clock pins
+   * - skew between tile clock pins, SS
      - 30 ps
      -
-   * - skew inside a tile
+   * - skew inside a tile, SS
      - 40 ps
      -
-   * - top registers against the tiles' mean arrival
+   * - top registers against the tiles' mean arrival, SS and FF
      - within 20 ps
      -
-   * - skew across the top and all tiles
+   * - skew across the top and all tiles, SS
      - 70 ps
      - 100 ps
 
-The insertion shares leave 65 ps of margin and the skew shares 30 ps. A top
-register lies within 20 ps of the tiles' mean, so the top's port registers lie
-within 40 ps of the top's own mean, inside the 45 ps window that sign-off
-allows at ports.
+The insertion share leaves 65 ps of margin and the skew shares 30 ps. The
+insertion is split between the top's trunks and a tile's own tree as the
+trees built on the outline give it, and the margin is kept on the total. The
+first build reached the tile clock pins at up to 339 ps and spent up to
+209 ps inside a tile, more than the 330 ps and 200 ps first planned, while its
+total stayed under the limit (runs records Top clock trunks, routing and
+finishing and Tile clock tree, routing and sign-off).
+
+A top register lies within 20 ps of the tiles' mean, so the top's port
+registers lie within 40 ps of the top's own mean, inside the 45 ps window that
+sign-off allows at ports. The top's registers reach the tiles' mean through a
+chain of cells, while the tiles' arrival is partly wire, so the match drifts
+between corners. The 20 ps share is therefore held at FF as well as at SS,
+because at FF a top register that leads tile 0 takes from the links' hold
+budget.
 
 Tile links
 ~~~~~~~~~~
@@ -616,12 +707,17 @@ of a link is therefore the flop's clock-to-output delay, the output pin and
 at most 10 um of channel wire, which together with up to 50 ps of clock skew
 between the tiles stays well below the 300 ps that the receiver assumes. The
 receiver keeps 582 ps of the period for its part, after the 27 ps setup
-uncertainty. Flat timing across both levels confirms the sum. The -60 ps minimum covers a neighbour whose
-launching register is clocked up to 60 ps before the receiving tile's mean.
-With tile pins within 30 ps and registers within 20 ps of their tile's mean,
-the worst case is 50 ps, which leaves 10 ps beside the clock-to-output delay.
-Hold at the fast corner is therefore met at each tile alone. The ring links
-have the same budgets on ``ring_clk``.
+uncertainty. Flat timing across both levels confirms the sum.
+
+The -60 ps minimum covers a neighbour whose clock is early. Its launching
+register may be clocked up to 60 ps before the receiving tile's mean, and its
+data can then change that much sooner. A neighbour whose clock is late only
+adds to the hold margin. With tile pins within 30 ps and registers within
+20 ps of their tile's mean, the worst case is 50 ps, which leaves 10 ps beside
+the clock-to-output delay. The top's registers that launch into tile 0 are
+held to the same bound by their 20 ps share. Hold at the fast corner is
+therefore met at each tile alone. The ring links have the same budgets on
+``ring_clk``.
 
 Power grid
 ----------
@@ -652,7 +748,8 @@ Budgets
    * - derate
      - 5% early and late on cells and nets, 10% on the SRAM macro
    * - utilization
-     - tile 58%, top west region 52%
+     - tile 58%, top west region 52%, on the final layout (section
+       Utilization)
    * - channels between tiles
      - 10 um at most
    * - SLVT cells
@@ -765,9 +862,10 @@ the sign-off command's bench check, built with Verilator.
 
 The RTL holds assertions for the two latency limits. The sign-off command
 (``signoff run``) runs at each level, and its timing and layout groups,
-including the static IR drop check, judge the layout. The project's own scripts cover what it does not measure: the
-floorplan check, flat timing across both levels, clock skew and insertion
-across both levels, the sum of both levels' IR drops, and the scan shift
+including the static IR drop check, judge the layout. The project's own
+scripts cover what it does not measure: the floorplan check, flat timing
+across both levels, clock skew and insertion across both levels, utilization
+on the final layouts, the sum of both levels' IR drops, and the scan shift
 simulation through all chains.
 
 RTL freeze
@@ -780,20 +878,6 @@ bench, coverage (100% of lines, 99.2% of branches at the top), mutant and
 gate-level checks pass on both levels, and the whole sign-off run of
 ``bce_tile`` passes.
 
-The measured outline that the die-area goal takes from the freeze is:
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - width
-     - height
-     - die area
-   * - ``bce_tile``
-     - 74.196 um
-     - 140.4 um
-     - 10,417 um2
-   * - ``bce_top``
-     - 715.392 um
-     - 140.4 um
-     - 100,441 um2
+At the freeze the outline was 74.196 x 140.4 um for the tile and
+715.392 x 140.4 um for the top. Both have since been sized again from the
+final layout, and the die-area goals are the caps given in section Sizes.
