@@ -786,17 +786,17 @@ texels a cycle.
      - area
      - slack estimate
    * - 2 texels a cycle
-     - 37,168
-     - 5,538.0 um2
-     - +2 ps
+     - 37,250
+     - 5,542.7 um2
+     - 0 ps
    * - 1 texel a cycle
-     - 29,503
-     - 4,480.8 um2
+     - 29,520
+     - 4,476.8 um2
      - 0 ps
 
 At 2 the tile is 43% over the estimate of 26,000 cells, but it meets the clock
-after placement (+44 ps), stays under the locked 52,000 cells with 39,770 cells
-after placement, and keeps its SLVT share at 9.9%. ``TEXELS_PER_CYCLE``
+after placement (+60 ps), stays under the locked 52,000 cells with 39,738 cells
+after placement, and keeps its SLVT share at 11.5%. ``TEXELS_PER_CYCLE``
 therefore stays 2. Clock insertion, the one target that is not measured before
 the clock trees are built, remains open for this choice. The figures come from
 the runs records Tile sizing trial and Tile floorplan and placement.
