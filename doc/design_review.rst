@@ -5,8 +5,10 @@ The plan of Featherback-BCE was reviewed from the requirements and the plan
 alone, by working concrete cases through it. Each fault below was shown with a
 failing case. Rows R1 to R12 come from the review of the plan, rows S1 to S3
 from a second review of the configuration, reset and sizing rules, and rows F1
-to F4 were found while the specification and the interface were written. The
-fixes are part of the Featherback-BCE Specification and Interface.
+to F4 were found while the specification and the interface were written.
+Rows O1 to O6 come from a review of the outline when both levels were sized
+again from the area of the final layout. The fixes are part of the
+Featherback-BCE Specification and Interface.
 
 A covering test or run that does not exist yet is marked planned. Bench runs
 are those of the top-level testbench under the sign-off command's bench check.
@@ -211,3 +213,64 @@ are those of the top-level testbench under the sign-off command's bench check.
        reset, so a return in flight meets the reset in some tile.
      - test=ring_reset, with the reset asserted 1 to 27 ring cycles after an
        update, at the minimum length
+   * - O1
+     - Widening each tile to hold its final cells at 58% on the 140.4 um
+       height (about 90 to 93 um, a pitch of 96 to 98 um) lengthens the
+       clock's longest path, through the west region and eight pitches, from
+       710 um to 855 to 880 um. Scaled from the first build (tile clock pins
+       at 327 to 339 ps over 710 um), the latest register moves from about
+       535 ps to 580 to 620 ps, against the 595 ps limit.
+     - serious
+     - The outline grows in height to 176.04 um, so the tile stays about
+       74 um wide (74.25 um) and the row about 716 um long. Another outline
+       is adopted only after a trial clock tree on it meets the insertion
+       limit with margin.
+     - ``make check-clock-tree`` across both levels on the final layouts, and
+       the clock-tree figures of the runs record Tile clock tree, routing and
+       sign-off
+   * - O2
+     - An outline sized exactly at 58% and 52% fails on 1% of cell growth in
+       the next build, and die-area caps just above such an outline leave no
+       room for a margin on a longer row.
+     - serious
+     - Each outline carries a 3% margin on the final cell area
+       (``AREA_MARGIN`` = 1.03 in the flow's geometry settings). The die-area
+       caps are 13,500 um2 for the tile and 129,000 um2 for the top.
+     - ``make check-utilization`` on the final layouts, and the
+       ``die_area_um2`` goals of both levels
+   * - O3
+     - The top's registers are delayed to the tiles' mean at SS by a chain of
+       cells, while the tiles' arrival is partly wire. At FF the top can then
+       lead tile 0 by more than its 20 ps share and use up the links' -0.06 ns
+       hold budget.
+     - minor
+     - The 20 ps share is held at FF as well as at SS.
+     - ``make check-clock-tree`` at SS and FF, and ``make
+       check-flat-timing`` for hold at FF
+   * - O4
+     - The die-area cap bounds the tile's utilization from below (about 54%)
+       but not the top's, whose west region could fall to 38% inside its
+       cap.
+     - minor
+     - The utilization check holds each level within 3 points below its
+       target, 55% to 58% in the tile and 49% to 52% in the top's west
+       region.
+     - ``make check-utilization``, seen to fail on the final layouts of the
+       140.4 um outline
+   * - O5
+     - The plan said that the link budget's -0.06 ns minimum input delay
+       covers a neighbour whose clock is up to 60 ps late. A late launch only
+       adds to the hold margin. The minimum covers a neighbour clocked up to
+       60 ps early, before the receiving tile's mean.
+     - minor
+     - The wording is corrected in the tile's constraints, its sign-off
+       configuration and the specification. The value stays.
+     - constraint and specification wording
+   * - O6
+     - The first build already exceeded the plan's split of the insertion
+       (tile clock pins at 339 ps against 330 ps, 209 ps inside a tile
+       against 200 ps), while the total met 595 ps.
+     - minor
+     - The split is derived again from the tree on the final outline, and
+       the margin is kept on the total.
+     - ``make check-clock-tree`` across both levels
