@@ -28,14 +28,14 @@ def read_layout(path):
     return layout
 
 
-def placed_cells(lef, layout):
-    """Standard cells with their LEF entry, leaving out taps, fill and decap."""
+def placed_cells(lef, layout, skipped=SKIPPED_CLASSES):
+    """Standard cells with their LEF entry, leaving out the skipped classes (taps, fill and decap by default)."""
     cells = {}
     for name, component in layout.components.items():
         master = lef.macros.get(component["master"])
         if master is None:
             raise ValueError(f"no LEF macro {component['master']} for {name}")
-        if not master["class"].startswith("CORE") or master["class"] in SKIPPED_CLASSES:
+        if not master["class"].startswith("CORE") or master["class"] in skipped:
             continue
         if component["placed"] is None:
             raise ValueError(f"{name} is not placed")
@@ -52,6 +52,14 @@ class Verdict:
     def at_most(self, name, value, limit, text):
         ok = value <= limit
         print(f"{'pass' if ok else 'FAIL'} {name}: {text}, limit {limit:g}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+    def within(self, name, value, low, high, text):
+        ok = low <= value <= high
+        print(f"{'pass' if ok else 'FAIL'} {name}: {text}, window {low:g} to {high:g}")
         if ok:
             self.passed += 1
         else:
