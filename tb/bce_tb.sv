@@ -12,6 +12,7 @@ module bce_tb;
 
   // ring timing, in ring_clk cycles
   localparam int SDO_DELAY = 22;
+  localparam int SDO_HISTORY = 32;
   localparam int UPDATE_SPACING = 64;
   localparam int STAGED_DELAY = 20;
   localparam int AUTO_STAGED_DELAY = 24;
@@ -37,11 +38,6 @@ module bce_tb;
     logic [39:0] address;
     int floor;
   } expected_block_t;
-
-  typedef struct packed {
-    longint due;
-    logic value;
-  } sdo_check_t;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -156,7 +152,10 @@ module bce_tb;
 
   // ring agent
   logic [RING_BITS-1:0] ring_model = '0;
-  sdo_check_t sdo_checks [$];
+  logic sdo_history [SDO_HISTORY];
+  longint history_start = -1;
+  longint last_ring_reset = -1000;
+  longint last_shift_cycle = -1000;
   bit ring_in_reset = 1'b1;
   longint ring_release_cycle = 0;
   longint last_update_cycle = -1000;
@@ -568,13 +567,18 @@ module bce_tb;
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_model = default_ring();
-      sdo_checks.delete();
       ring_in_reset = 1'b1;
-    end else begin
-      if (ring_in_reset) begin
-        ring_release_cycle = ring_cycle;
-        ring_in_reset = 1'b0;
+      last_ring_reset = ring_cycle;
+      if (history_start < 0) begin
+        history_start = ring_cycle;
       end
+    end else if (ring_in_reset) begin
+      ring_release_cycle = ring_cycle;
+      ring_in_reset = 1'b0;
+    end
+    sdo_history[ring_cycle % SDO_HISTORY] = ring_model[RING_BITS-1];
+
+    if (ring_rst_n) begin
       if (ring_update) begin
         if (ring_shift) begin
           fail("bench drove ring_shift with ring_update");
@@ -588,20 +592,25 @@ module bce_tb;
         if (ring_cycle - last_update_cycle <= 2) begin
           fail("bench drove ring_shift within two cycles of ring_update");
         end
-        sdo_checks.push_back(sdo_check_t'{due: ring_cycle + 64'(SDO_DELAY), value: ring_model[RING_BITS-1]});
         ring_model = {ring_model[RING_BITS-2:0], ring_sdi};
+        last_shift_cycle = ring_cycle;
       end
     end
     ring_cycle++;
   end
 
+  // ring_sdo shows position 223 as it was SDO_DELAY cycles before, in every cycle. A ring reset
+  // clears the return path at once, so for SDO_DELAY cycles after one the default bit may show early.
   always @(negedge ring_clk) begin
-    while (sdo_checks.size() > 0 && sdo_checks[0].due <= ring_cycle) begin
-      sdo_check_t check;
-      check = sdo_checks.pop_front();
+    longint source;
+    logic expected;
+    source = ring_cycle - 64'(SDO_DELAY);
+    if (history_start >= 0 && source >= history_start) begin
+      expected = sdo_history[source % SDO_HISTORY];
       ring_bits_checked++;
-      if (ring_sdo !== check.value) begin
-        fail($sformatf("ring_sdo in ring cycle %0d: expected %b got %b", ring_cycle, check.value, ring_sdo));
+      if (ring_sdo !== expected
+          && !(ring_cycle - last_ring_reset <= 64'(SDO_DELAY) && ring_sdo === TILE_DEFAULT[25])) begin
+        fail($sformatf("ring_sdo in ring cycle %0d: expected %b got %b", ring_cycle, expected, ring_sdo));
       end
     end
   end
@@ -656,7 +665,7 @@ module bce_tb;
   task automatic read_back();
     ring_idle(1);
     shift_config(ring_model);
-    while (sdo_checks.size() > 0) begin
+    while (ring_cycle <= last_shift_cycle + 64'(SDO_DELAY)) begin
       @(negedge ring_clk);
     end
   endtask
