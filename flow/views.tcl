@@ -54,7 +54,16 @@ if {$::env(VIEW_KIND) eq "model" && $corner eq "slow"} {
       odb::dbObstruction_destroy $obstruction
     }
   }
-  write_abstract_lef -bloat_factor $::env(ABSTRACT_BLOAT) $out/$design.lef
+  # a block in a row is drawn in detail only near the edges where the next level meets it
+  if {[info exists ::env(ABSTRACT_EDGE_WIDTH)]} {
+    set abstract_drawn $out/$design.drawn.lef
+    set abstract_file $out/$design.lef
+    write_abstract_lef -bloat_factor 0 $abstract_drawn
+    source flow/abstract_edges.tcl
+    file delete $abstract_drawn
+  } else {
+    write_abstract_lef -bloat_factor $::env(ABSTRACT_BLOAT) $out/$design.lef
+  }
 
   # pin order: edge, then position along it
   set die [$block getDieArea]
