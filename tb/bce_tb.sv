@@ -28,12 +28,15 @@ module bce_tb;
   localparam real RING_PHASE = 1.37;
   localparam real NEVER = 1.0e30;
   localparam int STUCK_CYCLES = 3000;
+  // a block reaches the block port over 90 cycles after it left its input buffer
+  localparam int BUFFER_RELEASE_CYCLES = 32;
   localparam int CYCLES_AFTER_FAILURE = 1000;
 
   typedef int tile_list_t[$];
 
   typedef struct packed {
     int tile;
+    int order;
     int block;
     logic [39:0] address;
     int floor;
@@ -127,6 +130,7 @@ module bce_tb;
   int default_stage = 0;
 
   expected_block_t scoreboard [$];
+  tile_list_t stall_tiles;
 
   // run-time loop bounds keep the simulator from unrolling the searches over the test cases
   int tile_count = TILES;
@@ -143,6 +147,11 @@ module bce_tb;
   int pix_valid_percent = 100;
   int pix_stall_cycles = 0;
   int pixel_wait_cycles = 0;
+  longint closed_since = -1;
+  int closed_order = -1;
+  longint last_closed = -1;
+  longint last_opened = -1;
+  int last_closed_order = -1;
   bit blk_ready_hold = 1'b0;
   int blocks_to_release = 0;
   bit blk_ready_random = 1'b0;
@@ -363,6 +372,7 @@ module bce_tb;
     floor = settled_stage();
     for (int b = 0; b < block_count; b++) begin
       entry.tile = tile;
+      entry.order = tiles_accepted;
       entry.block = b;
       entry.address = tile_info[tile][39:0] + 40'(16 * b);
       entry.floor = floor;
@@ -378,6 +388,29 @@ module bce_tb;
       text = {text, $sformatf(" %0d", stage_config[j])};
     end
     return text;
+  endfunction
+
+  // The last block of tile n left its input buffer long before it reached the block port, and that
+  // buffer takes tile n + 2 next, so the pixel port must not have been closed to tile n + 2 lately.
+  function automatic void check_buffer_released(int order);
+    longint closed;
+    longint opened;
+    int waiting;
+    longint moment;
+    if (closed_since >= 0) begin
+      closed = closed_since;
+      opened = clk_cycle + 1;
+      waiting = closed_order;
+    end else begin
+      closed = last_closed;
+      opened = last_opened;
+      waiting = last_closed_order;
+    end
+    moment = clk_cycle - 64'(BUFFER_RELEASE_CYCLES);
+    if (waiting == order + 2 && closed >= 0 && closed <= moment && moment < opened) begin
+      fail($sformatf("pixel port closed to tile %0d from cycle %0d, still %0d cycles before the last block of tile %0d left",
+                     waiting, closed, BUFFER_RELEASE_CYCLES, order));
+    end
   endfunction
 
   function automatic void check_block(logic [127:0] data, logic [39:0] address);
@@ -406,6 +439,9 @@ module bce_tb;
                      entry.tile, entry.block, stage_config[lowest], allowed_configs(lowest),
                      expected_block(entry.tile, stage_config[lowest], entry.block), data));
       return;
+    end
+    if (entry.block == BLOCKS - 1) begin
+      check_buffer_released(entry.order);
     end
     if (stage_config[found] != stage_config[stage_pointer]) begin
       config_changes++;
@@ -490,6 +526,17 @@ module bce_tb;
       pixel_wait_cycles++;
     end else begin
       pixel_wait_cycles = 0;
+    end
+    if (current_tile >= 0 && rst_n && pix_ready === 1'b0) begin
+      if (closed_since < 0) begin
+        closed_since = clk_cycle;
+        closed_order = pixel_index == 0 ? tiles_accepted : tiles_accepted - 1;
+      end
+    end else if (closed_since >= 0) begin
+      last_closed = closed_since;
+      last_opened = clk_cycle;
+      last_closed_order = closed_order;
+      closed_since = -1;
     end
     if (pixel_wait_cycles == STUCK_CYCLES) begin
       fail($sformatf("pixel port closed for %0d cycles with no block outstanding", STUCK_CYCLES));
@@ -847,26 +894,14 @@ module bce_tb;
     end
   endtask
 
-  task automatic run_stalls();
-    tile_list_t tiles;
-    int released;
+  // hold blk_ready until the output buffer is full and the pixel port backs up
+  task automatic back_up(int count);
     longint hold_cycle;
-    tiles = rank_tiles(0, -1);
-
-    // random stalls on both ports
-    pix_valid_percent = 70;
-    blk_ready_random = 1'b1;
-    send_tiles(tiles, 4);
-    wait_drained();
-
-    // hold blk_ready until the output buffer is full and the pixel port backs up
     pix_valid_percent = 100;
     blk_ready_random = 1'b0;
     blk_ready_hold = 1'b1;
     hold_cycle = clk_cycle;
-    for (int i = 4; i < 16; i++) begin
-      send_tile(tiles[i % TILES]);
-    end
+    send_tiles(stall_tiles, count);
     fork
       begin : fill
         while (pix_stall_cycles < 4 * BLOCKS * bce_pkg::BLOCK_INTERVAL) begin
@@ -880,15 +915,32 @@ module bce_tb;
     if (pix_stall_cycles < 4 * BLOCKS * bce_pkg::BLOCK_INTERVAL) begin
       fail("pixel port kept accepting tiles while blk_ready was held low");
     end
-    released = blocks_checked;
     $display("blk_ready held low for %0d cycles", clk_cycle - hold_cycle);
     blk_ready_hold = 1'b0;
+  endtask
+
+  task automatic run_stalls();
+    int released;
+    stall_tiles = rank_tiles(0, -1);
+
+    // random stalls on both ports
+    pix_valid_percent = 70;
+    blk_ready_random = 1'b1;
+    send_tiles(stall_tiles, 4);
+    wait_drained();
+
+    back_up(12);
+    released = blocks_checked;
     wait_clk(300);
     $display("%0d blocks left in the 300 cycles after blk_ready rose", blocks_checked - released);
 
     pix_valid_percent = 70;
     blk_ready_random = 1'b1;
-    send_tiles(tiles, 4);
+    send_tiles(stall_tiles, 4);
+    wait_drained();
+
+    // again from empty, released with the pixel port still offered tiles
+    back_up(12);
     wait_drained();
   endtask
 
@@ -1050,7 +1102,7 @@ module bce_tb;
   function automatic real watchdog_ns(string name);
     case (name)
       "workload": return 20000.0;
-      "stalls": return 30000.0;
+      "stalls": return 40000.0;
       "configs": return 100000.0;
       "update_traffic": return 20000.0;
       "update_stalled": return 20000.0;
