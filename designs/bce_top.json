@@ -20,7 +20,8 @@
             "data": ["tests/cases"],
             "plusargs": ["+test=workload", "+test=stalls", "+test=configs", "+test=update_traffic",
                          "+test=update_stalled", "+test=clk_reset", "+test=ring_reset", "+test=both_resets",
-                         "+test=random_start +verilator+rand+reset+2"]},
+                         "+test=random_start +verilator+rand+reset+2",
+                         "+test=signed_steps"]},
   "spec": "doc/specification.rst",
   "model": "model/bce_model.py",
   "macros": ["fakeram7_128x64", "bce_tile"],

@@ -3,6 +3,7 @@
 module bce_tb;
 
   localparam int TILES = 24;
+  localparam int STEP_TILES = 8;
   localparam int CONFIGS = 6;
   localparam int BLOCKS = 16;
   localparam int PIXELS = 256;
@@ -99,10 +100,10 @@ module bce_tb;
   );
 
   // test cases
-  logic [63:0] pixels [TILES * PIXELS];
-  logic [40:0] tile_info [TILES];
+  logic [63:0] pixels [(TILES + STEP_TILES) * PIXELS];
+  logic [40:0] tile_info [TILES + STEP_TILES];
   logic [RING_BITS-1:0] configs [CONFIGS];
-  logic [127:0] expected [TILES * CONFIGS * BLOCKS];
+  logic [127:0] expected [(TILES + STEP_TILES) * CONFIGS * BLOCKS];
 
   // bookkeeping
   string test_name = "workload";
@@ -237,13 +238,21 @@ module bce_tb;
     ok &= case_file_ok("tests/cases/tiles.hex", TILES);
     ok &= case_file_ok("tests/cases/configs.hex", CONFIGS);
     ok &= case_file_ok("tests/cases/expected.hex", TILES * CONFIGS * BLOCKS);
+    ok &= case_file_ok("tests/cases/steps/pixels.hex", STEP_TILES * PIXELS);
+    ok &= case_file_ok("tests/cases/steps/tiles.hex", STEP_TILES);
+    ok &= case_file_ok("tests/cases/steps/expected.hex", STEP_TILES * CONFIGS * BLOCKS);
     if (!ok) begin
       return 1'b0;
     end
-    $readmemh("tests/cases/pixels.hex", pixels);
-    $readmemh("tests/cases/tiles.hex", tile_info);
+    $readmemh("tests/cases/pixels.hex", pixels, 0, TILES * PIXELS - 1);
+    $readmemh("tests/cases/tiles.hex", tile_info, 0, TILES - 1);
     $readmemh("tests/cases/configs.hex", configs);
-    $readmemh("tests/cases/expected.hex", expected);
+    $readmemh("tests/cases/expected.hex", expected, 0, TILES * CONFIGS * BLOCKS - 1);
+
+    // the step tiles follow the main ones
+    $readmemh("tests/cases/steps/pixels.hex", pixels, TILES * PIXELS);
+    $readmemh("tests/cases/steps/tiles.hex", tile_info, TILES);
+    $readmemh("tests/cases/steps/expected.hex", expected, TILES * CONFIGS * BLOCKS);
     if (configs[0] !== default_ring()) begin
       fail("configuration 0 of tests/cases/configs.hex is not the default configuration");
       return 1'b0;
@@ -1093,6 +1102,14 @@ module bce_tb;
     wait_drained();
   endtask
 
+  // negative endpoints that quantize to a single set bit, in every tile, endpoint and channel
+  task automatic run_signed_steps();
+    for (int n = 0; n < STEP_TILES; n++) begin
+      send_tile(TILES + n);
+    end
+    wait_drained();
+  endtask
+
   task automatic run_random_start();
     send_tiles(rank_tiles(0, -1), 3);
     read_back();
@@ -1110,6 +1127,7 @@ module bce_tb;
       "ring_reset": return 60000.0;
       "both_resets": return 15000.0;
       "random_start": return 8000.0;
+      "signed_steps": return 8000.0;
       default: return 1000.0;
     endcase
   endfunction
@@ -1125,6 +1143,7 @@ module bce_tb;
       "ring_reset": run_ring_reset();
       "both_resets": run_both_resets();
       "random_start": run_random_start();
+      "signed_steps": run_signed_steps();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
