@@ -57,9 +57,14 @@ check-flat-timing: $(call flat_parasitics,SS FF)
 	done; \
 	exit $$status
 
-check-clock-tree: $(call flat_parasitics,SS)
+# every limit at SS, and the top registers' share against the tiles' mean again at FF
+check-clock-tree: $(call flat_parasitics,SS FF)
 	@mkdir -p $(CHECK_DIR)/clock_tree
-	@$(call flat_check,clock_tree.tcl,func,SS,$(CHECK_DIR)/clock_tree)
+	@status=0; \
+	for corner in SS FF; do \
+	  $(call flat_check,clock_tree.tcl,func,$$corner,$(CHECK_DIR)/clock_tree) || status=1; \
+	done; \
+	exit $$status
 
 check-utilization:
 	@python3 scripts/signoff/utilization.py --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) --tile-lef $(CHECK_TILE_LEF)

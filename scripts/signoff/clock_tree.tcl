@@ -1,3 +1,7 @@
+set corner $::env(CHECK_CORNERS)
+if {$corner ni {SS FF}} {
+  error "the clock limits are read at SS or FF, one corner a run, not $corner"
+}
 source [file dirname [info script]]/flat_load.tcl
 
 set insertion_limit 595.0
@@ -32,7 +36,7 @@ foreach instance $tile_instances {
   dict set group_of $instance/ $instance
 }
 set arrivals {}
-set table [open $out/clock_arrivals.tsv w]
+set table [open $out/clock_arrivals_$corner.tsv w]
 puts $table "pin\tgroup\tlatency_ps"
 foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
@@ -55,12 +59,18 @@ foreach instance $tile_instances {
   }
 }
 
+# The limits hold at SS, and the top registers' share at FF as well, because the top's chain of cells and the
+# tiles' wire-heavy trees scale differently between corners. Other figures at FF are printed as notes.
+set judged_at_ff {top_registers}
 set failed 0
 proc judge {name value limit text} {
-  if {$value <= $limit} {
-    puts [format "pass %s: %s, limit %g ps" $name $text $limit]
+  set line [format "%s/%s: %s, limit %g ps, margin %.1f ps" $name $::corner $text $limit [expr {$limit - $value}]]
+  if {$::corner eq "FF" && $name ni $::judged_at_ff} {
+    puts "note $line"
+  } elseif {$value <= $limit} {
+    puts "pass $line"
   } else {
-    puts [format "FAIL %s: %s, limit %g ps" $name $text $limit]
+    puts "FAIL $line"
     incr ::failed
   }
 }
@@ -119,7 +129,7 @@ foreach instance $tile_instances {
 }
 
 if {$failed} {
-  puts "clock tree: $failed limits missed"
+  puts "clock tree at $corner: $failed limits missed"
   exit 1
 }
-puts "clock tree: every limit met"
+puts "clock tree at $corner: every limit met"
