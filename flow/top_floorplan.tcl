@@ -40,16 +40,25 @@ set output_srams [lsort -command {apply {{a b} {string compare [$a getName] [$b 
 
 set sram_width [expr {double([[[lindex $input_srams 0] getMaster] getWidth]) / $dbu}]
 
-# west region from the final area of the cells (grown with a margin) and the SRAMs at the utilization target, then the row of tiles with a channel before each and the
-# east strip for the U-turns
+# west region from the final area of the cells, grown with a margin, and of the SRAMs at the
+# utilization target; then the row of tiles with a channel before each and the east strip for the U-turns
 set die_height $::env(DIE_HEIGHT)
 set tile_master [[lindex $tiles 0] getMaster]
 set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
 set channel $::env(CHANNEL_WIDTH)
 set final_area [expr {$cell_area * $::env(FINAL_AREA_GROWTH) * $::env(AREA_MARGIN) + $sram_area}]
 set west_width [to_sites [expr {$final_area * 100.0 / $::env(CORE_UTILIZATION) / $die_height}]]
-set tile_pitch [expr {$tile_width + $channel}]
-set die_width [expr {$west_width + [llength $tiles] * $tile_pitch + $channel}]
+
+# Each tile starts on a common multiple of the site width and of the M1 to M6 track pitches
+# across the row (0.054, 0.036 and 0.048 um), so that the tile's own tracks continue the top's.
+# A tile half a track off left end-of-line faults along its edge in the top's route.
+set tile_grid 0.432
+proc to_grid {length} {
+  return [expr {ceil($length / $::tile_grid - 1e-6) * $::tile_grid}]
+}
+set tile_pitch [to_grid [expr {$tile_width + $channel}]]
+set first_tile [to_grid [expr {$west_width + $channel}]]
+set die_width [expr {$first_tile + [llength $tiles] * $tile_pitch}]
 puts [format "top: cells %.1f um2, SRAMs %.1f um2, west region %.3f um, tile pitch %.3f um, die %.3f x %.3f um" \
   $cell_area $sram_area $west_width $tile_pitch $die_width $die_height]
 
@@ -82,7 +91,7 @@ foreach inst $srams {
 }
 
 # tiles in one row, tile 0 next to the logic
-set x [expr {$west_width + $channel}]
+set x $first_tile
 foreach inst $tiles {
   place_macro -macro_name [$inst getName] -location [list $x 0] -orientation R0 -exact
   $inst setPlacementStatus FIRM
