@@ -72,7 +72,7 @@ def tile(verdict, lef, layout, netlist):
         print(f"note tile_synthesis: {synthesized:,.1f} um2 synthesized over the same area, {100.0 * synthesized / free:.1f}%")
 
 
-def top(verdict, lef, layout, netlist, tiles, channel):
+def top(verdict, lef, layout, netlist, tiles):
     die_note("bce_top", layout)
     boxes = []
     for name in tiles:
@@ -83,16 +83,21 @@ def top(verdict, lef, layout, netlist, tiles, channel):
         boxes.append(component_box(lef, component))
     boxes.sort()
 
-    # the channel west of tile 0 is the floorplan's own width, the others are measured
+    # the west region ends where its rows do, short of the channel's own row piece before tile 0
+    ends = [row[1] + row[3] for row in layout.rows if row[1] + row[3] < boxes[0][0] - 0.001]
+    if not ends:
+        verdict.error("top: no row ends west of tile 0")
+        return
+    west_end = max(ends)
     gaps = [right[0] - left[2] for left, right in zip(boxes, boxes[1:])]
     strip = layout.die[2] - boxes[-1][2]
-    widths = gaps + [channel, strip]
+    widths = gaps + [boxes[0][0] - west_end, strip]
     verdict.at_most("channels", max(widths), CHANNEL_LIMIT,
                     f"widths {', '.join(f'{width:.2f}' for width in widths)} um (between tiles, west of tile 0, east strip)")
     if min(gaps) < 0:
         verdict.error(f"channels: tiles overlap by {-min(gaps):.2f} um")
 
-    region = [layout.die[0], layout.die[1], boxes[0][0] - channel, layout.die[3]]
+    region = [layout.die[0], layout.die[1], west_end, layout.die[3]]
     region_area = (region[2] - region[0]) * (region[3] - region[1])
     cells = placed_cells(lef, layout, skipped=FILL_CLASSES)
     placed = sum(clipped_area(component_box(lef, component), region) for component in cells.values())
@@ -129,10 +134,9 @@ def main():
     try:
         lef = level_lef("bce_tile")
         tile(verdict, lef, read_layout(args.tile_def), args.tile_netlist)
-        settings = flow_settings("bce_top", ["TILE_INSTANCES", "CHANNEL_WIDTH"])
+        settings = flow_settings("bce_top", ["TILE_INSTANCES"])
         lef = level_lef("bce_top", args.tile_lef)
-        top(verdict, lef, read_layout(args.top_def), args.top_netlist,
-            settings["TILE_INSTANCES"].split(), float(settings["CHANNEL_WIDTH"]))
+        top(verdict, lef, read_layout(args.top_def), args.top_netlist, settings["TILE_INSTANCES"].split())
     except (OSError, ValueError, KeyError, RuntimeError, tomllib.TOMLDecodeError) as error:
         verdict.error(f"cannot run: {error}")
     return verdict.close()

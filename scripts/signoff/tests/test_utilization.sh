@@ -44,8 +44,9 @@ components = taps + fill + cells("cell", tile_share / 100.0 * free - 1000 * lef.
 rows = [(1.08, 1.08 + 0.27 * row, 740) for row in range(148)]
 open(f"{folder}/tile.def", "w").write(layout("bce_tile", (42.12, 42.12), rows, components, [(2.16, 22.12, 22.16, 42.12)]))
 
-# top: six SRAMs in a west region 100 x 60 um, eight tiles of 30 um with 5.4 um channels, tie cells in the channels
-height, west, channel, width = 60.0, 100.0, 5.4, 30.0
+# top: six SRAMs in a west region 99.9 x 60 um whose rows end at the channel before tile 0, eight tiles of 30 um
+# with 5.4 um channels, tie cells in the first channel
+height, west, channel, width = 60.0, 1850 * 0.054, 5.4, 30.0
 open(f"{folder}/tile.lef", "w").write(
     f"MACRO bce_tile\n  CLASS BLOCK ;\n  SIZE {width} BY {height} ;\nEND bce_tile\n\nEND LIBRARY\n")
 srams = [(f"u_sram_{index}", "fakeram7_128x64", 0.0, 0.0) for index in range(6)]
@@ -57,7 +58,7 @@ for index in range(8):
 ties = [(f"tie{index}", "TIELOx1_ASAP7_75t_L", west + 1.0, 1.0) for index in range(50)]
 logic = cells("logic", top_share / 100.0 * west * height - sram_area, 20.0, 1.0)
 die = (west + 8 * (width + channel) + channel, height)
-rows = [(0.0, 0.27 * row, round(die[0] / 0.054)) for row in range(222)]
+rows = [(x, 0.27 * row, round(length / 0.054)) for row in range(222) for x, length in ((0.0, west), (west, channel))]
 open(f"{folder}/top.def", "w").write(layout("bce_top", die, rows, srams + tiles + ties + logic, []))
 PYTHON
 }
