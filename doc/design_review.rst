@@ -222,7 +222,7 @@ are those of the top-level testbench under the sign-off command's bench check.
        535 ps to 580 to 620 ps, against the 595 ps limit.
      - serious
      - The outline grows in height to 176.04 um, so the tile stays about
-       74 um wide (74.25 um) and the row about 716 um long. Another outline
+       74 um wide (74.25 um) and the row about 718 um long. Another outline
        is adopted only after a trial clock tree on it meets the insertion
        limit with margin.
      - ``make check-clock-tree`` across both levels on the final layouts, and

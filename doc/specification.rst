@@ -478,7 +478,7 @@ about 90 to 93 um wide. Scaled from the first clock tree, whose latest
 register is about 535 ps after the port (runs record Top clock trunks, routing
 and finishing), the latest register would then move to 580 to 620 ps, beyond
 the 595 ps insertion limit. At 176.04 um the tile stays about 74 um wide and
-the row about 716 um long. Another outline is adopted only after a trial
+the row about 718 um long. Another outline is adopted only after a trial
 clock tree on it meets the insertion limit with margin.
 
 .. image:: images/bce_top_place.png
@@ -571,9 +571,14 @@ floorplan and placement, and the final areas those of the runs records Tile
 clock tree, routing and sign-off and Top clock trunks, routing and finishing.
 The SRAMs add 2,166.9 um2 (six of 16.72 x 21.6 um) at the top, with no growth.
 
-The height is shared by both levels, and the tile's width follows from it.
-The channels and the east strip are 5.4 um wide, within the 10 um limit, and a
-channel also separates the west region from tile 0.
+The height is shared by both levels, and the tile's width follows from it. A
+channel of at least 5.4 um follows the west region and each tile, the last one
+being the east strip. Each tile then starts on a 0.432 um grid, the least
+common multiple of the site width and the M1 to M6 track pitches, so that the
+tile's tracks continue the top's. A tile half a track off that grid leaves
+end-of-line faults along its edge in the top's route. The channels between the
+tiles and the east strip are therefore 5.67 um wide and the channel before
+tile 0 is 5.562 um, within the 10 um limit.
 
 .. list-table::
    :header-rows: 1
@@ -596,12 +601,15 @@ channel also separates the west region from tile 0.
      - (3,176.1 x 1.381 x 1.03 + 2,166.9) / 0.52 / 176.04 = 73.02 um,
        rounded up to the site grid
      - 73.062 um wide
+   * - tile 0 origin
+     - 73.062 + 5.4 = 78.462 um, rounded up to the 0.432 um grid
+     - x = 78.624 um
    * - tile pitch
-     - 74.250 + 5.4
-     - 79.650 um
+     - 74.250 + 5.4 = 79.650 um, rounded up to the 0.432 um grid
+     - 79.920 um
    * - die
-     - 73.062 + 8 x 79.650 + 5.4
-     - 715.662 x 176.040 um (125,985 um2)
+     - 78.624 + 8 x 79.920
+     - 717.984 x 176.040 um (126,394 um2)
 
 The die-area goals of the sign-off limits are 13,500 um2 for the tile and
 129,000 um2 for the top, which leaves room for the margin. Without it the
@@ -617,10 +625,10 @@ The chip's thermal and process monitor needs a 20 x 20 um keep-out on the
 north edge about two thirds of the way east. The tiles stay identical, so
 every tile reserves a 20 x 20 um region on its north edge at the same offset,
 with no cells, wires or power in it on M1 to M6. Two thirds of the die length
-is x = 477.1 um, just inside tile 5, which starts at 476.712 um. The region is
+is x = 478.7 um, just inside tile 5, which starts at 478.224 um. The region is
 therefore placed 2.16 um from the tile's west edge (tile coordinates x = 2.16
 to 22.16 um, y = 156.04 to 176.04 um), which puts the keep-out of
-``u_tile_5`` at x = 478.872 to 498.872 um and y = 156.04 to 176.04 um, with
+``u_tile_5`` at x = 480.384 to 500.384 um and y = 156.04 to 176.04 um, with
 its centre at 68.3% of the die length. At the top only that region is a
 keep-out, blocked on M7 to M9 as well. The reserved regions of the other tiles
 are covered by the top's M7 to M9 as usual.
