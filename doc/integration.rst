@@ -42,6 +42,84 @@ typical Liberty view only, so every figure that rests on it is an estimate.
 The timing models are written without a driving cell on the clock ports, so
 the chip's own clock driver must be timed in its own netlist.
 
+Hand-off folder
+---------------
+
+``make handoff`` builds both levels through their final stage, views and GDS,
+the tile first, and collects the views of each level into
+``build/handoff/LEVEL/`` under fixed names (``HANDOFF_OUT`` moves the folder).
+It fails when a view is missing or empty, or when the views or the GDS were not
+written from the database that is handed over. ``LEVEL.sha256`` holds the
+checksum of every file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - View
+     - File
+     - Corner or mode
+   * - both
+     - routed database
+     - ``LEVEL.odb``
+     -
+   * - both
+     - DEF
+     - ``LEVEL.def``
+     -
+   * - both
+     - GDS
+     - ``LEVEL.gds``
+     -
+   * - both
+     - LEF abstract
+     - ``LEVEL.lef``
+     -
+   * - both
+     - Liberty model
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - SS, TT, FF
+   * - both
+     - mean clock arrival at the registers (ps)
+     - ``LEVEL_ss.latency``, ``LEVEL_tt.latency``, ``LEVEL_ff.latency``
+     - SS, TT, FF
+   * - both
+     - netlist without physical cells
+     - ``LEVEL.v``
+     -
+   * - both
+     - netlist with fill, decap and tap cells and supply connections
+     - ``LEVEL_physical.v``
+     -
+   * - both
+     - SPEF
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - SS, TT, FF
+   * - both
+     - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``func``, ``shift``
+   * - both
+     - pin order
+     - ``LEVEL.pins``
+     -
+
+Each Liberty model is written in a session that loads only its own corner, so
+each carries that corner's clock insertion. The kit has one set of extraction
+rules, so the three SPEF files hold the same extraction under each corner's
+name. The SDC files are the mode constraints with the port budgets resolved
+against the built clock tree. The pin order file has one line for each signal
+pin: name, direction, side, layer, order along the side (from the south on the
+west and east sides, from the west on the north and south sides) and the
+centre of the pin shape in um from the south-west corner.
+
+``make handoff-check`` reads every view back once in a fresh session. The
+netlist, SDC, SPEF and Liberty models go into the timer, with the tile's
+models at the top, the LEF with the DEF and the physical netlist into the
+layout tool, and the GDS into KLayout. It fails on any error, on any warning
+that ``scripts/handoff/messages.txt`` does not explain, and wherever two views
+disagree (pins, outline, instances, cells).
+
 Pins and placement
 ------------------
 
