@@ -21,6 +21,7 @@ handoff:
 # Collects one level from its final stage and views as they stand and builds nothing. The views
 # and the GDS must come from the final database that is handed over.
 handoff-level:
+	test -n "$(HANDOFF_OUT)" && test -n "$(DESIGN)"
 	rm -rf $(HANDOFF_LEVEL_DIR)
 	mkdir -p $(HANDOFF_LEVEL_DIR) $(HANDOFF_LOG_DIR)
 	grep -q "^$$(sha256sum < $(FINAL_DB) | cut -d' ' -f1) " $(HANDOFF_DIR)/inputs.sha256 || \
