@@ -57,7 +57,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 FLOORPLAN_SETTINGS = CORE_UTILIZATION FINAL_AREA_GROWTH AREA_MARGIN DIE_HEIGHT CORE_MARGIN KEEPOUT_SIZE KEEPOUT_X CLOCK_BAND_Y \
   CLOCK_BAND_HEIGHT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_FLOP_MAP DONT_USE_CELLS $(LEVEL_FLOORPLAN_SETTINGS)
 $(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) $(BLOCK_LEF_FILES) FORCE
-	$(call input_hash,$(NETLIST) $(SDC_FILE) $(BLOCK_LEF_FILES) $(BLOCK_LIB_FILES) flow/load.tcl flow/floorplan.tcl flow/scan.tcl \
+	$(call input_hash,$(NETLIST) $(SDC_FILE) $(BLOCK_LEF_FILES) $(BLOCK_LIB_FILES) flow/load.tcl flow/hooks.tcl flow/floorplan.tcl flow/scan.tcl \
 	  $(FLOORPLAN_TCL) $(IO_CONSTRAINTS) $(PDN_TCL),$(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
@@ -65,7 +65,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 
 PLACE_SETTINGS = BUFFER_PORTS INPUT_BUFFER_CELL OUTPUT_BUFFER_CELL PLACE_DENSITY SCAN_SEGMENTS DONT_USE_CELLS
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call input_hash,$(FLOORPLAN_DB) $(SDC_FILE) $(BLOCK_LIB_FILES) flow/load.tcl flow/place.tcl flow/scan.tcl \
+	$(call input_hash,$(FLOORPLAN_DB) $(SDC_FILE) $(BLOCK_LIB_FILES) flow/load.tcl flow/hooks.tcl flow/place.tcl flow/scan.tcl \
 	  $(wildcard $(FLOW_HOOKS)/repair_design.tcl $(FLOW_HOOKS)/place_reports.tcl),$(PLACE_SETTINGS))
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
@@ -89,6 +89,7 @@ abstract: $(ABSTRACT)
 
 include flow/backend.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 EQUIV_DIR = $(BUILD)/equiv
 export EQUIV_NETLIST = $(EQUIV_DIR)/inputs/netlist.v

@@ -11,7 +11,7 @@ FINAL_DB = $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
 
 export TYPICAL_LIB_FILES = $(call lib_files,TT)
-BACKEND_SCRIPTS = flow/corners.tcl flow/report.tcl
+BACKEND_SCRIPTS = flow/corners.tcl flow/hooks.tcl flow/report.tcl $(wildcard $(FLOW_HOOKS)/extract.tcl)
 ROUTE_HOOK = $(wildcard $(FLOW_HOOKS)/detailed_route.tcl)
 
 # hardened blocks from their own level's final views; the top is placed and routed against the
@@ -81,7 +81,7 @@ CTS_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
   TRUNK_DELAY_BUFFER TRUNK_BALANCE_STEP TRUNK_MAX_DELAY_STAGES
 $(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(if $(BLOCK_NAMES),block-views) FORCE
 	$(call input_hash,$(PLACE_DB) $(SDC_FILE) $(BLOCK_SLOW_LIB_FILES) $(BLOCK_FAST_LIB_FILES) $(BLOCK_LATENCY_FILES) \
-	  flow/cts.tcl $(if $(BLOCK_NAMES),flow/clock_trunk.tcl) $(BACKEND_SCRIPTS) $(wildcard $(FLOW_HOOKS)/cts.tcl),$(CTS_SETTINGS))
+	  flow/cts.tcl $(if $(BLOCK_NAMES),flow/clock_trunk.tcl) $(BACKEND_SCRIPTS) $(wildcard $(FLOW_HOOKS)/cts.tcl $(FLOW_HOOKS)/clock_tree.tcl),$(CTS_SETTINGS))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha256
 	$(call layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
@@ -132,7 +132,7 @@ uppercase = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
 
 $(HANDOFF_DIR)/inputs.sha256: $(FINAL_DB) FORCE
 	$(call input_hash,$(FINAL_DB) $(SDC_FILE) $(foreach mode,$(VIEW_MODES),$(subst _func.sdc,_$(mode).sdc,$(SDC_FILE))) \
-	  flow/views.tcl,PHYSICAL_CELLS CLOCK_BAND_Y CLOCK_BAND_HEIGHT ABSTRACT_BLOAT)
+	  flow/views.tcl flow/hooks.tcl $(wildcard $(FLOW_HOOKS)/extract.tcl),PHYSICAL_CELLS CLOCK_BAND_Y CLOCK_BAND_HEIGHT ABSTRACT_BLOAT)
 
 $(VIEW_SDC_FILE): $(HANDOFF_DIR)/inputs.sha256
 	grep -v '^set_driving_cell' $(SDC_FILE) > $@

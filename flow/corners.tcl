@@ -1,3 +1,4 @@
+source flow/hooks.tcl
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES) $::env(BLOCK_LEF_FILES)] {
   read_lef $lef
@@ -24,14 +25,6 @@ proc load_stage {database {clock_tree 1}} {
   }
 }
 
-proc source_hook {name} {
-  if {[info exists ::env(FLOW_HOOKS)]} {
-    set hook $::env(FLOW_HOOKS)/$name.tcl
-    if {[file exists $hook]} {
-      source $hook
-    }
-  }
-}
 
 # a route that ends with markers stops the stage
 proc check_route {report} {

@@ -51,7 +51,9 @@ if {$::env(CLOCK_TRUNK)} {
   source flow/clock_trunk.tcl
   detach_blocks
 }
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
+if {![source_hook clock_tree]} {
+  clock_tree_synthesis
+}
 set_propagated_clock [all_clocks]
 
 # blocks on trunks along the row, SRAMs on the register tree, and the registers at the blocks' mean arrival

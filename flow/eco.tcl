@@ -4,7 +4,6 @@ set out $::env(ECO_DIR)
 set mode $::env(ECO_MODE)
 set block [ord::get_db_block]
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -45,10 +44,10 @@ proc reroute {places nets round} {
   source_hook detailed_route
   detailed_route -output_drc $::out/drc_${::mode}_$round.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
   check_route $::out/drc_${::mode}_$round.rpt
-  extract_parasitics -for_timing
+  extract_wires
 }
 
-extract_parasitics -for_timing
+extract_wires
 report_worst_slack -max > $out/before_$mode.rpt
 report_worst_slack -min >> $out/before_$mode.rpt
 report_checks -path_delay min_max -group_path_count 10 -format end >> $out/before_$mode.rpt

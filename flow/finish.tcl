@@ -17,6 +17,6 @@ write_db $out/$::env(DESIGN).odb
 write_def $out/$::env(DESIGN).def
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $out/$::env(DESIGN).v
 
-extract_parasitics -for_timing
+extract_wires
 source flow/report.tcl
 report_stage $out

@@ -18,14 +18,4 @@ proc load_design {stage} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# a hook holds what only one program can do; the caller falls back when none is there
-proc source_hook {name} {
-  if {[info exists ::env(FLOW_HOOKS)]} {
-    set hook $::env(FLOW_HOOKS)/$name.tcl
-    if {[file exists $hook]} {
-      uplevel #0 [list source $hook]
-      return 1
-    }
-  }
-  return 0
-}
+source flow/hooks.tcl

@@ -2,7 +2,6 @@ source flow/corners.tcl
 load_stage $::env(CTS_DIR)/$::env(DESIGN).odb
 set out $::env(ROUTE_DIR)
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -31,6 +30,6 @@ check_antennas -report_file $out/antenna.rpt
 write_db $out/$::env(DESIGN).odb
 
 # extracted timing
-extract_parasitics -for_timing
+extract_wires
 source flow/report.tcl
 report_stage $out

@@ -1,3 +1,4 @@
+source flow/hooks.tcl
 set corner $::env(VIEW_CORNER)
 set out $::env(HANDOFF_DIR)
 set design $::env(DESIGN)
@@ -14,8 +15,7 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_wires
 
 # constraints of one mode with the budgets resolved against this tree
 if {$::env(VIEW_KIND) eq "sdc"} {
@@ -40,7 +40,7 @@ if {$::env(VIEW_KIND) eq "sdc"} {
 # netlist, SPEF, abstract and pin order come with the slow model
 if {$::env(VIEW_KIND) eq "model" && $corner eq "slow"} {
   # the kit has one set of extraction rules, so the one SPEF serves every corner
-  extract_parasitics
+  extract_all_wires
   write_spef $out/$design.spef
   write_verilog -remove_cells $::env(PHYSICAL_CELLS) $out/$design.v
 
