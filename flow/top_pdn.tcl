@@ -3,16 +3,29 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails and M5/M6 straps where the top has rows; M7 over everything; M8 and M9 carry power only,
-# with each rail's M9 straps 50 um apart under the bumps
+# rails and M5/M6 straps where the top has rows; M7 over everything; M8 and M9 carry power only
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 5.4 -pitch 27.0 -offset 6.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
+# M8 at the widest strap and the wide-metal spacing, because it carries the SRAM column's ground
+# current sideways from the VSS bumps 25 um east of the column
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+
+# Each bump lands on three M9 straps under its 16 um pad. The bump columns are 50 um apart on each
+# rail, with VDD over the SRAM column and VSS 25 um east of it. The straps are 5 um apart because
+# pdngen left out every second strap, without a message, at 3.2 and 4 um. They run to the die edge,
+# so that the outer rows of feed points do not depend on where the last M8 strap lies.
+set bump_pitch 50.0
+foreach {net column} {VDD 10.0 VSS 35.0} {
+  foreach shift {-5.0 0.0 5.0} {
+    add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch $bump_pitch -offset [expr {$column + $shift}] \
+      -nets $net -extend_to_boundary
+  }
+}
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
