@@ -75,18 +75,12 @@ check-cell-mix:
 check-ir-drop:
 	@python3 scripts/signoff/ir_drop.py
 
-# without a clock-path limit in any SDC only the typical corner in func is looked at
-CLOCK_SLEW_LIMITED := $(shell grep -l -e '-clock_path' constraints/bce_*.sdc)
-CLOCK_SLEW_CORNERS = $(if $(CLOCK_SLEW_LIMITED),SS FF TT,TT)
-CLOCK_SLEW_MODES = $(if $(CLOCK_SLEW_LIMITED),$(CHECK_MODES),func)
-
-check-clock-slew: $(call flat_parasitics,$(CLOCK_SLEW_CORNERS))
+# every pin of the clock trees at the three corners in one session a mode
+check-clock-slew: $(call flat_parasitics,SS FF TT)
 	@mkdir -p $(CHECK_DIR)/clock_slew
 	@status=0; \
-	for mode in $(CLOCK_SLEW_MODES); do \
-	  for corner in $(CLOCK_SLEW_CORNERS); do \
-	    $(call flat_check,clock_slew.tcl,$$mode,$$corner,$(CHECK_DIR)/clock_slew) || status=1; \
-	  done; \
+	for mode in $(CHECK_MODES); do \
+	  $(call flat_check,clock_slew.tcl,$$mode,SS FF TT,$(CHECK_DIR)/clock_slew) || status=1; \
 	done; \
 	exit $$status
 
