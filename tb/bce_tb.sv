@@ -4,6 +4,7 @@ module bce_tb;
 
   localparam int TILES = 24;
   localparam int STEP_TILES = 8;
+  localparam int LATE_START_STEPS = 8;
   localparam int CONFIGS = 6;
   localparam int BLOCKS = 16;
   localparam int PIXELS = 256;
@@ -146,6 +147,8 @@ module bce_tb;
   int current_tile = -1;
   int pixel_index = 0;
   int pix_valid_percent = 100;
+  longint last_pixel_release = 0;
+  longint tile_sent_cycle = 0;
   int pix_stall_cycles = 0;
   int pixel_wait_cycles = 0;
   longint closed_since = -1;
@@ -514,7 +517,8 @@ module bce_tb;
     end
 
     // pixel 0 stays on the port through a clk reset, so the first cycle after it has an access
-    present = current_tile >= 0 && (!rst_n || $urandom_range(99) < pix_valid_percent);
+    present = current_tile >= 0 && (!rst_n || $urandom_range(99) < pix_valid_percent)
+              && !(pixel_index == PIXELS - 1 && clk_cycle < last_pixel_release);
     pix_valid = present;
     {pix_signed, pix_addr} = 41'({$urandom, $urandom});
     if (present) begin
@@ -559,6 +563,7 @@ module bce_tb;
       if (pixel_index == PIXELS) begin
         current_tile = -1;
         tiles_sent++;
+        tile_sent_cycle = clk_cycle;
       end
     end
   endfunction
@@ -1102,6 +1107,25 @@ module bce_tb;
     wait_drained();
   endtask
 
+  // Each tile's last pixel is held until 0 to 7 cycles after the previous tile's blocks would have
+  // been issued, so its first block starts late by that much, between tiles of different formats.
+  task automatic run_late_starts();
+    tile_list_t tiles;
+    int sent;
+    tiles = alternate_signed(rank_tiles(0, -1));
+    for (int n = 0; n < 2 * LATE_START_STEPS; n++) begin
+      if (n > 0) begin
+        last_pixel_release = tile_sent_cycle + 64'(BLOCKS * bce_pkg::BLOCK_INTERVAL + (n - 1) % LATE_START_STEPS);
+      end
+      sent = tiles_sent;
+      send_tile(tiles[n % tiles.size()]);
+      while (tiles_sent == sent) begin
+        @(negedge clk);
+      end
+    end
+    wait_drained();
+  endtask
+
   // negative endpoints that quantize to a single set bit, in every tile, endpoint and channel
   task automatic run_signed_steps();
     for (int n = 0; n < STEP_TILES; n++) begin
@@ -1128,6 +1152,7 @@ module bce_tb;
       "both_resets": return 15000.0;
       "random_start": return 8000.0;
       "signed_steps": return 8000.0;
+      "late_starts": return 12000.0;
       default: return 1000.0;
     endcase
   endfunction
@@ -1144,6 +1169,7 @@ module bce_tb;
       "both_resets": run_both_resets();
       "random_start": run_random_start();
       "signed_steps": run_signed_steps();
+      "late_starts": run_late_starts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
