@@ -99,3 +99,39 @@ The worst drops are at SRAMs in the west column (x = 8.36 um). No fix has been t
 The slew check at every clock-tree pin ran only on the test design, since no SDC sets
 a clock-path limit. The top's parasitics in the third run came from a sign-off run of its timing
 and layout checks whose routing check timed out. Its DEF is the final one.
+
+Definitions for the 176.04 um outline
+-------------------------------------
+
+With the outline sized from the final layout, three checks changed. Utilization is now a figure of
+the final layout: every placed cell except fill and decap, tap cells and the top's six SRAMs
+included, over the tile's core less the keep-out and over the top's west region, which now ends
+where its rows end. It must lie from 55% to 58% in the tile and from 49% to 52% at the top. The
+synthesized shares are notes. The top registers' 20 ps share against the tiles' mean is read at FF
+as well as SS. The clock-slew check now needs the mode's SDC to set the clock-path limit (75 ps in
+every SDC) and judges every clock-tree pin at SS, FF and TT in both modes.
+
+The third build above was read again with the new definitions and the current SDCs, from copies of
+its sign-off netlists and parasitics. The new tile (06:12) and top (06:32) were read from their DEFs
+only, since their sign-off parasitics did not exist yet::
+
+  FAIL tile: 47085 placed cells of 6,878.5 um2 over 9,558.3 um2 of core less the keep-out's 400 um2, 72.0%, window 55 to 58
+  FAIL top: 4,401.7 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 73.224 x 140.400 um, 63.9%, window 49 to 52
+  FAIL top_registers/FF: 4357 top registers at 268.1 to 287.9 ps, tiles' mean 307.5 ps, 39.3 ps off, limit 20 ps, margin -19.3 ps
+  pass clock_slew/func/SS: 75596 pins, worst 58.8 ps at u_output_buffer.write_pointer[1]$_SDFFE_PP0P_/CLK, 0 over 75 ps, margin 16.2 ps
+
+===================================== ============ =================== ====================
+Check                                 Limit        Third build, 140.4  New DEFs, 176.04
+===================================== ============ =================== ====================
+Tile, final layout                    55% to 58%   72.0% (miss)        56.8%
+Top west region, final layout         49% to 52%   63.9% (miss)        49.8%
+Channels, widest                      10 um        5.40                5.67
+Top registers from the tiles' mean    20 ps        20.0 SS, 39.3 FF    not run
+                                                   (miss at FF)
+Clock slew, worst, SS, FF, TT         75 ps        58.8, 45.4, 47.1    not run
+===================================== ============ =================== ====================
+
+The clock-slew figures are the same in func and shift. The 75,596 pins traced in each mode are the
+2 clock ports, 4,017 inputs and 4,017 outputs of buffers, inverters and gates (16 of the inputs load
+the tiles' clock pins), 67,554 register clock pins and 6 SRAM clock pins. The flat clock checks of
+the new outline wait for its sign-off parasitics.
