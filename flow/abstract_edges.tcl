@@ -109,49 +109,127 @@ proc rect_line {x0 y0 x1 y1} {
   return "     RECT  [microns $x0] [microns $y0] [microns $x1] [microns $y1] ;"
 }
 
-# drawn shapes: pins as written, obstructions where the next level can come near them
-set drawn [open $abstract_drawn r]
-set abstract [open $abstract_file w]
-set section header
-set layer ""
-set kept 0
-set dropped 0
-while {[gets $drawn line] >= 0} {
-  if {$section eq "header"} {
-    if {[string trim $line] eq "OBS"} {
-      set section obstructions
+# Signal pins in buckets of 1 um along y. A drawn shape that overlaps a signal pin is the pin's own
+# wire, and is moved into the pin within the strip, because as an obstruction it would put a
+# foreign line end next to each of the next level's wires that end on the pin.
+set pin_buckets [dict create]
+set bucket_size [expr {$dbu}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set pin [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set bucket [expr {[$box yMin] / $bucket_size}]} {$bucket <= [$box yMax] / $bucket_size} {incr bucket} {
+        dict lappend pin_buckets [[$box getTechLayer] getName],$bucket $pin
+      }
     }
-    puts $abstract $line
-    continue
   }
-  if {$section eq "trailer"} {
-    puts $abstract $line
-    continue
+}
+
+proc owning_pin {layer x0 y0 x1 y1} {
+  for {set bucket [expr {$y0 / $::bucket_size}]} {$bucket <= $y1 / $::bucket_size} {incr bucket} {
+    if {![dict exists $::pin_buckets $layer,$bucket]} {
+      continue
+    }
+    foreach pin [dict get $::pin_buckets $layer,$bucket] {
+      lassign $pin name pin_x0 pin_y0 pin_x1 pin_y1
+      if {$x0 < $pin_x1 && $x1 > $pin_x0 && $y0 < $pin_y1 && $y1 > $pin_y0} {
+        return $pin
+      }
+    }
   }
+  return ""
+}
+
+# drawn obstructions: kept where the next level can come near them
+set drawn [open $abstract_drawn r]
+set header {}
+while {[gets $drawn line] >= 0} {
+  lappend header $line
+  if {[string trim $line] eq "OBS"} {
+    break
+  }
+}
+if {[string trim [lindex $header end]] ne "OBS"} {
+  error "abstract: no obstructions in $abstract_drawn"
+}
+set obstructions {}
+set pin_wires [dict create]
+set layer ""
+set obstruction_layer ""
+set kept 0
+set moved 0
+set dropped 0
+set ended 0
+while {[gets $drawn line] >= 0} {
   set words [regexp -all -inline {\S+} $line]
   if {[llength $words] == 3 && [lindex $words 0] eq "LAYER" && [lindex $words 2] eq ";"} {
     set layer [lindex $words 1]
-    puts $abstract $line
     continue
   }
   if {[llength $words] == 6 && [lindex $words 0] eq "RECT" && [lindex $words 5] eq ";"} {
     lassign [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}] x0 y0 x1 y1
-    if {[in_strips $x0 $x1] || [in_open_rows $layer $y0 $y1]} {
-      puts $abstract $line
-      incr kept
-    } else {
+    if {![in_strips $x0 $x1] && ![in_open_rows $layer $y0 $y1]} {
       incr dropped
+      continue
     }
+    set pin [owning_pin $layer $x0 $y0 $x1 $y1]
+    if {$pin eq ""} {
+      if {$layer ne $obstruction_layer} {
+        lappend obstructions "    LAYER $layer ;"
+        set obstruction_layer $layer
+      }
+      lappend obstructions $line
+      incr kept
+      continue
+    }
+    incr moved
+    if {[lrange $pin 1 end] eq [list $x0 $y0 $x1 $y1]} {
+      continue
+    }
+    if {![in_open_rows $layer $y0 $y1]} {
+      if {$x1 <= $east_start} {
+        set x1 [expr {min($x1, $west_end)}]
+      } elseif {$x0 >= $west_end} {
+        set x0 [expr {max($x0, $east_start)}]
+      }
+    }
+    dict lappend pin_wires [lindex $pin 0] $layer [rect_line $x0 $y0 $x1 $y1]
     continue
   }
   if {$words eq "END"} {
-    set section trailer
+    set ended 1
     break
   }
   error "abstract: line not understood in the obstructions: $line"
 }
-if {$section ne "trailer"} {
+if {!$ended} {
   error "abstract: no end of the obstructions in $abstract_drawn"
+}
+
+# pins with their own wires added to the first port
+set abstract [open $abstract_file w]
+set pin ""
+foreach line $header {
+  if {[regexp {^  PIN (\S+)$} $line -> name]} {
+    set pin $name
+  }
+  if {$line eq "    END" && [dict exists $pin_wires $pin]} {
+    foreach {layer rect} [dict get $pin_wires $pin] {
+      puts $abstract "      LAYER $layer ;"
+      puts $abstract "   $rect"
+    }
+    dict unset pin_wires $pin
+  }
+  puts $abstract $line
+}
+if {[dict size $pin_wires] > 0} {
+  error "abstract: no port found for pins [dict keys $pin_wires]"
+}
+foreach line $obstructions {
+  puts $abstract $line
 }
 
 # each owned layer closed between the strips, but for its open rows
@@ -190,4 +268,4 @@ while {[gets $drawn line] >= 0} {
 }
 close $drawn
 close $abstract
-puts "abstract: kept $kept and dropped $dropped drawn obstructions, added $cut_count cuts within [microns $strip] um of the west and east edges"
+puts "abstract: kept $kept, moved $moved into their pins and dropped $dropped drawn obstructions, added $cut_count cuts within [microns $strip] um of the west and east edges"
