@@ -11,7 +11,7 @@ FINAL_DB = $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
 
 export TYPICAL_LIB_FILES = $(call lib_files,TT)
-BACKEND_SCRIPTS = flow/corners.tcl flow/hooks.tcl flow/report.tcl $(wildcard $(FLOW_HOOKS)/extract.tcl)
+BACKEND_SCRIPTS = flow/corners.tcl flow/hooks.tcl flow/report.tcl $(wildcard $(FLOW_HOOKS)/extract.tcl $(FLOW_HOOKS)/extraction_rules.tcl)
 ROUTE_HOOK = $(wildcard $(FLOW_HOOKS)/detailed_route.tcl)
 
 # hardened blocks from their own level's final views; the top is placed and routed against the
@@ -132,7 +132,7 @@ uppercase = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
 
 $(HANDOFF_DIR)/inputs.sha256: $(FINAL_DB) FORCE
 	$(call input_hash,$(FINAL_DB) $(SDC_FILE) $(foreach mode,$(VIEW_MODES),$(subst _func.sdc,_$(mode).sdc,$(SDC_FILE))) \
-	  flow/views.tcl flow/hooks.tcl $(wildcard $(FLOW_HOOKS)/extract.tcl),PHYSICAL_CELLS CLOCK_BAND_Y CLOCK_BAND_HEIGHT ABSTRACT_BLOAT)
+	  flow/views.tcl flow/hooks.tcl $(wildcard $(FLOW_HOOKS)/extract.tcl $(FLOW_HOOKS)/extraction_rules.tcl),PHYSICAL_CELLS CLOCK_BAND_Y CLOCK_BAND_HEIGHT ABSTRACT_BLOAT)
 
 $(VIEW_SDC_FILE): $(HANDOFF_DIR)/inputs.sha256
 	grep -v '^set_driving_cell' $(SDC_FILE) > $@

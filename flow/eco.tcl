@@ -4,6 +4,7 @@ set out $::env(ECO_DIR)
 set mode $::env(ECO_MODE)
 set block [ord::get_db_block]
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
+source_hook extraction_rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

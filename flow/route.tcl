@@ -2,6 +2,7 @@ source flow/corners.tcl
 load_stage $::env(CTS_DIR)/$::env(DESIGN).odb
 set out $::env(ROUTE_DIR)
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
+source_hook extraction_rules
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

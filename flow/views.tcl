@@ -15,6 +15,7 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+source_hook extraction_rules
 extract_wires
 
 # constraints of one mode with the budgets resolved against this tree
