@@ -1,3 +1,2 @@
-# the router's own extraction, priced for timing from the platform's rules
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# the router's own extraction, for the timer only
 extract_parasitics -for_timing
