@@ -98,16 +98,35 @@ check-scripts:
 	@LIBS_SS="$(call check_libs,SS)" LIBS_FF="$(call check_libs,FF)" LIBS_TT="$(call check_libs,TT)" \
 	  CHECK_TIMER="$(CHECK_TIMER)" bash scripts/signoff/tests/run.sh
 
-# clean build of both levels to GDS and views, the sign-off command at each level, then the own checks
+# Clean build of both levels to GDS and views, the sign-off command at each level, then the own
+# checks. The tile's sign-off runs while the top is built against the tile's views, and the own
+# checks run once both sign-off runs have extracted their parasitics. SIGNOFF_FLAGS passes on
+# options such as --record or --release.
 SIGNOFF_LEVELS = bce_tile bce_top
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-levels $(foreach level,$(SIGNOFF_LEVELS),signoff-build-$(level) signoff-run-$(level))
 signoff:
 	@for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) --no-print-directory clean-level LEVEL=$$level && \
-	  $(MAKE) --no-print-directory backend LEVEL=$$level || exit 1; \
+	  $(MAKE) --no-print-directory clean-level LEVEL=$$level || exit 1; \
 	done
 	@failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level || failed="$$failed $$level"; \
-	done; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-levels || failed=" sign-off"; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
+
+signoff-levels: $(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level))
+
+signoff-build-bce_tile:
+	$(MAKE) --no-print-directory backend LEVEL=bce_tile
+
+signoff-build-bce_top: signoff-build-bce_tile
+	$(MAKE) --no-print-directory backend LEVEL=bce_top
+
+define signoff_run
+signoff-run-$(1): signoff-build-$(1)
+	@mkdir -p build/signoff
+	signoff run signoff/$(1).toml --out build/signoff/$(1) $$(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1; \
+	  status=$$$$?; tail -n 40 build/signoff/$(1).log; exit $$$$status
+endef
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_run,$(level))))
