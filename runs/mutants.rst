@@ -28,6 +28,9 @@ Branch coverage, tile       155 of 158       158 of 158
 The eleven runs took 9.3 s together in the top's bench check and 6.4 s in the tile's (Verilator
 wall times on a loaded machine), against the limit of 40 s.
 
+``signoff run ... --only gatesim`` passes at both levels with the eleven runs (22 of 22 items
+each, on the synthesized and the final netlist from three random starts and from all ones).
+
 .. list-table::
    :header-rows: 1
    :widths: 8 6 38 22 13 13
