@@ -47,7 +47,8 @@ set tile_master [[lindex $tiles 0] getMaster]
 set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
 set channel $::env(CHANNEL_WIDTH)
 set final_area [expr {$cell_area * $::env(FINAL_AREA_GROWTH) * $::env(AREA_MARGIN) + $sram_area}]
-set west_width [to_sites [expr {$final_area * 100.0 / $::env(CORE_UTILIZATION) / $die_height}]]
+set core_height [expr {$die_height - 2 * $::env(CORE_MARGIN)}]
+set west_width [to_sites [expr {$final_area * 100.0 / $::env(CORE_UTILIZATION) / $core_height}]]
 
 # Each tile starts on a common multiple of the site width and of the M1 to M6 track pitches
 # across the row (0.054, 0.036 and 0.048 um), so that the tile's own tracks continue the top's.
@@ -126,11 +127,20 @@ foreach inst $tiles {
   lappend pieces [[$inst getBBox] xMin] [[$inst getBBox] xMax]
 }
 lappend pieces [expr {$die_width * $dbu}]
+
+# Rows stop a core margin short of the south and north edges, as in the tile, so that no rail,
+# strap or end cap reaches past the outline.
+set row_bottom [expr {round($::env(CORE_MARGIN) * $dbu)}]
+set row_top [expr {round(($die_height - $::env(CORE_MARGIN)) * $dbu)}]
 foreach row [$block getRows] {
   set name [$row getName]
   set origin_y [lindex [$row getOrigin] 1]
   set orient [$row getOrient]
+  set row_height [[$row getSite] getHeight]
   odb::dbRow_destroy $row
+  if {$origin_y < $row_bottom || $origin_y + $row_height > $row_top} {
+    continue
+  }
   set index 0
   foreach {x0 x1} $pieces {
     set x0 [expr {round($x0)}]

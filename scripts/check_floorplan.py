@@ -541,7 +541,8 @@ def check_top(report, lef, layout, settings, netlist):
     report.item("sram_order", kinds == ["out"] * 2 + ["in"] * 4, f"south to north {kinds}")
 
     # west region
-    region = (west_end - die[0]) * (die[3] - die[1])
+    margin = float(settings["CORE_MARGIN"])
+    region = (west_end - die[0]) * (die[3] - die[1] - 2 * margin)
     cells = netlist_area(lef, netlist, skip=("bce_tile", SRAM_MASTER))
     srams = netlist_area(lef, netlist, skip=("bce_tile",)) - cells
     final_estimate = cells * float(settings["FINAL_AREA_GROWTH"]) * float(settings["AREA_MARGIN"]) + srams
@@ -614,7 +615,7 @@ def main():
     if level == "bce_tile":
         names += ["CORE_UTILIZATION", "FINAL_AREA_GROWTH", "AREA_MARGIN", "KEEPOUT_SIZE", "SCAN_SEGMENTS", "CLOCK_BAND_Y", "CLOCK_BAND_HEIGHT"]
     else:
-        names += ["CORE_UTILIZATION", "FINAL_AREA_GROWTH", "AREA_MARGIN", "TILE_INSTANCES", "INPUT_SRAMS", "OUTPUT_SRAMS", "CHANNEL_WIDTH", "BLOCK_LEF_FILES"]
+        names += ["CORE_UTILIZATION", "FINAL_AREA_GROWTH", "AREA_MARGIN", "CORE_MARGIN", "TILE_INSTANCES", "INPUT_SRAMS", "OUTPUT_SRAMS", "CHANNEL_WIDTH", "BLOCK_LEF_FILES"]
     try:
         settings = flow_settings(level, names)
     except (subprocess.CalledProcessError, RuntimeError) as error:
