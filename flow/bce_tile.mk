@@ -35,6 +35,10 @@ export INPUT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export OUTPUT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export PLACE_DENSITY = 0.70
 
+# abstract: drawn shapes and cuts only in strips along the west and east edges, as deep as the
+# clock pins reach, and each owned layer closed between them
+export ABSTRACT_EDGE_WIDTH = 2.0
+
 # equivalence
 export SCAN_OUTPUTS = scan_east_out* scan_west_out*
 export EQUIV_CONSTANTS = scan_en_in: 0
