@@ -133,7 +133,7 @@ uppercase = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
 $(HANDOFF_DIR)/inputs.sha256: $(FINAL_DB) FORCE
 	$(call input_hash,$(FINAL_DB) $(SDC_FILE) $(foreach mode,$(VIEW_MODES),$(subst _func.sdc,_$(mode).sdc,$(SDC_FILE))) \
 	  flow/views.tcl flow/abstract_edges.tcl flow/hooks.tcl $(wildcard $(FLOW_HOOKS)/extract.tcl $(FLOW_HOOKS)/extraction_rules.tcl),\
-	  PHYSICAL_CELLS CLOCK_BAND_Y CLOCK_BAND_HEIGHT ABSTRACT_BLOAT ABSTRACT_EDGE_WIDTH)
+	  PHYSICAL_CELLS CLOCK_BAND_Y CLOCK_BAND_HEIGHT ABSTRACT_BLOAT ABSTRACT_EDGE_WIDTH MAX_ROUTING_LAYER)
 
 $(VIEW_SDC_FILE): $(HANDOFF_DIR)/inputs.sha256
 	grep -v '^set_driving_cell' $(SDC_FILE) > $@
