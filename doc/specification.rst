@@ -466,10 +466,13 @@ assertions in the RTL.
 Floorplan
 ---------
 
-The die is a rectangle 176.04 um high (652 rows of 0.27 um). From west to east
-it holds the top's west region, eight tiles in one row, and an east strip for
-the U-turns of the candidate chain, the ring and the scan chains. All chip
-ports are on the west edge.
+The die is a rectangle 176.04 um high, 652 row heights of 0.27 um. From west
+to east it holds the top's west region, eight tiles in one row, and an east
+strip for the U-turns of the candidate chain, the ring and the scan chains.
+All chip ports are on the west edge. Both levels stop their rows 1.08 um (the
+core margin) inside the south and north edges, so that no rail, strap or end
+cap reaches past the outline. Each level therefore has 644 rows over a height
+of 173.88 um, from y = 1.08 to 174.96 um.
 
 The outline grows in height rather than in length, because the clock's
 longest path runs through the west region and eight tile pitches. At the
@@ -532,7 +535,8 @@ level must lie at or below its target and no more than 3 points below it.
      - 58%
      - 55% to 58%
    * - ``bce_top``
-     - west region, from the west die edge to the channel before tile 0
+     - west region over its rows, from the west die edge to the channel before
+       tile 0 and from y = 1.08 to 174.96 um
      - 52%
      - 49% to 52%
 
@@ -578,7 +582,7 @@ common multiple of the site width and the M1 to M6 track pitches, so that the
 tile's tracks continue the top's. A tile half a track off that grid leaves
 end-of-line faults along its edge in the top's route. The channels between the
 tiles and the east strip are therefore 5.67 um wide and the channel before
-tile 0 is 5.562 um, within the 10 um limit.
+tile 0 is 5.508 um, within the 10 um limit.
 
 .. list-table::
    :header-rows: 1
@@ -598,25 +602,27 @@ tile 0 is 5.562 um, within the 10 um limit.
      - core and a 1.08 um margin on each side
      - 74.250 x 176.040 um (13,071 um2)
    * - west region
-     - (3,176.1 x 1.381 x 1.03 + 2,166.9) / 0.52 / 176.04 = 73.02 um,
-       rounded up to the site grid
-     - 73.062 um wide
+     - (3,176.1 x 1.381 x 1.03 + 2,166.9) / 0.52 / 173.88 = 73.94 um over
+       the row height, rounded up to the site grid
+     - 73.980 um wide
    * - tile 0 origin
-     - 73.062 + 5.4 = 78.462 um, rounded up to the 0.432 um grid
-     - x = 78.624 um
+     - 73.980 + 5.4 = 79.380 um, rounded up to the 0.432 um grid
+     - x = 79.488 um
    * - tile pitch
      - 74.250 + 5.4 = 79.650 um, rounded up to the 0.432 um grid
      - 79.920 um
    * - die
-     - 78.624 + 8 x 79.920
-     - 717.984 x 176.040 um (126,394 um2)
+     - 79.488 + 8 x 79.920
+     - 718.848 x 176.040 um (126,546 um2)
 
 The die-area goals of the sign-off limits are 13,500 um2 for the tile and
 129,000 um2 for the top, which leaves room for the margin. Without it the
 final cells are expected to fill 58 / 1.03 = 56.3% of the tile's core less the
-keep-out, and about 51.0% of the top's west region, whose SRAMs take no
-margin. These are expectations from the sizing. The measured figures are in
-the run records.
+keep-out, and about 50.9% of the top's west region, whose SRAMs take no
+margin. These are expectations from the sizing. The flow's build of the tile
+on this outline measured 56.4% (runs record Outlines sized from the final
+layout), and the measured figures of the final layouts are in the run
+records.
 
 Keep-out
 ~~~~~~~~
@@ -625,10 +631,10 @@ The chip's thermal and process monitor needs a 20 x 20 um keep-out on the
 north edge about two thirds of the way east. The tiles stay identical, so
 every tile reserves a 20 x 20 um region on its north edge at the same offset,
 with no cells, wires or power in it on M1 to M6. Two thirds of the die length
-is x = 478.7 um, just inside tile 5, which starts at 478.224 um. The region is
+is x = 479.2 um, just inside tile 5, which starts at 479.088 um. The region is
 therefore placed 2.16 um from the tile's west edge (tile coordinates x = 2.16
 to 22.16 um, y = 156.04 to 176.04 um), which puts the keep-out of
-``u_tile_5`` at x = 480.384 to 500.384 um and y = 156.04 to 176.04 um, with
+``u_tile_5`` at x = 481.248 to 501.248 um and y = 156.04 to 176.04 um, with
 its centre at 68.3% of the die length. At the top only that region is a
 keep-out, blocked on M7 to M9 as well. The reserved regions of the other tiles
 are covered by the top's M7 to M9 as usual.
