@@ -682,19 +682,73 @@ registers are balanced to the tiles' mean arrival.
 
 The insertion share leaves 65 ps of margin and the skew shares 30 ps. The
 insertion is split between the top's trunks and a tile's own tree as the
-trees built on the outline give it, and the margin is kept on the total. The
-first build reached the tile clock pins at up to 339 ps and spent up to
-209 ps inside a tile, more than the 330 ps and 200 ps first planned, while its
-total stayed under the limit (runs records Top clock trunks, routing and
-finishing and Tile clock tree, routing and sign-off).
+trees built on the outline give it, and the margin is kept on the 595 ps
+total. On the 176.04 um outline the split is about 320 ps from the ``clk``
+port to the tile clock pins and 185 ps inside a tile, whose mean arrival is
+171 ps in the tile's own sign-off (runs record Outlines sized from the final
+layout). The first build, on the 140.4 um outline, reached the tile clock
+pins at up to 339 ps and spent up to 209 ps inside a tile, more than the
+330 ps and 200 ps first planned, while its total stayed under the limit (runs
+records Top clock trunks, routing and finishing and Tile clock tree, routing
+and sign-off).
+
+The clock check across both levels (``make check-clock-tree``) read the first
+sign-off parasitics of the 176.04 um build as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+     - margin
+   * - insertion to the latest register, SS
+     - 503.6 ps
+     - 595 ps
+     - 91.4 ps
+   * - skew across the top and all tiles, SS
+     - 54.8 ps
+     - 100 ps
+     - 45.2 ps
+   * - tile clock pins, SS
+     - 305.4 to 318.5 ps, 13.1 ps apart
+     - 30 ps
+     - 16.9 ps
+   * - skew inside a tile, worst tile, SS
+     - 36.1 ps
+     - 40 ps
+     - 3.9 ps
+   * - top registers against the tiles' mean, SS
+     - 14.5 ps
+     - 20 ps
+     - 5.5 ps
+   * - top registers against the tiles' mean, FF
+     - 38.0 ps
+     - 20 ps
+     - -18.0 ps
 
 A top register lies within 20 ps of the tiles' mean, so the top's port
 registers lie within 40 ps of the top's own mean, inside the 45 ps window that
-sign-off allows at ports. The top's registers reach the tiles' mean through a
-chain of cells, while the tiles' arrival is partly wire, so the match drifts
-between corners. The 20 ps share is therefore held at FF as well as at SS,
+sign-off allows at ports. The 20 ps share is held at FF as well as at SS,
 because at FF a top register that leads tile 0 takes from the links' hold
-budget.
+budget. That build misses the share at FF. The top's registers are delayed to
+the tiles' mean by a chain of cells, while the path to the tiles is mostly
+trunk wire, and cell delay and wire delay scale apart between the corners.
+The miss is open, and a balance that holds at both corners is being tried.
+
+Clock tree
+~~~~~~~~~~
+
+The trees are built from BUFx12f, BUFx16f and BUFx24 in LVT. Every mode's
+constraints at both levels set ``set_max_transition -clock_path 75`` (ps),
+and the same figure binds at every corner. It is derived from the sign-off
+command's own limit, which holds register clock pins to 60 ps at TT on ASAP7.
+On the final layouts of the 140.4 um build the worst clock-pin slew at TT was
+43.5 ps in the tile and 47.1 ps at the top, and at SS 50.8 ps and 58.8 ps, up
+to about 1.25 times as much. The 60 ps at TT therefore scales to 75 ps at SS.
+The trees are built to meet the limit at SS, and the project's clock-slew
+check reads every pin of each tree (ports, buffers, inverters, gates, muxes
+and clock pins) at SS, FF and TT in both modes.
 
 Tile links
 ~~~~~~~~~~
