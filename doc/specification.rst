@@ -792,16 +792,49 @@ Power grid
 
 The tile's grid is M1 and M2 rails with M5 and M6 straps, and its supply pins
 are its M6 straps. The top adds M7 straps and the M8 and M9 grid, which carry
-power only, and joins the tiles from them. The SRAM column, which draws about
-4 W/mm2 (1.5 mW on 361 um2 a macro), has its own M5 and M6 grid down to the
-macros' M4 supply pins. The chip feeds the top's M9 straps through bumps at a
-50 um pitch on each rail, and the IR analysis models each bump as feed points
+power only, and joins the tiles from them. The SRAM column has its own M5 and
+M6 grid down to the macros' M4 supply pins. The chip feeds the top's M9
+straps through bumps, and the IR analysis models each bump as feed points
 along the M9 straps under its pad.
 
-The static drop is limited to 3% a rail, 18.9 mV at 0.63 V. The two levels'
-drops add, so the limit is shared: 0.5% (3.15 mV) inside a tile and 2.5%
-(15.75 mV) at the top. At 1.2 to 1.6 W/mm2 a tile's own drop is about 0.2%,
-while the top's drop along the M9 straps between bumps is the larger part.
+The static drop is limited to 3% a rail. The sign-off IR check runs at the
+typical 0.7 V, and the percentages are what count. The two levels' drops add,
+so the limit is shared: 0.5% (3.5 mV) inside a tile and 2.5% (17.5 mV) at the
+top. A tile draws 1.7 W/mm2 in the workload (runs record Top static IR
+drop), and its own drop is 0.30% in its sign-off (runs record Outlines sized
+from the final layout).
+
+SRAM column
+~~~~~~~~~~~
+
+The column sets the top's grid. Sign-off charges each SRAM 4.6 mW, its
+Liberty power in the workload (3.1 mW) plus the 1.5 mW of the limits. That is
+6.57 mA a rail, so the column draws 39.4 mA a rail along its 176.04 um, or
+lambda = 0.224 mA per um of height. Over the macros this is 12.7 W/mm2.
+
+Each rail's bumps are 50 um apart with 16 um pads. VDD and VSS form one
+lattice, the VSS bumps offset 25 um from the VDD bumps in both directions, so
+only one rail can lie over the 16.72 um column. VDD is placed there (bumps at
+x = 10 um) and VSS 25 um east of it. Under each pad three 2.0 um M9 straps
+5 um apart carry the current along the column. With the column's two 0.544 um
+M7 straps they give r = 0.057 ohm/um. A run of length L from a pad drops
+lambda r L^2 / 2, which is 1.8 mV over the 17 um between pad rows and 5.7 mV
+over the 30 um strips at the ends of VDD.
+
+The VSS current reaches the column sideways on M8, from straps that begin
+12.3 um east of it. With each rail's M8 sheet at Rs = 0.401 x pitch / width
+ohm/sq, the drop is about lambda Rs (12.3 + 16.72 / 2), or 4.6 mV per ohm/sq.
+M8 straps of 1.6 um every 27 um (6.8 ohm/sq) would drop 31 mV. The grid
+therefore uses 2.0 um every 6.0 um (1.2 ohm/sq), the widest M8 at its 1.0 um
+wide-metal spacing, which drops 5.5 mV. The SRAM grid, the M6 to M7 vias
+(6 cuts, 1.4 ohm) and the M4 pins add 3 to 5 mV, and the via arrays from M7
+to M8 (147 cuts) and from M8 to M9 less than 0.2 mV.
+
+The worst rail is therefore VSS at about 11.5 mV, 1.6% of 0.7 V, within the
+top's 2.5% and with room for the tile's 0.30% within 3%. Sign-off read 1.62%
+on VSS and 1.06% on VDD on a trial of the final top with this grid (runs
+record Top static IR drop). The trial rebuilt the grid on a routed layout,
+while the flow lays it from the floorplan on.
 
 Budgets
 -------
