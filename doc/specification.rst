@@ -913,7 +913,20 @@ returns west through one westbound segment in each tile and ends in a top
 segment at its ``scan_out`` pin. Each scan output therefore leaves from a top
 flop. No chain ends on the first flop of a synchronizer. Clock gates take
 ``scan_en`` on their test enable. ``scan_en`` passes each tile through one
-buffer.
+buffer, from ``scan_en_in`` to ``scan_en_out``.
+
+The ``func`` mode holds ``scan_en`` at 0. The ``shift`` mode times it: the
+enable network, the one-buffer feedthrough through the eight tiles and the
+clock gates' test enables. Its port budgets are 40% of the shift period, on
+``scan_en`` at the top and on ``scan_en_in`` and ``scan_en_out`` in a tile.
+The flow buffers the enable port and repairs hold in the ``shift`` mode in its
+ECO stage as well as in ``func``, because the enable reaches the registers'
+scan enables before the later branches of the tree have clocked them. Before
+that repair the routed tile missed hold in ``shift`` by 19.07 ps, and the top
+by 39.15 ps on its first routed build and by 53.39 ps on a later one. All met
+hold after it (runs record Outlines sized from the final layout). An earlier
+tile held ``scan_en_in`` at 1 in ``shift``, which left the feedthrough untimed
+(runs record Tile shift mode: scan enable held or free).
 
 Verification
 ------------
