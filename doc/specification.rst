@@ -898,8 +898,8 @@ texels a cycle.
 At 2 the tile is 43% over the estimate of 26,000 cells, but it meets the clock
 after placement (+60 ps), stays under the locked 52,000 cells with 39,738 cells
 after placement, and keeps its SLVT share at 11.5%. ``TEXELS_PER_CYCLE``
-therefore stays 2. Clock insertion, the one target that is not measured before
-the clock trees are built, remains open for this choice. The figures come from
+therefore stays 2. Clock insertion, which is measured only once the clock
+trees are built, is met at 2 as well (section Clocking). The figures come from
 the runs records Tile sizing trial and Tile floorplan and placement.
 
 Scan
@@ -937,7 +937,9 @@ checks that the decoder reproduces the palette values that the encoder scored
 for every expected block, cross-checks the decoder against an independent BC6H
 decoder, and shows that a block with one flipped bit is caught. The test cases
 in ``tests/cases/`` hold 24 tiles under six configurations with the model's
-expected blocks.
+expected blocks. ``tests/cases/steps`` adds eight signed tiles, one for each
+search tile, whose winning endpoints quantize to negative codes with one bit
+set in every endpoint and channel.
 
 The testbench ``tb/bce_tb.sv`` drives ``bce_top`` and compares every block and
 address with the model's. The tiles are tested where they stand. Its runs are
@@ -954,7 +956,9 @@ the sign-off command's bench check, built with Verilator.
        block interval and ``TEXELS_PER_CYCLE``
    * - ``test=stalls``
      - random stalls on both ports, ``blk_ready`` low long enough to fill the
-       output buffer, block addresses
+       output buffer, block addresses, and a second backlog after a full
+       drain, with the pixel port open to tile n + 2 once tile n has left its
+       input buffer
    * - ``test=configs``
      - configurations 1 to 5 loaded through the ring, read back through
        ``ring_sdo``
@@ -973,14 +977,50 @@ the sign-off command's bench check, built with Verilator.
    * - ``test=both_resets``
      - both resets, with ``rst_n`` released while ``ring_rst_n`` is still low,
        ``pix_ready`` held until the automatic update's flip
+   * - ``test=random_start``
+     - both resets released together from a random start state, then traffic
+       and a read-back of the ring
+   * - ``test=signed_steps``
+     - the eight signed tiles of ``tests/cases/steps`` in the default
+       configuration
+   * - ``test=late_starts``
+     - each tile's last pixel held so that its first block starts 0 to 7
+       cycles late, with signed and unsigned tiles taking turns, which reaches
+       the bounds pass's delayed launch
+
+Every run checks ``ring_sdo`` in every ring cycle against the read-out
+latency of the Interface, not only in the cycles that carry a shifted bit, and
+allows the default bit early for that long after a ring reset. The eleven runs
+take 9.3 s together in the top's bench check (runs record Mutant survivors,
+which also gives the figures below). They cover 100% of lines and branches at
+both levels (388 of 388 branches at the top, 158 of 158 in the tile). The
+mutant check of the tile draws its mutants into all eight tiles and runs the
+top's bench on them.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - level
+     - all mutants
+     - control mutants
+   * - ``bce_top``
+     - 30 of 30
+     - 15 of 20
+   * - ``bce_tile``
+     - 28 of 30
+     - 17 of 20
+
+The ten survivors change their own level's outputs, but no sequence that the
+Interface allows at the ports of ``bce_top`` shows them. Each is listed with
+its reason in ``tb/surviving_mutants`` (runs record Mutant survivors).
 
 The RTL holds assertions for the two latency limits. The sign-off command
 (``signoff run``) runs at each level, and its timing and layout groups,
 including the static IR drop check, judge the layout. The project's own
 scripts cover what it does not measure: the floorplan check, flat timing
 across both levels, clock skew and insertion across both levels, utilization
-on the final layouts, the sum of both levels' IR drops, and the scan shift
-simulation through all chains.
+on the final layouts, the slew at every clock-tree pin, the sum of both
+levels' IR drops, and the scan shift simulation through all chains.
 
 RTL freeze
 ----------
@@ -990,7 +1030,8 @@ here an RTL change needs a reason from a report, a review or a failing test,
 named in its commit message. At the freeze the sign-off command's design,
 bench, coverage (100% of lines, 99.2% of branches at the top), mutant and
 gate-level checks pass on both levels, and the whole sign-off run of
-``bce_tile`` passes.
+``bce_tile`` passes. The bench runs added since, with no change to the RTL,
+cover lines and branches in full at both levels.
 
 At the freeze the outline was 74.196 x 140.4 um for the tile and
 715.392 x 140.4 um for the top. Both have since been sized again from the
