@@ -10,8 +10,8 @@ Rows O1 to O6 come from a review of the outline when both levels were sized
 again from the area of the final layout. The fixes are part of the
 Featherback-BCE Specification and Interface.
 
-A covering test or run that does not exist yet is marked planned. Bench runs
-are those of the top-level testbench under the sign-off command's bench check.
+Bench runs are those of the top-level testbench under the sign-off command's
+bench check.
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +96,10 @@ are those of the top-level testbench under the sign-off command's bench check.
      - serious
      - The shares are 0.5% for a tile and 2.5% for the top. The SRAMs get an
        M5 and M6 macro grid, and each bump is modelled as feed points along
-       the M9 straps under its pad.
-     - planned: ``signoff run`` layout group (IR drop) at both levels, and
-       the script that adds both levels' worst drops a rail
+       the M9 straps under its pad. The column was later found to draw
+       12.7 W/mm2, and the top's grid is derived from that figure.
+     - ``signoff run`` ir check at both levels, and ``make check-ir-drop``,
+       which adds both levels' worst drops a rail
    * - R9
      - The locked cell counts (52,000 and 35,000) are twice the estimates, so
        the size check passes a tile of up to 78,000 cells, which would widen
@@ -108,8 +109,8 @@ are those of the top-level testbench under the sign-off command's bench check.
        settings alone move the count by half. The plan is held by the sizing
        rule, the floorplan and the die-area goal added at RTL freeze, and
        insertion is measured across both levels.
-     - runs record Tile sizing trial (37,168 and 21,486 cells); planned: the
-       clock insertion script across both levels
+     - runs record Tile sizing trial (37,168 and 21,486 cells), and ``make
+       check-clock-tree`` for insertion across both levels
    * - R10
      - The sizing rule (the setting nearer 26,000 cells) chose one texel a
        cycle for a tile 9% over at two, halving throughput.
@@ -130,8 +131,8 @@ are those of the top-level testbench under the sign-off command's bench check.
        of sign-off.
      - minor
      - Top registers are held within 20 ps of the tiles' mean.
-     - planned: ``signoff run`` timing group (clocks) at the top, and the
-       skew script across both levels
+     - ``signoff run`` timing group (clocks) at the top, and ``make
+       check-clock-tree`` for skew across both levels
    * - S1
      - A compute reset that ends while the ring is still in reset loads the
        staged copies' power-up values as the configuration, and the first
@@ -158,7 +159,8 @@ are those of the top-level testbench under the sign-off command's bench check.
      - ``TEXELS_PER_CYCLE`` stays 2 unless trial synthesis shows that the
        tile cannot meet a stated target at 2 (timing, clock insertion or the
        cell limit), and the failing figure is recorded.
-     - runs record Tile sizing trial (kept at 2, insertion still open)
+     - runs record Tile sizing trial (kept at 2), and ``make
+       check-clock-tree`` for insertion at 2
    * - F1
      - The ring side clears the update-return bit on a ring reset. If the bit
        was 1, the clear is seen as a return. With an update at ring cycle c
@@ -226,8 +228,7 @@ are those of the top-level testbench under the sign-off command's bench check.
        is adopted only after a trial clock tree on it meets the insertion
        limit with margin.
      - ``make check-clock-tree`` across both levels on the final layouts, and
-       the clock-tree figures of the runs record Tile clock tree, routing and
-       sign-off
+       the runs record Outlines sized from the final layout
    * - O2
      - An outline sized exactly at 58% and 52% fails on 1% of cell growth in
        the next build, and die-area caps just above such an outline leave no
@@ -246,7 +247,9 @@ are those of the top-level testbench under the sign-off command's bench check.
      - minor
      - The 20 ps share is held at FF as well as at SS.
      - ``make check-clock-tree`` at SS and FF, and ``make
-       check-flat-timing`` for hold at FF
+       check-flat-timing`` for hold at FF. The clock check fails at FF on the
+       first sign-off parasitics of the 176.04 um build, 38.0 ps against
+       20 ps.
    * - O4
      - The die-area cap bounds the tile's utilization from below (about 54%)
        but not the top's, whose west region could fall to 38% inside its
@@ -272,5 +275,6 @@ are those of the top-level testbench under the sign-off command's bench check.
        against 200 ps), while the total met 595 ps.
      - minor
      - The split is derived again from the tree on the final outline, and
-       the margin is kept on the total.
+       the margin is kept on the total. On the 176.04 um outline it is about
+       320 ps to the tile clock pins and 185 ps inside a tile.
      - ``make check-clock-tree`` across both levels
