@@ -798,7 +798,8 @@ straps through bumps, and the IR analysis models each bump as feed points
 along the M9 straps under its pad.
 
 The static drop is limited to 3% a rail. The sign-off IR check runs at the
-typical 0.7 V, and the percentages are what count. The two levels' drops add,
+typical 0.7 V, and its limits are percentages of that voltage. The two levels'
+drops add,
 so the limit is shared: 0.5% (3.5 mV) inside a tile and 2.5% (17.5 mV) at the
 top. A tile draws 1.7 W/mm2 in the workload (runs record Top static IR
 drop), and its own drop is 0.30% in its sign-off (runs record Outlines sized
