@@ -105,8 +105,17 @@ proc build_trunk {clock} {
   set net [add_buffer ${clock}_feed_west $::trunk_master $::feed_x $pin_y $net]
   build_node $clock 0 [llength $::tiles] 0 $pin_y $net
 
+  # Most of the delay ahead of the top's tree is a line of trunk buffers, each driving a wire about
+  # a tile pitch long, so that it scales between corners as the trunk does; the buffers after it
+  # set the balance.
+  set net $source
+  set hop_x [expr {$::feed_x - 10.0}]
+  for {set hop 0} {$hop < $::env(TRUNK_DELAY_HOPS)} {incr hop} {
+    set hop_y [expr {$pin_y + ($hop % 2 ? 0.5 : -0.5) * $::env(TRUNK_HOP_LENGTH)}]
+    set net [add_buffer ${clock}_hop_$hop $::trunk_master $hop_x $hop_y $net]
+  }
   lassign [[lindex $loads 0] getAvgXY] found x y
-  set tap [add_buffer ${clock}_delay_0 $::delay_master [micron $x] [micron $y] $source]
+  set tap [add_buffer ${clock}_delay_0 $::delay_master [micron $x] [micron $y] $net]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $tap
@@ -238,14 +247,33 @@ proc balance_top_tree {clock block_latency} {
   }
 }
 
-# on the routed layout, where the trunk is faster than its estimate, the delay line is trimmed to the
-# measured difference; returns the names of the nets whose wires changed
+# the middle of the registers' spread, which the balance aims at, since the share bounds every register
+proc mid_range {pins} {
+  set low ""
+  set high ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$low eq "" || $arrival < $low} {
+      set low $arrival
+    }
+    if {$high eq "" || $arrival > $high} {
+      set high $arrival
+    }
+  }
+  return [expr {($low + $high) / 2.0}]
+}
+
+# On the routed layout, where the trunk is faster than its estimate, the delay line is trimmed to the
+# measured difference by whole stages, and then the last stage takes the buffer size that brings the
+# middle of the top's registers nearest the blocks' mean. Returns the names of the nets whose wires
+# changed.
 proc trim_delay_line {clock block_latency} {
   set target [blocks_mean $clock $block_latency]
-  set mean [late_mean [top_registers $clock]]
-  set stage [expr {[get_property [get_pins ${clock}_delay_1/Y] arrival_max_rise] - [get_property [get_pins ${clock}_delay_0/Y] arrival_max_rise]}]
-  set change [expr {round(($mean - $target) / $stage)}]
-  puts [format "clock trunk: %s top registers %.1f ps, blocks %.1f ps, %.1f ps a stage, %+d stages" $clock $mean $target $stage [expr {-$change}]]
+  set registers [top_registers $clock]
+  set middle [mid_range $registers]
+  set stage [expr {[get_property [get_pins ${clock}_delay_0/Y] arrival_max_rise] - [get_property [get_pins ${clock}_delay_0/A] arrival_max_rise]}]
+  set change [expr {round(($middle - $target) / $stage)}]
+  puts [format "clock trunk: %s top registers at %.1f ps mid-range, blocks %.1f ps, %.1f ps a stage, %+d stages" $clock $middle $target $stage [expr {-$change}]]
   set nets {}
   for {set count 0} {$count < $change && [delay_stages $clock] > 1} {incr count} {
     lappend nets [[remove_delay_stage $clock] getName]
@@ -253,5 +281,19 @@ proc trim_delay_line {clock block_latency} {
   for {set count 0} {$count < -$change} {incr count} {
     lappend nets [[add_delay_stage $clock] getName]
   }
+
+  set last [$::block findInst ${clock}_delay_[expr {[delay_stages $clock] - 1}]]
+  set best ""
+  foreach name $::env(TRUNK_TRIM_BUFFERS) {
+    $last swapMaster [[ord::get_db] findMaster $name]
+    set error [expr {abs([mid_range $registers] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $name
+      set best_error $error
+    }
+  }
+  $last swapMaster [[ord::get_db] findMaster $best]
+  puts [format "clock trunk: %s last stage %s, mid-range %.1f ps from the blocks' mean" $clock $best $best_error]
+  lappend nets [[[$last findITerm A] getNet] getName] [[[$last findITerm Y] getNet] getName]
   return [lmap name $nets {expr {[$::block findNet $name] eq "NULL" ? [continue] : $name}}]
 }
