@@ -97,7 +97,10 @@ def top(verdict, lef, layout, netlist, tiles):
     if min(gaps) < 0:
         verdict.error(f"channels: tiles overlap by {-min(gaps):.2f} um")
 
-    region = [layout.die[0], layout.die[1], west_end, layout.die[3]]
+    # and spans its rows, which stop a core margin inside the south and north edges
+    west_rows = [row for row in layout.rows if row[1] + row[3] < boxes[0][0] - 0.001]
+    region = [layout.die[0], min(row[2] for row in west_rows), west_end,
+              max(row[2] + lef.sites[row[0]][1] for row in west_rows)]
     region_area = (region[2] - region[0]) * (region[3] - region[1])
     cells = placed_cells(lef, layout, skipped=FILL_CLASSES)
     placed = sum(clipped_area(component_box(lef, component), region) for component in cells.values())
