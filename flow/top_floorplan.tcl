@@ -115,8 +115,8 @@ foreach inst $tiles {
 foreach layer {M7 M8 M9} {
   create_obstruction -region $monitor_box -layer $layer
 }
-puts [format "top: monitor keep-out in %s at %s, centre at %.1f%% of the die length" [$best getName] \
-  $monitor_box [expr {100.0 * ([lindex $monitor_box 0] + $::env(KEEPOUT_SIZE) / 2.0) / $die_width}]]
+puts [format "top: monitor keep-out in %s at %.3f %.3f %.3f %.3f, centre at %.1f%% of the die length" [$best getName] \
+  {*}$monitor_box [expr {100.0 * ([lindex $monitor_box 0] + $::env(KEEPOUT_SIZE) / 2.0) / $die_width}]]
 
 # rows only in the west region, the channels and the east strip, each a piece of its own; a strip
 # beside the SRAM column stays free for the buffers on its pins
