@@ -1,0 +1,82 @@
+Top registers against the tiles' mean at SS and FF
+==================================================
+
+Runs: the top rebuilt from its placed database with ``make final LEVEL=bce_top`` on 4 or 6 threads,
+in a scratch checkout of main with its own build folder, one run for each change below, and the
+arrivals of the final layout read in one timer session a corner (the flow's extraction, the tile's
+mean register arrival of that corner from its views added to the mean arrival at the tile pins).
+The baseline was measured the same way on the main build of commit 2b38c1a, and once on sign-off
+parasitics by the project's clock check (``make check-clock-tree``).
+
+Cause
+-----
+
+The specification holds every top register within 20 ps of the tiles' mean register arrival, at
+SS and now also at FF. The check across both levels, on the first sign-off parasitics of the
+176.04 um build, passed at SS and failed at FF::
+
+  pass top_registers/SS: 4357 top registers at 459.3 to 487.1 ps, tiles' mean 473.8 ps, 14.5 ps off, limit 20 ps, margin 5.5 ps
+  FAIL top_registers/FF: 4357 top registers at 269.7 to 288.1 ps, tiles' mean 307.7 ps, 38.0 ps off, limit 20 ps, margin -18.0 ps
+
+The tiles' clock comes along the trunk, nine BUFx16f stages that each drive about a tile pitch of
+M6 wire, and then through the tile's own tree. The top's registers were delayed to the same mean at
+SS by a line of about twelve BUFx4 cells from the port. Wire delay shrinks less than cell delay
+from SS to FF (0.66 against 0.59 of the SS figure here), so at FF the top's registers led the
+tiles by about 29 ps on their mean, and the spread of the top's own tree (28 to 39 ps) added the
+rest.
+
+Attempts
+--------
+
+1. The top's tree hung from the trunk node that drives tile 0, through a buffer beside it and one
+   at the west region's edge, so that the trunk would be shared. The top's own tree takes 184 ps
+   from its root to the registers' mean, against 171 ps inside a tile, and the two extra buffers and
+   the wire back to the root added about 80 ps, so the registers came 100 ps late with one delay
+   stage left, which the line cannot remove::
+
+     clock trunk: clk top registers 592.3 ps, blocks 490.5 ps, 28.4 ps a stage, -4 stages
+
+2. The delay line kept at the port, with six trunk buffers ahead of the BUFx4 cells. They stand
+   alternately at two places 80 um apart in the west region, so that each drives about a tile pitch
+   of wire and most of the delay scales as the trunk does. The FF offset of the mean fell from -29 ps to +2 ps, and the
+   SS offset was the rounding of the ECO's whole-stage trim (+10.6 ps).
+
+3. As 2, with the top's tree built to a skew bound of 10 ps rather than 30 ps, to narrow the spread.
+   The tree builder's spread at the clock-tree stage grew from 36 to 55 ps, and the final layout was
+   worse at SS (23.0 ps). The tighter bound was dropped.
+
+4. As 2, with the ECO trimming the line to the middle of the registers' spread rather than their
+   mean and then giving the last stage the buffer size (BUFx2 to BUFx6f) that brings that middle
+   nearest the tiles' mean. This is the committed flow::
+
+     clock trunk: clk top registers at 572.1 ps mid-range, blocks 519.0 ps, 27.7 ps a stage, -2 stages
+     clock trunk: clk last stage BUFx2_ASAP7_75t_L, mid-range 0.6 ps from the blocks' mean
+
+Results
+-------
+
+Worst distance of a top register from the tiles' mean (``clk``), flow extraction:
+
+=============================== ============ ============ ==================
+Build                           SS           FF           Top tree spread, SS
+=============================== ============ ============ ==================
+Baseline, delay line of cells   31.9 ps      44.9 ps      39.5 ps
+1, top tree on the trunk        not balanced not balanced not read
+2, trunk-like hops              21.8 ps      13.6 ps      39.4 ps
+3, hops and a 10 ps skew bound  23.0 ps      14.6 ps      43.3 ps
+4, hops and mid-range trim      20.6 ps      16.0 ps      39.4 ps
+=============================== ============ ============ ==================
+
+``ring_clk``, whose top registers sit on one short tree, came to 2.8 ps at SS and 2.2 ps at FF in
+build 4. The offset between corners is solved by the hops. What is left at SS is half the spread
+of the top's own tree, 19.7 ps of the 20 ps share, so the share has no margin while that tree
+spreads its registers over about 39 ps. The figures of the release build, on sign-off parasitics,
+are in the release record.
+
+Not checked
+-----------
+
+The trials were judged with the flow's extraction, not the sign-off command's, and none of them
+went through a sign-off run. Narrowing the top's tree by other means than the skew bound (moving
+the early group of about 220 registers, which sit 20 to 30 ps ahead of the rest, behind a delay
+buffer on their leaf nets) was not tried.
