@@ -6,33 +6,52 @@ with estimated wires and ideal clocks up to placement. Hold, global-route overfl
 measured only once clock trees and routing exist, so their columns read "not run" before that.
 Area is the placed area of standard cells and SRAMs, without the tiles at the top, in um2.
 
-===================== ======== =========== ========= ========= ======= ======== ======= ======== ======================
-Run                   Level    Stage       WNS (ps)  TNS (ps)  Hold    Overflow DRC     Area     Record
-===================== ======== =========== ========= ========= ======= ======== ======= ======== ======================
-sizing, 2 texels      bce_tile synthesis   0 (a)     0 (a)     not run not run  not run 5,543    tile_sizing_trial.rst
-sizing, 1 texel       bce_tile synthesis   0 (a)     0 (a)     not run not run  not run 4,477    tile_sizing_trial.rst
-top, first synthesis  bce_top  synthesis   -103 (a)  not read  not run not run  not run 5,715    tile_sizing_trial.rst
-tile, grouped pins    bce_tile placement   +43.95    0         not run 113% (b) not run 6,395    tile_place.rst
-tile, alternating     bce_tile placement   +59.86    0         not run 96% (b)  not run 6,394    tile_place.rst
-top, first placement  bce_top  placement   -197.8    -32,264   not run not run  not run not read top_place.rst
-top, links as wires   bce_top  placement   +52.66    0         not run not run  not run 6,134    top_place.rst
-top, channel closed   bce_top  placement   +36.99    0         not run 89% (b)  not run 6,227    top_place.rst
-tile, BUFx2 for hold  bce_tile clock tree  +20.99    0         +6.30   not run  not run 7,081    tile_backend.rst
-tile, delay cells     bce_tile clock tree  +24.96    0         +5.21   not run  not run 6,778    tile_backend.rst
-tile, routed          bce_tile route       +24.01    0         +3.88   0        0       6,794    tile_backend.rst
-tile, first sign-off  bce_tile sign-off    +31.34    0         -26.7   0        0       6,794    tile_backend.rst
-tile, shift-mode ECO  bce_tile final       +26.14    0         +7.34   0        0       6,836    tile_backend.rst
-tile, second sign-off bce_tile sign-off    +31.34    0         +7.35   0        0       6,836    tile_backend.rst
-tile, third sign-off  bce_tile sign-off    +33.78    0         +6.82   0        0       6,830    tile_backend.rst
-top, gated branches   bce_top  clock tree  +14.24    0         +6.23   not run  not run not read top_backend.rst
-top, trunks, routed   bce_top  route       +11.65    0         +7.49   0        0       6,396    top_backend.rst
-top, delay line ECO   bce_top  final       +13.04    0         +10.25  0        0       6,411    top_backend.rst
-top, placed abstract  bce_top  sign-off    -4.0      -8.2      +10.0   0        2,400   6,411    top_backend.rst
-top, routed abstract  bce_top  final       +25.70    0         +9.55   0        0       6,553    top_backend.rst
-top, sign-off         bce_top  sign-off    +24.17    0         +9.75   0        4       6,553    top_backend.rst
-===================== ======== =========== ========= ========= ======= ======== ======= ======== ======================
+===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
+Run                   Level    Stage      WNS (ps) TNS (ps) Hold     Overflow DRC     Area     Record
+===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
+sizing, 2 texels      bce_tile synthesis  0 (a)    0 (a)    not run  not run  not run 5,543    tile_sizing_trial.rst
+sizing, 1 texel       bce_tile synthesis  0 (a)    0 (a)    not run  not run  not run 4,477    tile_sizing_trial.rst
+top, first synthesis  bce_top  synthesis  -103 (a) not read not run  not run  not run 5,715    tile_sizing_trial.rst
+tile, grouped pins    bce_tile placement  +43.95   0        not run  113% (b) not run 6,395    tile_place.rst
+tile, alternating     bce_tile placement  +59.86   0        not run  96% (b)  not run 6,394    tile_place.rst
+top, first placement  bce_top  placement  -197.8   -32,264  not run  not run  not run not read top_place.rst
+top, links as wires   bce_top  placement  +52.66   0        not run  not run  not run 6,134    top_place.rst
+top, channel closed   bce_top  placement  +36.99   0        not run  89% (b)  not run 6,227    top_place.rst
+tile, BUFx2 for hold  bce_tile clock tree +20.99   0        +6.30    not run  not run 7,081    tile_backend.rst
+tile, delay cells     bce_tile clock tree +24.96   0        +5.21    not run  not run 6,778    tile_backend.rst
+tile, routed          bce_tile route      +24.01   0        +3.88    0        0       6,794    tile_backend.rst
+tile, first sign-off  bce_tile sign-off   +31.34   0        -26.7    0        0       6,794    tile_backend.rst
+tile, shift-mode ECO  bce_tile final      +26.14   0        +7.34    0        0       6,836    tile_backend.rst
+tile, second sign-off bce_tile sign-off   +31.34   0        +7.35    0        0       6,836    tile_backend.rst
+tile, third sign-off  bce_tile sign-off   +33.78   0        +6.82    0        0       6,830    tile_backend.rst
+top, gated branches   bce_top  clock tree +14.24   0        +6.23    not run  not run not read top_backend.rst
+top, trunks, routed   bce_top  route      +11.65   0        +7.49    0        0       6,396    top_backend.rst
+top, delay line ECO   bce_top  final      +13.04   0        +10.25   0        0       6,411    top_backend.rst
+top, placed abstract  bce_top  sign-off   -4.0     -8.2     +10.0    0        2,400   6,411    top_backend.rst
+top, routed abstract  bce_top  final      +25.70   0        +9.55    0        0       6,553    top_backend.rst
+top, sign-off         bce_top  sign-off   +24.17   0        +9.75    0        4       6,553    top_backend.rst
+tile, 176 um outline  bce_tile final      +24.73   0        +7.78    0        0       6,838    outline_176.rst
+tile, 176 um sign-off bce_tile sign-off   +27.68   0        +7.38    0        0       6,838    outline_176.rst
+top, 176 um, first    bce_top  route      not read not read not read 0        45      not read outline_176.rst
+top, 0.432 um grid    bce_top  final      +15.07   0        +9.97    0        0       6,385    outline_176.rst
+top, SRAM feed grid   bce_top  final (c)  not read not read not read 0        0       6,385    top_ir_drop.rst
+top, edge abstract    bce_top  final      +11.2    0        +5.8     0        0       not read tile_abstract.rst
+top, rows inset       bce_top  final      +24.37   0        +9.49    0        0       6,418    outline_176.rst
+top, rows inset       bce_top  sign-off   +10.24   0        +9.62    0        0       6,418    outline_176.rst
+top, tree on trunk    bce_top  final      not read not read not read 0        0       not read top_clock_share.rst
+top, trunk-like hops  bce_top  final      +14.98   0        +9.60    0        0       not read top_clock_share.rst
+===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
 
 (b) the router's routability check of the placed design: demand at the tightest spot against
 what detailed routing fills with ease; no global route was run.
+
+(c) the trial grids were built on copies of a routed and a final top and judged by the sign-off
+command's ``grid`` and ``ir`` checks only.
+
+Records of runs that are not layout builds: ``mutants.rst`` (the bench runs that catch the mutant
+survivors), ``handoff_views.rst`` (the hand-off views and their read-back), ``flat_checks.rst``
+(the checks across both levels) and ``tile_shift_scan_enable.rst`` (the first shift-mode timing of
+the scan enable). ``signoff.csv`` holds the figures that the sign-off command's last recorded run
+of each level wrote.
