@@ -14,12 +14,11 @@ export TYPICAL_LIB_FILES = $(call lib_files,TT)
 BACKEND_SCRIPTS = flow/corners.tcl flow/hooks.tcl flow/report.tcl $(wildcard $(FLOW_HOOKS)/extract.tcl $(FLOW_HOOKS)/extraction_rules.tcl)
 ROUTE_HOOK = $(wildcard $(FLOW_HOOKS)/detailed_route.tcl)
 
-# hardened blocks from their own level's final views; the top is placed and routed against the
-# routed tile's abstract, since the placed one lacks the edge wires that the top's wires must clear
+# hardened blocks from their own level's final views, which the block's own make keeps up to date
 BLOCK_NAMES = $(basename $(notdir $(BLOCK_LEF_FILES)))
 ifneq ($(BLOCK_NAMES),)
-TILE_VIEWS = build/bce_tile/views
 $(FLOORPLAN_DIR)/inputs.sha256: block-views
+$(BLOCK_LEF_FILES) $(BLOCK_LIB_FILES): block-views ;
 endif
 block_views = $(foreach name,$(BLOCK_NAMES),build/$(name)/views/$(name)_$(1))
 block_libs = $(call block_views,$(1).lib)

@@ -9,8 +9,9 @@ export SYNTH_RESETS = rst_n ring_rst_n
 export SYNTH_EFFORT = medium
 export SYNTH_SLVT_PRICE = 0.2
 
-# blocks: the tile's abstract and slow view from its placed database
-TILE_VIEWS = build/bce_tile/3_place/views
+# blocks: the routed tile's abstract and slow view, since the placed abstract lacks the edge wires
+# that the top's wires must clear
+TILE_VIEWS = build/bce_tile/views
 export BLOCK_LEF_FILES = $(TILE_VIEWS)/bce_tile.lef
 export BLOCK_LIB_FILES = $(TILE_VIEWS)/bce_tile_slow.lib
 
