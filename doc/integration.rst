@@ -1,12 +1,21 @@
 Featherback-BCE Integration
 ===========================
 
-``bce_top`` is a hard macro on ASAP7, a rectangle 714.96 um long and 140.4 um
-high with all of its ports on the west edge. It contains eight instances of
-the hardened tile ``bce_tile`` and six ``fakeram7_128x64`` SRAMs. The chip places one macro for
-each ROP partition. The macro's behaviour at its ports is given in the
-Featherback-BCE Interface, and its floorplan and budgets in the
-Featherback-BCE Specification.
+``bce_top`` is a hard macro on ASAP7, a rectangle 718.848 um long and 176.04 um
+high with all of its signal ports on the west edge. It contains eight instances
+of the hardened tile ``bce_tile`` in one row and six ``fakeram7_128x64`` SRAMs
+in a column along the west edge. The chip places one macro for each ROP
+partition. The macro's behaviour at its ports is given in the Featherback-BCE
+Interface, and its floorplan and budgets in the Featherback-BCE Specification.
+
+The macro is not signed off. The release run of commit a99ff8b built the tile
+to GDS and views but stopped before the top's floorplan, so neither level's
+sign-off run and none of the checks across both levels reached a verdict
+(section Not checked).
+
+Figures are taken from the release run of commit a99ff8b wherever it measured
+them. Where it did not, the tables say so and give the last figure of a run
+record, named by its title, or the specification's derivation.
 
 Views
 -----
@@ -27,6 +36,8 @@ checkout under ``build/LEVEL/``, where LEVEL is ``bce_top`` or ``bce_tile``.
      - ``views/``
    * - Liberty model of each corner (SS, TT, FF)
      - ``views/``
+   * - mean clock arrival at the registers, each corner
+     - ``views/``
    * - netlist
      - ``views/``
    * - SPEF
@@ -37,10 +48,7 @@ checkout under ``build/LEVEL/``, where LEVEL is ``bce_top`` or ``bce_tile``.
      - ``views/``
 
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and
-0 C, and the typical corner TT at 0.7 V and 25 C. The SRAM macro has a
-typical Liberty view only, so every figure that rests on it is an estimate.
-The timing models are written without a driving cell on the clock ports, so
-the chip's own clock driver must be timed in its own netlist.
+0 C, and the typical corner TT at 0.7 V and 25 C.
 
 Hand-off folder
 ---------------
@@ -116,67 +124,386 @@ centre of the pin shape in um from the south-west corner.
 ``make handoff-check`` reads every view back once in a fresh session. The
 netlist, SDC, SPEF and Liberty models go into the timer, with the tile's
 models at the top, the LEF with the DEF and the physical netlist into the
-layout tool, and the GDS into KLayout. It fails on any error, on any warning
-that ``scripts/handoff/messages.txt`` does not explain, and wherever two views
-disagree (pins, outline, instances, cells).
+layout tool, and the GDS into a GDS reader. It fails on any error, on any
+warning that ``scripts/handoff/messages.txt`` does not explain, and wherever
+two views disagree (pins, outline, instances, cells).
 
-Pins and placement
-------------------
+Outline
+-------
 
-All pins are on the west edge, on M6. The clocks, resets, ring and scan pins
-lie around the middle of the edge (y = 66.2 to 74.5 um), the pixel port to the
-north of them, beside the input SRAMs, and the block port to the south, beside
-the output SRAMs. The pin order file gives each pin's layer and position.
+Both levels are 176.04 um high, the height of 652 rows of 0.27 um. Their rows
+stop 1.08 um inside the south and north edges (644 rows from y = 1.08 to
+174.96 um), so no rail, strap or end cap reaches past the outline. The tile's rows also stop 1.08 um inside
+its west and east edges. The top has rows only in its west region, in the
+channels and in the east strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 30 22
+
+   * - level
+     - die
+     - area
+     - rows
+     - source
+   * - ``bce_tile``
+     - 74.250 x 176.040 um
+     - 13,071 um2
+     - core 72.090 x 173.880 um, 644 rows, cut around the keep-out
+     - release run of commit a99ff8b
+   * - ``bce_top``
+     - 718.848 x 176.040 um
+     - 126,546 um2
+     - west region 73.980 um wide, channels and east strip
+     - Specification, section Sizes; not built in the release run
+
+The floorplan of the release run printed for the tile::
+
+  tile: cell area 5542.7 um2, final estimate 7033.5 um2, core 72.090 x 173.880 um, die 74.250 x 176.040 um
+  tile: keep-out 2.16 156.04 22.16 176.04
+
+and the utilization check of the same run read the final tile as follows::
+
+  note die/bce_tile: 74.250 x 176.040 um, 13,071 um2, sign-off goal 13,500 um2
+  pass tile: 47600 placed cells of 6,898.6 um2 over 12,135.0 um2 of core less the keep-out's 400 um2, 56.8%, window 55 to 58
+
+The tiles are placed in orientation R0 at y = 0. Each origin lies on a
+0.432 um grid, the least common multiple of the site width and the M1 to M6
+track pitches, so that a tile's tracks continue the top's. The tile pitch is
+79.92 um. The channels between tiles and the east strip are therefore
+5.67 um wide, and the channel between the west region and tile 0 is
+5.508 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - x (um)
+   * - ``u_tile_0``
+     - 79.488
+   * - ``u_tile_1``
+     - 159.408
+   * - ``u_tile_2``
+     - 239.328
+   * - ``u_tile_3``
+     - 319.248
+   * - ``u_tile_4``
+     - 399.168
+   * - ``u_tile_5``
+     - 479.088
+   * - ``u_tile_6``
+     - 559.008
+   * - ``u_tile_7``
+     - 638.928
+
+Tile 7 ends at x = 713.178 um, 5.67 um short of the macro's east edge.
+
+Pins
+----
+
+Every signal port of the top is on the west edge, on M6, with the pins five
+M6 tracks (0.32 um) apart over the SRAM column. The clocks, resets, ring and
+scan ports are grouped around the band of the clock trunk at y = 88.02 um,
+the pixel port lies to the north of them beside the input SRAMs and the block
+port to the south beside the output SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - group
+     - ports, from the north
+     - y (um)
+   * - pixel port (107 pins)
+     - ``pix_valid``, ``pix_signed``, ``pix_ready``, ``pix_data``,
+       ``pix_addr``
+     - 128.272 down to 94.352
+   * - control (27 pins)
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_sdi``,
+       ``ring_shift``, ``ring_update``, ``ring_sdo``, ``scan_en``,
+       ``scan_in[0]`` to ``scan_in[8]``, ``scan_out[0]`` to ``scan_out[8]``
+     - 92.368 down to 84.048
+   * - block port (170 pins)
+     - ``blk_addr``, ``blk_data``, ``blk_ready``, ``blk_valid``
+     - 82.064 down to 27.984
+
+These are the positions at which ``flow/top_pins.tcl`` places the ports on the
+176.04 um outline. The release run did not build the top, so it wrote no pin
+order file for it. The pin order file of the hand-off folder is binding.
+
+The chip reaches none of the tile pins. For reference, each tile has its link
+pins on M4 on its west and east edges, from y = 3.900 to 151.692 um, each west
+pin level with its east partner so that a link crosses its channel straight.
+Its ``clk`` and ``ring_clk`` pins are on M6 on the west edge at y = 87.568 and
+88.528 um, inside a band of free M6 tracks (y = 86.74 to 89.30 um) that
+carries the top's clock trunk across every tile. These are the positions in
+the tile's pin order file from the release run.
 
 Monitor keep-out
-~~~~~~~~~~~~~~~~
+----------------
 
 The chip's thermal and process monitor has a 20 x 20 um keep-out on the
-macro's north edge. The macro has no cells, wires or power in it on any
-layer from M1 to M9, so the monitor's sense wiring can land there. It lies at
-x = 478.494 to 498.494 um and y = 120.4 to 140.4 um from the macro's
-south-west corner, with its centre at 68.3% of the macro's length. These are
-the coordinates of the placed floorplan, and the abstract of the final layout
-is binding.
+macro's north edge, in ``u_tile_5``. No cell, wire or supply shape of the
+macro lies in it on any layer from M1 to M9, so the monitor's sense wiring can
+land there. Every tile reserves the same region on M1 to M6 (x = 2.16 to
+22.16 um and y = 156.04 to 176.04 um in tile coordinates), and the top closes
+only that of ``u_tile_5`` on its own layers as well. The reserved regions of
+the other tiles are covered by the top's M7 to M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - layers
+     - closed by
+     - region (um, from the macro's south-west corner)
+   * - M1 to M6
+     - ``u_tile_5``: a routing obstruction on each layer, a placement
+       blockage and the rows cut around it
+     - x = 481.248 to 501.248, y = 156.04 to 176.04
+   * - M7 to M9
+     - the top: a routing obstruction on each layer
+     - x = 481.248 to 501.248, y = 156.04 to 176.04
+
+The centre lies at x = 491.248 um, 68.3% of the macro's length. In the release
+run the tile's floorplan printed the region (section Outline), and the final
+tile's DEF carries the obstructions on M1 to M6 and the placement blockage at
+that rectangle. The top's obstructions on M7 to M9 are made by
+``flow/top_floorplan.tcl``, which the release run did not reach. The abstract
+of the final layout is binding.
 
 Power
 -----
 
-The macro has one supply, VDD, and one ground, VSS. It is fed through its M9
-straps from bumps at a 50 um pitch on each rail, and each bump is expected
-over an M9 strap of its rail. The static drop inside the macro is at most 3%
-of the supply (18.9 mV at 0.63 V), from the bumps to any cell. The chip's
-grid must hold the supply at the bumps. At the plan's estimate of 1.2 to 1.6
-W/mm2 the macro's 0.100 mm2 draw about 120 to 160 mW, which is an estimate
-until the power of the routed design is measured. Each SRAM is taken at
-1.5 mW.
+The macro has one supply, VDD, and one ground, VSS. M8 and M9 carry power
+only. The chip feeds the top's M9 straps through bumps, and the top passes the
+supply down its own grid to the tiles' M6 supply straps and to the SRAMs' M4
+supply pins, so the chip connects to nothing below M9.
+
+The bumps of both rails form one lattice, each rail's bumps 50 um apart with
+16 um pads and the VSS bumps offset 25 um from the VDD bumps in both
+directions. The VDD columns lie over the SRAM column. Each pad lands on three
+2.0 um M9 straps 5 um apart, at its column and 5 um either side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - VDD
+     - VSS
+   * - bump columns, x (um)
+     - 10 + 50k, k = 0 to 14
+     - 35 + 50k, k = 0 to 13
+   * - bump rows, y (um)
+     - 38.02, 88.02, 138.02
+     - 13.02, 63.02, 113.02, 163.02
+   * - feed points in the IR analysis
+     - 675
+     - 825
+
+The IR analysis feeds each pad as five points 4 um apart along each of its
+three straps. The points are listed in the ``[power]`` section of
+``signoff/bce_top.toml``, written by ``scripts/bump_sources.py`` from the
+top's M9 straps (run record Top static IR drop). The VSS pad that the lattice
+would place at (485, 163.02) um overlaps the monitor keep-out. The VSS straps
+at x = 480, 485 and 490 um end south of the keep-out, so the analysis has no
+feed points there. A chip bump plan other than this lattice needs the drop
+analysed again.
+
+The static drop is limited to 3% a rail of the 0.7 V at which sign-off reads
+it, shared as 0.5% inside a tile and 2.5% at the top. The chip's grid must
+hold the supply at the bumps.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 18 20 22 28 12
+
+   * - level
+     - rail
+     - release run
+     - last recorded
+     - limit
+   * - ``bce_tile``
+     - VDD and VSS
+     - not measured
+     - 0.30% (a)
+     - 0.5%
+   * - ``bce_top``
+     - VDD
+     - not measured
+     - 1.06%, 7.39 mV (b)
+     - 2.5%
+   * - ``bce_top``
+     - VSS
+     - not measured
+     - 1.62%, 11.3 mV (b)
+     - 2.5%
+   * - both levels
+     - VDD
+     - could not run
+     - 1.36% (c)
+     - 3%
+   * - both levels
+     - VSS
+     - could not run
+     - 1.92% (c)
+     - 3%
+
+(a) the tile's sign-off on the 176.04 um outline, run record Outlines sized
+from the final layout. (b) trial 13, the final top with the current grid under
+the sign-off configuration itself, run record Top static IR drop. (c) the sum
+of (a) and (b) as that record adds them, not the project's check.
+
+The release run's check of the sum (``make check-ir-drop``) stopped at once,
+because the tile's sign-off run had written no report::
+
+  FAIL cannot run: [Errno 2] No such file or directory: 'build/signoff/bce_tile/report.json'
+
+The power of the workload was not measured in the release run, which ran
+neither level's power check. The last whole figure is 177.1 mW at 0.7 V
+(eight tiles 142.5 mW, six SRAMs 27.6 mW, top logic 7.0 mW), from the sign-off
+runs of the 140.4 um outline (run record Top static IR drop). It is an
+estimate, because each SRAM is taken at its typical Liberty power in the
+workload (3.1 mW) plus the 1.5 mW that the limits add, and because the
+activity comes from a simulation without cell delays, which leaves out glitch
+power. The IR figures of the top rest on the same SRAM power and are
+estimates too.
 
 Clocks
 ------
 
 ``clk`` runs at 909 ps in the ``func`` mode, and ``ring_clk`` at 5 ns with no
-phase relation to it. Both run at 10 ns in the ``shift`` mode. Each clock
-enters on the west edge and is distributed inside the macro. The insertion
-delay from the clock port to any register is at most 595 ps at SS, and the
-timing models carry it. The port budgets in the Interface are taken against
-the mean clock arrival at the port registers.
+phase relation to it. Both run at 10 ns in the ``shift`` mode, and both must
+run during each reset and during ring transfers.
 
-Both clocks must run during each reset and during ring transfers.
+Each clock enters on the west edge. The top drives the eight tile clock pins
+through a trunk built as a balanced binary tree along the row, with its wires
+in the tiles' M6 band and its buffers in the channels, and each tile has a tree
+of its own from its clock pin. The top's registers hang from a tree of their
+own behind a line of buffers in the west region, which the ECO stage trims so
+that the middle of their spread meets the tiles' mean register arrival.
+
+The chip's tree ends at the ``clk`` and ``ring_clk`` ports and must balance
+nothing else. Each port is a sink whose insertion delay is the macro's mean
+register arrival at that corner, given in the top's ``.latency`` files of the
+hand-off folder, and the Liberty models carry it. The port budgets are taken
+against that arrival, so the chip's registers at the ports must be balanced
+to it. The tile clock pins and the top's own registers are balanced by the
+top's trunk. The timing models are written without a driving cell on the clock
+ports, so the chip's own clock driver must be timed in its own netlist.
+
+.. list-table:: Mean clock arrival at the registers (ps)
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - from
+     - SS
+     - TT
+     - FF
+     - source
+   * - tile ``clk`` pin
+     - 169.39
+     - 128.89
+     - 106.62
+     - release run, tile views
+   * - tile ``ring_clk`` pin
+     - 59.17
+     - 46.34
+     - 39.29
+     - release run, tile views
+   * - top ``clk`` and ``ring_clk`` ports
+     - not measured
+     - not measured
+     - not measured
+     - top not built
+
+The insertion from the ``clk`` port to any register is limited to 595 ps at SS
+and the skew across the top and all tiles to 100 ps. The project's clock check
+across both levels (``make check-clock-tree``) reads these, the spread of the
+tile clock pins and the top registers' distance from the tiles' mean, at SS
+and FF on the sign-off parasitics. In the release run it did not run, because
+the tile's sign-off run had extracted no parasitics::
+
+  make[2]: *** No rule to make target 'build/signoff/bce_tile/parasitics/SS.spef', needed by 'build/checks/6_final/parasitics/SS.spef'.  Stop.
+
+The last figures of that check are those of the first sign-off parasitics of
+the 176.04 um build, given in the Featherback-BCE Specification, section
+Clocking (insertion 503.6 ps, skew 54.8 ps at SS). That build missed the top
+registers' 20 ps share at FF by 18.0 ps. The current delay line brought the
+share to 20.6 ps at SS and 16.0 ps at FF on the flow's own extraction (run
+record Top registers against the tiles' mean at SS and FF), so it is still
+open at SS.
+
+Port timing
+-----------
+
+Each budget is taken against the mean clock arrival at the port registers of
+the port's clock. Minimum input and output delays are 0. Inputs are driven by
+a ``BUFx4_ASAP7_75t_L`` and outputs drive 10 fF. These are the budgets of the
+sign-off limits and of the mode constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 26 26
+
+   * - ports
+     - clock
+     - ``func``, input and output max
+     - ``shift``, input and output max
+   * - ``pix_*``
+     - ``clk``
+     - 364 ps
+     - 4 ns
+   * - ``blk_*``
+     - ``clk``
+     - 455 ps
+     - 4 ns
+   * - ``ring_sdi``, ``ring_shift``, ``ring_update``, ``ring_sdo``
+     - ``ring_clk``
+     - 2.25 ns
+     - 4 ns
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 364 ps
+     - 4 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 2 ns
+     - 4 ns
+   * - ``rst_n``, ``ring_rst_n``
+     -
+     - none
+     - none
+
+The scan ports take 40% of their clock's period in both modes, and every
+other port takes 40% of the 10 ns period in ``shift``. In ``func`` the
+constraints hold ``scan_en`` at 0. ``rst_n`` and ``ring_rst_n`` are
+asynchronous and have no budget.
 
 Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
-domain. Both are active low, may be asserted asynchronously, and are
-synchronized inside the macro, so the chip needs no synchronizer of its own.
+domain. Both are active low, may be asserted and released at any time, and
+pass a two-flop synchronizer of their own clock inside the macro, so the chip
+needs no synchronizer of its own.
 
-At power-up both resets must be asserted, with both clocks running, because
-the copies of the configuration in the ``clk`` domain have no reset. Each
-reset must stay low for at least its minimum length, given in the
-Featherback-BCE Interface, section Resets. They may be released in either
-order. The pixel port
-stays closed until the ring's automatic update has set the default
-configuration, so pixels can be offered at once.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n``
+     - 64 ``clk`` cycles
+   * - ``ring_rst_n``
+     - 16 ``ring_clk`` cycles
+
+The lengths are those of the Featherback-BCE Interface, section Resets. At
+power-up both resets must be asserted, with both clocks running, because the
+copies of the configuration in the ``clk`` domain have no reset. They may be
+released in either order. The pixel port stays closed until the ring's
+automatic update has set the default configuration, so pixels can be offered
+at once.
 
 After power-up each reset can be used alone. A compute reset drops the blocks
 in flight and the pixels of a partly sent tile, and keeps the configuration.
@@ -211,6 +538,101 @@ Scan
 ----
 
 The macro has nine scan chains, on ``scan_in[8:0]`` and ``scan_out[8:0]``,
-with ``scan_en`` common to all of them. Chains 0 to 7 are clocked by ``clk``
-and chain 8 by ``ring_clk``. The chains are stitched in the layout, and
-``scan_en`` must be held low in the ``func`` mode.
+with ``scan_en`` common to all of them and to the clock gates' test enables.
+Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``, so no chain
+mixes clocks. Each chain runs from its ``scan_in`` pin east through one
+segment in each tile, turns at the east end, returns west through a second
+segment in each tile and ends in a top segment at its ``scan_out`` pin, which
+leaves from a top flop. The chains are stitched in the layout.
+
+.. list-table:: Scan flops in each tile, release run
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - eastbound
+     - westbound
+   * - 0, 4
+     - ``clk``
+     - 489
+     - 489
+   * - 1, 5
+     - ``clk``
+     - 490
+     - 489
+   * - 2, 3, 6, 7
+     - ``clk``
+     - 489
+     - 490
+   * - 8
+     - ``ring_clk``
+     - 31
+     - 32
+
+A chain holds eight times its tile segments and the top's segment. The top's
+segments were not built in the release run, so the whole chain lengths were
+not measured there.
+
+In the ``shift`` mode both clocks run at 10 ns, and ``scan_en`` is timed with
+the other ports at 40% of the period. It reaches each tile's clock gates and
+scan flops through the top's enable network and a one-buffer feedthrough in
+every tile, and the flow repairs its hold in the ``shift`` mode as well as in
+``func`` (Featherback-BCE Specification, section Scan). ``scan_en`` must be
+held low in the ``func`` mode, whose constraints and equivalence proofs take
+it as 0.
+
+SRAM timing view
+----------------
+
+The ``fakeram7_128x64`` macro has a typical Liberty view only. Timing carries
+a 10% derate on its arcs in place of the 5% on the cells and wires, at every
+corner. Every figure that rests on that view is an estimate. These are the
+top's setup and hold on paths to and from the SRAMs at SS and FF, the top's
+Liberty models, the power of the SRAMs and of the macro, and the top's IR
+drop, which is worst at the SRAM column.
+
+Not checked
+-----------
+
+The release run of commit a99ff8b stopped early on two faults of the build.
+The top's floorplan named the placed tile's abstract as a prerequisite, which
+a clean build does not make, so the top stopped after synthesis::
+
+  make[2]: *** No rule to make target 'build/bce_tile/3_place/views/bce_tile.lef', needed by 'build/bce_top/2_floorplan/inputs.sha256'.
+
+The tile's sign-off run refused to compare figures with the record and write
+the record in one run::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Neither level therefore has a sign-off verdict from the release run, and of
+the checks across both levels only the tile's half of the utilization check
+ran. Timing, DRC, LVS, IR drop, power and the clock checks of the release
+build were not measured, and the top's outline, pins and keep-out
+obstructions were not seen in it.
+
+ASAP7 has no LVS deck. The sign-off LVS traces the GDS's metal and vias to
+the cells' pins and extracts no device, and at the top it traces each tile to
+its pins without checking inside. The SRAMs have no layout in the kit and are
+taken as their LEF pins in DRC and LVS.
+
+The DRC deck runs on a sample of the die's 10 um windows (260 of 1,296 at the
+top), so the windows outside the sample are not checked. Markers in the
+rules that stock blocks break too are counted and not judged.
+
+The SRAM's timing, power and IR figures are estimates, because its Liberty
+view is typical only. Current density is not judged, because the kit gives no
+limit, and the kit has no antenna rules.
+
+Equivalence is proved with ``scan_en`` at 0 and leaves the scan outputs out.
+The stitched chains of the whole macro therefore rest on the ``shift`` mode's
+timing and on the scan shift simulation (``make scan-sim``), which ``make
+signoff`` does not run.
+
+The hand-off read-back (run record Hand-off views of both levels) was made on
+an earlier build of the top, 717.984 um long, and ``make signoff`` does not
+repeat it. It did not read the routed databases again, parsed the clock
+arrival files without a tool, read each SDC only at its corners (``func`` at
+SS and FF, ``shift`` at TT), did not compare the Liberty models with timing
+through the netlists or the LEF's obstructions with the GDS, and ran neither
+GDS through DRC or LVS.
