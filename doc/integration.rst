@@ -386,11 +386,11 @@ that the middle of their spread meets the tiles' mean register arrival.
 The chip's tree ends at the ``clk`` and ``ring_clk`` ports and must balance
 nothing else. Each port is a sink whose insertion delay is the macro's mean
 register arrival at that corner, given in the top's ``.latency`` files of the
-hand-off folder, and the Liberty models carry it. The port budgets are taken
+hand-off folder and carried by its Liberty models. The port budgets are taken
 against that arrival, so the chip's registers at the ports must be balanced
-to it. The tile clock pins and the top's own registers are balanced by the
-top's trunk. The timing models are written without a driving cell on the clock
-ports, so the chip's own clock driver must be timed in its own netlist.
+to it. The top balances the tile clock pins and its own registers itself. The
+timing models are written without a driving cell on the clock ports, so the
+chip's own clock driver must be timed in its own netlist.
 
 .. list-table:: Mean clock arrival at the registers (ps)
    :header-rows: 1
@@ -431,8 +431,8 @@ the 176.04 um build, given in the Featherback-BCE Specification, section
 Clocking (insertion 503.6 ps, skew 54.8 ps at SS). That build missed the top
 registers' 20 ps share at FF by 18.0 ps. The current delay line brought the
 share to 20.6 ps at SS and 16.0 ps at FF on the flow's own extraction (run
-record Top registers against the tiles' mean at SS and FF), so it is still
-open at SS.
+record Top registers against the tiles' mean at SS and FF), 0.6 ps over the
+share at SS.
 
 Port timing
 -----------
