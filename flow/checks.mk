@@ -99,8 +99,7 @@ check-scripts:
 	  CHECK_TIMER="$(CHECK_TIMER)" bash scripts/signoff/tests/run.sh
 
 # Clean build of both levels to GDS and views, the sign-off command at each level, then the own
-# checks. The tile's sign-off runs while the top is built against the tile's views, and the own
-# checks run once both sign-off runs have extracted their parasitics. SIGNOFF_FLAGS passes on
+# checks. The tile's sign-off runs while the top is built against the tile's views. SIGNOFF_FLAGS passes on
 # options such as --record or --release.
 SIGNOFF_LEVELS = bce_tile bce_top
 SIGNOFF_FLAGS ?=
@@ -116,6 +115,10 @@ signoff:
 	echo "make signoff passed"
 
 signoff-levels: $(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level))
+
+# The top counts each tile with the power of the tile's own passing run on the same GDS, so the
+# top's run waits for the tile's.
+signoff-run-bce_top: signoff-run-bce_tile
 
 signoff-build-bce_tile:
 	$(MAKE) --no-print-directory backend LEVEL=bce_tile
