@@ -155,7 +155,7 @@ channels and in the east strip.
      - 718.848 x 176.040 um
      - 126,546 um2
      - west region 73.980 um wide, channels and east strip
-     - Specification, section Sizes; not built in the release run
+     - Specification, section Sizes (the top was not built in the release run)
 
 The floorplan of the release run printed for the tile::
 
@@ -258,11 +258,11 @@ the other tiles are covered by the top's M7 to M9.
      - closed by
      - region (um, from the macro's south-west corner)
    * - M1 to M6
-     - ``u_tile_5``: a routing obstruction on each layer, a placement
-       blockage and the rows cut around it
+     - ``u_tile_5``, with a routing obstruction on each layer, a placement
+       blockage and its rows cut around the region
      - x = 481.248 to 501.248, y = 156.04 to 176.04
    * - M7 to M9
-     - the top: a routing obstruction on each layer
+     - the top, with a routing obstruction on each layer
      - x = 481.248 to 501.248, y = 156.04 to 176.04
 
 The centre lies at x = 491.248 um, 68.3% of the macro's length. In the release
