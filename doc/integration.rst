@@ -8,14 +8,33 @@ in a column along the west edge. The chip places one macro for each ROP
 partition. The macro's behaviour at its ports is given in the Featherback-BCE
 Interface, and its floorplan and budgets in the Featherback-BCE Specification.
 
-The macro is not signed off. The release run of commit a99ff8b built the tile
-to GDS and views but stopped before the top's floorplan, so neither level's
-sign-off run and none of the checks across both levels reached a verdict
-(section Not checked).
+In the release run of commit ab4a02a both levels' sign-off runs ended SIGNOFF
+PASS, but the project's checks across both levels had not ended when these
+notes were written, so the macro is not yet signed off.
 
-Figures are taken from the release run of commit a99ff8b wherever it measured
-them. Where it did not, the tables say so and give the last figure of a run
-record, named by its title, or the specification's derivation.
+.. list-table:: Sign-off runs of the release run
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, SS
+     - hold, FF
+     - worst IR drop
+   * - ``bce_tile``
+     - SIGNOFF PASS, 28 checks
+     - +27.7 ps
+     - +7.4 ps
+     - 0.300% (VDD)
+   * - ``bce_top``
+     - SIGNOFF PASS, 30 checks
+     - +26.0 ps
+     - +9.8 ps
+     - 1.622% (VSS)
+
+Figures are taken from that run, which built both levels from a clean
+checkout, ran the sign-off command at each level and then the checks across
+both levels. The top's timing rests on the tile's Liberty models and on the
+SRAM's typical-only view, so its slacks are estimates.
 
 Views
 -----
@@ -139,39 +158,33 @@ channels and in the east strip.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 14 30 22
+   :widths: 14 26 16 44
 
    * - level
      - die
      - area
      - rows
-     - source
    * - ``bce_tile``
      - 74.250 x 176.040 um
      - 13,071 um2
      - core 72.090 x 173.880 um, 644 rows, cut around the keep-out
-     - release run of commit a99ff8b
    * - ``bce_top``
      - 718.848 x 176.040 um
      - 126,546 um2
      - west region 73.980 um wide, channels and east strip
-     - Specification, section Sizes (the top was not built in the release run)
 
-The floorplan of the release run printed for the tile::
+The floorplans of the release run printed::
 
   tile: cell area 5542.7 um2, final estimate 7033.5 um2, core 72.090 x 173.880 um, die 74.250 x 176.040 um
   tile: keep-out 2.16 156.04 22.16 176.04
+  top: cells 3176.1 um2, SRAMs 2166.9 um2, west region 73.980 um, tile pitch 79.920 um, die 718.848 x 176.040 um
+  top: monitor keep-out in u_tile_5 at 481.248 156.040 501.248 176.040, centre at 68.3% of the die length
 
-and the utilization check of the same run read the final tile as follows::
-
-  note die/bce_tile: 74.250 x 176.040 um, 13,071 um2, sign-off goal 13,500 um2
-  pass tile: 47600 placed cells of 6,898.6 um2 over 12,135.0 um2 of core less the keep-out's 400 um2, 56.8%, window 55 to 58
-
-The tiles are placed in orientation R0 at y = 0. Each origin lies on a
-0.432 um grid, the least common multiple of the site width and the M1 to M6
-track pitches, so that a tile's tracks continue the top's. The tile pitch is
-79.92 um. The channels between tiles and the east strip are therefore
-5.67 um wide, and the channel between the west region and tile 0 is
+The tiles are placed in orientation R0 (N in the DEF) at y = 0. Each origin
+lies on a 0.432 um grid, the least common multiple of the site width and the
+M1 to M6 track pitches, so that a tile's tracks continue the top's. The tile
+pitch is 79.92 um. The channels between tiles and the east strip are
+therefore 5.67 um wide, and the channel between the west region and tile 0 is
 5.508 um.
 
 .. list-table::
@@ -227,9 +240,8 @@ port to the south beside the output SRAMs.
      - ``blk_addr``, ``blk_data``, ``blk_ready``, ``blk_valid``
      - 82.064 down to 27.984
 
-These are the positions at which ``flow/top_pins.tcl`` places the ports on the
-176.04 um outline. The release run did not build the top, so it wrote no pin
-order file for it. The pin order file of the hand-off folder is binding.
+These are the positions in the top's pin order file of the release run. The
+pin order file of the hand-off folder is binding.
 
 The chip reaches none of the tile pins. For reference, each tile has its link
 pins on M4 on its west and east edges, from y = 3.900 to 151.692 um, each west
@@ -266,11 +278,10 @@ the other tiles are covered by the top's M7 to M9.
      - x = 481.248 to 501.248, y = 156.04 to 176.04
 
 The centre lies at x = 491.248 um, 68.3% of the macro's length. In the release
-run the tile's floorplan printed the region (section Outline), and the final
-tile's DEF carries the obstructions on M1 to M6 and the placement blockage at
-that rectangle. The top's obstructions on M7 to M9 are made by
-``flow/top_floorplan.tcl``, which the release run did not reach. The abstract
-of the final layout is binding.
+run both floorplans printed the region (section Outline), the final tile's DEF
+carries the obstructions on M1 to M6 and the placement blockage at x = 2.16 to
+22.16 um, and the final top's DEF carries the obstructions on M7 to M9 at
+x = 481.248 to 501.248 um. The abstract of the final layout is binding.
 
 Power
 -----
@@ -304,70 +315,76 @@ directions. The VDD columns lie over the SRAM column. Each pad lands on three
 The IR analysis feeds each pad as five points 4 um apart along each of its
 three straps. The points are listed in the ``[power]`` section of
 ``signoff/bce_top.toml``, written by ``scripts/bump_sources.py`` from the
-top's M9 straps (run record Top static IR drop). The VSS pad that the lattice
-would place at (485, 163.02) um overlaps the monitor keep-out. The VSS straps
-at x = 480, 485 and 490 um end south of the keep-out, so the analysis has no
-feed points there. A chip bump plan other than this lattice needs the drop
-analysed again.
+top's M9 straps (run record Top static IR drop), and the same script gives the
+same 675 and 825 points on the final top of the release run. The VSS pad that
+the lattice would place at (485, 163.02) um overlaps the monitor keep-out. The
+VSS straps at x = 480, 485 and 490 um end at y = 153.0 um, short of the
+keep-out, so the analysis has no feed points there. A chip bump plan other
+than this lattice needs the drop analysed again.
 
 The static drop is limited to 3% a rail of the 0.7 V at which sign-off reads
 it, shared as 0.5% inside a tile and 2.5% at the top. The chip's grid must
 hold the supply at the bumps.
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop, release run
    :header-rows: 1
-   :widths: 18 20 22 28 12
 
    * - level
      - rail
-     - release run
-     - last recorded
+     - drop
      - limit
    * - ``bce_tile``
-     - VDD and VSS
-     - not measured
-     - 0.30% (a)
+     - VDD
+     - 0.300% (2.10 mV)
+     - 0.5%
+   * - ``bce_tile``
+     - VSS
+     - 0.292% (2.04 mV)
      - 0.5%
    * - ``bce_top``
      - VDD
-     - not measured
-     - 1.06%, 7.39 mV (b)
+     - 1.049% (7.34 mV)
      - 2.5%
    * - ``bce_top``
      - VSS
-     - not measured
-     - 1.62%, 11.3 mV (b)
+     - 1.622% (11.4 mV)
      - 2.5%
-   * - both levels
+   * - sum of both levels
      - VDD
-     - could not run
-     - 1.36% (c)
+     - not yet reported
      - 3%
-   * - both levels
+   * - sum of both levels
      - VSS
-     - could not run
-     - 1.92% (c)
+     - not yet reported
      - 3%
 
-(a) the tile's sign-off on the 176.04 um outline, run record Outlines sized
-from the final layout. (b) trial 13, the final top with the current grid under
-the sign-off configuration itself, run record Top static IR drop. (c) the sum
-of (a) and (b) as that record adds them, not the project's check.
+The tile is analysed with ideal supplies on its 99 M6 supply pin shapes a
+rail, and the top with the feed points above. The sum is the project's own
+check across both levels (``make check-ir-drop``).
 
-The release run's check of the sum (``make check-ir-drop``) stopped at once,
-because the tile's sign-off run had written no report::
+.. list-table:: Power in the workload at TT, release run
+   :header-rows: 1
 
-  FAIL cannot run: [Errno 2] No such file or directory: 'build/signoff/bce_tile/report.json'
+   * - part
+     - power
+   * - one tile
+     - 17.89 mW
+   * - eight tiles
+     - 143.1 mW
+   * - six SRAMs
+     - 27.6 mW
+   * - top logic
+     - 7.3 mW
+   * - macro
+     - 178.0 mW
 
-The power of the workload was not measured in the release run, which ran
-neither level's power check. The last whole figure is 177.1 mW at 0.7 V
-(eight tiles 142.5 mW, six SRAMs 27.6 mW, top logic 7.0 mW), from the sign-off
-runs of the 140.4 um outline (run record Top static IR drop). It is an
-estimate, because each SRAM is taken at its typical Liberty power in the
-workload (3.1 mW) plus the 1.5 mW that the limits add, and because the
-activity comes from a simulation without cell delays, which leaves out glitch
-power. The IR figures of the top rest on the same SRAM power and are
-estimates too.
+The power is that of the sign-off command's power check on the testbench's
+sustained workload (``test=workload``) at 0.7 V. The top's check counts each
+tile with the 17.89 mW of the tile's own run. It is an estimate, because each
+SRAM counts its typical Liberty power in the workload plus the 1.5 mW that the
+limits add, and because the activity comes from a simulation without cell
+delays, which leaves out glitch power. The top's IR drop rests on the
+same SRAM power and is an estimate too.
 
 Clocks
 ------
@@ -394,7 +411,7 @@ chip's own clock driver must be timed in its own netlist.
 
 .. list-table:: Mean clock arrival at the registers (ps)
    :header-rows: 1
-   :widths: 40 12 12 12 24
+   :widths: 30 14 14 14 28
 
    * - from
      - SS
@@ -411,28 +428,28 @@ chip's own clock driver must be timed in its own netlist.
      - 46.34
      - 39.29
      - release run, tile views
-   * - top ``clk`` and ``ring_clk`` ports
-     - not measured
-     - not measured
-     - not measured
-     - top not built
+   * - top ``clk`` port
+     - 490.58
+     - 379.65
+     - 316.15
+     - release run, top views
+   * - top ``ring_clk`` port
+     - 353.75
+     - 279.81
+     - 237.42
+     - release run, top views
 
 The insertion from the ``clk`` port to any register is limited to 595 ps at SS
 and the skew across the top and all tiles to 100 ps. The project's clock check
 across both levels (``make check-clock-tree``) reads these, the spread of the
 tile clock pins and the top registers' distance from the tiles' mean, at SS
-and FF on the sign-off parasitics. In the release run it did not run, because
-the tile's sign-off run had extracted no parasitics::
+and FF on the sign-off parasitics of both levels.
 
-  make[2]: *** No rule to make target 'build/signoff/bce_tile/parasitics/SS.spef', needed by 'build/checks/6_final/parasitics/SS.spef'.  Stop.
-
-The last figures of that check are those of the first sign-off parasitics of
-the 176.04 um build, given in the Featherback-BCE Specification, section
-Clocking (insertion 503.6 ps, skew 54.8 ps at SS). That build missed the top
-registers' 20 ps share at FF by 18.0 ps. The current delay line brought the
-share to 20.6 ps at SS and 16.0 ps at FF on the flow's own extraction (run
-record Top registers against the tiles' mean at SS and FF), 0.6 ps over the
-share at SS.
+The clock check of the release run had not reported when these notes were
+written. The sign-off command's own clock check at the top reads the mean
+``clk`` arrival of the top's registers as 507.6 ps at SS, with the port
+registers within 22.8 ps of it (45.5 ps allowed), and the worst register
+clock-pin slew at TT as 46.4 ps (60 ps allowed).
 
 Port timing
 -----------
@@ -545,33 +562,41 @@ segment in each tile, turns at the east end, returns west through a second
 segment in each tile and ends in a top segment at its ``scan_out`` pin, which
 leaves from a top flop. The chains are stitched in the layout.
 
-.. list-table:: Scan flops in each tile, release run
+.. list-table:: Scan flops in each chain, release run
    :header-rows: 1
 
    * - chain
      - clock
-     - eastbound
-     - westbound
-   * - 0, 4
+     - each tile, east and west
+     - top
+     - total
+   * - 0
      - ``clk``
-     - 489
-     - 489
+     - 489 + 489
+     - 543
+     - 8,367
    * - 1, 5
      - ``clk``
-     - 490
-     - 489
+     - 490 + 489
+     - 544
+     - 8,376
    * - 2, 3, 6, 7
      - ``clk``
-     - 489
-     - 490
+     - 489 + 490
+     - 544
+     - 8,376
+   * - 4
+     - ``clk``
+     - 489 + 489
+     - 544
+     - 8,368
    * - 8
      - ``ring_clk``
-     - 31
-     - 32
+     - 31 + 32
+     - 59
+     - 563
 
-A chain holds eight times its tile segments and the top's segment. The top's
-segments were not built in the release run, so the whole chain lengths were
-not measured there.
+A shift of the longest chain therefore takes 8,376 cycles.
 
 In the ``shift`` mode both clocks run at 10 ns, and ``scan_en`` is timed with
 the other ports at 40% of the period. It reaches each tile's clock gates and
@@ -594,40 +619,32 @@ drop, which is worst at the SRAM column.
 Not checked
 -----------
 
-The release run of commit a99ff8b stopped early on two faults of the build.
-The top's floorplan named the placed tile's abstract as a prerequisite, which
-a clean build does not make, so the top stopped after synthesis::
-
-  make[2]: *** No rule to make target 'build/bce_tile/3_place/views/bce_tile.lef', needed by 'build/bce_top/2_floorplan/inputs.sha256'.
-
-The tile's sign-off run refused to compare figures with the record and write
-the record in one run::
-
-  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
-
-Neither level therefore has a sign-off verdict from the release run, and of
-the checks across both levels only the tile's half of the utilization check
-ran. Timing, DRC, LVS, IR drop, power and the clock checks of the release
-build were not measured, and the top's outline, pins and keep-out
-obstructions were not seen in it.
-
 ASAP7 has no LVS deck. The sign-off LVS traces the GDS's metal and vias to
 the cells' pins and extracts no device, and at the top it traces each tile to
-its pins without checking inside. The SRAMs have no layout in the kit and are
-taken as their LEF pins in DRC and LVS.
+its pins without checking inside, since the tile's own run checks it. The
+SRAMs have no layout in the kit and are taken as their LEF pins in DRC and
+LVS.
 
-The DRC deck runs on a sample of the die's 10 um windows (260 of 1,296 at the
-top), so the windows outside the sample are not checked. Markers in the
-rules that stock blocks break too are counted and not judged.
+The DRC deck runs on a sample of the die's 10 um windows (36 of 144 in the
+tile, 260 of 1,296 at the top), so the windows outside the sample are not
+checked. Markers in the rules that stock blocks break too are counted and not
+judged (15,926 in the tile and 265,838 at the top).
 
 The SRAM's timing, power and IR figures are estimates, because its Liberty
 view is typical only. Current density is not judged, because the kit gives no
 limit, and the kit has no antenna rules.
 
 Equivalence is proved with ``scan_en`` at 0 and leaves the scan outputs out.
-The stitched chains of the whole macro therefore rest on the ``shift`` mode's
+It is not a full proof either, because the sign-off command settles some
+compare points by 20,000 random cycles (882 of 24,361 in the tile and 293 of
+19,491 at the top). The
+stitched chains of the whole macro therefore rest on the ``shift`` mode's
 timing and on the scan shift simulation (``make scan-sim``), which ``make
-signoff`` does not run.
+signoff`` does not run. The clock-domain check also takes the scan inputs as
+0 and leaves the paths along the chains out.
+
+The tile's ``tile_id`` pins are tied off by the top and are listed in the
+sign-off configuration as static, which the sign-off run does not verify.
 
 The hand-off read-back (run record Hand-off views of both levels) was made on
 an earlier build of the top, 717.984 um long, and ``make signoff`` does not
