@@ -43,19 +43,28 @@ foreach mterm [$abstract getMTerms] {
 }
 set layout_pins [lsort $layout_pins]
 set abstract_pins [lsort $abstract_pins]
-if {$layout_pins ne $abstract_pins} {
-  set missing 0
-  foreach pin $layout_pins {
-    if {[lsearch -sorted -exact $abstract_pins $pin] < 0} {
-      incr missing
-      if {$missing <= 10} {
-        puts "not in the LEF: $pin"
-      }
+# The edge abstract adds to a pin the block's own wire on it, so the LEF may hold more shapes than
+# the DEF's pins, but every DEF pin shape must be there, and every added shape must be a pin's.
+set missing 0
+foreach pin $layout_pins {
+  if {[lsearch -sorted -exact $abstract_pins $pin] < 0} {
+    incr missing
+    if {$missing <= 10} {
+      puts "not in the LEF: $pin"
     }
   }
-  error "$level: [llength $layout_pins] pin shapes in the DEF, [llength $abstract_pins] in the LEF, $missing of the DEF's not in the LEF"
 }
-puts $figures "pins [llength [$block getBTerms]] pin_shapes [llength $layout_pins]"
+set pin_names [lsort -unique [lmap pin $layout_pins {lindex $pin 0}]]
+set strays 0
+foreach pin $abstract_pins {
+  if {[lsearch -sorted -exact $pin_names [lindex $pin 0]] < 0} {
+    incr strays
+  }
+}
+if {$missing || $strays} {
+  error "$level: [llength $layout_pins] pin shapes in the DEF, [llength $abstract_pins] in the LEF, $missing of the DEF's not in the LEF, $strays on pins the DEF lacks"
+}
+puts $figures "pins [llength [$block getBTerms]] pin_shapes [llength $layout_pins] abstract_pin_shapes [llength $abstract_pins]"
 
 # pin order file against the layout
 set expected {}
