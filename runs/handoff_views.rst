@@ -105,6 +105,37 @@ against the macro's south or north edge can meet these shapes. This is not mende
 the top's rows move inside its edges, or the chip keeps its own shapes 23 nm plus the spacing rule
 away from those edges.
 
+The top's rows now stop 1.08 um inside its south and north edges (run record Outlines sized from
+the final layout), and the release build's GDS lies within its outline.
+
+Release build
+-------------
+
+``make handoff`` then ``make handoff-check`` ran on the release build of commit ab4a02a (run
+record Release 1.0), on 4 threads. The collection took 1 minute 42 seconds, and each level got its
+18 views. The first read-back failed 18 of 37 items: the tile's new edge abstract adds each pin's
+own wire to the pin, so its LEF holds 2,634 pin shapes against the DEF's 1,603, and the check that
+wanted the two lists equal stopped, with every later item of each level::
+
+  Error: layout.tcl, 57 bce_tile: 1603 pin shapes in the DEF, 2634 in the LEF, 0 of the DEF's not in the LEF
+
+The read-back now requires every DEF pin shape in the LEF and no LEF pin shape on a pin that the
+DEF lacks. Run again on the same views, all 37 items passed:
+
+============================== ================== ==================
+Figure                         ``bce_tile``       ``bce_top``
+============================== ================== ==================
+Die (um)                       74.250 x 176.040   718.848 x 176.040
+GDS bounding box (um)          0 0 74.250 176.040 0 0 718.848 176.040
+Pins, pin order rows           1,407, 1,405       306, 304
+DEF instances                  91,418             115,616
+Setup slack, SS func (ps)      +23.89             +17.81
+Hold slack, FF func (ps)       +7.59              +9.78
+============================== ================== ==================
+
+The slack figures are the timer's on the hand-off netlist, SDC and SPEF, not the sign-off
+command's. The top's rest on the SRAM's typical-only view and the tile's timing model.
+
 Not read back
 -------------
 
