@@ -118,12 +118,6 @@ equiv: $(EQUIV_DIR)/equiv.pass
 ci:
 	bash scripts/ci.sh
 
-# the top takes the tile's views, which the tile's own make keeps up to date
-ifneq ($(BLOCK_LEF_FILES),)
-$(BLOCK_LEF_FILES) $(BLOCK_LIB_FILES): FORCE
-	$(MAKE) --no-print-directory abstract LEVEL=bce_tile
-endif
-
 # picture of the placed level, or of an area of it in um, drawn by OpenROAD's own viewer
 IMAGE_WIDTH ?= 1600
 IMAGE_AREA ?=
