@@ -8,9 +8,10 @@ in a column along the west edge. The chip places one macro for each ROP
 partition. The macro's behaviour at its ports is given in the Featherback-BCE
 Interface, and its floorplan and budgets in the Featherback-BCE Specification.
 
-In the release run of commit ab4a02a both levels' sign-off runs ended SIGNOFF
-PASS, but the project's checks across both levels had not ended when these
-notes were written, so the macro is not yet signed off.
+The macro is not signed off. In the release run of commit ab4a02a both levels'
+sign-off runs ended SIGNOFF PASS, but the project's clock check across both
+levels failed, because the top's registers lie up to 20.3 ps from the tiles'
+mean clock arrival at SS, 0.3 ps over their 20 ps share.
 
 .. list-table:: Sign-off runs of the release run
    :header-rows: 1
@@ -35,6 +36,51 @@ Figures are taken from that run, which built both levels from a clean
 checkout, ran the sign-off command at each level and then the checks across
 both levels. The top's timing rests on the tile's Liberty models and on the
 SRAM's typical-only view, so its slacks are estimates.
+
+.. list-table:: Checks across both levels of the release run
+   :header-rows: 1
+   :widths: 34 36 14 16
+
+   * - check
+     - figure
+     - limit
+     - result
+   * - flat timing, ``func``
+     - setup +27.7 ps at SS, hold +7.4 ps at FF
+     - 0 ps
+     - pass
+   * - flat timing, ``shift``
+     - setup +300.2 ps at SS, hold +7.4 ps at FF
+     - 0 ps
+     - pass
+   * - clock insertion, SS
+     - 532.1 ps
+     - 595 ps
+     - pass
+   * - clock skew, SS
+     - 53.2 ps
+     - 100 ps
+     - pass
+   * - top registers from the tiles' mean
+     - 20.3 ps at SS, 15.0 ps at FF
+     - 20 ps
+     - fail at SS
+   * - utilization
+     - tile 56.8%, top west region 50.1%
+     - 55% to 58%, 49% to 52%
+     - pass
+   * - SLVT share, hold cells
+     - 7.56%, 5.68% of the cell area
+     - 25%, 8%
+     - pass
+   * - static IR drop, both levels
+     - 1.349% VDD, 1.914% VSS
+     - 3%
+     - pass
+   * - clock-tree slew
+     - not yet reported
+     - 75 ps
+     - not ended
 
 Views
 -----
@@ -179,6 +225,12 @@ The floorplans of the release run printed::
   tile: keep-out 2.16 156.04 22.16 176.04
   top: cells 3176.1 um2, SRAMs 2166.9 um2, west region 73.980 um, tile pitch 79.920 um, die 718.848 x 176.040 um
   top: monitor keep-out in u_tile_5 at 481.248 156.040 501.248 176.040, centre at 68.3% of the die length
+
+The utilization check of the same run read the final layouts as follows::
+
+  pass tile: 47600 placed cells of 6,898.6 um2 over 12,135.0 um2 of core less the keep-out's 400 um2, 56.8%, window 55 to 58
+  pass channels: widths 5.67, 5.67, 5.67, 5.67, 5.67, 5.67, 5.67, 5.51, 5.67 um (between tiles, west of tile 0, east strip), limit 10
+  pass top: 4,276.3 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 73.980 x 173.880 um, 50.1%, window 49 to 52
 
 The tiles are placed in orientation R0 (N in the DEF) at y = 0. Each origin
 lies on a 0.432 um grid, the least common multiple of the site width and the
@@ -351,11 +403,11 @@ hold the supply at the bumps.
      - 2.5%
    * - sum of both levels
      - VDD
-     - not yet reported
+     - 1.349%
      - 3%
    * - sum of both levels
      - VSS
-     - not yet reported
+     - 1.914%
      - 3%
 
 The tile is analysed with ideal supplies on its 99 M6 supply pin shapes a
@@ -445,11 +497,21 @@ across both levels (``make check-clock-tree``) reads these, the spread of the
 tile clock pins and the top registers' distance from the tiles' mean, at SS
 and FF on the sign-off parasitics of both levels.
 
-The clock check of the release run had not reported when these notes were
-written. The sign-off command's own clock check at the top reads the mean
-``clk`` arrival of the top's registers as 507.6 ps at SS, with the port
-registers within 22.8 ps of it (45.5 ps allowed), and the worst register
-clock-pin slew at TT as 46.4 ps (60 ps allowed).
+In the release run it read the following::
+
+  pass insertion/SS: 532.1 ps at the latest of 66997 registers, limit 595 ps, margin 62.9 ps
+  pass skew/SS: 53.2 ps (478.9 to 532.1 ps), limit 100 ps, margin 46.8 ps
+  pass tile_pins/SS: tile clock pins at 344.7, 335.9, 347.4, 337.9, 344.6, 335.6, 344.1, 335.3 ps, spread 12.1 ps, limit 30 ps, margin 17.9 ps
+  FAIL top_registers/SS: 4357 top registers at 481.8 to 517.5 ps, tiles' mean 502.2 ps, 20.3 ps off, limit 20 ps, margin -0.3 ps
+  pass top_registers/FF: 4357 top registers at 307.4 to 328.9 ps, tiles' mean 322.3 ps, 15.0 ps off, limit 20 ps, margin 5.0 ps
+
+The spread inside each tile was 36.0 to 36.1 ps at SS (40 ps allowed), and the
+six SRAM clock pins lay at 495.9 to 506.6 ps. The top registers' share keeps
+the port registers inside the window that sign-off allows at ports and the
+top's links into tile 0 inside their hold budget. Both held in the release
+run. The sign-off command's port check at the top found the port registers
+within 22.8 ps of their mean at SS (45.5 ps allowed), and flat hold across
+both levels was +7.4 ps at FF.
 
 Port timing
 -----------
