@@ -696,14 +696,17 @@ The SRAM's timing, power and IR figures are estimates, because its Liberty
 view is typical only. Current density is not judged, because the kit gives no
 limit, and the kit has no antenna rules.
 
-Equivalence is proved with ``scan_en`` at 0 and leaves the scan outputs out.
-It is not a full proof either, because the sign-off command settles some
-compare points by 20,000 random cycles (882 of 24,361 in the tile and 293 of
-19,491 at the top). The
-stitched chains of the whole macro therefore rest on the ``shift`` mode's
-timing and on the scan shift simulation (``make scan-sim``), which ``make
-signoff`` does not run. The clock-domain check also takes the scan inputs as
-0 and leaves the paths along the chains out.
+Equivalence is proved with ``scan_en`` at 0 and leaves the scan outputs out,
+and the clock-domain check takes the scan inputs as 0 and leaves the paths
+along the chains out. The stitched chains of the whole macro therefore rest on
+the ``shift`` mode's timing and on the scan shift simulation (``make
+scan-sim``), which ``make signoff`` does not run. Equivalence is not a full
+proof either, because the sign-off command settles some compare points by
+20,000 random cycles (882 of 24,361 in the tile and 293 of 19,491 at the top).
+
+The top's sign-off run times each tile by its Liberty model and does not see
+the clock-domain crossings inside a tile. The tile's own run checks those
+crossings, and the flat timing across both levels times the tiles in place.
 
 The tile's ``tile_id`` pins are tied off by the top and are listed in the
 sign-off configuration as static, which the sign-off run does not verify.
