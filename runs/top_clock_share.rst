@@ -52,6 +52,11 @@ Attempts
      clock trunk: clk top registers at 572.1 ps mid-range, blocks 519.0 ps, 27.7 ps a stage, -2 stages
      clock trunk: clk last stage BUFx2_ASAP7_75t_L, mid-range 0.6 ps from the blocks' mean
 
+5. As 4, with a buffer put in front of every leaf of the top's tree whose registers were more than
+   10 ps ahead of the median leaf at the clock-tree stage (21 of 244 leaves). The estimates of the
+   placed layout did not hold on the routed one: the spread grew from 39 to 47 ps and the worst
+   register came to 25.6 ps at SS. It was dropped.
+
 Results
 -------
 
@@ -65,13 +70,24 @@ Baseline, delay line of cells   31.9 ps      44.9 ps      39.5 ps
 2, trunk-like hops              21.8 ps      13.6 ps      39.4 ps
 3, hops and a 10 ps skew bound  23.0 ps      14.6 ps      43.3 ps
 4, hops and mid-range trim      20.6 ps      16.0 ps      39.4 ps
+5, 4 and delayed early leaves   25.6 ps      19.4 ps      47.3 ps
 =============================== ============ ============ ==================
 
 ``ring_clk``, whose top registers sit on one short tree, came to 2.8 ps at SS and 2.2 ps at FF in
 build 4. The offset between corners is solved by the hops. What is left at SS is half the spread
 of the top's own tree, 19.7 ps of the 20 ps share, so the share has no margin while that tree
-spreads its registers over about 39 ps. The figures of the release build, on sign-off parasitics,
-are in the release record.
+spreads its registers over about 39 ps.
+
+The release build (flow of attempt 4), on sign-off parasitics, met the share at FF and missed it
+at SS by 0.3 ps::
+
+  FAIL top_registers/SS: 4357 top registers at 481.8 to 517.5 ps, tiles' mean 502.2 ps, 20.3 ps off, limit 20 ps, margin -0.3 ps
+  pass top_registers/FF: 4357 top registers at 307.4 to 328.9 ps, tiles' mean 322.3 ps, 15.0 ps off, limit 20 ps, margin 5.0 ps
+
+The flow's extraction had put the middle of the spread 0.6 ps after the tiles' mean, and the
+sign-off extraction puts it 2.5 ps before. The item stays open in the pending list with this
+figure. Closing it needs the top's own tree to spread its registers over less than about 30 ps,
+which the trials above did not reach.
 
 Not checked
 -----------
