@@ -486,10 +486,10 @@ clock tree on it meets the insertion limit with margin.
 
 .. image:: images/bce_top_place.png
 
-The picture shows the placed top of the runs record Top floorplan and
-placement, on the earlier outline 140.4 um high, with the SRAMs stacked at its
-north and south ends. The SRAM column is at the west edge, and the keep-out of
-``u_tile_5`` is drawn darker than the reserved regions of the other tiles.
+The picture shows the placed top of the release run (run record Release 1.0),
+718.848 um long and 176.04 um high, with the tiles drawn as their abstracts.
+The SRAM column is at the west edge, spread over the height, and the keep-out
+of ``u_tile_5`` is drawn darker than the reserved regions of the other tiles.
 
 West region
 ~~~~~~~~~~~
