@@ -78,7 +78,7 @@ SRAM's typical-only view, so its slacks are estimates.
      - 3%
      - pass
    * - clock-tree slew
-     - not yet reported
+     - not measured
      - 75 ps
      - not ended
 
@@ -707,6 +707,12 @@ proof either, because the sign-off command settles some compare points by
 The top's sign-off run times each tile by its Liberty model and does not see
 the clock-domain crossings inside a tile. The tile's own run checks those
 crossings, and the flat timing across both levels times the tiles in place.
+
+The clock-slew check across both levels, which reads every pin of the clock
+trees at SS, FF and TT in both modes, was still running in the release run
+when these notes were written, so its figure is not given. The sign-off
+command's own slew check, which reads the register clock pins at TT, passed at
+both levels (26.3 ps in the tile and 46.4 ps at the top, 60 ps allowed).
 
 The tile's ``tile_id`` pins are tied off by the top and are listed in the
 sign-off configuration as static, which the sign-off run does not verify.
