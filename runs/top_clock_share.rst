@@ -89,6 +89,21 @@ sign-off extraction puts it 2.5 ps before. The item stays open in the pending li
 figure. Closing it needs the top's own tree to spread its registers over less than about 30 ps,
 which the trials above did not reach.
 
+Clock slew of the first hop
+---------------------------
+
+The release run's clock-slew check then failed at SS on two pins of the new line::
+
+  FAIL clock_slew/func/SS: 75566 pins, worst 81.7 ps at clk_hop_0/A, 2 over 75 ps, margin -6.7 ps
+
+The first hop stands in the west region about 85 um from the ``clk`` port, so the port's own
+driver sees the long wire. A build with that hop beside the port met the slew by construction,
+but its shorter first wire moved the line's balance, and the ECO's trim left the middle of the top
+registers 8.9 ps early (whole stages of 26.6 ps, and last-stage sizes that move it by a few ps),
+which would have failed the share by far more. That change was not released, and the slew stays
+open in the pending list. A trim that also tries one stage more or less with each size, and the
+hop beside the port, are the next step.
+
 Not checked
 -----------
 
