@@ -247,9 +247,10 @@ bench check.
      - minor
      - The 20 ps share is held at FF as well as at SS.
      - ``make check-clock-tree`` at SS and FF, and ``make
-       check-flat-timing`` for hold at FF. The clock check fails at FF on the
-       first sign-off parasitics of the 176.04 um build, 38.0 ps against
-       20 ps.
+       check-flat-timing`` for hold at FF. The clock check failed at FF on the
+       first sign-off parasitics of the 176.04 um build (38.0 ps); with the
+       trunk-like delay line the release run gives 15.0 ps at FF and 20.3 ps
+       at SS, which misses by 0.3 ps and stays open.
    * - O4
      - The die-area cap bounds the tile's utilization from below (about 54%)
        but not the top's, whose west region could fall to 38% inside its

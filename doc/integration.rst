@@ -8,10 +8,12 @@ in a column along the west edge. The chip places one macro for each ROP
 partition. The macro's behaviour at its ports is given in the Featherback-BCE
 Interface, and its floorplan and budgets in the Featherback-BCE Specification.
 
-The macro is not signed off. In the release run of commit ab4a02a both levels'
-sign-off runs ended SIGNOFF PASS, but the project's clock check across both
-levels failed, because the top's registers lie up to 20.3 ps from the tiles'
-mean clock arrival at SS, 0.3 ps over their 20 ps share.
+The macro is not signed off against its whole specification. In the release
+run of commit ab4a02a both levels' sign-off runs ended SIGNOFF PASS, but two of
+the project's checks across both levels failed on the top's clock: the top's
+registers lie up to 20.3 ps from the tiles' mean clock arrival at SS, 0.3 ps
+over their 20 ps share, and the first stage of the top's delay line sees an
+81.7 ps clock slew at SS, over the 75 ps limit.
 
 .. list-table:: Sign-off runs of the release run
    :header-rows: 1
@@ -77,10 +79,10 @@ SRAM's typical-only view, so its slacks are estimates.
      - 1.349% VDD, 1.914% VSS
      - 3%
      - pass
-   * - clock-tree slew
-     - not measured
+   * - clock-tree slew, func (worst of SS, FF, TT)
+     - 81.7 ps at SS on 2 pins, 54.4 ps at FF, 63.0 ps at TT
      - 75 ps
-     - not ended
+     - fail
 
 Views
 -----
@@ -709,8 +711,10 @@ the clock-domain crossings inside a tile. The tile's own run checks those
 crossings, and the flat timing across both levels times the tiles in place.
 
 The clock-slew check across both levels, which reads every pin of the clock
-trees at SS, FF and TT in both modes, was still running in the release run
-when these notes were written, so its figure is not given. The sign-off
+trees at SS, FF and TT in both modes, failed at SS on the input of the first
+stage of the top's delay line and the wire before it, 85 um from the ``clk``
+port (run record Top registers against the tiles' mean at SS and FF). The
+chip's clock driver at the ``clk`` port sees that wire. The sign-off
 command's own slew check, which reads the register clock pins at TT, passed at
 both levels (26.3 ps in the tile and 46.4 ps at the top, 60 ps allowed).
 
@@ -718,8 +722,8 @@ The tile's ``tile_id`` pins are tied off by the top and are listed in the
 sign-off configuration as static, which the sign-off run does not verify.
 
 The hand-off read-back (run record Hand-off views of both levels) was made on
-an earlier build of the top, 717.984 um long, and ``make signoff`` does not
-repeat it. It did not read the routed databases again, parsed the clock
+the release build's views, where all 37 items passed, and ``make signoff``
+does not repeat it. It did not read the routed databases again, parsed the clock
 arrival files without a tool, read each SDC only at its corners (``func`` at
 SS and FF, ``shift`` at TT), did not compare the Liberty models with timing
 through the netlists or the LEF's obstructions with the GDS, and ran neither

@@ -683,17 +683,16 @@ registers are balanced to the tiles' mean arrival.
 The insertion share leaves 65 ps of margin and the skew shares 30 ps. The
 insertion is split between the top's trunks and a tile's own tree as the
 trees built on the outline give it, and the margin is kept on the 595 ps
-total. On the 176.04 um outline the split is about 320 ps from the ``clk``
-port to the tile clock pins and 185 ps inside a tile, whose mean arrival is
-171 ps in the tile's own sign-off (runs record Outlines sized from the final
-layout). The first build, on the 140.4 um outline, reached the tile clock
+total. On the 176.04 um outline the split is about 340 ps from the ``clk``
+port to the tile clock pins and 190 ps inside a tile, whose mean arrival is
+171 ps in the tile's own sign-off (runs record Release 1.0). The first build, on the 140.4 um outline, reached the tile clock
 pins at up to 339 ps and spent up to 209 ps inside a tile, more than the
 330 ps and 200 ps first planned, while its total stayed under the limit (runs
 records Top clock trunks, routing and finishing and Tile clock tree, routing
 and sign-off).
 
-The clock check across both levels (``make check-clock-tree``) read the first
-sign-off parasitics of the 176.04 um build as follows.
+The clock check across both levels (``make check-clock-tree``) read the
+sign-off parasitics of the release run as follows.
 
 .. list-table::
    :header-rows: 1
@@ -703,38 +702,42 @@ sign-off parasitics of the 176.04 um build as follows.
      - limit
      - margin
    * - insertion to the latest register, SS
-     - 503.6 ps
+     - 532.1 ps
      - 595 ps
-     - 91.4 ps
+     - 62.9 ps
    * - skew across the top and all tiles, SS
-     - 54.8 ps
+     - 53.2 ps
      - 100 ps
-     - 45.2 ps
+     - 46.8 ps
    * - tile clock pins, SS
-     - 305.4 to 318.5 ps, 13.1 ps apart
+     - 335.3 to 347.4 ps, 12.1 ps apart
      - 30 ps
-     - 16.9 ps
+     - 17.9 ps
    * - skew inside a tile, worst tile, SS
      - 36.1 ps
      - 40 ps
      - 3.9 ps
    * - top registers against the tiles' mean, SS
-     - 14.5 ps
+     - 20.3 ps
      - 20 ps
-     - 5.5 ps
+     - -0.3 ps
    * - top registers against the tiles' mean, FF
-     - 38.0 ps
+     - 15.0 ps
      - 20 ps
-     - -18.0 ps
+     - 5.0 ps
 
 A top register lies within 20 ps of the tiles' mean, so the top's port
 registers lie within 40 ps of the top's own mean, inside the 45 ps window that
 sign-off allows at ports. The 20 ps share is held at FF as well as at SS,
 because at FF a top register that leads tile 0 takes from the links' hold
-budget. That build misses the share at FF. The top's registers are delayed to
-the tiles' mean by a chain of cells, while the path to the tiles is mostly
-trunk wire, and cell delay and wire delay scale apart between the corners.
-The miss is open, and a balance that holds at both corners is being tried.
+budget. The top's registers are delayed to the tiles' mean by a line whose
+first six stages are trunk buffers each driving about a tile pitch of wire,
+so that the line scales between corners as the trunk does, and whose last
+stages are BUFx4 cells that set the balance. The ECO trims it to the middle
+of the registers' spread. With the top's own tree spreading its registers over
+35.7 ps, the share has about 2 ps for the balance, and the release run misses
+it at SS by 0.3 ps, which stays open (runs record Top registers against the
+tiles' mean at SS and FF).
 
 Clock tree
 ~~~~~~~~~~
