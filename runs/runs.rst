@@ -40,6 +40,8 @@ top, rows inset       bce_top  final      +24.37   0        +9.49    0        0 
 top, rows inset       bce_top  sign-off   +10.24   0        +9.62    0        0       6,418    outline_176.rst
 top, tree on trunk    bce_top  final      not read not read not read 0        0       not read top_clock_share.rst
 top, trunk-like hops  bce_top  final      +14.98   0        +9.60    0        0       not read top_clock_share.rst
+release 1.0           bce_tile sign-off   +27.68   0        +7.38    0        0       6,838    release_1_0.rst
+release 1.0           bce_top  sign-off   +25.97   0        +9.78    0        0       6,420    release_1_0.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
