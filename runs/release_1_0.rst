@@ -101,8 +101,10 @@ PASS and the block not signed off against its whole specification.
 Scan shift simulation and reset check
 -------------------------------------
 
-``make scan-sim`` at both levels and ``make xcheck`` ran afterwards in the same clone, on the
-release build's final netlists. Each first ran its bad input (a copy with one scan link cut, and
+``make scan-sim`` at both levels and ``make xcheck`` ran afterwards in the same clone. The scan
+simulation ran on the release build's placed netlists (the target's default) and again on its
+final netlists (``SCAN_STAGE_DIR`` set to the final stage), with the same lines. Each first ran its
+bad input (a copy with one scan link cut, and
 an RTL copy with ``blk_valid`` left out of the block port's reset) and saw it fail::
 
   SCAN PASS 9 segments, 83799 bits compared, 16816 shifts        (bce_top, every chain through the tiles)
