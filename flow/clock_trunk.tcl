@@ -108,9 +108,11 @@ proc build_trunk {clock} {
   # Most of the delay ahead of the top's tree is a line of trunk buffers, each driving a wire about
   # a tile pitch long, so that it scales between corners as the trunk does; the buffers after it
   # set the balance.
-  set net $source
+  # The first hop stands beside the port, as the trunk's first buffer does, so that the port's
+  # driver sees a short wire.
+  set net [add_buffer ${clock}_hop_0 $::trunk_master $::port_x [expr {$pin_y - 2.0}] $source]
   set hop_x [expr {$::feed_x - 10.0}]
-  for {set hop 0} {$hop < $::env(TRUNK_DELAY_HOPS)} {incr hop} {
+  for {set hop 1} {$hop < $::env(TRUNK_DELAY_HOPS)} {incr hop} {
     set hop_y [expr {$pin_y + ($hop % 2 ? 0.5 : -0.5) * $::env(TRUNK_HOP_LENGTH)}]
     set net [add_buffer ${clock}_hop_$hop $::trunk_master $hop_x $hop_y $net]
   }
@@ -264,36 +266,156 @@ proc mid_range {pins} {
 }
 
 # On the routed layout, where the trunk is faster than its estimate, the delay line is trimmed to the
-# measured difference by whole stages, and then the last stage takes the buffer size that brings the
-# middle of the top's registers nearest the blocks' mean. Returns the names of the nets whose wires
-# changed.
+# measured difference by whole stages. Then one stage more, as many or one fewer, each with every
+# buffer size on its last two stages, are timed, and the one that brings the middle of the top's
+# registers nearest the blocks' mean is kept. Returns the names of the delay line's nets.
+proc set_delay_stages {clock count} {
+  while {[delay_stages $clock] > $count} {
+    remove_delay_stage $clock
+  }
+  while {[delay_stages $clock] < $count} {
+    add_delay_stage $clock
+  }
+}
+
 proc trim_delay_line {clock block_latency} {
   set target [blocks_mean $clock $block_latency]
   set registers [top_registers $clock]
   set middle [mid_range $registers]
   set stage [expr {[get_property [get_pins ${clock}_delay_0/Y] arrival_max_rise] - [get_property [get_pins ${clock}_delay_0/A] arrival_max_rise]}]
   set change [expr {round(($middle - $target) / $stage)}]
-  puts [format "clock trunk: %s top registers at %.1f ps mid-range, blocks %.1f ps, %.1f ps a stage, %+d stages" $clock $middle $target $stage [expr {-$change}]]
-  set nets {}
-  for {set count 0} {$count < $change && [delay_stages $clock] > 1} {incr count} {
-    lappend nets [[remove_delay_stage $clock] getName]
+  set count [expr {max(2, [delay_stages $clock] - $change)}]
+  puts [format "clock trunk: %s top registers at %.1f ps mid-range, blocks %.1f ps, %.1f ps a stage, %d stages for %d" \
+    $clock $middle $target $stage $count [delay_stages $clock]]
+
+  set best ""
+  foreach stages [list [expr {$count - 1}] $count [expr {$count + 1}]] {
+    if {$stages < 2} {
+      continue
+    }
+    set_delay_stages $clock $stages
+    set last [$::block findInst ${clock}_delay_[expr {$stages - 1}]]
+    set before [$::block findInst ${clock}_delay_[expr {$stages - 2}]]
+    foreach first $::env(TRUNK_TRIM_BUFFERS) {
+      $before swapMaster [[ord::get_db] findMaster $first]
+      foreach second $::env(TRUNK_TRIM_BUFFERS) {
+        $last swapMaster [[ord::get_db] findMaster $second]
+        set error [expr {[mid_range $registers] - $target}]
+        if {$best eq "" || abs($error) < abs([lindex $best 3])} {
+          set best [list $stages $first $second $error]
+        }
+      }
+    }
+    $before swapMaster $::delay_master
+    $last swapMaster $::delay_master
   }
-  for {set count 0} {$count < -$change} {incr count} {
-    lappend nets [[add_delay_stage $clock] getName]
+  lassign $best stages first second error
+  set_delay_stages $clock $stages
+  [$::block findInst ${clock}_delay_[expr {$stages - 2}]] swapMaster [[ord::get_db] findMaster $first]
+  [$::block findInst ${clock}_delay_[expr {$stages - 1}]] swapMaster [[ord::get_db] findMaster $second]
+  puts [format "clock trunk: %s %d stages, the last two %s and %s, mid-range %+.1f ps from the blocks' mean" \
+    $clock $stages $first $second [expr {[mid_range $registers] - $target}]]
+
+  set nets {}
+  for {set index 0} {$index < $stages} {incr index} {
+    set inst [$::block findInst ${clock}_delay_$index]
+    lappend nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+  }
+  return [lsort -unique $nets]
+}
+
+# Registers that a clock gate does not delay hang closer to the root than those behind the gates,
+# so their leaves come early. Each leaf whose registers are on average more than
+# LEAF_BALANCE_THRESHOLD ahead of the median register gets a buffer in front of it, and a second where
+# one is not enough, each of the size that brings the leaf's mean nearest the median. Returns the
+# names of the nets whose wires change.
+proc leaf_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [$inst findITerm A]
+  } elseif {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  return ""
+}
+
+proc balance_leaves {clock} {
+  set registers [top_registers $clock]
+  set arrivals [lsort -real [lmap pin $registers {get_property $pin arrival_max_rise}]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set leaves [dict create]
+  foreach pin $registers {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    dict lappend leaves [get_full_name [get_property $driver instance]] $pin
   }
 
-  set last [$::block findInst ${clock}_delay_[expr {[delay_stages $clock] - 1}]]
-  set best ""
-  foreach name $::env(TRUNK_TRIM_BUFFERS) {
-    $last swapMaster [[ord::get_db] findMaster $name]
-    set error [expr {abs([mid_range $registers] - $target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $name
-      set best_error $error
+  set nets {}
+  set count 0
+  dict for {name pins} $leaves {
+    set early [expr {$median - [late_mean $pins]}]
+    if {$early <= $::env(LEAF_BALANCE_THRESHOLD)} {
+      continue
     }
+    set inst [$::block findInst $name]
+    set input [leaf_input $inst]
+    set output [[$inst getFirstOutput] getNet]
+    if {$input eq "" || [llength [$output getITerms]] != [llength $pins] + 1} {
+      puts [format "clock trunk: %s leaf %s %.1f ps early, left as it is: not a buffer or gate that drives only registers" $clock $name $early]
+      continue
+    }
+    lassign [$input getAvgXY] found x y
+    set sizes {}
+    for {set stage 0} {$stage < 2 && [expr {$median - [late_mean $pins]}] > $::env(LEAF_BALANCE_THRESHOLD) / 2.0} {incr stage} {
+      set before_error [expr {abs($median - [late_mean $pins])}]
+      set parent [$input getNet]
+      set buffer [place_cell ${clock}_leaf_delay_$count $::delay_master [micron $x] [micron $y]]
+      set net [odb::dbNet_create $::block ${clock}_leaf_delay_${count}_out]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      $input disconnect
+      $input connect $net
+      [$buffer findITerm Y] connect $net
+      lappend nets [$parent getName] [$net getName]
+      incr count
+      set best ""
+      foreach size $::env(TRUNK_TRIM_BUFFERS) {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        set error [expr {abs($median - [late_mean $pins])}]
+        if {$best eq "" || $error < $best_error} {
+          set best $size
+          set best_error $error
+        }
+      }
+      # a buffer that leaves the leaf further from the median than it was is taken out again
+      if {$best_error >= $before_error} {
+        $input disconnect
+        $input connect $parent
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set nets [lrange $nets 0 end-2]
+        break
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $best]
+      lappend sizes $best
+      set input [$buffer findITerm A]
+    }
+    if {$sizes eq ""} {
+      puts [format "clock trunk: %s leaf %s, %d registers %.1f ps early, left as it is: a buffer would make it later still" \
+        $clock $name [llength $pins] $early]
+      continue
+    }
+    puts [format "clock trunk: %s leaf %s, %d registers %.1f ps early, now %+.1f ps after %s" $clock $name [llength $pins] \
+      $early [expr {[late_mean $pins] - $median}] [join $sizes " and "]]
   }
-  $last swapMaster [[ord::get_db] findMaster $best]
-  puts [format "clock trunk: %s last stage %s, mid-range %.1f ps from the blocks' mean" $clock $best $best_error]
-  lappend nets [[[$last findITerm A] getNet] getName] [[[$last findITerm Y] getNet] getName]
-  return [lmap name $nets {expr {[$::block findNet $name] eq "NULL" ? [continue] : $name}}]
+  return [lsort -unique $nets]
+}
+
+# the spread of the top's registers against the blocks' mean, for the log
+proc report_balance {clock block_latency} {
+  set registers [top_registers $clock]
+  set arrivals [lsort -real [lmap pin $registers {get_property $pin arrival_max_rise}]]
+  set target [blocks_mean $clock $block_latency]
+  puts [format "clock trunk: %s %d top registers at %.1f to %.1f ps, blocks' mean %.1f ps, worst %.1f ps off" $clock \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target \
+    [expr {max($target - [lindex $arrivals 0], [lindex $arrivals end] - $target)}]]
 }

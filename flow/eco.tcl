@@ -53,19 +53,28 @@ report_worst_slack -max > $out/before_$mode.rpt
 report_worst_slack -min >> $out/before_$mode.rpt
 report_checks -path_delay min_max -group_path_count 10 -format end >> $out/before_$mode.rpt
 
-# the top's registers follow the routed trunks
-if {$::env(CLOCK_TRUNK) && $mode eq "func"} {
+# The top's registers follow the routed trunks: early leaves are delayed, and the delay line is
+# trimmed, in the first pass (shift), so that both modes' repairs see the final tree. The clock gates'
+# enables are free in both modes, so every register is clocked in either.
+if {$::env(CLOCK_TRUNK)} {
   source flow/clock_trunk.tcl
-  set places [cell_places]
-  global_route -start_incremental
-  set nets {}
   set latency [open [lindex $::env(BLOCK_LATENCY_FILES) 0]]
-  foreach {clock mean} [read $latency] {
-    lappend nets {*}[trim_delay_line $clock $mean]
-  }
+  set block_latency [read $latency]
   close $latency
-  detailed_placement
-  reroute $places $nets trunk
+  if {$mode eq "shift"} {
+    set places [cell_places]
+    global_route -start_incremental
+    set nets {}
+    foreach {clock mean} $block_latency {
+      lappend nets {*}[balance_leaves $clock]
+      lappend nets {*}[trim_delay_line $clock $mean]
+    }
+    detailed_placement
+    reroute $places $nets trunk
+  }
+  foreach {clock mean} $block_latency {
+    report_balance $clock $mean
+  }
 }
 
 # setup and hold repair where the margins are not met
