@@ -57,6 +57,49 @@ Attempts
    placed layout did not hold on the routed one: the spread grew from 39 to 47 ps and the worst
    register came to 25.6 ps at SS. It was dropped.
 
+6. As 4, with three changes made together, since each answers a cause read in build 4:
+
+   - The early group. The arrivals of build 4's final layout, grouped by the cells on each
+     register's clock path, showed that the 211 registers that hang from the tree without a clock
+     gate, and 12 that hang straight from a gate's output, came at 498 to 519 ps (mean 504 ps),
+     while the 4,128 behind a gate and its own buffers came at 517 to 538 ps (mean 528 ps): the
+     tree builder balances gated against free branches only coarsely. The ECO now puts a buffer in
+     front of each leaf (a buffer or gate that drives only registers) whose registers are on
+     average more than 8 ps (``LEAF_BALANCE_THRESHOLD``) ahead of the median register, of the size
+     (BUFx2 to BUFx6f) that brings the leaf's mean nearest the median, and a second where one is
+     not enough; a buffer that would leave the leaf further from the median is taken out again.
+     This is attempt 5's idea measured on the routed and extracted layout instead of the placed
+     estimate, which is what failed there.
+   - The first hop. It now stands beside the ``clk`` port, as the trunk's first buffer does, so that
+     the port's driver sees a short wire.
+   - The trim. After the whole-stage estimate, the line is timed with one stage fewer, as many and
+     one more, each with every size on its last two stages (75 variants), and the variant whose
+     middle of the top registers lies nearest the blocks' mean is kept. Both edits run in the ECO's
+     first pass (shift), so that the shift and func repairs both see the final tree; the clock
+     gates' enables are free in both modes, so every top register is clocked in either.
+
+   The ECO's log of the build::
+
+     clock trunk: clk leaf clkbuf_leaf_23_clk, 17 registers 26.7 ps early, now -1.4 ps after BUFx2_ASAP7_75t_L
+     clock trunk: clk leaf u_one_region.g_lane[0].u_lane.u_gate_index.u_icg, 4 registers 27.0 ps early, now +0.1 ps after BUFx4_ASAP7_75t_L
+     clock trunk: clk leaf clkbuf_leaf_0__10396_, 17 registers 8.5 ps early, left as it is: a buffer would make it later still
+     clock trunk: clk 3 stages, the last two BUFx5_ASAP7_75t_L and BUFx2_ASAP7_75t_L, mid-range -0.1 ps from the blocks' mean
+     clock trunk: clk 4357 top registers at 484.4 to 508.7 ps, blocks' mean 497.4 ps, worst 13.0 ps off
+
+   26 leaves took one buffer each and two were left as they were. On the sign-off command's
+   parasitics (``signoff run --only slack`` of the trial layout, then ``make check-clock-tree`` and
+   ``make check-clock-slew`` on them with the tile's release parasitics)::
+
+     pass top_registers/SS: 4357 top registers at 465.7 to 486.8 ps, tiles' mean 478.8 ps, 13.1 ps off, limit 20 ps, margin 6.9 ps
+     pass top_registers/FF: 4357 top registers at 299.4 to 319.2 ps, tiles' mean 312.3 ps, 12.9 ps off, limit 20 ps, margin 7.1 ps
+     pass insertion/SS: 508.8 ps at the latest of 66997 registers, limit 595 ps, margin 86.2 ps
+     pass clock_slew/func/SS: 75620 pins, worst 62.0 ps at u_one_region.g_lane[0].u_lane.u_gate_scale.u_icg/CLK, 0 over 75 ps, margin 13.0 ps
+
+   The spread of the top's registers fell from 35.7 to 21.1 ps. The port's shorter wire also
+   brought every arrival about 21 ps earlier. Setup and hold at sign-off were +21.9 ps and +10.0 ps
+   (release 1.0: +26.0 and +9.8): the ECO's first func timing read -73.4 ps, on tile-to-packer
+   paths that carry hold buffers of the shift repair, and its repair took that back.
+
 Results
 -------
 
@@ -71,7 +114,10 @@ Baseline, delay line of cells   31.9 ps      44.9 ps      39.5 ps
 3, hops and a 10 ps skew bound  23.0 ps      14.6 ps      43.3 ps
 4, hops and mid-range trim      20.6 ps      16.0 ps      39.4 ps
 5, 4 and delayed early leaves   25.6 ps      19.4 ps      47.3 ps
+6, leaf delays, hop, trim       13.0 ps      not read     24.3 ps
 =============================== ============ ============ ==================
+
+Build 6 was read on the sign-off command's parasitics at both corners, as above.
 
 ``ring_clk``, whose top registers sit on one short tree, came to 2.8 ps at SS and 2.2 ps at FF in
 build 4. The offset between corners is solved by the hops. What is left at SS is half the spread
