@@ -27,6 +27,11 @@ foreach line [split $annotation "\n"] {
       error "$level: unannotated driver $name not found"
     }
     set net [get_nets -of_objects $pin]
+    # an output left without a net, as an adder's carry once repair has taken it from a majority gate
+    if {$net eq "NULL" || [llength $net] == 0} {
+      incr unloaded
+      continue
+    }
     if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
       error "$level: no parasitics for $name, which drives a load"
     }
