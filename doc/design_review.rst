@@ -249,8 +249,9 @@ bench check.
      - ``make check-clock-tree`` at SS and FF, and ``make
        check-flat-timing`` for hold at FF. The clock check failed at FF on the
        first sign-off parasitics of the 176.04 um build (38.0 ps); with the
-       trunk-like delay line the release run gives 15.0 ps at FF and 20.3 ps
-       at SS, which misses by 0.3 ps and stays open.
+       trunk-like delay line release 1.0 gave 15.0 ps at FF and 20.3 ps at
+       SS, which missed by 0.3 ps; with the early leaves delayed on the routed
+       layout release 1.1 gives 12.9 ps at FF and 13.1 ps at SS.
    * - O4
      - The die-area cap bounds the tile's utilization from below (about 54%)
        but not the top's, whose west region could fall to 38% inside its

@@ -8,12 +8,10 @@ in a column along the west edge. The chip places one macro for each ROP
 partition. The macro's behaviour at its ports is given in the Featherback-BCE
 Interface, and its floorplan and budgets in the Featherback-BCE Specification.
 
-The macro is not signed off against its whole specification. In the release
-run of commit ab4a02a both levels' sign-off runs ended SIGNOFF PASS, but two of
-the project's checks across both levels failed on the top's clock: the top's
-registers lie up to 20.3 ps from the tiles' mean clock arrival at SS, 0.3 ps
-over their 20 ps share, and the first stage of the top's delay line sees an
-81.7 ps clock slew at SS, over the 75 ps limit.
+The macro is signed off against its whole specification. In the release run
+of commit 23cafe7 (release 1.1) both levels' sign-off runs ended SIGNOFF PASS
+with the release bars, and every check of the project's own across both levels
+passed.
 
 .. list-table:: Sign-off runs of the release run
    :header-rows: 1
@@ -30,8 +28,8 @@ over their 20 ps share, and the first stage of the top's delay line sees an
      - 0.300% (VDD)
    * - ``bce_top``
      - SIGNOFF PASS, 30 checks
-     - +26.0 ps
-     - +9.8 ps
+     - +21.9 ps
+     - +10.0 ps
      - 1.622% (VSS)
 
 Figures are taken from that run, which built both levels from a clean
@@ -48,15 +46,15 @@ SRAM's typical-only view, so its slacks are estimates.
      - limit
      - result
    * - flat timing, ``func``
-     - setup +27.7 ps at SS, hold +7.4 ps at FF
+     - setup +22.9 ps at SS, hold +7.4 ps at FF
      - 0 ps
      - pass
    * - flat timing, ``shift``
-     - setup +300.2 ps at SS, hold +7.4 ps at FF
+     - setup +321.3 ps at SS, hold +7.4 ps at FF
      - 0 ps
      - pass
    * - clock insertion, SS
-     - 532.1 ps
+     - 508.8 ps
      - 595 ps
      - pass
    * - clock skew, SS
@@ -64,25 +62,25 @@ SRAM's typical-only view, so its slacks are estimates.
      - 100 ps
      - pass
    * - top registers from the tiles' mean
-     - 20.3 ps at SS, 15.0 ps at FF
+     - 13.1 ps at SS, 12.9 ps at FF
      - 20 ps
-     - fail at SS
+     - pass
    * - utilization
-     - tile 56.8%, top west region 50.1%
+     - tile 56.8%, top west region 50.4%
      - 55% to 58%, 49% to 52%
      - pass
    * - SLVT share, hold cells
-     - 7.56%, 5.68% of the cell area
+     - 7.51%, 5.68% of the cell area
      - 25%, 8%
      - pass
    * - static IR drop, both levels
      - 1.349% VDD, 1.914% VSS
      - 3%
      - pass
-   * - clock-tree slew, func (worst of SS, FF, TT)
-     - 81.7 ps at SS on 2 pins, 54.4 ps at FF, 63.0 ps at TT
+   * - clock-tree slew, both modes (worst of SS, FF, TT)
+     - 62.0 ps at SS, 53.3 ps at FF, 53.4 ps at TT
      - 75 ps
-     - fail
+     - pass
 
 Views
 -----
@@ -428,9 +426,9 @@ check across both levels (``make check-ir-drop``).
    * - six SRAMs
      - 27.6 mW
    * - top logic
-     - 7.3 mW
+     - 7.4 mW
    * - macro
-     - 178.0 mW
+     - 178.1 mW
 
 The power is that of the sign-off command's power check on the testbench's
 sustained workload (``test=workload``) at 0.7 V. The top's check counts each
@@ -451,8 +449,10 @@ Each clock enters on the west edge. The top drives the eight tile clock pins
 through a trunk built as a balanced binary tree along the row, with its wires
 in the tiles' M6 band and its buffers in the channels, and each tile has a tree
 of its own from its clock pin. The top's registers hang from a tree of their
-own behind a line of buffers in the west region, which the ECO stage trims so
-that the middle of their spread meets the tiles' mean register arrival.
+own behind a line of buffers in the west region, whose first stage stands
+beside the port. The ECO stage delays the leaves of that tree whose registers
+come early, and trims the line so that the middle of the registers' spread
+meets the tiles' mean register arrival.
 
 The chip's tree ends at the ``clk`` and ``ring_clk`` ports and must balance
 nothing else. Each port is a sink whose insertion delay is the macro's mean
@@ -483,14 +483,14 @@ chip's own clock driver must be timed in its own netlist.
      - 39.29
      - release run, tile views
    * - top ``clk`` port
-     - 490.58
-     - 379.65
-     - 316.15
+     - 476.66
+     - 367.26
+     - 305.16
      - release run, top views
    * - top ``ring_clk`` port
-     - 353.75
-     - 279.81
-     - 237.42
+     - 349.42
+     - 273.93
+     - 231.01
      - release run, top views
 
 The insertion from the ``clk`` port to any register is limited to 595 ps at SS
@@ -501,19 +501,19 @@ and FF on the sign-off parasitics of both levels.
 
 In the release run it read the following::
 
-  pass insertion/SS: 532.1 ps at the latest of 66997 registers, limit 595 ps, margin 62.9 ps
-  pass skew/SS: 53.2 ps (478.9 to 532.1 ps), limit 100 ps, margin 46.8 ps
-  pass tile_pins/SS: tile clock pins at 344.7, 335.9, 347.4, 337.9, 344.6, 335.6, 344.1, 335.3 ps, spread 12.1 ps, limit 30 ps, margin 17.9 ps
-  FAIL top_registers/SS: 4357 top registers at 481.8 to 517.5 ps, tiles' mean 502.2 ps, 20.3 ps off, limit 20 ps, margin -0.3 ps
-  pass top_registers/FF: 4357 top registers at 307.4 to 328.9 ps, tiles' mean 322.3 ps, 15.0 ps off, limit 20 ps, margin 5.0 ps
+  pass insertion/SS: 508.8 ps at the latest of 66997 registers, limit 595 ps, margin 86.2 ps
+  pass skew/SS: 53.2 ps (455.5 to 508.8 ps), limit 100 ps, margin 46.8 ps
+  pass tile_pins/SS: tile clock pins at 321.4, 312.6, 324.0, 314.6, 321.2, 312.2, 320.8, 311.9 ps, spread 12.1 ps, limit 30 ps, margin 17.9 ps
+  pass top_registers/SS: 4357 top registers at 465.7 to 486.8 ps, tiles' mean 478.8 ps, 13.1 ps off, limit 20 ps, margin 6.9 ps
+  pass top_registers/FF: 4357 top registers at 299.4 to 319.2 ps, tiles' mean 312.3 ps, 12.9 ps off, limit 20 ps, margin 7.1 ps
 
 The spread inside each tile was 36.0 to 36.1 ps at SS (40 ps allowed), and the
-six SRAM clock pins lay at 495.9 to 506.6 ps. The top registers' share keeps
+six SRAM clock pins lay at 472.0 to 486.8 ps. The top registers' share keeps
 the port registers inside the window that sign-off allows at ports and the
 top's links into tile 0 inside their hold budget. Both held in the release
-run. The sign-off command's port check at the top found the port registers
-within 22.8 ps of their mean at SS (45.5 ps allowed), and flat hold across
-both levels was +7.4 ps at FF.
+run. The sign-off command's port check at the top found the ``func`` port
+registers within 6.6 ps of their mean at SS (45.5 ps allowed), and flat hold
+across both levels was +7.4 ps at FF.
 
 Port timing
 -----------
@@ -704,25 +704,27 @@ along the chains out. The stitched chains of the whole macro therefore rest on
 the ``shift`` mode's timing and on the scan shift simulation (``make
 scan-sim``), which ``make signoff`` does not run. Equivalence is not a full
 proof either, because the sign-off command settles some compare points by
-20,000 random cycles (882 of 24,361 in the tile and 293 of 19,491 at the top).
+20,000 random cycles (882 of 24,361 in the tile and 296 of 19,491 at the top).
 
 The top's sign-off run times each tile by its Liberty model and does not see
 the clock-domain crossings inside a tile. The tile's own run checks those
 crossings, and the flat timing across both levels times the tiles in place.
 
 The clock-slew check across both levels, which reads every pin of the clock
-trees at SS, FF and TT in both modes, failed at SS on the input of the first
-stage of the top's delay line and the wire before it, 85 um from the ``clk``
-port (run record Top registers against the tiles' mean at SS and FF). The
-chip's clock driver at the ``clk`` port sees that wire. The sign-off
-command's own slew check, which reads the register clock pins at TT, passed at
-both levels (26.3 ps in the tile and 46.4 ps at the top, 60 ps allowed).
+trees at SS, FF and TT in both modes, passed with 62.0 ps at SS against 75 ps.
+The first stage of the top's delay line stands beside the ``clk`` port, so the
+chip's clock driver at that port sees a short wire and two BUFx16f inputs. The
+sign-off command's own slew check, which reads the register clock pins at TT,
+passed at both levels (26.3 ps in the tile and 46.3 ps at the top, 60 ps
+allowed).
 
 The tile's ``tile_id`` pins are tied off by the top and are listed in the
 sign-off configuration as static, which the sign-off run does not verify.
 
 The hand-off read-back (run record Hand-off views of both levels) was made on
-the release build's views, where all 37 items passed, and ``make signoff``
+the views of the release build of release 1.1, where all 37 items passed once
+the read-back took an output pin without a net as a driver without a load, and
+``make signoff``
 does not repeat it. It did not read the routed databases again, parsed the clock
 arrival files without a tool, read each SDC only at its corners (``func`` at
 SS and FF, ``shift`` at TT), did not compare the Liberty models with timing

@@ -683,16 +683,16 @@ registers are balanced to the tiles' mean arrival.
 The insertion share leaves 65 ps of margin and the skew shares 30 ps. The
 insertion is split between the top's trunks and a tile's own tree as the
 trees built on the outline give it, and the margin is kept on the 595 ps
-total. On the 176.04 um outline the split is about 340 ps from the ``clk``
+total. On the 176.04 um outline the split is about 320 ps from the ``clk``
 port to the tile clock pins and 190 ps inside a tile, whose mean arrival is
-171 ps in the tile's own sign-off (runs record Release 1.0). The first build, on the 140.4 um outline, reached the tile clock
+171 ps in the tile's own sign-off (runs record Release 1.1). The first build, on the 140.4 um outline, reached the tile clock
 pins at up to 339 ps and spent up to 209 ps inside a tile, more than the
 330 ps and 200 ps first planned, while its total stayed under the limit (runs
 records Top clock trunks, routing and finishing and Tile clock tree, routing
 and sign-off).
 
 The clock check across both levels (``make check-clock-tree``) read the
-sign-off parasitics of the release run as follows.
+sign-off parasitics of the release run of release 1.1 as follows.
 
 .. list-table::
    :header-rows: 1
@@ -702,15 +702,15 @@ sign-off parasitics of the release run as follows.
      - limit
      - margin
    * - insertion to the latest register, SS
-     - 532.1 ps
+     - 508.8 ps
      - 595 ps
-     - 62.9 ps
+     - 86.2 ps
    * - skew across the top and all tiles, SS
      - 53.2 ps
      - 100 ps
      - 46.8 ps
    * - tile clock pins, SS
-     - 335.3 to 347.4 ps, 12.1 ps apart
+     - 311.9 to 324.0 ps, 12.1 ps apart
      - 30 ps
      - 17.9 ps
    * - skew inside a tile, worst tile, SS
@@ -718,13 +718,13 @@ sign-off parasitics of the release run as follows.
      - 40 ps
      - 3.9 ps
    * - top registers against the tiles' mean, SS
-     - 20.3 ps
+     - 13.1 ps
      - 20 ps
-     - -0.3 ps
+     - 6.9 ps
    * - top registers against the tiles' mean, FF
-     - 15.0 ps
+     - 12.9 ps
      - 20 ps
-     - 5.0 ps
+     - 7.1 ps
 
 A top register lies within 20 ps of the tiles' mean, so the top's port
 registers lie within 40 ps of the top's own mean, inside the 45 ps window that
@@ -733,11 +733,16 @@ because at FF a top register that leads tile 0 takes from the links' hold
 budget. The top's registers are delayed to the tiles' mean by a line whose
 first six stages are trunk buffers each driving about a tile pitch of wire,
 so that the line scales between corners as the trunk does, and whose last
-stages are BUFx4 cells that set the balance. The ECO trims it to the middle
-of the registers' spread. With the top's own tree spreading its registers over
-35.7 ps, the share has about 2 ps for the balance, and the release run misses
-it at SS by 0.3 ps, which stays open (runs record Top registers against the
-tiles' mean at SS and FF).
+stages are BUFx2 to BUFx6f cells that set the balance. The first stage
+stands beside the ``clk`` port, so that the port's driver sees a short wire.
+The tree builder balances the registers behind clock gates only coarsely
+against those without one, which came 20 to 29 ps early, so the ECO puts a
+sized buffer in front of each leaf whose registers are more than 8 ps ahead
+of the median register. It then trims the line to the middle of the
+registers' spread, trying one stage more or fewer with each size on the last
+two stages. The top's own tree then spreads its registers over about 21 ps,
+which leaves the share about 7 ps of margin at SS and at FF (runs record Top
+registers against the tiles' mean at SS and FF).
 
 Clock tree
 ~~~~~~~~~~

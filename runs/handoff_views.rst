@@ -108,8 +108,8 @@ away from those edges.
 The top's rows now stop 1.08 um inside its south and north edges (run record Outlines sized from
 the final layout), and the release build's GDS lies within its outline.
 
-Release build
--------------
+Release 1.0 build
+-----------------
 
 ``make handoff`` then ``make handoff-check`` ran on the release build of commit ab4a02a (run
 record Release 1.0), on 4 threads. The collection took 1 minute 42 seconds, and each level got its
@@ -135,6 +135,38 @@ Hold slack, FF func (ps)       +7.59              +9.78
 
 The slack figures are the timer's on the hand-off netlist, SDC and SPEF, not the sign-off
 command's. The top's rest on the SRAM's typical-only view and the tile's timing model.
+
+Release 1.1 build
+-----------------
+
+``make handoff`` then ``make handoff-check`` ran on the release build of commit 23cafe7 (run
+record Release 1.1), on 4 threads. The collection and the first read-back took 2 minutes 44
+seconds, and each level got its 18 views. The read-back failed the top's three timing items::
+
+  FAIL bce_top/timing_ss_func: 210 unexplained messages in build/handoff/readback/bce_top/timing_ss.log, first: Warning 101: timing.tcl line 1, object 'NULL' not found.
+
+The ECO's repair now maps some full adders' inverted carry and its inverter to a majority gate,
+which leaves the adder's ``CON`` output without a net (``_32571_/CON`` and 104 more). The timer
+lists such a pin among the drivers without parasitics, and the read-back asked for the net of each
+to see that it has no load, which for a pin without a net prints two warnings. The read-back now
+counts an output without a net as a driver without a load. Run again on the same views, with
+that script copied into the clone, all 37 items passed:
+
+============================== ================== ==================
+Figure                         ``bce_tile``       ``bce_top``
+============================== ================== ==================
+Die (um)                       74.250 x 176.040   718.848 x 176.040
+GDS bounding box (um)          0 0 74.250 176.040 0 0 718.848 176.040
+Pins, pin order rows           1,407, 1,405       306, 304
+DEF instances                  91,418             115,909
+Drivers without load or SPEF   76                 452
+Setup slack, SS func (ps)      +23.89             +11.35
+Hold slack, FF func (ps)       +7.59              +10.22
+============================== ================== ==================
+
+The slack figures are the timer's on the hand-off netlist, SDC and SPEF, not the sign-off
+command's (+21.9 ps setup at the top). The top's rest on the SRAM's typical-only view and the
+tile's timing model.
 
 Not read back
 -------------

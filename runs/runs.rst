@@ -42,6 +42,10 @@ top, tree on trunk    bce_top  final      not read not read not read 0        0 
 top, trunk-like hops  bce_top  final      +14.98   0        +9.60    0        0       not read top_clock_share.rst
 release 1.0           bce_tile sign-off   +27.68   0        +7.38    0        0       6,838    release_1_0.rst
 release 1.0           bce_top  sign-off   +25.97   0        +9.78    0        0       6,420    release_1_0.rst
+top, early leaves     bce_top  final      +15.32   0        +9.82    0        0       6,460    top_clock_share.rst
+top, early leaves     bce_top  sign-off   +21.87   0        +10.04   0        0       6,460    top_clock_share.rst
+release 1.1           bce_tile sign-off   +27.68   0        +7.38    0        0       6,838    release_1_1.rst
+release 1.1           bce_top  sign-off   +21.87   0        +10.04   0        0       6,460    release_1_1.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.

@@ -120,40 +120,43 @@ Baseline, delay line of cells   31.9 ps      44.9 ps      39.5 ps
 Build 6 was read on the sign-off command's parasitics at both corners, as above.
 
 ``ring_clk``, whose top registers sit on one short tree, came to 2.8 ps at SS and 2.2 ps at FF in
-build 4. The offset between corners is solved by the hops. What is left at SS is half the spread
-of the top's own tree, 19.7 ps of the 20 ps share, so the share has no margin while that tree
-spreads its registers over about 39 ps.
+build 4 and 1.3 ps at SS in build 6 (flow extraction). The offset between corners was solved by the
+hops. In builds 2 to 5 what was left at SS was half the spread of the top's own tree, 19.7 ps of the
+20 ps share; build 6 narrowed that spread by delaying the early leaves.
 
-The release build (flow of attempt 4), on sign-off parasitics, met the share at FF and missed it
-at SS by 0.3 ps::
+Release 1.0 (flow of attempt 4), on sign-off parasitics, met the share at FF and missed it at SS
+by 0.3 ps::
 
   FAIL top_registers/SS: 4357 top registers at 481.8 to 517.5 ps, tiles' mean 502.2 ps, 20.3 ps off, limit 20 ps, margin -0.3 ps
   pass top_registers/FF: 4357 top registers at 307.4 to 328.9 ps, tiles' mean 322.3 ps, 15.0 ps off, limit 20 ps, margin 5.0 ps
 
 The flow's extraction had put the middle of the spread 0.6 ps after the tiles' mean, and the
-sign-off extraction puts it 2.5 ps before. The item stays open in the pending list with this
-figure. Closing it needs the top's own tree to spread its registers over less than about 30 ps,
-which the trials above did not reach.
+sign-off extraction put it 2.5 ps before. In build 6 the flow's extraction of the final layout put
+it 0.9 ps early (484.4 to 508.7 ps against 497.4 ps) and the sign-off extraction 2.5 ps early
+(465.7 to 486.8 ps against 478.8 ps), which the narrower spread now absorbs. Release 1.1 is build 6 rebuilt from a clean checkout, with the same final
+layout, and its own checks gave the figures above (run record Release 1.1).
 
 Clock slew of the first hop
 ---------------------------
 
-The release run's clock-slew check then failed at SS on two pins of the new line::
+The release 1.0 run's clock-slew check failed at SS on two pins of the line::
 
   FAIL clock_slew/func/SS: 75566 pins, worst 81.7 ps at clk_hop_0/A, 2 over 75 ps, margin -6.7 ps
 
-The first hop stands in the west region about 85 um from the ``clk`` port, so the port's own
-driver sees the long wire. A build with that hop beside the port met the slew by construction,
-but its shorter first wire moved the line's balance, and the ECO's trim left the middle of the top
-registers 8.9 ps early (whole stages of 26.6 ps, and last-stage sizes that move it by a few ps),
-which would have failed the share by far more. That change was not released, and the slew stays
-open in the pending list. A trim that also tries one stage more or less with each size, and the
-hop beside the port, are the next step.
+The first hop stood in the west region about 85 um from the ``clk`` port, so the port's own driver
+saw the long wire. A build with that hop beside the port met the slew, but its shorter first wire
+moved the line's balance, and the trim of that time (whole stages of 26.6 ps, then sizes of the
+last stage only) left the middle of the top registers 8.9 ps early, so it was not released. Build
+6 puts the hop beside the port together with the wider trim, which brought the middle to within
+1 ps of the tiles' mean on the flow's extraction. Its worst clock-tree pin at SS is now a clock gate's
+input in the one-region unit (62.0 ps), and the first hop's input is no longer among the worst.
 
 Not checked
 -----------
 
-The trials were judged with the flow's extraction, not the sign-off command's, and none of them
-went through a sign-off run. Narrowing the top's tree by other means than the skew bound (moving
-the early group of about 220 registers, which sit 20 to 30 ps ahead of the rest, behind a delay
-buffer on their leaf nets) was not tried.
+Builds 1 to 5 were judged with the flow's extraction, not the sign-off command's, and none of them
+went through a sign-off run. The leaf delays are chosen on the flow's extraction of the routed
+layout before the changed nets are routed again: the trim's estimate put the middle of the spread
+0.1 ps early, and the same extraction after rerouting 0.9 ps early. The tile's timing views still give a
+mean clock arrival about 1.7 ps below the sign-off command's flat figure, which is part of the 2.5
+ps offset above; it was not corrected.
