@@ -27,6 +27,6 @@
   "macros": ["fakeram7_128x64", "bce_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/bce_top.mk", "sdc": ["constraints/bce_top_func.sdc"]},
-  "goal": {"figure": "throughput_texel_cycles", "claimed": null},
+  "goal": {"figure": "power_mw", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

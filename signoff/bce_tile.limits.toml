@@ -30,3 +30,7 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "die_area_um2"
 max = 13500                # final cells of about 6,830 um2 at 55% to 58% of the core less the 400 um2 keep-out, with the core margin
+
+[[goal]]
+figure = "power_mw"
+max = 16.1                 # a tenth below release 1.1's 17.89 mW at the same workload, with the link, chain and return registers clock-gated

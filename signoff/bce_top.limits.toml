@@ -73,3 +73,7 @@ max = 32                   # one block each 32 cycles, sustained: 550 Mpixel/s a
 figure = "die_area_um2"
 max = 129000               # west region at 49% to 52% of its final cells and SRAMs, eight tiles at 55% to 58%, channels and the east strip
 
+
+[[goal]]
+figure = "power_mw"
+max = 165.0                # eight tiles at 16.1 mW and the top's own 35.0 mW of release 1.1, SRAMs counted as before
