@@ -58,6 +58,7 @@ command's ``grid`` and ``ir`` checks only.
 
 Records of runs that are not layout builds: ``mutants.rst`` (the bench runs that catch the mutant
 survivors), ``handoff_views.rst`` (the hand-off views and their read-back), ``flat_checks.rst``
-(the checks across both levels) and ``tile_shift_scan_enable.rst`` (the first shift-mode timing of
-the scan enable). ``signoff.csv`` holds the figures that the sign-off command's last recorded run
+(the checks across both levels), ``tile_shift_scan_enable.rst`` (the first shift-mode timing of
+the scan enable) and ``power_recovery.rst`` (the power by group and module of release 1.1, read from
+its sign-off runs). ``signoff.csv`` holds the figures that the sign-off command's last recorded run
 of each level wrote.

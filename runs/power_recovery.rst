@@ -1,0 +1,151 @@
+Power recovery
+==============
+
+Release 1.1
+-----------
+
+Run: the sign-off run of the release 1.1 build of commit 23cafe7 (``runs/release_1_1.rst``), read
+by ``scripts/signoff/power_breakdown.py`` at each level::
+
+  python3 scripts/signoff/power_breakdown.py --run TILE_RUN
+  python3 scripts/signoff/power_breakdown.py --run TOP_RUN --tile-run TILE_RUN
+
+where ``TILE_RUN`` and ``TOP_RUN`` are that run's folders of ``bce_tile`` and ``bce_top``. The
+power is the sign-off command's, at TT over the bench's workload run (``test=workload``), one row
+per leaf instance. The script sorts every row into one group, so the groups add to the instance
+rows; the clock tree is every buffer and inverter from a clock port (``clk``, ``ring_clk``) to the
+register, clock-gate and macro clock pins of the final netlist, and a register is behind a gate when
+its clock pin traces back through an ICG cell. Leakage is inside the groups as well and is given
+on its own line. Shares are of the level's ``power_mw``; at the top it holds the eight tiles, each
+at its own run's 17.892 mW, and the limits' 1.5 mW for each SRAM beside the SRAMs' Liberty power,
+and neither is a row of the instance table.
+
+``bce_tile``:
+
+================================================ ====== ====== ====== ===========
+Group                                             Cells     mW  Share Internal mW
+================================================ ====== ====== ====== ===========
+Clock tree (buffers and inverters on clock nets)    411  3.262  18.2%       1.281
+Clock gates (ICG)                                    37  0.033   0.2%       0.025
+Registers behind a gate                           3,970  1.470   8.2%       1.265
+Registers clocked every cycle                     3,923  6.825  38.1%       6.126
+Logic                                            21,775  4.118  23.0%       2.146
+Buffers and inverters (not on clock nets)        10,054  2.078  11.6%       0.298
+Hold cells (named hold<N> by hold repair)         5,337  0.106   0.6%       0.063
+Physical cells (fill, decap, tap, tie)           45,911  0.000   0.0%       0.000
+Instance rows                                    91,418 17.892 100.0%
+power_mw of report.json                                 17.892 100.0%
+Leakage (inside the groups above)                        0.075  0.42%
+================================================ ====== ====== ====== ===========
+
+============== ===== =================== ===== ======================
+Module         Flops Clocked every cycle    mW mW clocked every cycle
+============== ===== =================== ===== ======================
+u_error_path   2,454               2,146 4.716                  4.343
+u_links          740                 740 0.992                  0.992
+u_best           857                 617 0.855                  0.816
+u_bounds         533                 233 0.815                  0.471
+u_quantizer    1,631                  45 0.656                  0.071
+u_block_store  1,536                   0 0.127                  0.000
+u_config_stage    81                  81 0.111                  0.111
+u_ring_segment    57                  57 0.014                  0.014
+(top level)        4                   4 0.007                  0.007
+All registers  7,893               3,923 8.295                  6.825
+============== ===== =================== ===== ======================
+
+========== ============= ===== =================== =====
+Clock port Behind a gate    mW Clocked every cycle    mW
+========== ============= ===== =================== =====
+clk                3,970 1.470               3,860 6.809
+ring_clk               0 0.000                  63 0.016
+========== ============= ===== =================== =====
+
+``bce_top``:
+
+=========================================================== ======= ======= ====== ===========
+Group                                                         Cells      mW  Share Internal mW
+=========================================================== ======= ======= ====== ===========
+Clock tree (buffers and inverters on clock nets)                392   2.197   1.2%       1.139
+Clock gates (ICG)                                                53   0.053   0.0%       0.040
+Registers behind a gate                                       4,140   2.142   1.2%       1.968
+Registers clocked every cycle                                   270   0.323   0.2%       0.314
+Logic                                                        12,164   1.388   0.8%       0.741
+Buffers and inverters (not on clock nets)                     8,873   1.146   0.6%       0.281
+Hold cells (named hold<N> by hold repair)                     4,118   0.125   0.1%       0.073
+SRAMs (fakeram macros, by Liberty)                                6  18.570  10.4%      17.768
+Hardened blocks (rows of the instance table)                      8   0.000   0.0%       0.000
+Physical cells (fill, decap, tap, tie)                       85,885   0.000   0.0%       0.000
+Instance rows                                               115,909  25.943  14.6%
+8 x bce_tile at 17.892 mW, by its own run                         8 143.136  80.4%
+Rest of power_mw (the limits' 1.500 mW for each of 6 SRAMs)           9.000   5.1%
+power_mw of report.json                                             178.079 100.0%
+Leakage (inside the groups above)                                     0.854  0.48%
+=========================================================== ======= ======= ====== ===========
+
+=============== ===== =================== ===== ======================
+Module          Flops Clocked every cycle    mW mW clocked every cycle
+=============== ===== =================== ===== ======================
+u_one_region    2,863                  48 2.064                  0.076
+u_feeder          140                  44 0.112                  0.066
+u_pixel_port      150                  13 0.090                  0.022
+u_config           48                  48 0.066                  0.066
+u_output_buffer    22                  22 0.029                  0.029
+u_block_port      383                   7 0.026                  0.010
+u_packer          318                   2 0.025                  0.003
+u_addr_fifo       413                  13 0.019                  0.017
+u_ring             59                  59 0.015                  0.015
+u_epoch            10                  10 0.014                  0.014
+u_reset_sync        2                   2 0.003                  0.003
+(top level)         2                   2 0.003                  0.003
+All registers   4,410                 270 2.465                  0.323
+=============== ===== =================== ===== ======================
+
+========== ============= ===== =================== =====
+Clock port Behind a gate    mW Clocked every cycle    mW
+========== ============= ===== =================== =====
+clk                4,140 2.142                 211 0.308
+ring_clk               0 0.000                  59 0.015
+========== ============= ===== =================== =====
+
+What dominates
+~~~~~~~~~~~~~~
+
+In the tile, the registers clocked every cycle take 6.83 mW of 17.89 (38%): 3,923 of the 7,893
+flops, about 1.7 uW each against 0.37 uW for a flop behind a gate, and 6.13 mW of it is internal
+power, which the clock's toggling spends in the flop whether its data changes or not. Half the flops
+are behind the 37 gates and take only 1.47 mW. The clock tree comes next with 3.26 mW (18%), then
+logic with 4.12 mW and buffers and inverters with 2.08 mW. By module, ``u_error_path`` holds 2,146
+of the every-cycle flops and 4.34 mW of their 6.83 mW; ``u_links`` (740, 0.99 mW), ``u_best``
+(617 of 857, 0.82 mW) and ``u_bounds`` (233 of 533, 0.47 mW) follow, while ``u_quantizer`` and
+``u_block_store`` are almost wholly gated. Eight tiles make 143.1 mW of the top's 178.1 mW (80%),
+so the tiles' every-cycle flops are 54.6 mW and the tiles' clock trees 26.1 mW of the whole block.
+The top's own cells take 7.37 mW, of which the clock tree is the largest group (2.20 mW); 4,140 of
+its 4,410 flops are behind a gate. The SRAMs take 18.57 mW by Liberty and 9.0 mW more from the
+limits, 15.5% of the top's figure together; hold cells and leakage are small at both levels.
+
+Against the issue's figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The issue's tile total (17.9 mW), registers (8.3 mW, 7.4 mW internal), logic (4.1 mW), buffers and
+inverters (2.1 mW), hold cells (0.1 mW) and leakage (0.07 mW, here 0.075) agree. Its clock tree of
+3.3 mW is the timer's clock group, which holds the clock gates: 3.262 mW of buffers and inverters
+and 0.033 mW of ICG cells make the report's 3.295 mW. The same holds at the top (2.197 and
+0.053 mW against 2.249 mW), and the registers of both levels add to the report's sequential power.
+The top's own cells (25.943 mW of rows less 18.570 mW of SRAMs, 7.37 mW), the SRAMs' 18.6 mW and
+the limits' 9.0 mW agree.
+
+``u_links`` has 740 of 740 flops clocked every cycle here, not 734: the issue counted the ``clk``
+domain only. The other six (``ring_sdi``, ``ring_shift``, ``ring_update``, ``ring_rst_out``,
+``ring_ret_out_sdi``, ``ring_ret_out_update``) are clocked every cycle of ``ring_clk`` at 5 ns; the
+clock-port table counts them apart (63 ``ring_clk`` flops in the tile, 0.016 mW). ``u_best`` agrees
+(617 of 857).
+
+Hold cells are the cells that hold repair names ``hold<N>``, as ``cell_mix.py`` counts them, not all
+HB1xp67 to HB4xp67 cells: the flow also places HB cells as input buffers (``input<N>``, 679 in the
+tile, 40 at the top) and in rebuffering (3 and 258), and hold repair also placed BUFx2 and BUFx4
+cells (1 in the tile, 55 at the top). Counted by master, the tile's hold cells would be 6,018 cells
+and 0.116 mW, still 0.1 mW; at the top, 4,361 cells and 0.156 mW against 4,118 and 0.125 mW by
+name.
+
+Without ``--tile-run`` the script takes each tile's power from the top report's note, which gives it
+to 0.01 mW (17.89), and the SRAM additions then read 9.016 mW.
