@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Split a sign-off run's power into groups of cells and the registers into modules.
-
-Reads one level's sign-off run folder: power/instances.tsv (the power of every leaf instance at TT over
-the workload), layout/final.v (the final netlist, for the clock trees), power/mode.sdc (the clock ports)
-and report.json (the level's power_mw). It prints the groups' power, each module's registers, and at the
-top what power_mw holds beyond the instance rows. It is a report: it has no limit, and it fails only when
-an input is missing or cannot be read, or when the groups do not add up to the instance rows.
-"""
 import argparse
 import json
 import math
@@ -530,7 +522,7 @@ def report(result, form):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="power of a sign-off run by group and by module")
     parser.add_argument("--run", required=True, help="a level's sign-off run folder")
     parser.add_argument("--format", choices=("rst", "tsv"), default="rst")
     parser.add_argument("--clock", action="append", help="a clock port (default: the create_clock ports of power/mode.sdc)")
