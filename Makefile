@@ -90,6 +90,7 @@ abstract: $(ABSTRACT)
 include flow/backend.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/trial.mk
 
 EQUIV_DIR = $(BUILD)/equiv
 export EQUIV_NETLIST = $(EQUIV_DIR)/inputs/netlist.v

@@ -46,6 +46,7 @@ top, early leaves     bce_top  final      +15.32   0        +9.82    0        0 
 top, early leaves     bce_top  sign-off   +21.87   0        +10.04   0        0       6,460    top_clock_share.rst
 release 1.1           bce_tile sign-off   +27.68   0        +7.38    0        0       6,838    release_1_1.rst
 release 1.1           bce_top  sign-off   +21.87   0        +10.04   0        0       6,460    release_1_1.rst
+tile, gate trial (d)  bce_tile clock tree not read not read not read not run  not run not read trial_clock_tree.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
@@ -55,6 +56,9 @@ what detailed routing fills with ease; no global route was run.
 
 (c) the trial grids were built on copies of a routed and a final top and judged by the sign-off
 command's ``grid`` and ``ir`` checks only.
+
+(d) a trial tree on the release 1.1 placement with the planned gates on the link and chain
+registers, built without timing repair, and only the clock arrivals were read.
 
 Records of runs that are not layout builds: ``mutants.rst`` (the bench runs that catch the mutant
 survivors), ``handoff_views.rst`` (the hand-off views and their read-back), ``flat_checks.rst``
