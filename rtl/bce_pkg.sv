@@ -22,6 +22,8 @@ package bce_pkg;
   localparam int PART_W = 5;
   localparam int ENDPT_W = 192;
   localparam int INDEX_W = 64;
+  localparam int LINK_GATES = 4;
+  localparam int ENDPT_SLICE_W = ENDPT_W / (LINK_GATES - 1);
   localparam int TILE_CFG_W = 26;
   localparam int TOP_CFG_W = 16;
   localparam int SCAN_CHAINS = 9;

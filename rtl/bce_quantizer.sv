@@ -55,6 +55,7 @@ module bce_quantizer
 
   logic [13:0]                        phase;
   logic                               hold_clk;
+  logic                               select_clk;
   logic [1:0][2:0][VALUE_W-1:0]       endpoint_a;
   logic [1:0][2:0][VALUE_W-1:0]       endpoint_b;
   logic [3:0][2:0][VALUE_W-1:0]       endpoint;
@@ -115,7 +116,7 @@ module bce_quantizer
   end
 
   // block and partition tags
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hold_clk) begin
     if (box_done) begin
       first_part <= box_part;
       first_half <= box_half;
@@ -124,7 +125,7 @@ module bce_quantizer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge magnitude_clk) begin
     if (phase[7]) begin
       late_part <= first_part;
       late_half <= first_half;
@@ -229,6 +230,14 @@ module bce_quantizer
     end
   end
 
+  // fit flags and the chosen mode load once a partition
+  bce_clock_gate u_select_gate (
+    .clk(clk),
+    .enable(phase[5] || phase[6]),
+    .test_enable(scan_en),
+    .gated_clk(select_clk)
+  );
+
   // delta transform and fit of the transformed modes
   for (genvar bits = 7; bits <= 11; bits++) begin : g_bits
     for (genvar index = 0; index < 4; index++) begin : g_endpoint
@@ -259,7 +268,7 @@ module bce_quantizer
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge select_clk) begin
       if (phase[5]) begin
         fit[mode_index] <= &in_range;
       end
@@ -309,7 +318,7 @@ module bce_quantizer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     if (phase[6]) begin
       mode <= mode_next;
       precision <= precision_next;

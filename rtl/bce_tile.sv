@@ -129,6 +129,7 @@ module bce_tile
   bce_tile_links u_links (
     .clk(clk),
     .ring_clk(ring_clk),
+    .scan_en(scan_en_in),
     .rst_in(rst_in),
     .rst_out(rst_out),
     .rst(rst),

@@ -37,6 +37,8 @@ module bce_tile_best
   logic [3:0][2:0][11:0]  best_endpoint;
   logic [47:0]            best_index;
 
+  logic [LINK_GATES-1:0]  chain_clk;
+  logic [LINK_GATES-1:0]  out_clk;
   logic                   chain_valid;
   logic [ERR_W-1:0]       chain_err;
   logic [MODE_W-1:0]      chain_mode;
@@ -80,7 +82,23 @@ module bce_tile_best
     best_index <= result_index;
   end
 
-  // candidate chain
+  // candidate chain; the data stages load only with a candidate, four gates a stage as on the return path
+  for (genvar slice = 0; slice < LINK_GATES; slice++) begin : g_chain_gate
+    bce_clock_gate u_chain_gate (
+      .clk(clk),
+      .enable(cand_in_valid),
+      .test_enable(scan_en),
+      .gated_clk(chain_clk[slice])
+    );
+
+    bce_clock_gate u_out_gate (
+      .clk(clk),
+      .enable(chain_valid),
+      .test_enable(scan_en),
+      .gated_clk(out_clk[slice])
+    );
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       chain_valid <= 1'b0;
@@ -89,11 +107,16 @@ module bce_tile_best
     end
   end
 
-  always_ff @(posedge clk) begin
+  for (genvar slice = 0; slice < LINK_GATES - 1; slice++) begin : g_chain_endpt
+    always_ff @(posedge chain_clk[slice]) begin
+      chain_endpt[slice*ENDPT_SLICE_W +: ENDPT_SLICE_W] <= cand_in_endpt[slice*ENDPT_SLICE_W +: ENDPT_SLICE_W];
+    end
+  end
+
+  always_ff @(posedge chain_clk[LINK_GATES-1]) begin
     chain_err <= cand_in_err;
     chain_mode <= cand_in_mode;
     chain_part <= cand_in_part;
-    chain_endpt <= cand_in_endpt;
     chain_index <= cand_in_index;
   end
 
@@ -122,20 +145,32 @@ module bce_tile_best
     end
   end
 
-  always_ff @(posedge clk) begin
+  for (genvar slice = 0; slice < LINK_GATES - 1; slice++) begin : g_out_endpt
+    always_ff @(posedge out_clk[slice]) begin
+      if (own_wins) begin
+        cand_out_endpt[slice*ENDPT_SLICE_W +: ENDPT_SLICE_W] <= own_endpt[slice*ENDPT_SLICE_W +: ENDPT_SLICE_W];
+      end else begin
+        cand_out_endpt[slice*ENDPT_SLICE_W +: ENDPT_SLICE_W] <= chain_endpt[slice*ENDPT_SLICE_W +: ENDPT_SLICE_W];
+      end
+    end
+  end
+
+  always_ff @(posedge out_clk[LINK_GATES-1]) begin
     if (own_wins) begin
       cand_out_err <= best_err;
       cand_out_mode <= best_mode;
       cand_out_part <= own_part;
-      cand_out_endpt <= own_endpt;
       cand_out_index <= own_index;
     end else begin
       cand_out_err <= chain_err;
       cand_out_mode <= chain_mode;
       cand_out_part <= chain_part;
-      cand_out_endpt <= chain_endpt;
       cand_out_index <= chain_index;
     end
   end
+
+  // the chain output holds outside its valid
+  cand_out_hold: assert property (@(posedge clk) disable iff (rst)
+    !cand_out_valid |-> $stable({cand_out_err, cand_out_mode, cand_out_part, cand_out_endpt, cand_out_index}));
 
 endmodule

@@ -3,6 +3,7 @@ module bce_tile_links
 (
   input  logic                 clk,
   input  logic                 ring_clk,
+  input  logic                 scan_en,
 
   input  logic                 rst_in,
   output logic                 rst_out,
@@ -49,6 +50,10 @@ module bce_tile_links
   output logic                 ring_ret_out_update
 );
 
+  logic                tex_clk;
+  logic                tex_out_clk;
+  logic [LINK_GATES-1:0] ret_clk;
+  logic [LINK_GATES-1:0] ret_out_clk;
   logic                ret_valid;
   logic [MODE_W-1:0]   ret_mode;
   logic [PART_W-1:0]   ret_part;
@@ -65,7 +70,21 @@ module bce_tile_links
     ring_rst_out <= ring_rst_in;
   end
 
-  // texel stream
+  // texel stream; the data stages load only on a valid beat, and the epoch follows every cycle
+  bce_clock_gate u_tex_gate (
+    .clk(clk),
+    .enable(tex_in_valid),
+    .test_enable(scan_en),
+    .gated_clk(tex_clk)
+  );
+
+  bce_clock_gate u_tex_out_gate (
+    .clk(clk),
+    .enable(tex_valid),
+    .test_enable(scan_en),
+    .gated_clk(tex_out_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst_in) begin
       tex_valid <= 1'b0;
@@ -75,8 +94,11 @@ module bce_tile_links
   end
 
   always_ff @(posedge clk) begin
-    tex_first <= tex_in_first;
     tex_epoch <= tex_in_epoch;
+  end
+
+  always_ff @(posedge tex_clk) begin
+    tex_first <= tex_in_first;
     tex_signed <= tex_in_signed;
     tex_data <= tex_in_data;
   end
@@ -90,8 +112,11 @@ module bce_tile_links
   end
 
   always_ff @(posedge clk) begin
-    tex_out_first <= tex_first;
     tex_out_epoch <= tex_epoch;
+  end
+
+  always_ff @(posedge tex_out_clk) begin
+    tex_out_first <= tex_first;
     tex_out_signed <= tex_signed;
     tex_out_data <= tex_data;
   end
@@ -107,16 +132,52 @@ module bce_tile_links
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each return stage spans the tile's edge, so it has four gates on the same enable, one for
+  // each quarter of its pins, to keep the gated leaves as shallow as the rest of the tree.
+  for (genvar slice = 0; slice < LINK_GATES; slice++) begin : g_ret_gate
+    bce_clock_gate u_ret_gate (
+      .clk(clk),
+      .enable(ret_in_valid),
+      .test_enable(scan_en),
+      .gated_clk(ret_clk[slice])
+    );
+
+    bce_clock_gate u_ret_out_gate (
+      .clk(clk),
+      .enable(ret_valid),
+      .test_enable(scan_en),
+      .gated_clk(ret_out_clk[slice])
+    );
+  end
+
+  for (genvar slice = 0; slice < LINK_GATES - 1; slice++) begin : g_ret_endpt
+    always_ff @(posedge ret_clk[slice]) begin
+      ret_endpt[slice*ENDPT_SLICE_W +: ENDPT_SLICE_W] <= ret_in_endpt[slice*ENDPT_SLICE_W +: ENDPT_SLICE_W];
+    end
+
+    always_ff @(posedge ret_out_clk[slice]) begin
+      ret_out_endpt[slice*ENDPT_SLICE_W +: ENDPT_SLICE_W] <= ret_endpt[slice*ENDPT_SLICE_W +: ENDPT_SLICE_W];
+    end
+  end
+
+  always_ff @(posedge ret_clk[LINK_GATES-1]) begin
     ret_mode <= ret_in_mode;
     ret_part <= ret_in_part;
-    ret_endpt <= ret_in_endpt;
     ret_index <= ret_in_index;
+  end
+
+  always_ff @(posedge ret_out_clk[LINK_GATES-1]) begin
     ret_out_mode <= ret_mode;
     ret_out_part <= ret_part;
-    ret_out_endpt <= ret_endpt;
     ret_out_index <= ret_index;
   end
+
+  // gated outputs hold outside their valid
+  tex_out_hold: assert property (@(posedge clk) disable iff (rst)
+    !tex_out_valid |-> $stable({tex_out_first, tex_out_signed, tex_out_data}));
+
+  ret_out_hold: assert property (@(posedge clk) disable iff (rst)
+    !ret_out_valid |-> $stable({ret_out_mode, ret_out_part, ret_out_endpt, ret_out_index}));
 
   // ring forward and return
   always_ff @(posedge ring_clk) begin
