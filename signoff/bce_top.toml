@@ -378,3 +378,20 @@ sources.VSS = [
   ["M9", 690, 105.02], ["M9", 690, 109.02], ["M9", 690, 113.02], ["M9", 690, 117.02], ["M9", 690, 121.02],
   ["M9", 690, 155.02], ["M9", 690, 159.02], ["M9", 690, 163.02], ["M9", 690, 167.02], ["M9", 690, 171.02],
 ]
+
+# each tile's gated link outputs hold outside their valid, and its epoch follows the top's
+[[fault]]
+patch = "tests/faults/texel_output_idle_toggle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/return_output_idle_toggle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/chain_output_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/epoch_gated.patch"
+fails = "bench"
