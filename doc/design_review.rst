@@ -7,7 +7,9 @@ failing case. Rows R1 to R12 come from the review of the plan, rows S1 to S3
 from a second review of the configuration, reset and sizing rules, and rows F1
 to F4 were found while the specification and the interface were written.
 Rows O1 to O6 come from a review of the outline when both levels were sized
-again from the area of the final layout. The fixes are part of the
+again from the area of the final layout. Rows P1 to P7 come from a review of
+release 1.2, which clock-gates the tile's link and chain data registers on
+their valid to reduce power. The fixes are part of the
 Featherback-BCE Specification and Interface.
 
 Bench runs are those of the top-level testbench under the sign-off command's
@@ -280,3 +282,81 @@ bench check.
        the margin is kept on the total. On the 176.04 um outline it is about
        320 ps to the tile clock pins and 185 ps inside a tile.
      - ``make check-clock-tree`` across both levels
+   * - P1
+     - The epoch is a level that the stream carries in every cycle. With the
+       tiles' epoch registers gated on the beat valid, a flip sent while no
+       block was issued (block port stalled) did not reach the tiles. A
+       second update then loaded the tiles' staged copies, and the next block
+       ran with one configuration at the top and another in the tiles. Two
+       updates in one idle gap cancelled out in the tiles.
+     - serious
+     - ``tex_epoch`` and ``tex_out_epoch`` stay on the free clock.
+     - test=update_stalled, test=update_traffic and test=random_start, and
+       the assertion ``tile_epoch`` with its fault epoch_gated
+   * - P2
+     - A valid flag behind the gate that its own input valid opens kept its 1
+       after the last beat. The tile took phantom beats and rewrote its block
+       store, and the packer wrote a block in every cycle. A register with a
+       synchronous reset behind a closed gate kept its value through the
+       reset.
+     - serious
+     - Only data registers are gated. Valid flags, every register with a
+       reset (the reset pipelines included) and the epoch stay on the free
+       clock.
+     - every bench run, and test=clk_reset, test=ring_reset and
+       test=both_resets for resets in mid-traffic
+   * - P3
+     - ICGx1 is the only gate cell, and each chain and return group spans
+       about 83 um of a tile edge. One gate for a whole group needs an extra
+       buffer stage below it, 35 to 50 ps at SS. On the gated leaves alone
+       this exceeds the 3.9 ps left in the tile's spread (36.1 ps against
+       40 ps), and with the whole tree balanced to it the tile's mean moves
+       to about 205 to 220 ps against its 200 ps share.
+     - serious
+     - Each group has one gate for each quarter of its edge, all on the same
+       enable. A trial clock tree on the release 1.1 placement was to show
+       this first, against limits of 38 ps spread and 190 ps mean at SS.
+     - runs record Trial clock tree with gated link and chain registers, and
+       ``make check-clock-tree`` across both levels on the final layouts
+   * - P4
+     - Gated registers hold their values where release 1.1 reloaded them in
+       every cycle, so the tile outputs differ outside their valid. Gates
+       added by synthesis or by a netlist ECO would then fail equivalence.
+       With the gates in the RTL, a mutant that widens an enable changes a
+       tile output only outside its valid, which the ports of ``bce_top`` do
+       not show.
+     - serious
+     - The enables are written in the RTL. The Interface gives what each tile
+       output holds outside its valid, and RTL assertions check that the
+       gated outputs hold while their valid is low. A survivor that the bench
+       cannot reach is listed with its reason.
+     - equivalence at both levels, the mutant check, and ``tex_out_hold``,
+       ``ret_out_hold`` and ``cand_out_hold`` with their faults
+   * - P5
+     - Gating the error path in idle slots saves power only in the reset,
+       fill and drain that make up 6% of the workload run. The saving is
+       about the margin of the tile's power goal, and there is none at
+       550 Mpixel/s.
+     - minor
+     - Such a saving is allowed as a real one at partial load, but it is
+       listed apart from the steady-state causes. The error path is not gated
+       in this release.
+     - the power breakdown in the runs record Power recovery
+   * - P6
+     - Gating the top's one-region search (about 1 mW) draws on the top's
+       thinnest margins (its 20 ps share, and the worst clock slew, which is
+       on one of the search's gate pins). The 165 mW goal does not need it.
+     - minor
+     - The search is gated only if the tiles alone miss the goal. The goal
+       counts the top at its release 1.1 power, so the search stays as it
+       was.
+     - ``make check-clock-tree`` and ``make check-clock-slew`` across both
+       levels
+   * - P7
+     - The binding check of the link input gates' enables is hold at FF
+       against the -0.06 ns input budget, not setup at SS, which keeps about
+       0.25 ns.
+     - minor
+     - Hold is repaired in the ECO stage like any other hold path.
+     - sign-off slack at both levels, and flat hold at FF in both modes
+       (``make check-flat-timing``)

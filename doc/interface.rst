@@ -830,3 +830,67 @@ one flop, ``ring_out_shift``, ``ring_out_update`` and ``ring_rst_out`` come
 from that flop, and ``ring_out_sdi`` is the segment's last shift-register bit.
 The ring return passes through one flop a tile. ``scan_en_out`` is
 ``scan_en_in`` through one buffer and is timed only in the ``shift`` mode.
+
+Tile outputs outside their valid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data registers behind the texel, chain and return outputs are clock-gated
+on their valid (Specification, section Clock gating). Outside its valid an
+output therefore keeps the value that it last sent, except the epoch, which is
+passed on in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - outputs
+     - value while their valid is low
+   * - ``tex_out_first``, ``tex_out_signed``, ``tex_out_data``
+     - the last beat sent, that of the last cycle with ``tex_out_valid`` high
+   * - ``tex_out_epoch``
+     - the current epoch, ``tex_in_epoch`` two cycles earlier
+   * - ``cand_out_err``, ``cand_out_mode``, ``cand_out_part``,
+       ``cand_out_endpt``, ``cand_out_index``
+     - the last candidate sent
+   * - ``ret_out_mode``, ``ret_out_part``, ``ret_out_endpt``,
+       ``ret_out_index``
+     - the last winner returned
+
+These registers have no reset, so before the first valid after power-up the
+outputs are undefined. In release 1.1 they loaded in every cycle and carried
+whatever reached their stage. The top reads a tile output only with its valid,
+so none of these values reaches the ports of ``bce_top``.
+
+The RTL checks these rules with the assertions below. The hold assertions
+compare each output with its value of the cycle before while its valid is
+low. None of the four is checked while the compute reset of its level is
+high. Each is seen to fail on a fault that the sign-off command's bench check
+plants in a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 42 20
+
+   * - assertion
+     - module
+     - rule
+     - fault
+   * - ``tex_out_hold``
+     - ``bce_tile_links``
+     - ``tex_out_first``, ``tex_out_signed`` and ``tex_out_data`` hold while
+       ``tex_out_valid`` is low
+     - texel_output_idle_toggle
+   * - ``ret_out_hold``
+     - ``bce_tile_links``
+     - ``ret_out_*`` hold while ``ret_out_valid`` is low
+     - return_output_idle_toggle
+   * - ``cand_out_hold``
+     - ``bce_tile_best``
+     - ``cand_out_*`` hold while ``cand_out_valid`` is low
+     - chain_output_ungated
+   * - ``tile_epoch``
+     - ``bce_top`` (``g_epoch_check``)
+     - the epoch entering tile k equals the epoch entering tile 0 2k cycles
+       earlier (two register stages a tile), for k = 1 to 8, where 8 stands
+       for tile 7's ``tex_out_epoch``
+     - epoch_gated

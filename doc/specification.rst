@@ -40,8 +40,9 @@ Clocks, resets and modes
      - resets the ``ring_clk`` domain
      -
 
-All flops are scan flops, and each group of registers that loads on an
-enable is behind a clock gate. The ASAP7 scan flops have no asynchronous
+All flops are scan flops. Registers that load on an enable, including the
+tile's link and chain registers that load only with their valid, are behind
+clock gates (section Clock gating). The ASAP7 scan flops have no asynchronous
 reset, so registers are reset synchronously. Each reset input passes a
 two-flop synchronizer of its own clock at the top and then travels east as a
 registered pipeline. The compute reset passes the same register stages as
@@ -758,6 +759,138 @@ The trees are built to meet the limit at SS, and the project's clock-slew
 check reads every pin of each tree (ports, buffers, inverters, gates, muxes
 and clock pins) at SS, FF and TT in both modes.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is an ``ICGx1_ASAP7_75t_L`` cell in the wrapper
+``bce_clock_gate``, instantiated in the RTL with its enable. Synthesis keeps
+these gates and infers none of its own, so the netlist has the same gated
+registers as the RTL.
+
+A candidate and a winner pass a tile once a block, in 1 cycle of 32, and the
+texels pass in 8 cycles of 32. The data registers of the texel stream, the
+candidate chain and the return path are therefore gated on the valid that
+travels with them, and they hold their values outside it (Interface,
+section Tile outputs outside their valid). This gating and that of the
+quantizer's selection registers serve the power goals of 16.1 mW a tile and
+165 mW for the top, both at TT over the bench's workload. The top's goal is
+eight such tiles and the 35.0 mW that the top's own cells and SRAMs drew in
+release 1.1.
+
+.. list-table:: Gated groups of a tile
+   :header-rows: 1
+   :widths: 18 40 10 8 24
+
+   * - group
+     - registers
+     - flops
+     - gates
+     - enable
+   * - texel input
+     - ``tex_first``, ``tex_signed``, ``tex_data``
+     - 98
+     - 1
+     - ``tex_in_valid``
+   * - texel output
+     - ``tex_out_first``, ``tex_out_signed``, ``tex_out_data``
+     - 98
+     - 1
+     - ``tex_valid``
+   * - return, first stage
+     - ``ret_mode``, ``ret_part``, ``ret_endpt``, ``ret_index``
+     - 265
+     - 4
+     - ``ret_in_valid``
+   * - return, second stage
+     - ``ret_out_mode``, ``ret_out_part``, ``ret_out_endpt``,
+       ``ret_out_index``
+     - 265
+     - 4
+     - ``ret_valid``
+   * - chain stage
+     - ``chain_err``, ``chain_mode``, ``chain_part``, ``chain_endpt``,
+       ``chain_index``
+     - 307
+     - 4
+     - ``cand_in_valid``
+   * - chain output
+     - ``cand_out_err``, ``cand_out_mode``, ``cand_out_part``,
+       ``cand_out_endpt``, ``cand_out_index``
+     - 307
+     - 4
+     - ``chain_valid``
+   * - quantizer selection
+     - fit flags, ``mode``, ``precision``, ``valid``
+     - 20
+     - 1
+     - phase 5 or 6
+   * - total
+     -
+     - 1,360
+     - 19
+     -
+
+The chain output loads the better of the tile's best and the chain's
+candidate (``own_wins``) in the cycle in which its gates open.
+
+Each return and chain stage spans about 83 um of the tile's edge, because its
+pins are interleaved along the edge in name order. A single ICGx1 for the
+whole stage would need an extra buffer stage below it, which the tile's
+clock spread and insertion shares cannot take. Each of these stages
+therefore has ``LINK_GATES`` = 4 gates on the same enable. Three of them
+clock a third of the 192 endpoint bits each (``ENDPT_SLICE_W`` = 64), and the
+fourth clocks the other fields. Each gate then serves about a quarter of the
+edge, and its leaves are no deeper than the rest of the tile's tree. A trial
+clock tree on the release 1.1 placement checked this arrangement (runs record
+Trial clock tree with gated link and chain registers). The final layouts are
+held to the budgets above by the clock check across both levels.
+
+In the quantizer the fit flags and the chosen mode, precision and valid load
+once a partition. They share one gate, enabled in phase 5 or 6, and each
+register keeps its own load condition. The late partition tags share the
+phase 7 gate of the magnitudes, and the first tags share the hold gate of
+the box (enabled by ``box_done`` or phase 4). The quantizer then keeps only the
+phase shift register (14 flops with a reset) and the swap flag of region 0
+on the free clock.
+
+The enables of the input stages come straight from the link pins
+``tex_in_valid``, ``ret_in_valid`` and ``cand_in_valid``. Their binding
+check is hold at FF against the -60 ps minimum input delay (section Tile
+links) rather than setup at SS, and the ECO stage repairs it as it repairs
+any other hold path.
+
+.. list-table:: Registers on the free clock
+   :header-rows: 1
+   :widths: 30 70
+
+   * - registers
+     - reason
+   * - valid flags (``tex_valid``, ``tex_out_valid``, ``ret_valid``,
+       ``ret_out_valid``, ``chain_valid``, ``cand_out_valid``)
+     - A valid flag behind the gate that its own input valid opens would
+       keep its 1 after the last beat, and the tile would take phantom
+       beats.
+   * - registers with a synchronous reset, the reset pipelines included
+     - A synchronous reset needs a clock edge. Behind a closed gate the
+       register would keep its value through the reset.
+   * - ``tex_epoch``, ``tex_out_epoch``
+     - The stream carries the epoch as a level in every cycle, and each tile
+       compares it in every cycle. A flip sent while no block is issued has
+       no valid, so a gated epoch would not reach the tiles.
+   * - ring registers on ``ring_clk``
+     - They run at 200 MHz and draw a negligible share of the power.
+   * - the every-cycle registers of the error path and the bounds pass
+     - They are busy in every cycle of a block at full throughput. Gating
+       them in idle slots would save power only at partial load (reset, fill
+       and drain, about 6% of the workload run).
+   * - the top's one-region search
+     - Gating it would draw on the top's smallest clock margins. The top's
+       goal assumes its release 1.1 power, so the search is gated only if
+       the tiles alone miss that goal.
+   * - SRAM clocks
+     - The macro's Liberty view charges every clock edge whatever the
+       enable.
+
 Tile links
 ~~~~~~~~~~
 
@@ -1023,7 +1156,9 @@ The ten survivors change their own level's outputs, but no sequence that the
 Interface allows at the ports of ``bce_top`` shows them. Each is listed with
 its reason in ``tb/surviving_mutants`` (runs record Mutant survivors).
 
-The RTL holds assertions for the two latency limits. The sign-off command
+The RTL holds assertions for the two latency limits, and for the tile
+outputs and epochs given in the Interface, section Tile outputs outside their
+valid. The sign-off command
 (``signoff run``) runs at each level, and its timing and layout groups,
 including the static IR drop check, judge the layout. The project's own
 scripts cover what it does not measure: the floorplan check, flat timing
@@ -1040,7 +1175,10 @@ named in its commit message. At the freeze the sign-off command's design,
 bench, coverage (100% of lines, 99.2% of branches at the top), mutant and
 gate-level checks pass on both levels, and the whole sign-off run of
 ``bce_tile`` passes. The bench runs added since, with no change to the RTL,
-cover lines and branches in full at both levels.
+cover lines and branches in full at both levels. Release 1.2 changed the RTL
+at commit d0b07dc to clock-gate the tile's link and chain data registers
+(section Clock gating), with the power breakdown of release 1.1 as its reason
+(runs record Power recovery).
 
 At the freeze the outline was 74.196 x 140.4 um for the tile and
 715.392 x 140.4 um for the top. Both have since been sized again from the
