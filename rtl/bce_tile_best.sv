@@ -170,7 +170,7 @@ module bce_tile_best
   end
 
   // the chain output holds outside its valid
-  cand_out_hold: assert property (@(posedge clk) disable iff (rst)
+  cand_out_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !cand_out_valid |-> $stable({cand_out_err, cand_out_mode, cand_out_part, cand_out_endpt, cand_out_index}));
 
 endmodule

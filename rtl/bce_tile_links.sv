@@ -173,10 +173,10 @@ module bce_tile_links
   end
 
   // gated outputs hold outside their valid
-  tex_out_hold: assert property (@(posedge clk) disable iff (rst)
+  tex_out_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !tex_out_valid |-> $stable({tex_out_first, tex_out_signed, tex_out_data}));
 
-  ret_out_hold: assert property (@(posedge clk) disable iff (rst)
+  ret_out_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !ret_out_valid |-> $stable({ret_out_mode, ret_out_part, ret_out_endpt, ret_out_index}));
 
   // ring forward and return

@@ -770,7 +770,7 @@ module bce_top
 
   // each tile's epoch is the top's, two register stages later a tile
   for (genvar tile = 1; tile <= 8; tile++) begin : g_epoch_check
-    tile_epoch: assert property (@(posedge clk) disable iff (rst) tex_epoch[tile] == $past(tex_epoch[0], 2 * tile));
+    tile_epoch: assert property (@(posedge clk) disable iff (rst !== 1'b0) tex_epoch[tile] == $past(tex_epoch[0], 2 * tile));
   end
 
 endmodule
