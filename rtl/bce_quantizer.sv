@@ -125,13 +125,12 @@ module bce_quantizer
     end
   end
 
+  // the magnitudes' gate opens in phase 7 alone
   always_ff @(posedge magnitude_clk) begin
-    if (phase[7]) begin
-      late_part <= first_part;
-      late_half <= first_half;
-      late_signed <= first_signed;
-      late_epoch <= first_epoch;
-    end
+    late_part <= first_part;
+    late_half <= first_half;
+    late_signed <= first_signed;
+    late_epoch <= first_epoch;
   end
 
   assign late_buffer = late_part[0];
