@@ -123,10 +123,10 @@ The top's own cells take 7.37 mW, of which the clock tree is the largest group (
 its 4,410 flops are behind a gate. The SRAMs take 18.57 mW by Liberty and 9.0 mW more from the
 limits, 15.5% of the top's figure together; hold cells and leakage are small at both levels.
 
-Against the issue's figures
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Against the release plan's figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The issue's tile total (17.9 mW), registers (8.3 mW, 7.4 mW internal), logic (4.1 mW), buffers and
+The plan's tile total (17.9 mW), registers (8.3 mW, 7.4 mW internal), logic (4.1 mW), buffers and
 inverters (2.1 mW), hold cells (0.1 mW) and leakage (0.07 mW, here 0.075) agree. Its clock tree of
 3.3 mW is the timer's clock group, which holds the clock gates: 3.262 mW of buffers and inverters
 and 0.033 mW of ICG cells make the report's 3.295 mW. The same holds at the top (2.197 and
@@ -134,7 +134,7 @@ and 0.033 mW of ICG cells make the report's 3.295 mW. The same holds at the top 
 The top's own cells (25.943 mW of rows less 18.570 mW of SRAMs, 7.37 mW), the SRAMs' 18.6 mW and
 the limits' 9.0 mW agree.
 
-``u_links`` has 740 of 740 flops clocked every cycle here, not 734: the issue counted the ``clk``
+``u_links`` has 740 of 740 flops clocked every cycle here, not 734: the plan counted the ``clk``
 domain only. The other six (``ring_sdi``, ``ring_shift``, ``ring_update``, ``ring_rst_out``,
 ``ring_ret_out_sdi``, ``ring_ret_out_update``) are clocked every cycle of ``ring_clk`` at 5 ns; the
 clock-port table counts them apart (63 ``ring_clk`` flops in the tile, 0.016 mW). ``u_best`` agrees

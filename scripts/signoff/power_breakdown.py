@@ -521,19 +521,59 @@ def report(result, form):
     return "\n".join(out)
 
 
+def comparison(before, after):
+    rows = []
+    for key, label in GROUPS:
+        old = before["groups"][key]
+        new = after["groups"][key]
+        if key in ("srams", "blocks", "physical") and not old[0] and not new[0]:
+            continue
+        if key == "physical":
+            continue
+        rows.append((label, f"{old[0]:,}", f"{new[0]:,}", f"{old[1] * 1e3:.3f}", f"{new[1] * 1e3:.3f}",
+                     f"{(new[1] - old[1]) * 1e3:+.3f}"))
+    for (label, count, old_mw), (_, _, new_mw) in zip(before["beyond"], after["beyond"]):
+        rows.append((label.split(" at ")[0].split(" (")[0], "", "", f"{old_mw:.3f}", f"{new_mw:.3f}",
+                     f"{new_mw - old_mw:+.3f}"))
+    rows.append(("Leakage (inside the groups)", "", "", f"{before['leakage_mw']:.3f}", f"{after['leakage_mw']:.3f}",
+                 f"{after['leakage_mw'] - before['leakage_mw']:+.3f}"))
+    rows.append(("power_mw", "", "", f"{before['power_mw']:.3f}", f"{after['power_mw']:.3f}",
+                 f"{after['power_mw'] - before['power_mw']:+.3f}"))
+    out = rst_table(("Group", "Cells before", "Cells after", "mW before", "mW after", "Change"), rows, "lrrrrr")
+    out.append("")
+    names = sorted(set(before["modules"]) | set(after["modules"]),
+                   key=lambda name: -before["modules"].get(name, [0, 0, 0.0, 0.0])[2])
+    rows = []
+    for name in names:
+        old = before["modules"].get(name, [0, 0, 0.0, 0.0])
+        new = after["modules"].get(name, [0, 0, 0.0, 0.0])
+        rows.append((name, f"{old[0]:,}", f"{old[1]:,}", f"{new[1]:,}", f"{old[2] * 1e3:.3f}", f"{new[2] * 1e3:.3f}",
+                     f"{(new[2] - old[2]) * 1e3:+.3f}"))
+    out += rst_table(("Module", "Flops", "Every cycle before", "Every cycle after", "mW before", "mW after",
+                      "Change"), rows, "lrrrrrr")
+    return "\n".join(out)
+
+
 def main():
     parser = argparse.ArgumentParser(description="power of a sign-off run by group and by module")
     parser.add_argument("--run", required=True, help="a level's sign-off run folder")
     parser.add_argument("--format", choices=("rst", "tsv"), default="rst")
     parser.add_argument("--clock", action="append", help="a clock port (default: the create_clock ports of power/mode.sdc)")
     parser.add_argument("--tile-run", help="the hardened block's own run folder, for its power_mw at the top")
+    parser.add_argument("--before", help="an earlier run folder of the same level, for a before-and-after table")
+    parser.add_argument("--before-tile-run", help="the tile's run folder that goes with --before")
     args = parser.parse_args()
     try:
         result = breakdown(args.run, args.clock, args.tile_run)
+        if args.before:
+            earlier = breakdown(args.before, args.clock, args.before_tile_run)
     except (InputError, OSError, UnicodeDecodeError) as error:
         print(f"ERROR power_breakdown: {error}", file=sys.stderr)
         return 1
-    print(report(result, args.format))
+    if args.before:
+        print(comparison(earlier, result))
+    else:
+        print(report(result, args.format))
     return 0
 
 
