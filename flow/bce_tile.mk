@@ -13,6 +13,8 @@ export SYNTH_SLVT_PRICE = 0.2
 # growth from synthesis to the final layout, measured on the last build: the final tile of 6,830 um2 over its 5,543 um2 synthesized
 export FINAL_AREA_GROWTH = 1.232
 export CORE_UTILIZATION = 58
+# the outline of release 1.1, which release 1.2 keeps
+export DIE_WIDTH = 74.25
 export CLOCK_PIN_REACH = 2.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -20,7 +22,7 @@ export FLOORPLAN_TCL = flow/tile_floorplan.tcl
 export IO_CONSTRAINTS = flow/tile_pins.tcl
 export PDN_TCL = flow/tile_pdn.tcl
 export LINK_PINS_FROM = 4.0
-LEVEL_FLOORPLAN_SETTINGS = CLOCK_PIN_REACH LINK_PINS_FROM
+LEVEL_FLOORPLAN_SETTINGS = CLOCK_PIN_REACH LINK_PINS_FROM DIE_WIDTH
 
 # scan
 export SCAN_ENABLE_PORT = scan_en_in

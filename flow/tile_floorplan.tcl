@@ -25,6 +25,14 @@ set die_width [expr {$core_sites * $site_width + 2 * $margin}]
 puts [format "tile: cell area %.1f um2, final estimate %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $final_area [expr {$core_sites * $site_width}] $core_height $die_width $die_height]
 
+# A frozen outline overrides the estimate, so that a small change of the logic keeps the row and
+# the top's bump lattice where they are.
+if {$::env(DIE_WIDTH) ne ""} {
+  set die_width $::env(DIE_WIDTH)
+  puts [format "tile: outline frozen at %.3f x %.3f um, %.1f%% of the estimate's core" $die_width $die_height \
+    [expr {100.0 * ($die_width - 2 * $margin) / ($core_sites * $site_width)}]]
+}
+
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
