@@ -343,6 +343,7 @@ proc balance_leaves {clock} {
   set registers [top_registers $clock]
   set arrivals [lsort -real [lmap pin $registers {get_property $pin arrival_max_rise}]]
   set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set latest [lindex $arrivals end]
   set leaves [dict create]
   foreach pin $registers {
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
@@ -386,8 +387,12 @@ proc balance_leaves {clock} {
           set best_error $error
         }
       }
-      # a buffer that leaves the leaf further from the median than it was is taken out again
-      if {$best_error >= $before_error} {
+      # A buffer that leaves the leaf further from the median than it was is taken out again, unless
+      # the leaf still ends before the latest register: the share bounds the earliest and the latest
+      # register against the blocks' mean, so an early leaf moved inside the range only narrows it.
+      $buffer swapMaster [[ord::get_db] findMaster $best]
+      set leaf_latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+      if {$best_error >= $before_error && $leaf_latest >= $latest} {
         $input disconnect
         $input connect $parent
         odb::dbInst_destroy $buffer
