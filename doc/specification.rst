@@ -738,12 +738,14 @@ stages are BUFx2 to BUFx6f cells that set the balance. The first stage
 stands beside the ``clk`` port, so that the port's driver sees a short wire.
 The tree builder balances the registers behind clock gates only coarsely
 against those without one, which came 20 to 29 ps early, so the ECO puts a
-sized buffer in front of each leaf whose registers are more than 8 ps ahead
-of the median register. It then trims the line to the middle of the
-registers' spread, trying one stage more or fewer with each size on the last
-two stages. The top's own tree then spreads its registers over about 21 ps,
-which leaves the share about 7 ps of margin at SS and at FF (runs record Top
-registers against the tiles' mean at SS and FF).
+sized buffer in front of each leaf whose registers are more than 5 ps ahead
+of the median register. A buffer that takes its leaf past the median is kept
+while the leaf still ends before the latest top register, since the share
+bounds the earliest and the latest register. The ECO then trims the line to
+the middle of the registers' spread, trying one stage more or fewer with each
+size on the last two stages. The top's own tree then spreads its registers
+over about 25 ps, which leaves the share about 5 ps of margin at SS and at FF
+(runs record Top registers against the tiles' mean at SS and FF).
 
 Clock tree
 ~~~~~~~~~~

@@ -136,6 +136,36 @@ it 0.9 ps early (484.4 to 508.7 ps against 497.4 ps) and the sign-off extraction
 (465.7 to 486.8 ps against 478.8 ps), which the narrower spread now absorbs. Release 1.1 is build 6 rebuilt from a clean checkout, with the same final
 layout, and its own checks gave the figures above (run record Release 1.1).
 
+Release 1.2: the gated tiles
+----------------------------
+
+The gated tiles of release 1.2 have a mean register arrival of 195.7 ps against 171.1 ps (run
+record Trial clock tree), so the top's delay line grew and its own tree was rebuilt. The first
+clean build of the gated design on release 1.1's outlines (commit 3dd83e8) passed both levels'
+sign-off runs, but its check across both levels missed the share at SS again::
+
+  FAIL top_registers/SS: 4357 top registers at 483.1 to 513.9 ps, tiles' mean 503.4 ps, 20.4 ps off, limit 20 ps, margin -0.4 ps
+
+The ECO's own reading of that layout was 504.3 to 540.9 ps against the blocks' mean of 525.0 ps, a
+spread of 36.6 ps with its middle 2.6 ps early, and the sign-off extraction moved the middle a
+further 2.3 ps early. The earliest 20 registers (the epoch and stable synchronizers, the epoch
+register and two one-region counters) sat on two leaves only 5.5 and 6.0 ps ahead of the median on
+the flow's extraction, below the 8 ps at which a leaf got a buffer. Two larger leaves 8.2 and 8.6
+ps early had been left as they were, because the smallest buffer took them 9 ps past the median,
+which the rule counted as worse.
+
+7. As 6, with leaves balanced from 5 ps ahead of the median (``LEAF_BALANCE_THRESHOLD``), and a
+   buffer that overshoots kept while the leaf still ends before the latest top register, since the
+   share bounds the earliest and the latest register and not the median. 32 leaves took a buffer
+   (22 before), the early leaves ended 9 to 11 ps after the median, and the ECO read 510.2 to 539.7
+   ps with the middle 0.1 ps after the blocks' mean. On sign-off parasitics::
+
+     pass top_registers/SS: 4357 top registers at 488.5 to 513.8 ps, tiles' mean 503.4 ps, 15.0 ps off, limit 20 ps, margin 5.0 ps
+     pass top_registers/FF: 4357 top registers at 311.0 to 328.6 ps, tiles' mean 326.2 ps, 15.2 ps off, limit 20 ps, margin 4.8 ps
+
+   The top's sign-off setup slack went from +18.1 to +17.5 ps with the same hold (+9.8 ps), read by
+   the sign-off command's slack check alone on that build. This is the flow of release 1.2.
+
 Clock slew of the first hop
 ---------------------------
 
