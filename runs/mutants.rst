@@ -160,3 +160,40 @@ No run with another ``--seed`` was made. The reasons for the survivors rest on r
 and the specification, and every bench run passes on each of them. No formal proof of them was
 made. An earlier reading had tile 103 as unreachable too, on the belief that no pass is running
 when a block starts, which the late starts disproved.
+
+Release 1.2
+-----------
+
+Runs: the whole sign-off runs of both levels on the gated RTL of release 1.2 (commit 3dd83e8, the
+RTL of the release), on the default draw, with the locked bench of release 1.1. The draw follows
+each expression's text, so the changed lines of the links, the chain and the quantizer drew new
+mutants and renumbered a few old ones.
+
+=========================== ================ ================
+Check                       Release 1.1      Release 1.2
+=========================== ================ ================
+``bce_top`` all             30 of 30, 100%   29 of 30, 96.7%
+``bce_top`` control         15 of 20, 75%    16 of 20, 80%
+``bce_tile`` all            28 of 30, 93.3%  28 of 30, 93.3%
+``bce_tile`` control        17 of 20, 85%    18 of 20, 90%
+Line coverage, top          100%             100% (1,094 lines)
+Branch coverage, top        100%             100% (388 branches)
+Line coverage, tile         100%             100% (532 lines)
+Branch coverage, tile       100%             100% (158 branches)
+=========================== ================ ================
+
+The top's new survivor (4) inverts nothing that a port shows: bit 7 of E1's blue code, which the
+packer never packs. Release 1.1's survivors 102 (top) and 94 (tile) are caught or no longer drawn:
+the quantizer's late tags now load on the phase-7 gate alone, and tile 94's epoch inversion is
+caught by ``test=random_start``. Every survivor is listed with its reason in
+``tb/surviving_mutants``.
+
+No survivor in this draw widens one of the new enables. Such a mutant would change a tile's gated
+output only outside its valid, which no port of ``bce_top`` shows; the assertions ``tex_out_hold``,
+``ret_out_hold`` and ``cand_out_hold`` would see it in the bench, but the mutant check runs the RTL
+without assertions, so it would survive and would be listed here with that reason. A first draft
+of the branch coverage found one branch that no input reaches, the load condition of the
+quantizer's late tags behind a gate that opens in phase 7 alone, and the condition was removed.
+
+The four faults that the top's configuration plants (``tests/faults/``) each turn the bench's
+check from pass to fail through the assertion that they were written for.
