@@ -24,7 +24,6 @@ tile, first sign-off  bce_tile sign-off   +31.34   0        -26.7    0        0 
 tile, shift-mode ECO  bce_tile final      +26.14   0        +7.34    0        0       6,836    tile_backend.rst
 tile, second sign-off bce_tile sign-off   +31.34   0        +7.35    0        0       6,836    tile_backend.rst
 tile, third sign-off  bce_tile sign-off   +33.78   0        +6.82    0        0       6,830    tile_backend.rst
-top, gated branches   bce_top  clock tree +14.24   0        +6.23    not run  not run not read top_backend.rst
 top, trunks, routed   bce_top  route      +11.65   0        +7.49    0        0       6,396    top_backend.rst
 top, delay line ECO   bce_top  final      +13.04   0        +10.25   0        0       6,411    top_backend.rst
 top, placed abstract  bce_top  sign-off   -4.0     -8.2     +10.0    0        2,400   6,411    top_backend.rst
@@ -47,6 +46,11 @@ top, early leaves     bce_top  sign-off   +21.87   0        +10.04   0        0 
 release 1.1           bce_tile sign-off   +27.68   0        +7.38    0        0       6,838    release_1_1.rst
 release 1.1           bce_top  sign-off   +21.87   0        +10.04   0        0       6,460    release_1_1.rst
 tile, gate trial (d)  bce_tile clock tree not read not read not read not run  not run not read trial_clock_tree.rst
+tile, gated, first    bce_tile sign-off   +32.92   0        +7.94    0        0       6,898    power_recovery.rst
+top, gated, first     bce_top  sign-off   +10.92   0        +9.43    0        0       6,397    power_recovery.rst
+tile, gated           bce_tile sign-off   +41.79   0        +6.81    0        0       6,881    power_recovery.rst
+top, gated            bce_top  sign-off   +18.11   0        +9.79    0        0       6,404    top_clock_share.rst
+top, leaf rule        bce_top  sign-off   +17.54   0        +9.79    not read not run not read top_clock_share.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
