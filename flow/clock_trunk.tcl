@@ -139,7 +139,10 @@ proc buffer_depth {inst} {
   return $depth
 }
 
+# Each SRAM takes the nearest deepest leaf that carries no other SRAM: an SRAM's clock pin loads a
+# leaf like several registers, and two of them on one leaf broke the clock-slew limit.
 proc hang_srams {} {
+  set taken {}
   foreach pair $::sram_clock_pins {
     lassign $pair iterm clock
     set leaves {}
@@ -158,6 +161,9 @@ proc hang_srams {} {
       if {$depth < $deepest} {
         continue
       }
+      if {[[[$inst findITerm Y] getNet] getName] in $taken} {
+        continue
+      }
       lassign [[$inst findITerm Y] getAvgXY] found bx by
       set distance [expr {abs($bx - $x) + abs($by - $y)}]
       if {$best eq "" || $distance < $nearest} {
@@ -166,6 +172,7 @@ proc hang_srams {} {
       }
     }
     $iterm connect $best
+    lappend taken [$best getName]
     puts "clock trunk: [[$iterm getInst] getName] on [$best getName], [format %.1f [micron $nearest]] um away"
   }
 }
