@@ -1180,7 +1180,10 @@ gate-level checks pass on both levels, and the whole sign-off run of
 cover lines and branches in full at both levels. Release 1.2 changed the RTL
 at commit d0b07dc to clock-gate the tile's link and chain data registers
 (section Clock gating), with the power breakdown of release 1.1 as its reason
-(runs record Power recovery).
+(runs record Power recovery). Commit 83115d6 checks the new assertions only
+once the compute reset is known low, for the four-state reset check, and
+commit 014e00c drops the quantizer's late-tag load condition, which the
+phase-7 gate already gives and which left a branch that no input reaches.
 
 At the freeze the outline was 74.196 x 140.4 um for the tile and
 715.392 x 140.4 um for the top. Both have since been sized again from the
