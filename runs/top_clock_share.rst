@@ -164,7 +164,29 @@ which the rule counted as worse.
      pass top_registers/FF: 4357 top registers at 311.0 to 328.6 ps, tiles' mean 326.2 ps, 15.2 ps off, limit 20 ps, margin 4.8 ps
 
    The top's sign-off setup slack went from +18.1 to +17.5 ps with the same hold (+9.8 ps), read by
-   the sign-off command's slack check alone on that build. This is the flow of release 1.2.
+   the sign-off command's slack check alone on that build.
+
+The first release run, of commit 1b126bb with the flow of attempt 7, passed both levels' sign-off
+runs with the release bars and the share (15.0 ps at SS), but its clock-slew check failed at SS::
+
+  FAIL clock_slew/func/SS: 77428 pins, worst 79.0 ps at u_feeder.write_count[2]$_SDFFE_PP0P_/CLK, 13 over 75 ps, margin -4.0 ps
+
+The 13 pins were one leaf of the top's tree (``clkbuf_leaf_11_clk``, a BUFx12f): twelve feeder
+registers and the clock pins of two input SRAMs, one of them 30.9 um away, because the tree step
+hangs each SRAM's clock on the nearest leaf of the deepest level and two SRAMs had picked the same
+one. The rebuilt top tree of release 1.2 had moved its leaves, and release 1.1's tree had given
+each SRAM a leaf of its own by chance.
+
+8. As 7, with each SRAM hung on the nearest deepest leaf that carries no other SRAM. The clock
+   check across both levels on sign-off parasitics::
+
+     pass clock_slew/func/SS: 77422 pins, worst 61.3 ps at clkbuf_leaf_0__10433_/A, 0 over 75 ps, margin 13.7 ps
+     pass top_registers/SS: 4357 top registers at 486.9 to 509.4 ps, tiles' mean 504.0 ps, 17.1 ps off, limit 20 ps, margin 2.9 ps
+     pass top_registers/FF: 4357 top registers at 308.3 to 325.2 ps, tiles' mean 326.3 ps, 18.0 ps off, limit 20 ps, margin 2.0 ps
+
+   The moved SRAM leaves shifted the line's trim, which left the middle of the spread 1.0 ps early
+   on the flow's extraction, so the share's margin fell to 2.0 ps at FF. This is the flow of
+   release 1.2.
 
 Clock slew of the first hop
 ---------------------------
