@@ -8,12 +8,17 @@ in a column along the west edge. The chip places one macro for each ROP
 partition. The macro's behaviour at its ports is given in the Featherback-BCE
 Interface, and its floorplan and budgets in the Featherback-BCE Specification.
 
-The macro is signed off against its whole specification. In the release run
-of commit 23cafe7 (release 1.1) both levels' sign-off runs ended SIGNOFF PASS
-with the release bars, and every check of the project's own across both levels
-passed.
+In the release run of release 1.2 (commit 1b126bb) both levels' sign-off
+runs ended SIGNOFF PASS with the release bars. Two of the project's own checks
+across both levels failed, the clock check (``make check-clock-tree``) and the
+clock-slew check (``make check-clock-slew``), so ``make signoff`` failed and
+the macro is not signed off against its whole specification. The clock check
+was stopped before it wrote a report, so none of its figures were read. The
+clock-slew check found 13 clock pins over its limit at SS in the ``func``
+mode, and its ``shift`` mode was stopped before it reported. Every other check
+of the project's own passed.
 
-.. list-table:: Sign-off runs of the release run
+.. list-table:: Sign-off runs, release run of release 1.2
    :header-rows: 1
 
    * - level
@@ -23,21 +28,21 @@ passed.
      - worst IR drop
    * - ``bce_tile``
      - SIGNOFF PASS, 28 checks
-     - +27.7 ps
-     - +7.4 ps
-     - 0.300% (VDD)
+     - +41.8 ps
+     - +6.8 ps
+     - 0.359% (VSS)
    * - ``bce_top``
-     - SIGNOFF PASS, 30 checks
-     - +21.9 ps
-     - +10.0 ps
-     - 1.622% (VSS)
+     - SIGNOFF PASS, 31 checks
+     - +17.5 ps
+     - +9.8 ps
+     - 1.618% (VSS)
 
 Figures are taken from that run, which built both levels from a clean
 checkout, ran the sign-off command at each level and then the checks across
 both levels. The top's timing rests on the tile's Liberty models and on the
 SRAM's typical-only view, so its slacks are estimates.
 
-.. list-table:: Checks across both levels of the release run
+.. list-table:: Checks across both levels, release run of release 1.2
    :header-rows: 1
    :widths: 34 36 14 16
 
@@ -46,41 +51,45 @@ SRAM's typical-only view, so its slacks are estimates.
      - limit
      - result
    * - flat timing, ``func``
-     - setup +22.9 ps at SS, hold +7.4 ps at FF
+     - setup +21.2 ps at SS, hold +7.7 ps at FF
      - 0 ps
      - pass
    * - flat timing, ``shift``
-     - setup +321.3 ps at SS, hold +7.4 ps at FF
+     - setup +309.7 ps at SS, hold +7.7 ps at FF
      - 0 ps
      - pass
    * - clock insertion, SS
-     - 508.8 ps
+     - not read
      - 595 ps
-     - pass
+     - fail, no report
    * - clock skew, SS
-     - 53.2 ps
+     - not read
      - 100 ps
-     - pass
+     - fail, no report
    * - top registers from the tiles' mean
-     - 13.1 ps at SS, 12.9 ps at FF
+     - not read at SS or FF
      - 20 ps
-     - pass
+     - fail, no report
    * - utilization
-     - tile 56.8%, top west region 50.4%
+     - tile 57.2%, top west region 50.1%
      - 55% to 58%, 49% to 52%
      - pass
    * - SLVT share, hold cells
-     - 7.51%, 5.68% of the cell area
+     - 8.77%, 5.90% of the cell area
      - 25%, 8%
      - pass
    * - static IR drop, both levels
-     - 1.349% VDD, 1.914% VSS
+     - 1.383% VDD, 1.977% VSS
      - 3%
      - pass
-   * - clock-tree slew, both modes (worst of SS, FF, TT)
-     - 62.0 ps at SS, 53.3 ps at FF, 53.4 ps at TT
+   * - clock-tree slew, ``func`` (worst of SS, FF, TT)
+     - 79.0 ps at SS, 45.8 ps at FF, 56.5 ps at TT
      - 75 ps
-     - pass
+     - fail at SS
+   * - clock-tree slew, ``shift``
+     - not read
+     - 75 ps
+     - fail, no report
 
 Views
 -----
@@ -219,18 +228,22 @@ channels and in the east strip.
      - 126,546 um2
      - west region 73.980 um wide, channels and east strip
 
-The floorplans of the release run printed::
+The floorplans of the release run of release 1.2 printed::
 
-  tile: cell area 5542.7 um2, final estimate 7033.5 um2, core 72.090 x 173.880 um, die 74.250 x 176.040 um
+  tile: cell area 5525.8 um2, final estimate 7012.0 um2, core 71.874 x 173.880 um, die 74.034 x 176.040 um
+  tile: outline frozen at 74.250 x 176.040 um, 100.3% of the estimate's core
   tile: keep-out 2.16 156.04 22.16 176.04
   top: cells 3176.1 um2, SRAMs 2166.9 um2, west region 73.980 um, tile pitch 79.920 um, die 718.848 x 176.040 um
   top: monitor keep-out in u_tile_5 at 481.248 156.040 501.248 176.040, centre at 68.3% of the die length
 
+The tile's outline stays frozen at its earlier size, 100.3% of the core that
+the estimate asks for.
+
 The utilization check of the same run read the final layouts as follows::
 
-  pass tile: 47600 placed cells of 6,898.6 um2 over 12,135.0 um2 of core less the keep-out's 400 um2, 56.8%, window 55 to 58
+  pass tile: 47896 placed cells of 6,941.6 um2 over 12,135.0 um2 of core less the keep-out's 400 um2, 57.2%, window 55 to 58
   pass channels: widths 5.67, 5.67, 5.67, 5.67, 5.67, 5.67, 5.67, 5.51, 5.67 um (between tiles, west of tile 0, east strip), limit 10
-  pass top: 4,276.3 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 73.980 x 173.880 um, 50.1%, window 49 to 52
+  pass top: 4,273.0 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 73.980 x 173.880 um, 50.1%, window 49 to 52
 
 The tiles are placed in orientation R0 (N in the DEF) at y = 0. Each origin
 lies on a 0.432 um grid, the least common multiple of the site width and the
@@ -292,8 +305,8 @@ port to the south beside the output SRAMs.
      - ``blk_addr``, ``blk_data``, ``blk_ready``, ``blk_valid``
      - 82.064 down to 27.984
 
-These are the positions in the top's pin order file of the release run. The
-pin order file of the hand-off folder is binding.
+These are the positions in the top's pin order file of the release run of
+release 1.2. The pin order file of the hand-off folder is binding.
 
 The chip reaches none of the tile pins. For reference, each tile has its link
 pins on M4 on its west and east edges, from y = 3.900 to 151.692 um, each west
@@ -301,7 +314,10 @@ pin level with its east partner so that a link crosses its channel straight.
 Its ``clk`` and ``ring_clk`` pins are on M6 on the west edge at y = 87.568 and
 88.528 um, inside a band of free M6 tracks (y = 86.74 to 89.30 um) that
 carries the top's clock trunk across every tile. These are the positions in
-the tile's pin order file from the release run.
+the tile's pin order file from the release run of release 1.2. The tile's
+texel, chain and return outputs keep their last value outside their valid
+(Featherback-BCE Interface, section Tile outputs outside their valid), which
+no port of the macro shows.
 
 Monitor keep-out
 ----------------
@@ -330,10 +346,11 @@ the other tiles are covered by the top's M7 to M9.
      - x = 481.248 to 501.248, y = 156.04 to 176.04
 
 The centre lies at x = 491.248 um, 68.3% of the macro's length. In the release
-run both floorplans printed the region (section Outline), the final tile's DEF
-carries the obstructions on M1 to M6 and the placement blockage at x = 2.16 to
-22.16 um, and the final top's DEF carries the obstructions on M7 to M9 at
-x = 481.248 to 501.248 um. The abstract of the final layout is binding.
+run of release 1.2 both floorplans printed the region (section Outline), the
+final tile's DEF carries the obstructions on M1 to M6 and the placement
+blockage at x = 2.16 to 22.16 um, and the final top's DEF carries the
+obstructions on M7 to M9 at x = 481.248 to 501.248 um. The abstract of the
+final layout is binding.
 
 Power
 -----
@@ -366,19 +383,19 @@ directions. The VDD columns lie over the SRAM column. Each pad lands on three
 
 The IR analysis feeds each pad as five points 4 um apart along each of its
 three straps. The points are listed in the ``[power]`` section of
-``signoff/bce_top.toml``, written by ``scripts/bump_sources.py`` from the
-top's M9 straps (run record Top static IR drop), and the same script gives the
-same 675 and 825 points on the final top of the release run. The VSS pad that
-the lattice would place at (485, 163.02) um overlaps the monitor keep-out. The
-VSS straps at x = 480, 485 and 490 um end at y = 153.0 um, short of the
-keep-out, so the analysis has no feed points there. A chip bump plan other
-than this lattice needs the drop analysed again.
+``signoff/bce_top.toml``, written by ``scripts/bump_sources.py`` from the top's
+M9 straps (run record Top static IR drop), and the same script gives the same
+675 and 825 points on the final top of the release run of release 1.2. The VSS
+pad that the lattice would place at (485, 163.02) um overlaps the monitor
+keep-out. The VSS straps at x = 480, 485 and 490 um end at y = 153.0 um, short
+of the keep-out, so the analysis has no feed points there. A chip bump plan
+other than this lattice needs the drop analysed again.
 
 The static drop is limited to 3% a rail of the 0.7 V at which sign-off reads
 it, shared as 0.5% inside a tile and 2.5% at the top. The chip's grid must
 hold the supply at the bumps.
 
-.. list-table:: Static IR drop, release run
+.. list-table:: Static IR drop, release run of release 1.2
    :header-rows: 1
 
    * - level
@@ -387,56 +404,71 @@ hold the supply at the bumps.
      - limit
    * - ``bce_tile``
      - VDD
-     - 0.300% (2.10 mV)
+     - 0.335% (2.35 mV)
      - 0.5%
    * - ``bce_tile``
      - VSS
-     - 0.292% (2.04 mV)
+     - 0.359% (2.51 mV)
      - 0.5%
    * - ``bce_top``
      - VDD
-     - 1.049% (7.34 mV)
+     - 1.048% (7.33 mV)
      - 2.5%
    * - ``bce_top``
      - VSS
-     - 1.622% (11.4 mV)
+     - 1.618% (11.3 mV)
      - 2.5%
    * - sum of both levels
      - VDD
-     - 1.349%
+     - 1.383%
      - 3%
    * - sum of both levels
      - VSS
-     - 1.914%
+     - 1.977%
      - 3%
 
 The tile is analysed with ideal supplies on its 99 M6 supply pin shapes a
 rail, and the top with the feed points above. The sum is the project's own
 check across both levels (``make check-ir-drop``).
 
-.. list-table:: Power in the workload at TT, release run
+.. list-table:: Power in the workload at TT, release runs of releases 1.1 and 1.2
    :header-rows: 1
 
    * - part
-     - power
+     - release 1.1
+     - release 1.2
+     - goal
    * - one tile
      - 17.89 mW
+     - 15.92 mW
+     - 16.1 mW
    * - eight tiles
      - 143.1 mW
+     - 127.4 mW
+     -
    * - six SRAMs
      - 27.6 mW
+     - 27.6 mW
+     -
    * - top logic
      - 7.4 mW
+     - 7.2 mW
+     -
    * - macro
      - 178.1 mW
+     - 162.1 mW
+     - 165.0 mW
 
 The power is that of the sign-off command's power check on the testbench's
-sustained workload (``test=workload``) at 0.7 V. The top's check counts each
-tile with the 17.89 mW of the tile's own run. It is an estimate, because each
-SRAM counts its typical Liberty power in the workload plus the 1.5 mW that the
-limits add, and because the activity comes from a simulation without cell
-delays, which leaves out glitch power. The top's IR drop rests on the
-same SRAM power and is an estimate too.
+sustained workload (``test=workload``) at 0.7 V, and both goals were met in the
+release run of release 1.2. Release 1.2 gates the clocks of the tile's link and
+chain data registers on their valids (Featherback-BCE Specification, section
+Clock gating), and 15.8 mW of the macro's 16.0 mW saving is in the tiles. The
+top's check counts each tile with the 15.92 mW of the tile's own run. It is an
+estimate, because each SRAM counts its typical Liberty power in the workload
+plus the 1.5 mW that the limits add, and because the activity comes from a
+simulation without cell delays, which leaves out glitch power. The top's IR
+drop rests on the same SRAM power and is an estimate too.
 
 Clocks
 ------
@@ -450,9 +482,9 @@ through a trunk built as a balanced binary tree along the row, with its wires
 in the tiles' M6 band and its buffers in the channels, and each tile has a tree
 of its own from its clock pin. The top's registers hang from a tree of their
 own behind a line of buffers in the west region, whose first stage stands
-beside the port. The ECO stage delays the leaves of that tree whose registers
-come early, and trims the line so that the middle of the registers' spread
-meets the tiles' mean register arrival.
+beside the port. The ECO stage delays each leaf of that tree whose registers
+come more than 5 ps ahead of the median register, and trims the line so that
+the middle of the registers' spread meets the tiles' mean register arrival.
 
 The chip's tree ends at the ``clk`` and ``ring_clk`` ports and must balance
 nothing else. Each port is a sink whose insertion delay is the macro's mean
@@ -473,25 +505,25 @@ chip's own clock driver must be timed in its own netlist.
      - FF
      - source
    * - tile ``clk`` pin
-     - 169.39
-     - 128.89
-     - 106.62
-     - release run, tile views
+     - 198.88
+     - 150.02
+     - 122.82
+     - release run of release 1.2, tile views
    * - tile ``ring_clk`` pin
-     - 59.17
-     - 46.34
-     - 39.29
-     - release run, tile views
+     - 59.91
+     - 46.90
+     - 39.67
+     - release run of release 1.2, tile views
    * - top ``clk`` port
-     - 476.66
-     - 367.26
-     - 305.16
-     - release run, top views
+     - 501.81
+     - 385.04
+     - 318.42
+     - release run of release 1.2, top views
    * - top ``ring_clk`` port
-     - 349.42
-     - 273.93
-     - 231.01
-     - release run, top views
+     - 348.99
+     - 273.70
+     - 230.74
+     - release run of release 1.2, top views
 
 The insertion from the ``clk`` port to any register is limited to 595 ps at SS
 and the skew across the top and all tiles to 100 ps. The project's clock check
@@ -499,21 +531,20 @@ across both levels (``make check-clock-tree``) reads these, the spread of the
 tile clock pins and the top registers' distance from the tiles' mean, at SS
 and FF on the sign-off parasitics of both levels.
 
-In the release run it read the following::
+In the release run of release 1.2 this check was stopped before it wrote a
+report, so it failed. The insertion, the skew, the spread of the tile clock
+pins and the top registers' distance from the tiles' mean were therefore not
+read at either corner, nor the spread inside each tile or the arrival at the
+SRAM clock pins. The sign-off command's goals, which take the top's mean
+register arrival and the skew over the top's own registers only, passed with
+498.5 ps (595 ps allowed) and 24.5 ps (100 ps allowed) at SS.
 
-  pass insertion/SS: 508.8 ps at the latest of 66997 registers, limit 595 ps, margin 86.2 ps
-  pass skew/SS: 53.2 ps (455.5 to 508.8 ps), limit 100 ps, margin 46.8 ps
-  pass tile_pins/SS: tile clock pins at 321.4, 312.6, 324.0, 314.6, 321.2, 312.2, 320.8, 311.9 ps, spread 12.1 ps, limit 30 ps, margin 17.9 ps
-  pass top_registers/SS: 4357 top registers at 465.7 to 486.8 ps, tiles' mean 478.8 ps, 13.1 ps off, limit 20 ps, margin 6.9 ps
-  pass top_registers/FF: 4357 top registers at 299.4 to 319.2 ps, tiles' mean 312.3 ps, 12.9 ps off, limit 20 ps, margin 7.1 ps
-
-The spread inside each tile was 36.0 to 36.1 ps at SS (40 ps allowed), and the
-six SRAM clock pins lay at 472.0 to 486.8 ps. The top registers' share keeps
-the port registers inside the window that sign-off allows at ports and the
-top's links into tile 0 inside their hold budget. Both held in the release
-run. The sign-off command's port check at the top found the ``func`` port
-registers within 6.6 ps of their mean at SS (45.5 ps allowed), and flat hold
-across both levels was +7.4 ps at FF.
+The top registers' share keeps the port registers inside the window that
+sign-off allows at ports and the top's links into tile 0 inside their hold
+budget. Both held in the release run of release 1.2. The sign-off command's
+port check at the top found the ``func`` port registers within 10.4 ps of their
+mean at SS (45.5 ps allowed), and flat hold across both levels was +7.7 ps at
+FF.
 
 Port timing
 -----------
@@ -556,8 +587,9 @@ sign-off limits and of the mode constraints.
      - none
      - none
 
-The scan ports take 40% of their clock's period in both modes, and every
-other port takes 40% of the 10 ns period in ``shift``. In ``func`` the
+The scan ports take 40% of their clock's period in both modes, and every other
+port takes 40% of the 10 ns period in ``shift``. The SDC files of the hand-off
+folder from the release run of release 1.2 carry these budgets. In ``func`` the
 constraints hold ``scan_en`` at 0. ``rst_n`` and ``ring_rst_n`` are
 asynchronous and have no budget.
 
@@ -626,7 +658,7 @@ segment in each tile, turns at the east end, returns west through a second
 segment in each tile and ends in a top segment at its ``scan_out`` pin, which
 leaves from a top flop. The chains are stitched in the layout.
 
-.. list-table:: Scan flops in each chain, release run
+.. list-table:: Scan flops in each chain, release run of release 1.2
    :header-rows: 1
 
    * - chain
@@ -662,6 +694,12 @@ leaves from a top flop. The chains are stitched in the layout.
 
 A shift of the longest chain therefore takes 8,376 cycles.
 
+The scan shift simulation of the release run of release 1.2 passed on the
+placed and on the final netlists of both levels, after a copy with one scan
+link cut had failed as it must. At the top it compared 83,799 bits in 16,816
+shifts over the nine chains, and in the tile 10,917 bits in 1,044 shifts over
+its 18 segments.
+
 In the ``shift`` mode both clocks run at 10 ns, and ``scan_en`` is timed with
 the other ports at 40% of the period. It reaches each tile's clock gates and
 scan flops through the top's enable network and a one-buffer feedthrough in
@@ -692,7 +730,7 @@ LVS.
 The DRC deck runs on a sample of the die's 10 um windows (36 of 144 in the
 tile, 260 of 1,296 at the top), so the windows outside the sample are not
 checked. Markers in the rules that stock blocks break too are counted and not
-judged (15,926 in the tile and 265,838 at the top).
+judged (16,192 in the tile and 265,919 at the top).
 
 The SRAM's timing, power and IR figures are estimates, because its Liberty
 view is typical only. Current density is not judged, because the kit gives no
@@ -704,29 +742,32 @@ along the chains out. The stitched chains of the whole macro therefore rest on
 the ``shift`` mode's timing and on the scan shift simulation (``make
 scan-sim``), which ``make signoff`` does not run. Equivalence is not a full
 proof either, because the sign-off command settles some compare points by
-20,000 random cycles (882 of 24,361 in the tile and 296 of 19,491 at the top).
+20,000 random cycles (889 of 24,361 in the tile and 298 of 19,491 at the top).
 
 The top's sign-off run times each tile by its Liberty model and does not see
 the clock-domain crossings inside a tile. The tile's own run checks those
 crossings, and the flat timing across both levels times the tiles in place.
 
-The clock-slew check across both levels, which reads every pin of the clock
-trees at SS, FF and TT in both modes, passed with 62.0 ps at SS against 75 ps.
-The first stage of the top's delay line stands beside the ``clk`` port, so the
-chip's clock driver at that port sees a short wire and two BUFx16f inputs. The
+The clock-slew check across both levels reads every pin of the clock trees at
+SS, FF and TT in both modes. In the release run of release 1.2 it failed in the
+``func`` mode at SS, where 13 of 77,428 pins were over 75 ps and the worst was
+79.0 ps. They are the output of the leaf buffer ``clkbuf_leaf_11_clk`` of the
+top's tree and the 12 registers of the feeder and the pixel port that it
+drives. The mode's worst pins were 45.8 ps at FF and 56.5 ps at TT. The
+``shift`` mode was stopped before it reported, so it was not read. The first
+stage of the top's delay line stands beside the ``clk`` port, so the chip's
+clock driver at that port sees a short wire and two BUFx16f inputs. The
 sign-off command's own slew check, which reads the register clock pins at TT,
-passed at both levels (26.3 ps in the tile and 46.3 ps at the top, 60 ps
+passed at both levels (24.8 ps in the tile and 56.5 ps at the top, 60 ps
 allowed).
 
 The tile's ``tile_id`` pins are tied off by the top and are listed in the
 sign-off configuration as static, which the sign-off run does not verify.
 
-The hand-off read-back (run record Hand-off views of both levels) was made on
-the views of the release build of release 1.1, where all 37 items passed once
-the read-back took an output pin without a net as a driver without a load, and
-``make signoff``
-does not repeat it. It did not read the routed databases again, parsed the clock
-arrival files without a tool, read each SDC only at its corners (``func`` at
-SS and FF, ``shift`` at TT), did not compare the Liberty models with timing
-through the netlists or the LEF's obstructions with the GDS, and ran neither
-GDS through DRC or LVS.
+In the release run of release 1.2 the hand-off read-back (run record Hand-off
+views of both levels) passed all 37 items on the views of the release build at
+its first run, and ``make signoff`` does not repeat it. It did not read the
+routed databases again, parsed the clock arrival files without a tool, read
+each SDC only at its corners (``func`` at SS and FF, ``shift`` at TT), did not
+compare the Liberty models with timing through the netlists or the LEF's
+obstructions with the GDS, and ran neither GDS through DRC or LVS.
