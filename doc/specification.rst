@@ -685,15 +685,16 @@ The insertion share leaves 65 ps of margin and the skew shares 30 ps. The
 insertion is split between the top's trunks and a tile's own tree as the
 trees built on the outline give it, and the margin is kept on the 595 ps
 total. On the 176.04 um outline the split is about 320 ps from the ``clk``
-port to the tile clock pins and 190 ps inside a tile, whose mean arrival is
-171 ps in the tile's own sign-off (runs record Release 1.1). The first build, on the 140.4 um outline, reached the tile clock
+port to the tile clock pins and 200 ps inside a tile, whose mean arrival is
+196 ps in the tile's own sign-off of release 1.2, against 171 ps before the
+link and chain registers were gated (runs record Release 1.2). The first build, on the 140.4 um outline, reached the tile clock
 pins at up to 339 ps and spent up to 209 ps inside a tile, more than the
 330 ps and 200 ps first planned, while its total stayed under the limit (runs
 records Top clock trunks, routing and finishing and Tile clock tree, routing
 and sign-off).
 
 The clock check across both levels (``make check-clock-tree``) read the
-sign-off parasitics of the release run of release 1.1 as follows.
+sign-off parasitics of the release run of release 1.2 as follows.
 
 .. list-table::
    :header-rows: 1
@@ -703,29 +704,29 @@ sign-off parasitics of the release run of release 1.1 as follows.
      - limit
      - margin
    * - insertion to the latest register, SS
-     - 508.8 ps
+     - 522.4 ps
      - 595 ps
-     - 86.2 ps
+     - 72.6 ps
    * - skew across the top and all tiles, SS
-     - 53.2 ps
+     - 35.5 ps
      - 100 ps
-     - 46.8 ps
+     - 64.5 ps
    * - tile clock pins, SS
-     - 311.9 to 324.0 ps, 12.1 ps apart
+     - 310.2 to 321.3 ps, 11.1 ps apart
      - 30 ps
-     - 17.9 ps
+     - 18.9 ps
    * - skew inside a tile, worst tile, SS
-     - 36.1 ps
+     - 17.4 ps
      - 40 ps
-     - 3.9 ps
+     - 22.6 ps
    * - top registers against the tiles' mean, SS
-     - 13.1 ps
+     - 17.1 ps
      - 20 ps
-     - 6.9 ps
+     - 2.9 ps
    * - top registers against the tiles' mean, FF
-     - 12.9 ps
+     - 18.0 ps
      - 20 ps
-     - 7.1 ps
+     - 2.0 ps
 
 A top register lies within 20 ps of the tiles' mean, so the top's port
 registers lie within 40 ps of the top's own mean, inside the 45 ps window that
@@ -744,13 +745,17 @@ while the leaf still ends before the latest top register, since the share
 bounds the earliest and the latest register. The ECO then trims the line to
 the middle of the registers' spread, trying one stage more or fewer with each
 size on the last two stages. The top's own tree then spreads its registers
-over about 25 ps, which leaves the share about 5 ps of margin at SS and at FF
-(runs record Top registers against the tiles' mean at SS and FF).
+over about 23 ps at SS, which leaves the share 2 to 3 ps of margin at SS and
+at FF (runs record Top registers against the tiles' mean at SS and FF).
 
 Clock tree
 ~~~~~~~~~~
 
-The trees are built from BUFx12f, BUFx16f and BUFx24 in LVT. Every mode's
+The trees are built from BUFx12f, BUFx16f and BUFx24 in LVT. Each SRAM's
+clock pin hangs on the nearest leaf of the top's register tree that carries no
+other SRAM, since an SRAM's clock pin loads a leaf like several registers and
+two on one leaf broke the slew limit (runs record Top registers against the
+tiles' mean at SS and FF, attempt 8). Every mode's
 constraints at both levels set ``set_max_transition -clock_path 75`` (ps),
 and the same figure binds at every corner. It is derived from the sign-off
 command's own limit, which holds register clock pins to 60 ps at TT on ASAP7.
@@ -1148,13 +1153,13 @@ top's bench on them.
      - all mutants
      - control mutants
    * - ``bce_top``
-     - 30 of 30
-     - 15 of 20
+     - 29 of 30
+     - 16 of 20
    * - ``bce_tile``
      - 28 of 30
-     - 17 of 20
+     - 18 of 20
 
-The ten survivors change their own level's outputs, but no sequence that the
+The nine survivors change their own level's outputs, but no sequence that the
 Interface allows at the ports of ``bce_top`` shows them. Each is listed with
 its reason in ``tb/surviving_mutants`` (runs record Mutant survivors).
 
