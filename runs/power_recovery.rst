@@ -195,9 +195,9 @@ and the floorplan check in the first build.
 Release 1.2
 -----------
 
-Run: ``make signoff SIGNOFF_FLAGS=--record`` on a clean build of commit 3dd83e8, whose sign-off
-runs ended SIGNOFF PASS at both levels and whose figures commit d786bce records, read by the same
-script with ``--before`` naming the release 1.1 runs::
+Run: the release run of release 1.2 (commit d8831b0, run record Release 1.2), whose sign-off
+runs ended SIGNOFF PASS at both levels with the release bars, read by the same script with
+``--before`` naming the release 1.1 runs::
 
   python3 scripts/signoff/power_breakdown.py --run TILE_RUN --before TILE_RUN_1_1
   python3 scripts/signoff/power_breakdown.py --run TOP_RUN --tile-run TILE_RUN \
@@ -238,27 +238,27 @@ u_ring_segment    57                 57                57     0.014    0.014 -0.
 ================================================ ============ =========== ========= ======== =======
 Group                                            Cells before Cells after mW before mW after  Change
 ================================================ ============ =========== ========= ======== =======
-Clock tree (buffers and inverters on clock nets)          392         388     2.197    1.988  -0.208
+Clock tree (buffers and inverters on clock nets)          392         397     2.197    2.008  -0.189
 Clock gates (ICG)                                          53          53     0.053    0.051  -0.001
 Registers behind a gate                                 4,140       4,140     2.142    2.139  -0.003
 Registers clocked every cycle                             270         270     0.323    0.324  +0.001
-Logic                                                  12,164      11,867     1.388    1.354  -0.034
-Buffers and inverters (not on clock nets)               8,873       8,884     1.146    1.161  +0.015
-Hold cells (named hold<N> by hold repair)               4,118       3,745     0.125    0.133  +0.008
-SRAMs (fakeram macros, by Liberty)                          6           6    18.570   18.570  -0.001
+Logic                                                  12,164      11,864     1.388    1.364  -0.024
+Buffers and inverters (not on clock nets)               8,873       8,771     1.146    1.145  -0.000
+Hold cells (named hold<N> by hold repair)               4,118       3,846     0.125    0.136  +0.011
+SRAMs (fakeram macros, by Liberty)                          6           6    18.570   18.570  -0.000
 Hardened blocks (rows of the instance table)                8           8     0.000    0.000  +0.000
 8 x bce_tile                                                                143.136  127.355 -15.780
-Rest of power_mw                                                              9.000    9.000  +0.000
+Rest of power_mw                                                              9.000    9.000  -0.000
 Leakage (inside the groups)                                                   0.854    0.856  +0.002
-power_mw                                                                    178.079  162.076 -16.003
+power_mw                                                                    178.079  162.093 -15.985
 ================================================ ============ =========== ========= ======== =======
 
 =============== ===== ================== ================= ========= ======== ======
 Module          Flops Every cycle before Every cycle after mW before mW after Change
 =============== ===== ================== ================= ========= ======== ======
-u_one_region    2,863                 48                48     2.064    2.062 -0.002
+u_one_region    2,863                 48                48     2.064    2.061 -0.003
 u_feeder          140                 44                44     0.112    0.112 +0.001
-u_pixel_port      150                 13                13     0.090    0.090 +0.001
+u_pixel_port      150                 13                13     0.090    0.090 +0.000
 u_config           48                 48                48     0.066    0.066 +0.000
 u_output_buffer    22                 22                22     0.029    0.029 -0.000
 u_block_port      383                  7                 7     0.026    0.026 -0.000
@@ -311,10 +311,11 @@ ring_clk               0 0.000                  63 0.016
 ========== ============= ===== =================== =====
 
 The tile's every-cycle registers fell by 1.84 mW and its clock tree by 0.44 mW, because the leaf
-buffers below the closed gates stop too. The registers behind a gate rose by only 0.16 mW with 1,360 more flops,
-and the 19 new gates 0.013 mW. Buffers rose by 0.12 mW and hold cells by 0.01 mW, most of it
-repair on the new enables. The top's own cells did not change (its clock tree reads 0.2 mW less
-after the trunk's trim), so the whole saving of 16.0 mW is the eight tiles' 1.97 mW each.
+buffers below the closed gates stop too. The registers behind a gate rose by only 0.16 mW with
+1,360 more flops, and the 19 new gates take 0.013 mW. Buffers rose by 0.12 mW and hold cells by 0.01 mW, most of it
+repair on the new enables. The top's own cells did not change (its clock tree reads 0.19 mW less
+after the new leaf balance, trim and SRAM leaves), so the whole saving of 16.0 mW is the eight tiles' 1.97 mW
+each.
 
 Figures
 -------
@@ -323,10 +324,10 @@ Figures
 Figure                     Release 1.1  Release 1.2  Goal
 ========================== ============ ============ ==========
 ``bce_tile`` power (mW)    17.892       15.919       16.1
-``bce_top`` power (mW)     178.079      162.076      165.0
+``bce_top`` power (mW)     178.079      162.093      165.0
 Tile setup slack (ps)      +27.7        +41.8
 Tile hold slack (ps)       +7.4         +6.8
-Top setup slack (ps)       +21.9        +18.1
+Top setup slack (ps)       +21.9        +16.6
 Top hold slack (ps)        +10.0        +9.8
 Tile mean clock (ps)       171.1        195.7
 ========================== ============ ============ ==========
@@ -334,7 +335,9 @@ Tile mean clock (ps)       171.1        195.7
 The tile's power goal is met by 0.18 mW (1.1%), and the top's by 2.9 mW. Builds of the same RTL
 on the narrower outline read 15.63 and 15.77 mW, so the figure moves by about 2% with the
 placement. The tile's mean clock arrival rose by 24.6 ps: the tree builder now gives the free
-registers an extra buffer level to meet the gated branches (run record Trial clock tree).
+registers an extra buffer level to meet the gated branches (run record Trial clock tree). That is
+4.3 ps inside the tile configuration's own goal of 200 ps, and the budget across both levels
+(insertion 595 ps) keeps its margin (run record Release 1.2).
 
 Not checked
 -----------

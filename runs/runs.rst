@@ -51,6 +51,11 @@ top, gated, first     bce_top  sign-off   +10.92   0        +9.43    0        0 
 tile, gated           bce_tile sign-off   +41.79   0        +6.81    0        0       6,881    power_recovery.rst
 top, gated            bce_top  sign-off   +18.11   0        +9.79    0        0       6,404    top_clock_share.rst
 top, leaf rule        bce_top  sign-off   +17.54   0        +9.79    not read not run not read top_clock_share.rst
+top, SRAM leaves      bce_top  sign-off   +16.63   0        +9.82    not read not run not read top_clock_share.rst
+release 1.2, first    bce_tile sign-off   +41.79   0        +6.81    0        0       6,881    release_1_2.rst
+release 1.2, first    bce_top  sign-off   +17.54   0        +9.79    0        0       6,416    release_1_2.rst
+release 1.2           bce_tile sign-off   +41.79   0        +6.81    0        0       6,881    release_1_2.rst
+release 1.2           bce_top  sign-off   +16.63   0        +9.82    0        0       6,404    release_1_2.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
@@ -67,6 +72,6 @@ registers, built without timing repair, and only the clock arrivals were read.
 Records of runs that are not layout builds: ``mutants.rst`` (the bench runs that catch the mutant
 survivors), ``handoff_views.rst`` (the hand-off views and their read-back), ``flat_checks.rst``
 (the checks across both levels), ``tile_shift_scan_enable.rst`` (the first shift-mode timing of
-the scan enable) and ``power_recovery.rst`` (the power by group and module of release 1.1, read from
-its sign-off runs). ``signoff.csv`` holds the figures that the sign-off command's last recorded run
+the scan enable) and ``power_recovery.rst`` (the power by group and module of releases 1.1 and
+1.2, read from their sign-off runs). ``signoff.csv`` holds the figures that the sign-off command's last recorded run
 of each level wrote.
