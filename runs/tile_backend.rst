@@ -85,8 +85,8 @@ Layout
 .. image:: ../doc/images/bce_tile_final.png
    :width: 240
 
-The final tile. The keep-out at the north-west corner and the clock band across the middle carry
-no wire of the tile's own.
+The final tile, redrawn from the release run of release 1.2 (run record Release 1.2). The keep-out
+at the north-west corner and the clock band across the middle carry no wire of the tile's own.
 
 Sign-off
 --------
