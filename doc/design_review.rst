@@ -314,8 +314,11 @@ bench check.
        to about 205 to 220 ps against its 200 ps share.
      - serious
      - Each group has one gate for each quarter of its edge, all on the same
-       enable. A trial clock tree on the release 1.1 placement was to show
-       this first, against limits of 38 ps spread and 190 ps mean at SS.
+       enable. A trial clock tree on the release 1.1 placement showed this
+       first, against limits of 38 ps spread and 190 ps mean at SS: 24.4 ps
+       and 195.9 ps on placement parasitics, whose offset from sign-off on
+       the same placement without the gates (12.6 ps) puts the mean near
+       183 ps. The final tile reads 17.4 ps and 195.7 ps at sign-off.
      - runs record Trial clock tree with gated link and chain registers, and
        ``make check-clock-tree`` across both levels on the final layouts
    * - P4
@@ -347,9 +350,9 @@ bench check.
        thinnest margins (its 20 ps share, and the worst clock slew, which is
        on one of the search's gate pins). The 165 mW goal does not need it.
      - minor
-     - The search is gated only if the tiles alone miss the goal. The goal
-       counts the top at its release 1.1 power, so the search stays as it
-       was.
+     - The search is gated only if the tiles alone miss the goal. They meet
+       it (15.9 mW a tile, 162.1 mW for the top in the release run of
+       release 1.2), so the search stays as it was.
      - ``make check-clock-tree`` and ``make check-clock-slew`` across both
        levels
    * - P7
