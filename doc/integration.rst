@@ -8,15 +8,12 @@ in a column along the west edge. The chip places one macro for each ROP
 partition. The macro's behaviour at its ports is given in the Featherback-BCE
 Interface, and its floorplan and budgets in the Featherback-BCE Specification.
 
-In the release run of release 1.2 (commit 1b126bb) both levels' sign-off
-runs ended SIGNOFF PASS with the release bars. Two of the project's own checks
-across both levels failed, the clock check (``make check-clock-tree``) and the
-clock-slew check (``make check-clock-slew``), so ``make signoff`` failed and
-the macro is not signed off against its whole specification. The clock check
-was stopped before it wrote a report, so none of its figures were read. The
-clock-slew check found 13 clock pins over its limit at SS in the ``func``
-mode, and its ``shift`` mode was stopped before it reported. Every other check
-of the project's own passed.
+The macro is signed off against its whole specification. In the release run
+of release 1.2 (commit d8831b0) both levels' sign-off runs ended SIGNOFF PASS
+with the release bars, and every check of the project's own across both levels
+passed. A first release run of commit 1b126bb failed the clock-slew check at SS
+on a leaf with two SRAM clock pins, and each SRAM's clock now hangs on a leaf
+of its own (run record Release 1.2).
 
 .. list-table:: Sign-off runs, release run of release 1.2
    :header-rows: 1
@@ -33,7 +30,7 @@ of the project's own passed.
      - 0.359% (VSS)
    * - ``bce_top``
      - SIGNOFF PASS, 31 checks
-     - +17.5 ps
+     - +16.6 ps
      - +9.8 ps
      - 1.618% (VSS)
 
@@ -51,45 +48,41 @@ SRAM's typical-only view, so its slacks are estimates.
      - limit
      - result
    * - flat timing, ``func``
-     - setup +21.2 ps at SS, hold +7.7 ps at FF
+     - setup +21.1 ps at SS, hold +7.7 ps at FF
      - 0 ps
      - pass
    * - flat timing, ``shift``
-     - setup +309.7 ps at SS, hold +7.7 ps at FF
+     - setup +307.7 ps at SS, hold +7.7 ps at FF
      - 0 ps
      - pass
    * - clock insertion, SS
-     - not read
+     - 522.4 ps
      - 595 ps
-     - fail, no report
+     - pass
    * - clock skew, SS
-     - not read
+     - 35.5 ps
      - 100 ps
-     - fail, no report
+     - pass
    * - top registers from the tiles' mean
-     - not read at SS or FF
+     - 17.1 ps at SS, 18.0 ps at FF
      - 20 ps
-     - fail, no report
+     - pass
    * - utilization
-     - tile 57.2%, top west region 50.1%
+     - tile 57.2%, top west region 50.0%
      - 55% to 58%, 49% to 52%
      - pass
    * - SLVT share, hold cells
-     - 8.77%, 5.90% of the cell area
+     - 8.75%, 5.90% of the cell area
      - 25%, 8%
      - pass
    * - static IR drop, both levels
      - 1.383% VDD, 1.977% VSS
      - 3%
      - pass
-   * - clock-tree slew, ``func`` (worst of SS, FF, TT)
-     - 79.0 ps at SS, 45.8 ps at FF, 56.5 ps at TT
+   * - clock-tree slew, both modes (worst of SS, FF, TT)
+     - 61.3 ps at SS, 46.1 ps at FF, 47.3 ps at TT
      - 75 ps
-     - fail at SS
-   * - clock-tree slew, ``shift``
-     - not read
-     - 75 ps
-     - fail, no report
+     - pass
 
 Views
 -----
@@ -243,7 +236,7 @@ The utilization check of the same run read the final layouts as follows::
 
   pass tile: 47896 placed cells of 6,941.6 um2 over 12,135.0 um2 of core less the keep-out's 400 um2, 57.2%, window 55 to 58
   pass channels: widths 5.67, 5.67, 5.67, 5.67, 5.67, 5.67, 5.67, 5.51, 5.67 um (between tiles, west of tile 0, east strip), limit 10
-  pass top: 4,273.0 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 73.980 x 173.880 um, 50.1%, window 49 to 52
+  pass top: 4,261.6 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 73.980 x 173.880 um, 50.0%, window 49 to 52
 
 The tiles are placed in orientation R0 (N in the DEF) at y = 0. Each origin
 lies on a 0.432 um grid, the least common multiple of the site width and the
@@ -515,14 +508,14 @@ chip's own clock driver must be timed in its own netlist.
      - 39.67
      - release run of release 1.2, tile views
    * - top ``clk`` port
-     - 501.81
-     - 385.04
-     - 318.42
+     - 498.48
+     - 382.02
+     - 315.70
      - release run of release 1.2, top views
    * - top ``ring_clk`` port
-     - 348.99
-     - 273.70
-     - 230.74
+     - 349.23
+     - 273.75
+     - 230.61
      - release run of release 1.2, top views
 
 The insertion from the ``clk`` port to any register is limited to 595 ps at SS
@@ -531,18 +524,24 @@ across both levels (``make check-clock-tree``) reads these, the spread of the
 tile clock pins and the top registers' distance from the tiles' mean, at SS
 and FF on the sign-off parasitics of both levels.
 
-In the release run of release 1.2 this check was stopped before it wrote a
-report, so it failed. The insertion, the skew, the spread of the tile clock
-pins and the top registers' distance from the tiles' mean were therefore not
-read at either corner, nor the spread inside each tile or the arrival at the
-SRAM clock pins. The sign-off command's goals, which take the top's mean
-register arrival and the skew over the top's own registers only, passed with
-498.5 ps (595 ps allowed) and 24.5 ps (100 ps allowed) at SS.
+In the release run of release 1.2 it read the following::
+
+  pass insertion/SS: 522.4 ps at the latest of 66997 registers, limit 595 ps, margin 72.6 ps
+  pass skew/SS: 35.5 ps (486.9 to 522.4 ps), limit 100 ps, margin 64.5 ps
+  pass tile_pins/SS: tile clock pins at 318.6, 310.8, 321.3, 312.8, 318.5, 310.5, 318.0, 310.2 ps, spread 11.1 ps, limit 30 ps, margin 18.9 ps
+  pass top_registers/SS: 4357 top registers at 486.9 to 509.4 ps, tiles' mean 504.0 ps, 17.1 ps off, limit 20 ps, margin 2.9 ps
+  pass top_registers/FF: 4357 top registers at 308.3 to 325.2 ps, tiles' mean 326.3 ps, 18.0 ps off, limit 20 ps, margin 2.0 ps
+
+The spread inside each tile was 17.3 to 17.4 ps at SS (40 ps allowed), and the
+six SRAM clock pins lay at 495.0 to 507.9 ps. The sign-off command's goals,
+which take the top's mean register arrival and the skew over the top's own
+registers only, passed with 495.4 ps (595 ps allowed) and 22.5 ps (100 ps
+allowed) at SS.
 
 The top registers' share keeps the port registers inside the window that
 sign-off allows at ports and the top's links into tile 0 inside their hold
 budget. Both held in the release run of release 1.2. The sign-off command's
-port check at the top found the ``func`` port registers within 10.4 ps of their
+port check at the top found the ``func`` port registers within 10.0 ps of their
 mean at SS (45.5 ps allowed), and flat hold across both levels was +7.7 ps at
 FF.
 
@@ -730,7 +729,7 @@ LVS.
 The DRC deck runs on a sample of the die's 10 um windows (36 of 144 in the
 tile, 260 of 1,296 at the top), so the windows outside the sample are not
 checked. Markers in the rules that stock blocks break too are counted and not
-judged (16,192 in the tile and 265,919 at the top).
+judged (16,192 in the tile and 265,806 at the top).
 
 The SRAM's timing, power and IR figures are estimates, because its Liberty
 view is typical only. Current density is not judged, because the kit gives no
@@ -742,32 +741,27 @@ along the chains out. The stitched chains of the whole macro therefore rest on
 the ``shift`` mode's timing and on the scan shift simulation (``make
 scan-sim``), which ``make signoff`` does not run. Equivalence is not a full
 proof either, because the sign-off command settles some compare points by
-20,000 random cycles (889 of 24,361 in the tile and 298 of 19,491 at the top).
+20,000 random cycles (889 of 24,361 in the tile and 296 of 19,491 at the top).
 
 The top's sign-off run times each tile by its Liberty model and does not see
 the clock-domain crossings inside a tile. The tile's own run checks those
 crossings, and the flat timing across both levels times the tiles in place.
 
-The clock-slew check across both levels reads every pin of the clock trees at
-SS, FF and TT in both modes. In the release run of release 1.2 it failed in the
-``func`` mode at SS, where 13 of 77,428 pins were over 75 ps and the worst was
-79.0 ps. They are the output of the leaf buffer ``clkbuf_leaf_11_clk`` of the
-top's tree and the 12 registers of the feeder and the pixel port that it
-drives. The mode's worst pins were 45.8 ps at FF and 56.5 ps at TT. The
-``shift`` mode was stopped before it reported, so it was not read. The first
-stage of the top's delay line stands beside the ``clk`` port, so the chip's
-clock driver at that port sees a short wire and two BUFx16f inputs. The
-sign-off command's own slew check, which reads the register clock pins at TT,
-passed at both levels (24.8 ps in the tile and 56.5 ps at the top, 60 ps
-allowed).
+The clock-slew check across both levels, which reads every pin of the clock
+trees at SS, FF and TT in both modes, passed in the release run of release 1.2
+with 61.3 ps at SS against 75 ps. The first stage of the top's delay line
+stands beside the ``clk`` port, so the chip's clock driver at that port sees a
+short wire and two BUFx16f inputs. The sign-off command's own slew check, which
+reads the register clock pins at TT, passed at both levels (24.8 ps in the tile
+and 40.9 ps at the top, 60 ps allowed).
 
 The tile's ``tile_id`` pins are tied off by the top and are listed in the
 sign-off configuration as static, which the sign-off run does not verify.
 
 In the release run of release 1.2 the hand-off read-back (run record Hand-off
-views of both levels) passed all 37 items on the views of the release build at
-its first run, and ``make signoff`` does not repeat it. It did not read the
-routed databases again, parsed the clock arrival files without a tool, read
-each SDC only at its corners (``func`` at SS and FF, ``shift`` at TT), did not
-compare the Liberty models with timing through the netlists or the LEF's
-obstructions with the GDS, and ran neither GDS through DRC or LVS.
+views of both levels) passed all 37 items on the views of the release build,
+and ``make signoff`` does not repeat it. It did not read the routed databases
+again, parsed the clock arrival files without a tool, read each SDC only at its
+corners (``func`` at SS and FF, ``shift`` at TT), did not compare the Liberty
+models with timing through the netlists or the LEF's obstructions with the GDS,
+and ran neither GDS through DRC or LVS.
