@@ -63,9 +63,10 @@ $(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) $(BLOCK_LEF_FILES) FORCE
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 	$(call layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
 
-PLACE_SETTINGS = BUFFER_PORTS INPUT_BUFFER_CELL OUTPUT_BUFFER_CELL PLACE_DENSITY SCAN_SEGMENTS DONT_USE_CELLS
+PLACE_SETTINGS = BUFFER_PORTS INPUT_BUFFER_CELL OUTPUT_BUFFER_CELL PLACE_DENSITY SCAN_SEGMENTS DONT_USE_CELLS \
+  SPARE_PREFIX SPARE_CELLS SPARE_GATE_CELL SPARE_GATE_EVERY SPARE_COLUMNS SPARE_ROWS CLOCK_BAND_Y CLOCK_BAND_HEIGHT
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call input_hash,$(FLOORPLAN_DB) $(SDC_FILE) $(BLOCK_LIB_FILES) flow/load.tcl flow/hooks.tcl flow/place.tcl flow/scan.tcl \
+	$(call input_hash,$(FLOORPLAN_DB) $(SDC_FILE) $(BLOCK_LIB_FILES) flow/load.tcl flow/hooks.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl \
 	  $(wildcard $(FLOW_HOOKS)/repair_design.tcl $(FLOW_HOOKS)/place_reports.tcl),$(PLACE_SETTINGS))
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha256

@@ -37,6 +37,10 @@ export INPUT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export OUTPUT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export PLACE_DENSITY = 0.70
 
+# spare grid over the core, about 18 x 14.5 um
+export SPARE_COLUMNS = 4
+export SPARE_ROWS = 12
+
 # abstract: drawn shapes and cuts only in strips along the west and east edges, as deep as the
 # clock pins reach, and each owned layer closed between them
 export ABSTRACT_EDGE_WIDTH = 2.0

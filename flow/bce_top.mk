@@ -46,6 +46,10 @@ export INPUT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export OUTPUT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export PLACE_DENSITY = 0.60
 
+# spare grid over the west region's logic rows, on the tile's pitch
+export SPARE_COLUMNS = 3
+export SPARE_ROWS = 12
+
 # equivalence
 export SCAN_OUTPUTS = scan_out*
 export EQUIV_CONSTANTS = scan_en: 0

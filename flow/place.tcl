@@ -46,6 +46,11 @@ if {$::env(BUFFER_PORTS)} {
 }
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# spare clusters take their grid places before repair, and legalization moves the logic around them
+source flow/spares.tcl
+insert_spares $out/spares.txt
+
 estimate_parasitics -placement
 if {![source_hook repair_design]} {
   repair_design

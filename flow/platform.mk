@@ -33,3 +33,11 @@ export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 # are kept out of mapping and repair, and only the scan swap and the RTL place them
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG*
 export SLVT_MAX_SHARE = 0.25
+
+# spare clusters: gates of the kinds that small fixes use, a flip-flop and the cluster's ties, all LVT,
+# with a spare clock gate in every few clusters; each level sets its grid
+export SPARE_PREFIX = spare_
+export SPARE_CELLS = $(foreach cell,INVx2 INVx2 NAND2xp5 NAND2xp5 NOR2xp33 NOR2xp33 AOI22xp5 OAI22xp5 XOR2xp5 BUFx4 DFFHQNx1,\
+  $(cell)_ASAP7_75t_L)
+export SPARE_GATE_CELL = ICGx1_ASAP7_75t_L
+export SPARE_GATE_EVERY = 6
