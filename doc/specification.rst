@@ -40,15 +40,16 @@ Clocks, resets and modes
      - resets the ``ring_clk`` domain
      -
 
-All flops are scan flops. Registers that load on an enable, including the
-tile's link and chain registers that load only with their valid, are behind
-clock gates (section Clock gating). The ASAP7 scan flops have no asynchronous
-reset, so registers are reset synchronously. Each reset input passes a
-two-flop synchronizer of its own clock at the top and then travels east as a
-registered pipeline. The compute reset passes the same register stages as
-the texel stream, and the ring reset the same as ``ring_shift`` and
-``ring_update``, so a reset's release always reaches a level ahead of
-anything that the top sends after it.
+All flops are scan flops, except the spare flip-flops, which hold no state of
+the design (section Spare cells). Registers that load on an enable, including
+the tile's link and chain registers that load only with their valid, are
+behind clock gates (section Clock gating). The ASAP7 scan flops have no
+asynchronous reset, so registers are reset synchronously. Each reset input
+passes a two-flop synchronizer of its own clock at the top and then travels
+east as a registered pipeline. The compute reset passes the same register
+stages as the texel stream, and the ring reset the same as ``ring_shift`` and
+``ring_update``, so a reset's release always reaches a level ahead of anything
+that the top sends after it.
 
 Data flow
 ---------
@@ -521,8 +522,9 @@ Utilization
 
 Utilization is a figure of the final layout. It counts every placed standard
 cell except fill and decap, so scan flops, clock trees, repair and hold
-buffers and tap cells are included, and at the top the six SRAMs as well. A
-level must lie at or below its target and no more than 3 points below it.
+buffers, tap cells and spare cells are included, and at the top the six
+SRAMs as well. A level must lie at or below its target and no more than 3
+points below it.
 
 .. list-table::
    :header-rows: 1
@@ -728,6 +730,13 @@ sign-off parasitics of the release run of release 1.2 as follows.
      - 20 ps
      - 2.0 ps
 
+These checks (insertion, skew, the tile clock pins, the top registers'
+share and the spread inside a tile) and the clock-slew check leave out
+exactly the instances of the two levels' spare lists (section Spare cells).
+The clock pins of the spare flip-flops and clock gates are tied low, so they
+are not clock sinks and have no arrival or slew to measure. All other
+registers and tree pins are counted.
+
 A top register lies within 20 ps of the tiles' mean, so the top's port
 registers lie within 40 ps of the top's own mean, inside the 45 ps window that
 sign-off allows at ports. The 20 ps share is held at FF as well as at SS,
@@ -772,7 +781,8 @@ Clock gating
 Every clock gate is an ``ICGx1_ASAP7_75t_L`` cell in the wrapper
 ``bce_clock_gate``, instantiated in the RTL with its enable. Synthesis keeps
 these gates and infers none of its own, so the netlist has the same gated
-registers as the RTL.
+registers as the RTL. The spare clock gates (section Spare cells) are not in
+the RTL and gate no register.
 
 A candidate and a winner pass a tile once a block, in 1 cycle of 32, and the
 texels pass in 8 cycles of 32. The data registers of the texel stream, the
@@ -985,6 +995,156 @@ on VSS and 1.06% on VDD on a trial of the final top with this grid (runs
 record Top static IR drop). The trial rebuilt the grid on a routed layout,
 while the flow lays it from the floorplan on.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a logic fix found after
+the base layers are made needs new metal and via masks only (section
+Metal-only ECO flow). Without them such a fix would need a new mask set,
+because the tile is built eight times in each block and the block sixteen
+times in the GPU. Release 1.2 has no spare cells.
+
+A cluster holds the cells that small fixes use, side by side in one row,
+with a low and a high tie. The spares are LVT, as most of the logic is.
+
+.. list-table:: Cells of a cluster
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - master
+     - count
+     - use
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - drives the cluster's tie net, which holds the spare inputs low
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - a constant 1 for a fix, output open
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - inversion
+   * - ``NAND2xp5_ASAP7_75t_L``
+     - 2
+     - two-input terms
+   * - ``NOR2xp33_ASAP7_75t_L``
+     - 2
+     - two-input terms
+   * - ``AOI22xp5_ASAP7_75t_L``
+     - 1
+     - a two-way select or an and-or term
+   * - ``OAI22xp5_ASAP7_75t_L``
+     - 1
+     - an or-and term
+   * - ``XOR2xp5_ASAP7_75t_L``
+     - 1
+     - a compare or a toggle
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - drives a fix's net to a neighbouring cluster
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - a new register, with an inverted output and no reset
+   * - ``ICGx1_ASAP7_75t_L``
+     - 1 in every sixth cluster
+     - a new clock gate
+
+A cluster therefore has 13 cells, or 14 with a clock gate.
+
+Names and ties
+~~~~~~~~~~~~~~
+
+The name of a spare instance begins with ``spare_``, a prefix that no other
+instance may use. A cluster is named ``spare_c<column>_r<row>`` with a
+two-digit row, its ties ``<cluster>_tielo`` and ``<cluster>_tiehi``, its other
+cells ``<cluster>_<kind>_<n>`` (for example ``spare_c2_r07_nand2_1``) and its
+tie net ``<cluster>_low``. The placement stage writes the level's spare list,
+which names each spare instance with its master, origin, orientation and the
+net of each input. The list is part of the hand-off (Featherback-BCE
+Integration, section Hand-off folder).
+
+All inputs of a spare are on its cluster's tie net, the flip-flop's clock and
+data and the clock gate's clock and enables included, and all outputs are
+open. The combinational spares, the ties and the tie net are dont_touch, so
+that no repair uses, resizes or removes them. The spare flip-flops and clock
+gates carry no dont_touch, because the tree builder stops with an error when
+it has to move the clock pin of a dont_touch cell. Their clock pins are tied
+instead, so no tree reaches them. On the free clock a spare flip-flop would
+draw about 1.5 uW, and the tile's 47 together about 0.07 mW, against the
+0.18 mW by which the tile meets its power goal.
+
+Spares are not scanned (section Scan), take no part in hold repair and are
+not counted as hold cells. The clock checks leave them out (section
+Clocking).
+
+Placement
+~~~~~~~~~
+
+The placement stage inserts the clusters after the timing-driven global
+placement, before repair and the clock tree. They lie on a regular grid over
+the level's logic rows. The grid's region is the bounding box of the rows
+that lie west of the hardened tiles and clear of the hard placement
+blockages. In the tile this is the core. At the top it is the west region
+from the SRAM column's halo to the closed channel before tile 0, so no
+cluster stands among the SRAMs, and the channels and the east strip get none.
+
+The columns and rows of the grid divide the region evenly, and grid point
+(c, r) lies (c + 0.5) column pitches east and (r + 0.5) row pitches north of
+the region's south-west corner. The cluster's cells stand side by side in the
+row nearest the grid point, centred on it, and are shifted by whole sites only
+as far as needed to clear tap cells and hard blockages. They are placed FIRM,
+so legalization moves the logic around them, and they keep their places in
+the final layout (FIXED in the DEF). The cluster of grid point (c, r) holds a
+clock gate when r x columns + c is a multiple of 6.
+
+A grid point inside a hard blockage gets no cluster. In the tile this is the
+point in the monitor keep-out, ``spare_c0_r11``. A cluster whose row would
+overlap the clock band (y = 86.74 to 89.30 um) is left out as well, which
+happens on neither level's grid. The placement stage prints each grid point
+that it leaves out.
+
+.. list-table:: Spare grids
+   :header-rows: 1
+
+   * - item
+     - ``bce_tile``
+     - ``bce_top``
+   * - region (um)
+     - x = 1.08 to 73.17, y = 1.08 to 174.96
+     - x = 18.738 to 73.98, y = 1.08 to 174.96
+   * - grid, columns x rows
+     - 4 x 12
+     - 3 x 12
+   * - pitch
+     - 18.023 x 14.490 um
+     - 18.414 x 14.490 um
+   * - clusters
+     - 47
+     - 36
+   * - of them with a clock gate
+     - 8
+     - 6
+   * - cells
+     - 619
+     - 474
+   * - area at placement
+     - 55.5 um2
+     - 42.5 um2
+
+Half the diagonal of a grid cell is 11.6 um in the tile and 11.7 um at the
+top. A placed logic cell of the region must therefore lie within 12 um of
+the centre of a cluster, so that a fix finds its spares within a short wire
+of the logic that it changes.
+
+Area
+~~~~
+
+The spares take 0.8% of the tile's final cell area of release 1.2 (6,941.6
+um2) and 1.0% of the top's logic cells (4,261.6 um2). The outlines do not
+change, because the clusters are inserted after the floorplan and the tile
+keeps its 74.25 um width. The tile's utilization rises from 57.2% to about
+57.7% of its 55% to 58% window, and the top's west region from 50.0% to about
+50.3% of its 49% to 52%.
+
 Budgets
 -------
 
@@ -1006,6 +1166,9 @@ Budgets
      - 25% of the cells at most, LVT otherwise
    * - hold buffers
      - under 8% of the cell area
+   * - spare cells
+     - 0.8% of the tile's cell area, 1.0% of the top's logic (section
+       Spare cells)
    * - cells
      - 26,000 a tile and 17,500 for the top's own logic
    * - throughput
@@ -1076,6 +1239,15 @@ by 39.15 ps on its first routed build and by 53.39 ps on a later one. All met
 hold after it (runs record Outlines sized from the final layout). An earlier
 tile held ``scan_en_in`` at 1 in ``shift``, which left the feedthrough untimed
 (runs record Tile shift mode: scan enable held or free).
+
+The spare flip-flops (section Spare cells) are the one exception to full
+scan, and the spare clock gates do not take ``scan_en``. Both are inserted
+after the chains are stitched, and all their inputs are tied low. A register
+that a metal-only fix builds from a spare flip-flop is therefore not scanned
+either. The floorplan check exempts exactly the instances of the level's
+spare list from its full-scan item and checks the spares instead: the number
+of clusters and of each kind of cell, each cluster at its grid point, and no
+spare in the keep-out, the clock band or a channel.
 
 Verification
 ------------
@@ -1163,15 +1335,15 @@ The nine survivors change their own level's outputs, but no sequence that the
 Interface allows at the ports of ``bce_top`` shows them. Each is listed with
 its reason in ``tb/surviving_mutants`` (runs record Mutant survivors).
 
-The RTL holds assertions for the two latency limits, and for the tile
-outputs and epochs given in the Interface, section Tile outputs outside their
-valid. The sign-off command
-(``signoff run``) runs at each level, and its timing and layout groups,
-including the static IR drop check, judge the layout. The project's own
-scripts cover what it does not measure: the floorplan check, flat timing
-across both levels, clock skew and insertion across both levels, utilization
-on the final layouts, the slew at every clock-tree pin, the sum of both
-levels' IR drops, and the scan shift simulation through all chains.
+The RTL holds assertions for the two latency limits, and for the tile outputs
+and epochs given in the Interface, section Tile outputs outside their valid.
+The sign-off command (``signoff run``) runs at each level, and its timing and
+layout groups, including the static IR drop check, judge the layout. The
+project's own scripts cover what it does not measure: the floorplan check with
+the spare grid, flat timing across both levels, clock skew and insertion
+across both levels, utilization on the final layouts, the slew at every
+clock-tree pin, the sum of both levels' IR drops, and the scan shift
+simulation through all chains.
 
 RTL freeze
 ----------
@@ -1193,3 +1365,91 @@ phase-7 gate already gives and which left a branch that no input reaches.
 At the freeze the outline was 74.196 x 140.4 um for the tile and
 715.392 x 140.4 um for the top. Both have since been sized again from the
 final layout, and the die-area goals are the caps given in section Sizes.
+
+Metal-only ECO flow
+-------------------
+
+A logic fix found after the base layers of a release are made is built on
+the spares of its level, and changes metal and vias only. No tool derives
+such a patch. The changed RTL is synthesized with the project's settings,
+the fan-in cones of the changed registers are read from that netlist, and a
+patch file maps them onto spares near the logic that they change.
+
+A patch file holds, for each changed net, the pins that leave it and the spare
+pins that join it. Text after ``#`` is a comment.
+
+.. list-table:: Lines of a patch file
+   :header-rows: 1
+   :widths: 26 74
+
+   * - line
+     - meaning
+   * - ``net NAME``
+     - The net that the following lines edit. ``new`` after the name
+       creates it. NAME may also be an existing cell's ``INST/PIN``, which
+       stands for the net that pin is on in the released database, because
+       register and port names survive a rebuild while the names of tree and
+       repair nets do not.
+   * - ``break INST/PIN``
+     - The pin leaves the net.
+   * - ``join INST/PIN``
+     - The pin joins the net and leaves the net it was on.
+
+The stage (``make metal-eco``, with ``LEVEL``, ``ECO_PATCH`` and
+``ECO_NAME``) reads the released final database and refuses the whole patch,
+with its reason, if it names a cell that is not on the level's spare list or
+a pin that the cell's master does not have. The one exception is an input of
+an existing cell, which may leave its net and join a net that a spare drives,
+since that is how a fix is spliced into the logic. A spare input that the
+patch does not name stays tied.
+
+The stage makes the edits and routes the changed nets alone. A detailed
+route in the patched design would also move neighbouring nets and clock
+trunks, so the changed nets are routed in a scratch session started from the
+patched DEF, in which all other nets are held as special wiring. They are
+routed on M2 to M4, and their wiring is spliced into the patched design. The
+stage writes a new final database, DEF, GDS and netlist under
+``build/LEVEL/eco_NAME/``. Cells, fillers, decaps and taps stay where they
+were, and none is added, removed or resized.
+
+.. list-table:: What a metal-only fix may change
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - part of the layout
+     - in a fix
+     - checked by
+   * - base layers, pins, pin order, outline
+     - unchanged
+     - the sign-off command's ``frozen`` check against the released final
+       database
+   * - M5 and M6 with their vias
+     - unchanged
+     - the ``frozen`` check
+   * - M1 to M4 and the vias between them
+     - the wiring of the changed nets
+     - the sign-off command's routing and DRC checks
+   * - supply rails on M1 and M2
+     - unchanged
+     - the sign-off command's ``grid`` and ``ir`` checks, and a comparison
+       of the supply nets' shapes with the released DEF
+
+M1 and M2 carry the cell pins and supply rails, and a changed net reaches its
+pins through them, so the ``frozen`` check cannot hold these layers. The
+supply comparison and the grid and IR checks hold the rails instead. The
+function is judged by equivalence of the patched netlist with the
+resynthesized changed RTL, and by the sign-off command's RTL check on the
+changed RTL.
+
+A fix keeps the project's form for an ECO. The released RTL and scripts stay
+as they are, so that make rebuilds the released database. The RTL change and
+any test change are patches in ``eco/`` that make applies to a copy. The fix
+has a sign-off configuration of its own with the release's limits and a
+``[frozen]`` table, and make targets of its own. A fix in the tile is timed
+at the top flat across both levels with the patched tile, at SS and FF in
+both modes.
+
+Release 1.3 proves the flow by a rehearsal in the tile, a change chosen to
+use the spare mix. It is a rehearsal of the flow and not part of the block's
+function, and the hand-off views stay those of the release database. A
+sign-off run of a top with the patched tile is not part of the release.
