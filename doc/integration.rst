@@ -113,6 +113,8 @@ checkout under ``build/LEVEL/``, where LEVEL is ``bce_top`` or ``bce_tile``.
      - ``views/``
    * - pin order
      - ``views/``
+   * - spare list, as placed
+     - ``3_place/``
 
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and
 0 C, and the typical corner TT at 0.7 V and 25 C.
@@ -178,6 +180,10 @@ checksum of every file.
      - pin order
      - ``LEVEL.pins``
      -
+   * - both
+     - spare list
+     - ``LEVEL.spares``
+     -
 
 Each Liberty model is written in a session that loads only its own corner, so
 each carries that corner's clock insertion. The kit has one set of extraction
@@ -188,12 +194,37 @@ pin: name, direction, side, layer, order along the side (from the south on the
 west and east sides, from the west on the north and south sides) and the
 centre of the pin shape in um from the south-west corner.
 
+The spare list is written from the final database and has one line for each
+spare instance (Featherback-BCE Specification, section Spare cells), after a
+header line that begins with ``#``.
+
+.. list-table:: Columns of the spare list
+   :header-rows: 1
+   :widths: 24 76
+
+   * - column
+     - content
+   * - instance
+     - instance name, beginning with ``spare_``
+   * - master
+     - cell name, for example ``NAND2xp5_ASAP7_75t_L``
+   * - x, y
+     - origin of the instance in um from the south-west corner
+   * - orientation
+     - as in the DEF (R0 or MX)
+   * - tied inputs
+     - each input pin with the tie net that it is on (``PIN=NET``, separated
+       by commas), or ``-`` for a tie cell
+
 ``make handoff-check`` reads every view back once in a fresh session. The
 netlist, SDC, SPEF and Liberty models go into the timer, with the tile's
 models at the top, the LEF with the DEF and the physical netlist into the
 layout tool, and the GDS into a GDS reader. It fails on any error, on any
 warning that ``scripts/handoff/messages.txt`` does not explain, and wherever
-two views disagree (pins, outline, instances, cells).
+two views disagree (pins, outline, instances, cells). It also checks the spare
+list against the final DEF: each listed spare present with its master and
+place, its inputs on the listed nets, and as many spares as the placement
+stage listed.
 
 Outline
 -------
@@ -716,6 +747,61 @@ corner. Every figure that rests on that view is an estimate. These are the
 top's setup and hold on paths to and from the SRAMs at SS and FF, the top's
 Liberty models, the power of the SRAMs and of the macro, and the top's IR
 drop, which is worst at the SRAM column.
+
+Metal-only fixes
+----------------
+
+Both levels carry clusters of spare cells (Featherback-BCE Specification,
+section Spare cells). A logic fix found after the base layers are made can
+therefore be built on spares, and the chip then needs new metal and via masks
+only. The spare list of the hand-off folder gives the place, master and ties
+of every spare.
+
+To ask for a fix, chip integration delivers the following.
+
+- The change to the RTL as a patch against the RTL of the release (a unified
+  diff), with the reason for it.
+- A patch file in the stage's format (Featherback-BCE Specification, section
+  Metal-only ECO flow) that maps the changed registers' fan-in cones onto
+  spares of the level. The cones are read from a synthesis of the changed
+  RTL with the project's settings.
+
+The fix is built as an ECO of its own. The released RTL and scripts stay as
+they are, make applies the RTL patch to a copy, and the fix has a sign-off
+configuration of its own with the release's limits and a ``[frozen]`` table
+against the released final database. The ECO stage refuses a patch that
+breaks the rules given in the Featherback-BCE Specification, section
+Metal-only ECO flow.
+
+.. list-table:: What comes back for the patched level
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - place
+   * - final database, DEF, GDS and netlist without physical cells
+     - ``build/LEVEL/eco_NAME/``
+   * - the stage's report of the changed nets, the spares used and the
+       routing check
+     - ``build/LEVEL/eco_NAME/``
+   * - the fix's sign-off run, with the ``frozen`` check, equivalence with
+       the resynthesized changed RTL and the RTL check on the changed RTL
+     - the fix's sign-off folder
+   * - for a fix in the tile, flat timing of the top with the patched tile
+       at SS and FF in both modes
+     - the checks across both levels
+
+The fix keeps every cell, filler, decap and tap where it was. The changed
+nets are routed on M2 to M4, and the ``frozen`` check holds the base layers,
+the pins, the pin order and the outline, and in the tile M5 and M6 with their
+vias. The chip's floorplan and its connections to the macro therefore stay
+as they are. The stage does not write the Liberty models, SPEF, SDC or abstract
+again, and the hand-off folder is not rebuilt.
+
+Release 1.3 rehearses the flow on a change in the tile that is not part of
+the block's function. The hand-off views of the release are those of the
+release database, not of the rehearsal, and a sign-off run of a top with the
+patched tile is not part of the release.
 
 Not checked
 -----------
