@@ -1423,9 +1423,9 @@ were, and none is added, removed or resized.
      - unchanged
      - the sign-off command's ``frozen`` check against the released final
        database
-   * - M5 and M6 with their vias
+   * - M5 and the layers above, with their vias
      - unchanged
-     - the ``frozen`` check
+     - the ``frozen`` check (M5 and M6 in the tile)
    * - M1 to M4 and the vias between them
      - the wiring of the changed nets
      - the sign-off command's routing and DRC checks
