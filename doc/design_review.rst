@@ -9,8 +9,10 @@ to F4 were found while the specification and the interface were written.
 Rows O1 to O6 come from a review of the outline when both levels were sized
 again from the area of the final layout. Rows P1 to P7 come from a review of
 release 1.2, which clock-gates the tile's link and chain data registers on
-their valid to reduce power. The fixes are part of the
-Featherback-BCE Specification and Interface.
+their valid to reduce power. Rows E1 to E4 come from a review of release 1.3,
+which adds spare cells to both levels and a metal-only ECO flow that uses
+them, proved by a rehearsal. The fixes are part of the Featherback-BCE
+Specification and Interface.
 
 Bench runs are those of the top-level testbench under the sign-off command's
 bench check.
@@ -363,3 +365,57 @@ bench check.
      - Hold is repaired in the ECO stage like any other hold path.
      - sign-off slack at both levels, and flat hold at FF in both modes
        (``make check-flat-timing``)
+   * - E1
+     - The floorplan check's full-scan item fails every placed cell with a
+       clock pin that is not a clock gate and is not on a chain. The spare
+       flip-flops are inserted after global placement, when the chains are
+       already stitched, and lie on no chain, so the CI's tile flow through
+       placement would fail at every landing.
+     - serious
+     - Spare instances carry the prefix ``spare_`` and are named in the
+       level's spare list, and the specification's Scan section states their
+       exception. The floorplan check exempts exactly the listed spares from
+       its full-scan item and checks their count, their grid and that none
+       lies in the keep-out, the clock band or a channel.
+     - the floorplan check in CI on the placed tile, and its run on a copy
+       of a placement with one spare cluster off its grid
+   * - E2
+     - A spare clock gate or flip-flop that is dont_touch with its clock pin
+       on ``clk`` stops the clock tree build, because the tree builder must
+       move that pin onto a tree net.
+     - serious
+     - The spare flip-flops and clock gates take no clock. Their clock pins
+       are tied to the cluster's low tie, and they carry no dont_touch. The
+       clock checks across both levels leave out exactly the listed spares,
+       whose clock pins are not clock sinks.
+     - ``make trial-tree`` on the placed tile with its spares, and the
+       sign-off command's clocks and constrained checks
+   * - E3
+     - The tile's ring segment is full, and the locked testbench models all
+       224 ring positions in every ring cycle. A rehearsal change behind a new
+       configuration field would lengthen the ring and fail every locked run
+       at the first shift. A default value would not keep the old behaviour
+       either, because the testbench's vectors overwrite it.
+     - serious
+     - The rehearsal change adds no port and no ring position, and changes
+       the behaviour only in a case that the locked cases never reach. The
+       locked testbench must pass on the changed RTL before any mapping, and
+       a directed extra testbench must pass on the changed RTL against the
+       changed model and fail on the released RTL.
+     - the locked bench runs on the changed RTL, and the rehearsal's extra
+       bench on the changed and on the released RTL
+   * - E4
+     - The ``frozen`` check's layers item compares the shapes of every net on
+       a layer, and every pin and rail is on M1 and M2, so holding the rails'
+       layers fails on the first connection that a fix makes. A detailed
+       route after the changed nets' wires are removed also moves
+       neighbouring nets and clock trunks.
+     - serious
+     - The ECO stage holds all other nets as special wiring in a scratch
+       session, routes the changed nets there on M2 to M4 and splices their
+       wiring into the patched design. The ``frozen`` check keeps the base
+       layers, pins, pin order and outline and holds M5 and M6 with their
+       vias. The rails are judged by the ``grid`` and ``ir`` checks and by the
+       project's comparison of the supply nets' shapes with the released DEF.
+     - the rehearsal's sign-off run with the ``frozen`` check, and the supply
+       comparison with its run on a DEF copy with one strap moved
