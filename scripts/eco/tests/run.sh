@@ -3,7 +3,7 @@
 set -u
 def=$1
 work=$2
-
+lef=${TECH_LEF:-/opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef}
 rm -rf "$work"
 mkdir -p "$work"
 passed=0
@@ -32,6 +32,19 @@ awk '!moved && /^SPECIALNETS/ {inside = 1}
   {print}' "$def" > "$work/strap_moved.def"
 expect supply_same pass "" python3 scripts/eco/supply_shapes.py "$def" "$def"
 expect supply_strap_moved fail "^FAIL VDD" python3 scripts/eco/supply_shapes.py "$def" "$work/strap_moved.def"
+
+# one filler moved east by a site
+awk '!moved && /^    - FILLER_[^ ]+ FILLER[^ ]* .*PLACED \(/ {
+    for (i = 1; i < NF; i++) if ($i == "(") $(i + 1) += 54
+    sub(/^-/, "    -")
+    moved = 1
+  }
+  {print}' "$def" > "$work/filler_moved.def"
+: > "$work/no_nets.txt"
+expect compare_same pass "" python3 flow/eco_def.py compare --start "$def" --final "$def" --nets "$work/no_nets.txt" \
+  --tech-lef "$lef" --top-layer M4
+expect compare_filler_moved fail "^FAIL outside NETS" python3 flow/eco_def.py compare --start "$def" \
+  --final "$work/filler_moved.def" --nets "$work/no_nets.txt" --tech-lef "$lef" --top-layer M4
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
