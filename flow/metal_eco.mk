@@ -15,7 +15,7 @@ METAL_ECO_SCRIPTS = flow/metal_eco.tcl flow/eco_route.tcl flow/eco_splice.tcl fl
   $(FLOW_HOOKS)/extract.tcl)
 METAL_ECO_SETTINGS = SPARE_PREFIX ECO_LAYERS ECO_KEEP_WIRES MAX_ROUTING_LAYER DETAILED_ROUTE_ITERATIONS PHYSICAL_CELLS
 
-.PHONY: metal-eco eco-supply-check eco-checks-bad
+.PHONY: metal-eco metal-eco-bad eco-supply-check eco-checks-bad
 
 $(METAL_ECO_DIR)/inputs.sha256: FORCE
 	@test -n "$(ECO_PATCH)" || { echo "metal-eco: give the patch as ECO_PATCH=path"; exit 1; }
@@ -56,6 +56,18 @@ $(METAL_ECO_PASS): $(METAL_ECO_DIR)/inputs.sha256
 	@touch $@
 
 metal-eco: $(METAL_ECO_PASS)
+
+# the stage must refuse a patch that joins an existing cell's output and names a pin that its master lacks
+METAL_ECO_BAD_PATCH = tests/eco/bad_patch.txt
+metal-eco-bad:
+	@rm -rf $(BUILD)/eco_bad_patch
+	@if $(MAKE) --no-print-directory metal-eco ECO_PATCH=$(METAL_ECO_BAD_PATCH) ECO_NAME=bad_patch \
+	  > $(BUILD)/eco_bad_patch.log 2>&1; then echo "metal-eco-bad: FAIL, the bad patch was accepted"; exit 1; fi
+	@grep -h '^eco: refused' $(BUILD)/eco_bad_patch/patch.log
+	@grep -q '^eco: refused: line [0-9]*: _[0-9]*_ is not a listed spare' $(BUILD)/eco_bad_patch/patch.log && \
+	  grep -q '^eco: refused: line [0-9]*: pin [A-Z0-9]* does not exist on spare_' $(BUILD)/eco_bad_patch/patch.log || \
+	  { echo "metal-eco-bad: FAIL, refused without the expected reasons"; exit 1; }
+	@echo "metal-eco-bad: PASS, refused for both reasons"
 
 eco-supply-check:
 	python3 scripts/eco/supply_shapes.py $(METAL_ECO_DIR)/start.def $(METAL_ECO_DIR)/$(DESIGN).def
