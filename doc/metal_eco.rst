@@ -168,6 +168,10 @@ Only a branch that served a pin that left is lost, with its upper metal if it
 had some. With ``ECO_KEEP_WIRES=0`` every changed net is routed anew on
 ``ECO_LAYERS`` and loses all of its upper wires.
 
+A net with the clock tree's non-default rule (the roots and the nets behind
+clock gates) can take new wire above ``ECO_LAYERS``, which the comparison then
+fails. A spare flip-flop joins a leaf net of the tree, which has no such rule.
+
 Results and checks
 ------------------
 
