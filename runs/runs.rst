@@ -56,6 +56,8 @@ release 1.2, first    bce_tile sign-off   +41.79   0        +6.81    0        0 
 release 1.2, first    bce_top  sign-off   +17.54   0        +9.79    0        0       6,416    release_1_2.rst
 release 1.2           bce_tile sign-off   +41.79   0        +6.81    0        0       6,881    release_1_2.rst
 release 1.2           bce_top  sign-off   +16.63   0        +9.82    0        0       6,404    release_1_2.rst
+tile, ECO dev patch   bce_tile metal ECO  +32.34   0        +8.14    0        0       7,001    metal_eco_dev.rst
+tile, ECO 16 nets     bce_tile metal ECO  +32.34   0        +8.14    0        0       7,001    metal_eco_dev.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
