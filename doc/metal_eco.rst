@@ -168,9 +168,11 @@ Only a branch that served a pin that left is lost, with its upper metal if it
 had some. With ``ECO_KEEP_WIRES=0`` every changed net is routed anew on
 ``ECO_LAYERS`` and loses all of its upper wires.
 
-A net with the clock tree's non-default rule (the roots and the nets behind
-clock gates) can take new wire above ``ECO_LAYERS``, which the comparison then
-fails. A spare flip-flop joins a leaf net of the tree, which has no such rule.
+A net with the clock tree's non-default rule (from the clock ports to the clock
+gates and the leaf buffers) can take new wire above ``ECO_LAYERS``, which the
+comparison then fails. In the tile no net that clocks registers has that rule,
+so a spare flip-flop joins the clock through a register's clock pin, as in the
+development patch.
 
 Results and checks
 ------------------

@@ -69,7 +69,7 @@ Unchecked
 
 A spare input joined to the root net of the clock gate ``u_best.u_best_gate.u_icg``, which has the
 tree's non-default rule, took four new shapes on M5 despite the net's layer range, and the stage
-failed its comparison. Spares were then joined to leaf nets only, which carry no such rule.
+failed its comparison. None of the tile's nets that clock registers carries that rule.
 
 The frozen check was not run, because its configuration belongs to the rehearsal. A splice takes a
 branch off the net that the spliced input leaves, and that branch can carry M5 or M6 metal, as the
