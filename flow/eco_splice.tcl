@@ -92,11 +92,16 @@ puts $summary "routing: $laid nets laid in, [llength [violations $out/route_drc.
 puts $summary "design rules: $new new violations, [llength $known] in the start and the ECO alike"
 puts $summary "antennas: [file size $out/antenna.rpt] bytes of violations"
 if {$wiring_faults eq ""} {
-  puts $summary "wiring: opens and dead ends not checked"
+  puts $summary "wiring: opens and dead ends could not be counted"
 } else {
   puts $summary "wiring: $wiring_faults opens, dead ends or rings"
 }
 close $summary
+
+# a wiring check that did not run fails the stage
+if {$wiring_faults eq ""} {
+  error "eco: no wiring check ran, so opens and dead ends are unknown"
+}
 check_route $out/drc.rpt
 if {[file size $out/antenna.rpt] > 0} {
   error "eco: antenna violations, see $out/antenna.rpt"
