@@ -56,6 +56,8 @@ release 1.2, first    bce_tile sign-off   +41.79   0        +6.81    0        0 
 release 1.2, first    bce_top  sign-off   +17.54   0        +9.79    0        0       6,416    release_1_2.rst
 release 1.2           bce_tile sign-off   +41.79   0        +6.81    0        0       6,881    release_1_2.rst
 release 1.2           bce_top  sign-off   +16.63   0        +9.82    0        0       6,404    release_1_2.rst
+release 1.2, record   bce_tile sign-off   +41.79   0        +6.81    0        0       6,881    runs.rst (e)
+release 1.2, record   bce_top  sign-off   +16.63   0        +9.82    0        0       6,404    runs.rst (e)
 tile, ECO dev patch   bce_tile metal ECO  +32.34   0        +8.14    0        0       7,001    metal_eco_dev.rst
 tile, ECO 16 nets     bce_tile metal ECO  +32.34   0        +8.14    0        0       7,001    metal_eco_dev.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
@@ -70,6 +72,11 @@ command's ``grid`` and ``ir`` checks only.
 
 (d) a trial tree on the release 1.1 placement with the planned gates on the link and chain
 registers, built without timing repair, and only the clock arrivals were read.
+
+(e) both levels' whole sign-off runs with ``--record`` on a clean clone of commit 06ca41d, which holds
+release 1.2's design, with an empty build folder: both ended SIGNOFF PASS, and ``signoff.csv`` holds
+their figures, so the record is the release's (the top's setup slack +16.6 ps, where the earlier
+record held +18.1 ps from a build before the top's last two clock changes).
 
 Records of runs that are not layout builds: ``mutants.rst`` (the bench runs that catch the mutant
 survivors), ``handoff_views.rst`` (the hand-off views and their read-back), ``flat_checks.rst``

@@ -18,16 +18,16 @@ bce_tile,wire_length_um,248252
 bce_top,bench_block_interval_cycles,32
 bce_top,bench_cycles,13067
 bce_top,bench_texels_per_cycle,2
-bce_top,cell_area_um2,4236.99
+bce_top,cell_area_um2,4237.55
 bce_top,core_area_um2,121735
 bce_top,die_area_um2,126546
 bce_top,excepted_endpoints,84
 bce_top,exceptions,13
-bce_top,hold_slack_ns,0.009785
+bce_top,hold_slack_ns,0.009817
 bce_top,max_delays_ns,5.909
 bce_top,period_ns,0.909
-bce_top,power_mw,162.076
-bce_top,setup_slack_ns,0.01811
+bce_top,power_mw,162.093
+bce_top,setup_slack_ns,0.01663
 bce_top,synth_cells,21472
 bce_top,timed_endpoints,34297
-bce_top,wire_length_um,210923
+bce_top,wire_length_um,210991
