@@ -188,7 +188,8 @@ the quantizer's late tags now load on the phase-7 gate alone, and tile 94's epoc
 caught by ``test=random_start``. Every survivor is listed with its reason in
 ``tb/surviving_mutants``, under the number that the release run of commit d8831b0 printed: top 4,
 90, 94, 99 and 108, tile 10, 25, 91 and 109. The top's ``pass_active`` survivor was 109 in the draw
-of commit 3dd83e8 and is 108 in the release run's.
+of commit 3dd83e8 and is 108 in the release run's, as in the record run of commit 06ca41d that
+``runs/runs.rst`` lists (note e).
 
 No survivor in this draw widens one of the new enables. Such a mutant would change a tile's gated
 output only outside its valid, which no port of ``bce_top`` shows; the assertions ``tex_out_hold``,
