@@ -58,6 +58,9 @@ release 1.2           bce_tile sign-off   +41.79   0        +6.81    0        0 
 release 1.2           bce_top  sign-off   +16.63   0        +9.82    0        0       6,404    release_1_2.rst
 release 1.2, record   bce_tile sign-off   +41.79   0        +6.81    0        0       6,881    runs.rst (e)
 release 1.2, record   bce_top  sign-off   +16.63   0        +9.82    0        0       6,404    runs.rst (e)
+spares, placed        bce_tile placement  +56.48   0        not run  not run  not run 6,447    spare_trial.rst
+spares, trial tree    bce_tile clock tree not read not read not read not run  not run not read spare_trial.rst
+spares, placed        bce_top  placement  +40.54   0        not run  not run  not run not read spare_trial.rst
 tile, ECO dev patch   bce_tile metal ECO  +32.34   0        +8.14    0        0       7,001    metal_eco_dev.rst
 tile, ECO 16 nets     bce_tile metal ECO  +32.34   0        +8.14    0        0       7,001    metal_eco_dev.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
