@@ -98,6 +98,27 @@ check-scripts:
 	@LIBS_SS="$(call check_libs,SS)" LIBS_FF="$(call check_libs,FF)" LIBS_TT="$(call check_libs,TT)" \
 	  CHECK_TIMER="$(CHECK_TIMER)" bash scripts/signoff/tests/run.sh
 
+# The placed DEF with one spare cluster moved 5 um east along its row. The floorplan check must fail on
+# the spare grid and on nothing else.
+FLOORPLAN_BAD_DIR = build/checks/floorplan_bad/$(LEVEL)
+FLOORPLAN_BAD_CLUSTER = $(SPARE_PREFIX)c1_r03
+.PHONY: floorplan-bad
+floorplan-bad:
+	@mkdir -p $(FLOORPLAN_BAD_DIR)
+	awk -v cluster=$(FLOORPLAN_BAD_CLUSTER)_ -v count=$(FLOORPLAN_BAD_DIR)/moved.txt \
+	  '/^UNITS DISTANCE MICRONS/ {shift = 5 * $$4} \
+	  $$1 == "-" && index($$2, cluster) == 1 && ($$5 == "FIXED" || $$5 == "PLACED") && $$6 == "(" {$$7 += shift; moved++} \
+	  {print} END {print moved + 0 > count}' $(PLACE_DIR)/$(DESIGN).def > $(FLOORPLAN_BAD_DIR)/$(DESIGN).def
+	test "$$(cat $(FLOORPLAN_BAD_DIR)/moved.txt)" = "$$(grep -c '^$(FLOORPLAN_BAD_CLUSTER)_' $(PLACE_DIR)/spares.txt)"
+	@echo "floorplan-bad: $$(cat $(FLOORPLAN_BAD_DIR)/moved.txt) cells of $(FLOORPLAN_BAD_CLUSTER) moved 5 um east"
+	@if python3 scripts/check_floorplan.py $(LEVEL) --def $(FLOORPLAN_BAD_DIR)/$(DESIGN).def > $(FLOORPLAN_BAD_DIR)/check.log; then \
+	  echo "floorplan-bad: the moved cluster passed, see $(FLOORPLAN_BAD_DIR)/check.log"; exit 1; fi
+	@grep '^FAIL' $(FLOORPLAN_BAD_DIR)/check.log
+	@test "$$(grep -c '^FAIL' $(FLOORPLAN_BAD_DIR)/check.log)" = 1 && \
+	  grep -q '^FAIL  spare_grid: .*$(FLOORPLAN_BAD_CLUSTER) at' $(FLOORPLAN_BAD_DIR)/check.log || \
+	  { echo "floorplan-bad: expected one failure, on spare_grid, see $(FLOORPLAN_BAD_DIR)/check.log"; exit 1; }
+	@echo "floorplan-bad: moved cluster rejected on the spare grid alone"
+
 # Clean build of both levels to GDS and views, the sign-off command at each level, then the own
 # checks. The tile's sign-off runs while the top is built against the tile's views. SIGNOFF_FLAGS passes on
 # options such as --record or --release.

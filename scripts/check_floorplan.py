@@ -174,6 +174,8 @@ class Def:
         for entry in entries:
             kind = re.match(r"- (LAYER (\S+)|PLACEMENT)", entry)
             layer = kind.group(2) if kind.group(2) else "PLACEMENT"
+            if layer == "PLACEMENT" and re.search(r"\+ (SOFT|PARTIAL)\b", entry):
+                layer = "PLACEMENT SOFT"
             for ax, ay, bx, by in re.findall(r"RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", entry):
                 box = [int(value) / self.dbu for value in (ax, ay, bx, by)]
                 self.blockages.append((layer, [min(box[0], box[2]), min(box[1], box[3]), max(box[0], box[2]), max(box[1], box[3])]))
@@ -389,7 +391,7 @@ def check_placed(report, lef, layout):
                 f"supply pins {sorted(supplies)}, without a global connection: {unconnected or 'none'}")
 
 
-def check_tile(report, lef, layout, settings, netlist):
+def check_tile(report, lef, layout, settings, netlist, spares):
     die = layout.die
     core = [min(row[1] for row in layout.rows), min(row[2] for row in layout.rows),
             max(row[1] + row[3] for row in layout.rows),
@@ -490,8 +492,10 @@ def check_tile(report, lef, layout, settings, netlist):
     report.item("scan_chains", not problems, f"{CHAINS} chains east and west, problems {problems[:3] or 'none'}")
     flops = {name for name, component in layout.components.items()
              if lef.macros[component["master"]]["pins"].get("CLK") and not component["master"].startswith("ICG")}
-    unchained = sorted(flops - chained)
-    report.item("full_scan", not unchained, f"{len(chained)} of {len(flops)} flops on the chains, such as missing {unchained[:3]}")
+    exempt = flops & set(spares)
+    unchained = sorted(flops - chained - exempt)
+    report.item("full_scan", not unchained, f"{len(chained)} of {len(flops) - len(exempt)} flops on the chains, "
+                f"{len(exempt)} listed spare flops left out, such as missing {unchained[:3]}")
 
 
 def netlist_area(lef, netlist, skip=()):
@@ -599,21 +603,235 @@ def check_top(report, lef, layout, settings, netlist):
     report.item("scan_chains", not problems, f"{CHAINS} chains through the tile row, problems {problems[:3] or 'none'}")
 
 
+SPARE_GRID_TOLERANCE_UM = 1.5
+SPARE_SETTINGS = ["SPARE_PREFIX", "SPARE_CELLS", "SPARE_GATE_CELL", "SPARE_GATE_EVERY", "SPARE_COLUMNS", "SPARE_ROWS",
+                  "CLOCK_BAND_Y", "CLOCK_BAND_HEIGHT", "TIELO_CELL_AND_PORT", "TIEHI_CELL_AND_PORT"]
+
+
+def read_spare_list(path):
+    spares = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 6:
+            raise ValueError(f"{path}:{number}: unparsed line {line[:80]}")
+        name, master, x, y, orient, tied = fields
+        spares[name] = {"master": master, "origin": (float(x), float(y)), "orient": orient, "tied": tied}
+    if not spares:
+        raise ValueError(f"{path} lists no spare")
+    return spares
+
+
+def check_spare_list(report, layout, settings, path):
+    try:
+        spares = read_spare_list(path)
+    except (OSError, ValueError) as error:
+        report.item("spare_list", False, f"cannot read the spare list: {error}")
+        return {}
+    absent = sorted(name for name in spares if name not in layout.components)
+    changed = sorted(name for name, spare in spares.items()
+                     if name in layout.components and layout.components[name]["master"] != spare["master"])
+    unlisted = sorted(name for name in layout.components if name.startswith(settings["SPARE_PREFIX"]) and name not in spares)
+    report.item("spare_list", not absent and not changed and not unlisted,
+                f"{len(spares)} spares in {path}, {len(absent)} absent from the DEF {absent[:3]}, {len(changed)} on "
+                f"another master {changed[:3]}, {len(unlisted)} DEF instances named {settings['SPARE_PREFIX']}* "
+                f"and not listed {unlisted[:3]}")
+    return spares
+
+
+def spare_grid(lef, layout, settings):
+    """The grid points that must hold a cluster, with the ones skipped and why."""
+    blocks = [component_box(lef, component) for component in layout.components.values()
+              if component["placed"] and lef.macros[component["master"]]["class"].startswith("BLOCK")]
+    west_of_blocks = min([box[0] for box in blocks if box[0] > 0], default=float("inf"))
+    hard = [box for layer, box in layout.blockages if layer == "PLACEMENT"]
+    rows = [[x, y, x + width, y + lef.sites[site][1]] for site, x, y, width in layout.rows]
+    logic_rows = [row for row in rows if row[2] <= west_of_blocks + 1e-6 and not any(overlaps(row, box) for box in hard)]
+    if not logic_rows:
+        raise ValueError("no row lies west of the blocks and clear of hard blockages")
+    region = [min(row[0] for row in logic_rows), min(row[1] for row in logic_rows),
+              max(row[2] for row in logic_rows), max(row[3] for row in logic_rows)]
+    columns = int(settings["SPARE_COLUMNS"])
+    row_count = int(settings["SPARE_ROWS"])
+    pitch_x = (region[2] - region[0]) / columns
+    pitch_y = (region[3] - region[1]) / row_count
+    band = spare_band(settings)
+    points = {}
+    skipped = {}
+    for row_index in range(row_count):
+        for column in range(columns):
+            name = f"{settings['SPARE_PREFIX']}c{column}_r{row_index:02d}"
+            x = region[0] + (column + 0.5) * pitch_x
+            y = region[1] + (row_index + 0.5) * pitch_y
+            if any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in hard):
+                skipped[name] = "hard blockage"
+                continue
+            under = [row for row in rows if row[0] <= x <= row[2]]
+            if not under:
+                skipped[name] = "no row"
+                continue
+            row = min(under, key=lambda row: abs((row[1] + row[3]) / 2 - y))
+            if row[1] < band[1] and band[0] < row[3]:
+                skipped[name] = "clock band"
+                continue
+            gate = (row_index * columns + column) % int(settings["SPARE_GATE_EVERY"]) == 0
+            points[name] = {"point": (x, y), "gate": gate}
+    return region, (pitch_x, pitch_y), points, skipped, hard
+
+
+def spare_band(settings):
+    middle = float(settings["CLOCK_BAND_Y"])
+    half = float(settings["CLOCK_BAND_HEIGHT"]) / 2
+    return middle - half, middle + half
+
+
+def check_spares(report, lef, layout, settings, spares):
+    if not spares:
+        report.item("spares", False, "no listed spare to check")
+        return
+    prefix = settings["SPARE_PREFIX"]
+    try:
+        region, pitch, points, skipped, hard = spare_grid(lef, layout, settings)
+    except ValueError as error:
+        report.item("spare_grid", False, f"cannot lay out the grid: {error}")
+        return
+    print(f"note  spare_region: {region[0]:.3f} {region[1]:.3f} {region[2]:.3f} {region[3]:.3f} um, "
+          f"pitch {pitch[0]:.3f} x {pitch[1]:.3f} um, skipped {', '.join(f'{name} ({why})' for name, why in skipped.items()) or 'none'}")
+
+    # clusters and their kinds
+    clusters = {}
+    strays = []
+    for name in spares:
+        match = re.fullmatch(rf"({re.escape(prefix)}c\d+_r\d\d)_[a-z0-9]+_?\d*", name)
+        if match and name in layout.components:
+            clusters.setdefault(match.group(1), []).append(name)
+        elif not match:
+            strays.append(name)
+    tie_low = settings["TIELO_CELL_AND_PORT"].split()
+    tie_high = settings["TIEHI_CELL_AND_PORT"].split()
+    kinds = [tie_low[0], tie_high[0]] + settings["SPARE_CELLS"].split()
+    wrong = []
+    for cluster, names in sorted(clusters.items()):
+        if cluster not in points:
+            continue
+        expected = sorted(kinds + ([settings["SPARE_GATE_CELL"]] if points[cluster]["gate"] else []))
+        found = sorted(layout.components[name]["master"] for name in names)
+        if found != expected:
+            wrong.append(cluster)
+    missing = sorted(set(points) - set(clusters))
+    extra = sorted(set(clusters) - set(points))
+    gates = sum(1 for point in points.values() if point["gate"])
+    area = sum(lef.area(layout.components[name]["master"]) for names in clusters.values() for name in names)
+    report.item("spare_count", not missing and not extra and not wrong and not strays,
+                f"{len(clusters)} clusters of {len(kinds)} cells, {gates} of them with a clock gate, {area:.1f} um2, "
+                f"against {len(points)} grid points ({settings['SPARE_COLUMNS']} x {settings['SPARE_ROWS']} less "
+                f"{len(skipped)}), missing {missing[:3]}, off the grid {extra[:3]}, other kinds {wrong[:3]}, "
+                f"unnamed {strays[:3]}")
+
+    # each cluster in one row and centred on its point
+    off = []
+    worst = (0.0, None)
+    for cluster, names in sorted(clusters.items()):
+        if cluster not in points:
+            continue
+        boxes = [component_box(lef, layout.components[name]) for name in names]
+        centre = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                  (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+        point = points[cluster]["point"]
+        distance = ((centre[0] - point[0]) ** 2 + (centre[1] - point[1]) ** 2) ** 0.5
+        worst = max(worst, (distance, cluster))
+        if distance > SPARE_GRID_TOLERANCE_UM or len({box[1] for box in boxes}) != 1:
+            off.append(f"{cluster} at {centre[0]:.2f} {centre[1]:.2f}, point {point[0]:.2f} {point[1]:.2f}")
+    report.item("spare_grid", bool(clusters) and not off,
+                f"cluster centres at most {worst[0]:.2f} um from their grid points ({worst[1]}), tolerance "
+                f"{SPARE_GRID_TOLERANCE_UM:g} um, off their point or row {off[:3]}")
+
+    # clear of the keep-out, the clock band, the macros and the channels
+    band = spare_band(settings)
+    blocks = [component_box(lef, component) for component in layout.components.values()
+              if component["placed"] and lef.macros[component["master"]]["class"].startswith("BLOCK")]
+    misplaced = []
+    for name in spares:
+        if name not in layout.components:
+            continue
+        box = component_box(lef, layout.components[name])
+        if not (region[0] <= box[0] and box[2] <= region[2] and region[1] <= box[1] and box[3] <= region[3]):
+            misplaced.append(f"{name} outside the region")
+        elif any(overlaps(box, other) for other in hard):
+            misplaced.append(f"{name} in a hard blockage")
+        elif box[1] < band[1] and band[0] < box[3]:
+            misplaced.append(f"{name} in the clock band")
+        elif any(overlaps(box, other) for other in blocks):
+            misplaced.append(f"{name} on a macro")
+    report.item("spare_clear", not misplaced,
+                f"spares inside the region {region[0]:.2f} to {region[2]:.2f} um and clear of {len(hard)} hard blockages, "
+                f"{len(blocks)} macros and the clock band {band[0]:.2f} to {band[1]:.2f} um, misplaced {misplaced[:3] or 'none'}")
+
+    # every input on the cluster's low tie, every output free but the tie's own
+    design = Design(lef, layout)
+    loose = []
+    for cluster, names in sorted(clusters.items()):
+        low = f"{cluster}_low"
+        members = set(names)
+        outsiders = [inst for inst, _pin in layout.nets.get(low, []) if inst not in members]
+        if low not in layout.nets:
+            loose.append(f"{low} missing")
+        elif outsiders:
+            loose.append(f"{low} reaches {outsiders[0]}")
+        for name in names:
+            master = layout.components[name]["master"]
+            for pin, lef_pin in lef.macros[master]["pins"].items():
+                if lef_pin["use"] in ("POWER", "GROUND"):
+                    continue
+                net = design.pin_nets.get((name, pin))
+                if lef_pin["direction"] == "INPUT" and net != low:
+                    loose.append(f"{name}/{pin} on {net}")
+                elif lef_pin["direction"] == "OUTPUT" and (master, pin) == tuple(tie_low):
+                    if net != low:
+                        loose.append(f"{name}/{pin} drives {net}")
+                elif lef_pin["direction"] == "OUTPUT" and net is not None:
+                    loose.append(f"{name}/{pin} drives {net}")
+    report.item("spare_ties", not loose,
+                f"inputs of {sum(len(names) for names in clusters.values())} spares on their cluster's low tie and "
+                f"outputs unconnected, exceptions {loose[:3] or 'none'}")
+
+    # the clock pins of spare flops and gates are tied and reach no clock
+    clocked = []
+    sequential = 0
+    for names in clusters.values():
+        for name in names:
+            master = layout.components[name]["master"]
+            for pin, lef_pin in lef.macros[master]["pins"].items():
+                if lef_pin["use"] != "CLOCK":
+                    continue
+                sequential += 1
+                net = design.pin_nets.get((name, pin))
+                driver = design.drivers.get(net)
+                root = design.clock_root(name) if pin == "CLK" else None
+                if driver is None or layout.components[driver[0]]["master"] != tie_low[0] or root:
+                    clocked.append(f"{name}/{pin} on {net}" + (f" from {root}" if root else ""))
+    report.item("spare_clocks", sequential > 0 and not clocked,
+                f"{sequential} clock pins of spare flops and gates tied low, on a clock or untied {clocked[:3] or 'none'}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=["bce_tile", "bce_top"])
     parser.add_argument("--def", dest="layout", help="placed DEF (default: build/LEVEL/3_place/LEVEL.def)")
     parser.add_argument("--netlist", help="synthesized netlist (default: build/LEVEL/1_synth/LEVEL.v)")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as the tile's abstract")
+    parser.add_argument("--spares", help="spare list of the placement (default: build/LEVEL/3_place/spares.txt)")
     args = parser.parse_args()
     level = args.level
     layout_path = Path(args.layout or f"build/{level}/3_place/{level}.def")
     netlist_path = Path(args.netlist or f"build/{level}/1_synth/{level}.v")
+    spare_path = Path(args.spares or f"build/{level}/3_place/spares.txt")
 
     report = Report()
-    names = ["MAX_ROUTING_LAYER", "TECH_LEF", "SC_LEF_FILES", "MACRO_LEF_FILES"]
+    names = ["MAX_ROUTING_LAYER", "TECH_LEF", "SC_LEF_FILES", "MACRO_LEF_FILES"] + SPARE_SETTINGS
     if level == "bce_tile":
-        names += ["CORE_UTILIZATION", "FINAL_AREA_GROWTH", "AREA_MARGIN", "KEEPOUT_SIZE", "SCAN_SEGMENTS", "CLOCK_BAND_Y", "CLOCK_BAND_HEIGHT"]
+        names += ["CORE_UTILIZATION", "FINAL_AREA_GROWTH", "AREA_MARGIN", "KEEPOUT_SIZE", "SCAN_SEGMENTS"]
     else:
         names += ["CORE_UTILIZATION", "FINAL_AREA_GROWTH", "AREA_MARGIN", "CORE_MARGIN", "TILE_INSTANCES", "INPUT_SRAMS", "OUTPUT_SRAMS", "CHANNEL_WIDTH", "BLOCK_LEF_FILES"]
     try:
@@ -631,10 +849,12 @@ def main():
         layout = Def(layout_path)
         check_placed(report, lef, layout)
         check_wires(report, layout, level)
+        spares = check_spare_list(report, layout, settings, spare_path)
         if level == "bce_tile":
-            check_tile(report, lef, layout, settings, netlist_path)
+            check_tile(report, lef, layout, settings, netlist_path, spares)
         else:
             check_top(report, lef, layout, settings, netlist_path)
+        check_spares(report, lef, layout, settings, spares)
     print(f"floorplan check {level}: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed or not report.passed else 0
 

@@ -32,6 +32,7 @@ step tile_place make place LEVEL=bce_tile THREADS=4
 step tile_equivalence make equiv LEVEL=bce_tile THREADS=4
 step tile_early signoff run signoff/bce_tile.toml --early build/bce_tile/3_place/bce_tile.def -j 4 --out build/signoff-ci/bce_tile.early
 step tile_floorplan python3 scripts/check_floorplan.py bce_tile
+step tile_floorplan_bad make floorplan-bad LEVEL=bce_tile
 step tile_scan_shift make scan-sim LEVEL=bce_tile THREADS=4
 step reset_xcheck make xcheck
 
@@ -40,7 +41,7 @@ step top_early signoff run signoff/bce_top.toml --early build/bce_top/1_synth/bc
 
 wait
 
-names="tile_function top_function model tile_place tile_equivalence tile_early tile_floorplan tile_scan_shift reset_xcheck top_synth top_early"
+names="tile_function top_function model tile_place tile_equivalence tile_early tile_floorplan tile_floorplan_bad tile_scan_shift reset_xcheck top_synth top_early"
 passed=0
 failed=0
 for name in $names; do
