@@ -45,7 +45,8 @@ flat_check = CHECK_CORNERS="$(3)" LIBS_SS="$(call check_libs,SS)" LIBS_FF="$(cal
   MODE_SDC=constraints/bce_top_$(2).sdc CLOCK_SLEW_SDCS="$(wildcard constraints/bce_*.sdc)" REPORT_DIR=$(4) \
   $(CHECK_TIMER) scripts/signoff/$(1)
 
-OWN_CHECKS = check-flat-timing check-clock-tree check-utilization check-cell-mix check-ir-drop check-clock-slew
+OWN_CHECKS = check-flat-timing check-clock-tree check-utilization check-cell-mix check-ir-drop check-clock-slew \
+  check-spare-reach
 
 .PHONY: own-checks check-scripts signoff $(OWN_CHECKS)
 
@@ -74,6 +75,9 @@ check-cell-mix:
 
 check-ir-drop:
 	@python3 scripts/signoff/ir_drop.py
+
+check-spare-reach:
+	@python3 scripts/signoff/spare_reach.py --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) --tile-lef $(CHECK_TILE_LEF)
 
 # every pin of the clock trees at the three corners in one session a mode
 check-clock-slew: $(call flat_parasitics,SS FF TT)
