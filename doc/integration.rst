@@ -222,9 +222,10 @@ models at the top, the LEF with the DEF and the physical netlist into the
 layout tool, and the GDS into a GDS reader. It fails on any error, on any
 warning that ``scripts/handoff/messages.txt`` does not explain, and wherever
 two views disagree (pins, outline, instances, cells). It also checks the spare
-list against the final DEF: each listed spare present with its master and
-place, its inputs on the listed nets, and as many spares as the placement
-stage listed.
+list against the final DEF: each listed spare present with its master, place
+and orientation, its inputs on the listed nets, every DEF instance that
+begins with ``spare_`` listed, and as many spares as the placement stage
+listed.
 
 Outline
 -------

@@ -5,7 +5,8 @@ export HANDOFF_CORNERS = ss tt ff
 HANDOFF_LOG_DIR = $(HANDOFF_OUT)/logs
 view_corner = $(subst ss,slow,$(subst tt,typical,$(subst ff,fast,$(1))))
 
-HANDOFF_FILES = $(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_physical.v $(DESIGN).pins \
+HANDOFF_FILES = $(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_physical.v \
+  $(DESIGN).pins $(DESIGN).spares \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).latency $(DESIGN)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc)
 
@@ -46,4 +47,6 @@ handoff-level:
 handoff-check:
 	HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" THREADS=$(THREADS) \
 	  LIBS_ss="$(call lib_files,SS) $(MACRO_LIB_FILES)" LIBS_tt="$(call lib_files,TT) $(MACRO_LIB_FILES)" \
-	  LIBS_ff="$(call lib_files,FF) $(MACRO_LIB_FILES)" bash scripts/handoff/readback.sh
+	  LIBS_ff="$(call lib_files,FF) $(MACRO_LIB_FILES)" \
+	  PLACE_SPARES_bce_tile=build/bce_tile/3_place/spares.txt PLACE_SPARES_bce_top=build/bce_top/3_place/spares.txt \
+	  bash scripts/handoff/readback.sh

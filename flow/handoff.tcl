@@ -62,3 +62,29 @@ foreach side {west north east south} {
   }
 }
 close $report
+
+# spare cells as built, for metal-only fixes: origin, orientation and the net on each input
+set spares [open $out/$design.spares w]
+puts $spares "# instance master x_um y_um orient tied_inputs"
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set tied {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      set net [$iterm getNet]
+      lappend tied "[$mterm getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]"
+    }
+  }
+  puts $spares [format "%s %s %.3f %.3f %s %s" [$inst getName] [[$inst getMaster] getName] [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] [$inst getOrient] [expr {$tied eq "" ? "-" : [join $tied ,]}]]
+  incr count
+}
+close $spares
+if {$count == 0} {
+  error "no instance named $::env(SPARE_PREFIX)* in the final database"
+}

@@ -67,6 +67,11 @@ layout_session() {
     openroad -no_init -no_splash -threads "$threads" -exit "$here/layout.tcl"
 }
 
+spare_session() {
+  LEVEL=$1 VIEW_DIR=$2 SPARE_LIST=$3 PLACE_SPARES=$4 FIGURES=$5 BLOCK_LEFS=$6 \
+    openroad -no_init -no_splash -threads "$threads" -exit "$here/spares.tcl"
+}
+
 # bad input: a truncated abstract must be refused
 bad=$work/bad/bce_tile
 mkdir -p "$bad"
@@ -85,6 +90,21 @@ else
   report 1 bad_input "no tile LEF and DEF in $out/bce_tile"
 fi
 
+# bad input: a spare list with its first spare moved one site east must be refused
+tile_spares=$out/bce_tile/bce_tile.spares
+if [ -s "$tile_spares" ] && [ -s "$out/bce_tile/bce_tile.def" ]; then
+  awk '!/^#/ && !moved {$3 = sprintf("%.3f", $3 + 0.054); moved = 1} {print}' "$tile_spares" > "$work/bad/bce_tile.spares"
+  if message=$(session "$work/bad/spares.log" spare_session bce_tile "$out/bce_tile" "$work/bad/bce_tile.spares" \
+    "${PLACE_SPARES_bce_tile:-}" "$work/bad/spare_figures.txt" ""); then
+    report 1 bad_spare_list "a spare moved by one site in the list was read without complaint"
+  else
+    report 0 bad_spare_list
+    echo "  $message: $(grep -m1 -E '(^|\[)(ERROR|Error)\b' "$work/bad/spares.log")"
+  fi
+else
+  report 1 bad_spare_list "no tile spare list and DEF in $out/bce_tile"
+fi
+
 for level in $levels; do
   views=$out/$level
   dir=$work/$level
@@ -99,7 +119,7 @@ for level in $levels; do
 
   # every view present
   missing=""
-  for file in $level.odb $level.def $level.gds $level.lef $level.v ${level}_physical.v $level.pins \
+  for file in $level.odb $level.def $level.gds $level.lef $level.v ${level}_physical.v $level.pins $level.spares \
     ${level}_func.sdc ${level}_shift.sdc $(for corner in $corners; do
       echo ${level}_$corner.lib ${level}_$corner.latency ${level}_$corner.spef; done); do
     [ -s "$views/$file" ] || missing="$missing $file"
@@ -130,6 +150,12 @@ for level in $levels; do
     "$dir/def_instances.txt" "$dir/def_masters.txt")
   report $? "$level/lef_def" "$message"
 
+  # spare list against the DEF and the placement's list
+  place_spares=PLACE_SPARES_$level
+  message=$(session "$dir/spares.log" spare_session "$level" "$views" "$views/$level.spares" "${!place_spares:-}" \
+    "$figures" "$block_lefs")
+  report $? "$level/spares" "$message"
+
   # netlist with physical cells
   message=$(session "$dir/physical.log" env LEVEL="$level" VIEW_DIR="$views" FIGURES="$figures" BLOCK_LEFS="$block_lefs" \
     INSTANCE_LIST="$dir/physical_instances.txt" \
@@ -159,7 +185,7 @@ for level in $levels; do
   report $? "$level/gds_outline" "GDS box '$box', die '$die'"
 
   # every session got to its end, and the models have the pins that the layout has
-  expected="die_um pins pin_order_rows def_instances physical_netlist_instances gds_cells gds_layers gds_bbox_um"
+  expected="die_um pins pin_order_rows def_instances spares physical_netlist_instances gds_cells gds_layers gds_bbox_um"
   for corner in $corners; do
     expected="$expected spef_${corner}_unloaded_drivers timing_${corner}_setup_ps timing_${corner}_hold_ps liberty_${corner}_pins"
   done
