@@ -22,6 +22,8 @@ endif
 CHECK_TILE_DEF ?= build/bce_tile/$(CHECK_STAGE)/bce_tile.def
 CHECK_TOP_DEF ?= build/bce_top/$(CHECK_STAGE)/bce_top.def
 CHECK_CLOCK_TREE ?= $(if $(filter 1_synth 2_floorplan 3_place,$(CHECK_STAGE)),0,1)
+CHECK_TILE_SPARES ?= build/bce_tile/3_place/spares.txt
+CHECK_TOP_SPARES ?= build/bce_top/3_place/spares.txt
 
 check_libs = $(call lib_files,$(1)) $(MACRO_LIB_FILES)
 
@@ -40,8 +42,9 @@ $(foreach corner,SS FF TT,$(eval $(call merge_rule,$(corner))))
 # $(1) script, $(2) mode, $(3) corners, $(4) report folder
 flat_check = CHECK_CORNERS="$(3)" LIBS_SS="$(call check_libs,SS)" LIBS_FF="$(call check_libs,FF)" \
   LIBS_TT="$(call check_libs,TT)" TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-  TOP_DESIGN=bce_top TILE_INSTANCES="$(CHECK_TILES)" FLAT_PARASITICS=$(FLAT_PARASITICS) \
-  FLAT_PARASITICS_COMPLETE=$(if $(CHECK_TOP_PARASITICS),1,0) CLOCK_TREE_BUILT=$(CHECK_CLOCK_TREE) CHECK_MODE=$(2) \
+  TOP_DESIGN=bce_top TILE_INSTANCES="$(CHECK_TILES)" TILE_SPARES=$(CHECK_TILE_SPARES) TOP_SPARES=$(CHECK_TOP_SPARES) \
+  FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_PARASITICS_COMPLETE=$(if $(CHECK_TOP_PARASITICS),1,0) \
+  CLOCK_TREE_BUILT=$(CHECK_CLOCK_TREE) CHECK_MODE=$(2) \
   MODE_SDC=constraints/bce_top_$(2).sdc CLOCK_SLEW_SDCS="$(wildcard constraints/bce_*.sdc)" REPORT_DIR=$(4) \
   $(CHECK_TIMER) scripts/signoff/$(1)
 

@@ -13,13 +13,39 @@ proc report_stage {out} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
   report_design_area > $out/area.rpt
 
+  # spare flip-flops and clock gates, whose clock pins are tied
+  set spares {}
+  set list_file $::env(PLACE_DIR)/spares.txt
+  set list [open $list_file]
+  while {[gets $list line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      error "unparsed line in $list_file: $line"
+    }
+    set inst [$block findInst [lindex $line 0]]
+    if {$inst eq "NULL"} {
+      error "listed spare [lindex $line 0] is not in the design"
+    }
+    if {[$inst findITerm CLK] ne "NULL"} {
+      dict set spares [lindex $line 0] 0
+    }
+  }
+  close $list
+
   # clock insertion at the slow corner, port to register clock pin
   set report [open $out/clock.rpt w]
   foreach clock [all_clocks] {
     set latest 0.0
     set earliest 1e9
     foreach pin [all_registers -clock $clock -clock_pins] {
-      if {[get_property [get_property $pin instance] is_macro]} {
+      set inst [get_property $pin instance]
+      if {[get_property $inst is_macro]} {
+        continue
+      }
+      if {[dict exists $spares [get_full_name $inst]]} {
+        dict set spares [get_full_name $inst] 1
         continue
       }
       set arrival [get_property $pin arrival_max_rise]
@@ -31,6 +57,8 @@ proc report_stage {out} {
     }
     puts $report [format "%s insertion %.1f to %.1f ps, spread %.1f ps" [get_name $clock] $earliest $latest [expr {$latest - $earliest}]]
   }
+  puts $report [format "spare flip-flops and clock gates left out %d, on a clock %d" [dict size $spares] \
+    [llength [lsearch -all [dict values $spares] 1]]]
 
   # threshold mix and hold buffers
   set cells 0

@@ -41,10 +41,16 @@ if {!$::clock_tree_built} {
   error "clocks are ideal before the tree, so no clock slew can be measured"
 }
 
+# spare flip-flops and clock gates, whose clock pins are tied
+set spares [spare_clock_pins]
+
 # every pin from the clock ports through buffers, gates and muxes to the register and macro clock pins
 set registers {}
 foreach pin [all_registers -clock_pins] {
-  dict set registers [get_full_name $pin] 1
+  set name [get_full_name $pin]
+  if {![dict exists $spares $name]} {
+    dict set registers $name 1
+  }
 }
 set tile_loads {}
 foreach instance $tile_instances {
@@ -81,8 +87,12 @@ while {[llength $drivers]} {
       continue
     }
     dict set seen $pin 1
-    lappend pins $pin
     set name [get_full_name $pin]
+    if {[dict exists $spares $name]} {
+      dict set spares $name 1
+      continue
+    }
+    lappend pins $pin
     dict set reached $name 1
     set tree_cell 0
     foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
@@ -127,6 +137,8 @@ if {![dict exists $kinds "register clock pin"]} {
   error "no register clock pin found"
 }
 puts "note: $mode traces [llength $pins] pins: [join [lmap {kind count} $kinds {format "%ss %d" $kind $count}] {, }]"
+puts "note: [dict size $spares] clock pins of listed spare flip-flops and clock gates left out,\
+  [llength [lsearch -all [dict values $spares] 1]] of them on a traced tree"
 
 # worst of rise and fall at each corner, as the timer reports it for that corner alone
 set out $::env(REPORT_DIR)

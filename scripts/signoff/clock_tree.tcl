@@ -31,6 +31,16 @@ proc spread {values} {
   list [lindex $sorted 0] [lindex $sorted end]
 }
 
+# spare flip-flops and clock gates, whose clock pins are tied
+set spares [spare_clock_pins]
+set spares_on_clock 0
+foreach name [dict keys $spares] {
+  if {[sta::is_clock [get_pins $name]]} {
+    incr spares_on_clock
+  }
+}
+puts "note: [dict size $spares] clock pins of listed spare flip-flops and clock gates left out, $spares_on_clock of them on a clock"
+
 set group_of {}
 foreach instance $tile_instances {
   dict set group_of $instance/ $instance
@@ -40,6 +50,9 @@ set table [open $out/clock_arrivals_$corner.tsv w]
 puts $table "pin\tgroup\tlatency_ps"
 foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
+  if {[dict exists $spares $name]} {
+    continue
+  }
   set group top
   set slash [string first / $name]
   if {$slash > 0 && [dict exists $group_of [string range $name 0 $slash]]} {
@@ -86,7 +99,8 @@ set pin_times {}
 foreach instance $tile_instances {
   set loads {}
   foreach pin [get_pins -of_objects [get_nets $instance/clk]] {
-    if {[get_property $pin direction] eq "input" && [string match $instance/* [get_full_name $pin]]} {
+    set name [get_full_name $pin]
+    if {[get_property $pin direction] eq "input" && [string match $instance/* $name] && ![dict exists $spares $name]} {
       lappend loads [latency $pin]
     }
   }

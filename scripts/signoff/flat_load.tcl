@@ -84,3 +84,37 @@ read_sdc [require_file $::env(MODE_SDC)]
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+
+# Clock pins of the listed spare flip-flops and clock gates, each tile's under every tile instance. Their
+# clock pins are tied, and the clock checks leave them out of every figure.
+proc spare_clock_pins {} {
+  set names {}
+  foreach {variable prefixes} [list TILE_SPARES [lmap instance $::tile_instances {string cat $instance /}] TOP_SPARES {{}}] {
+    set path [require_file $::env($variable)]
+    set stream [open $path]
+    while {[gets $stream line] >= 0} {
+      if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+      }
+      if {[llength $line] != 6} {
+        error "unparsed line in $path: $line"
+      }
+      foreach prefix $prefixes {
+        lappend names $prefix[lindex $line 0]
+      }
+    }
+    close $stream
+  }
+  set pins {}
+  foreach name $names {
+    if {[get_cells -quiet $name] eq ""} {
+      error "listed spare $name is not in the netlist"
+    }
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin ne ""} {
+      dict set pins [get_full_name $pin] 0
+    }
+  }
+  puts "note: [llength $names] listed spares, [dict size $pins] of them flip-flops and clock gates"
+  return $pins
+}

@@ -80,6 +80,27 @@ create_clock -name clk -period 909 [get_ports clk]
 set_input_delay 150 -clock clk [get_ports d]
 set_output_delay 150 -clock clk [get_ports q]
 SDC
+  echo "# instance master x_um y_um orient tied_inputs" > "$folder/tile_spares.txt"
+  echo "# instance master x_um y_um orient tied_inputs" > "$folder/top_spares.txt"
+}
+
+# A spare cluster in the tiny tile and a spare flop in its top, all listed, with every clock pin on
+# the cluster's low tie. With $2 = clocked, the tile's spare flop hangs on the tile's clock instead.
+spare_cells() {
+  local folder=$1 clock=spare_c0_r00_low
+  [ "${2:-}" = clocked ] && clock=clk_root
+  sed -i "s/^endmodule/  wire spare_c0_r00_low;\n  TIELOx1_ASAP7_75t_L spare_c0_r00_tielo (.L(spare_c0_r00_low));\n\
+  DFFHQNx1_ASAP7_75t_L spare_c0_r00_dffhqn_1 (.CLK($clock), .D(spare_c0_r00_low), .QN());\n\
+  ICGx1_ASAP7_75t_L spare_c0_r00_icg_1 (.CLK(spare_c0_r00_low), .ENA(spare_c0_r00_low), .SE(spare_c0_r00_low), .GCLK());\n&/" \
+    "$folder/tile.v"
+  sed -i "s/^endmodule/  wire spare_c0_r00_low;\n  TIELOx1_ASAP7_75t_L spare_c0_r00_tielo (.L(spare_c0_r00_low));\n\
+  DFFHQNx1_ASAP7_75t_L spare_c0_r00_dffhqn_1 (.CLK(spare_c0_r00_low), .D(spare_c0_r00_low), .QN());\n&/" "$folder/top.v"
+  cat >> "$folder/tile_spares.txt" <<'LIST'
+spare_c0_r00_tielo TIELOx1_ASAP7_75t_L 1.000 1.000 R0 -
+spare_c0_r00_dffhqn_1 DFFHQNx1_ASAP7_75t_L 1.162 1.000 R0 CLK=spare_c0_r00_low,D=spare_c0_r00_low
+spare_c0_r00_icg_1 ICGx1_ASAP7_75t_L 2.242 1.000 R0 ENA=spare_c0_r00_low,SE=spare_c0_r00_low,CLK=spare_c0_r00_low
+LIST
+  sed -n 2,3p "$folder/tile_spares.txt" >> "$folder/top_spares.txt"
 }
 
 # $1 design folder, $2 script, $3 corners, then settings as NAME=VALUE
@@ -87,7 +108,8 @@ tiny_check() {
   local folder=$1 script=$2 corners=$3
   shift 3
   env CHECK_CORNERS="$corners" TILE_NETLIST="$folder/tile.v" TOP_NETLIST="$folder/top.v" TOP_DESIGN=tiny_top \
-    TILE_INSTANCES="u_tile_0 u_tile_1" FLAT_PARASITICS= FLAT_PARASITICS_COMPLETE=1 CLOCK_TREE_BUILT=1 CHECK_MODE=func \
+    TILE_INSTANCES="u_tile_0 u_tile_1" TILE_SPARES="$folder/tile_spares.txt" TOP_SPARES="$folder/top_spares.txt" \
+    FLAT_PARASITICS= FLAT_PARASITICS_COMPLETE=1 CLOCK_TREE_BUILT=1 CHECK_MODE=func \
     MODE_SDC="$folder/func.sdc" CLOCK_SLEW_SDCS="$folder/func.sdc" REPORT_DIR="$folder/reports" "$@" \
     $CHECK_TIMER "scripts/signoff/$script"
 }

@@ -17,6 +17,25 @@ for pattern in "ports 1," "macro clock pins 1," "register clock pins 5" "tile cl
   grep -q "$pattern" "$TEST_DIR/loose.log" || { echo "FAIL clock_slew_under: no '$pattern'"; failures=$((failures + 1)); }
 done
 
+# listed spares with tied clock pins stay out of the trees, and every real register is still traced;
+# unlisted, their clock pins lie on no tree and the check stops
+gated_design "$TEST_DIR/spares" 500
+spare_cells "$TEST_DIR/spares"
+expect_success clock_slew_spares "$TEST_DIR/spares.log" tiny_check "$TEST_DIR/spares" clock_slew.tcl "SS FF TT"
+for pattern in "register clock pins 5" "5 clock pins of listed spare flip-flops and clock gates left out, 0 of them on a traced tree"; do
+  grep -q "$pattern" "$TEST_DIR/spares.log" || { echo "FAIL clock_slew_spares: no '$pattern'"; failures=$((failures + 1)); }
+done
+head -n 1 "$TEST_DIR/spares/tile_spares.txt" > "$TEST_DIR/spares/unlisted.txt"
+expect_failure clock_slew_spares_unlisted "register or tile clock pins lie on no traced clock tree" "$TEST_DIR/unlisted.log" \
+  tiny_check "$TEST_DIR/spares" clock_slew.tcl TT TILE_SPARES="$TEST_DIR/spares/unlisted.txt" TOP_SPARES="$TEST_DIR/spares/unlisted.txt"
+
+gated_design "$TEST_DIR/spares_clocked" 500
+spare_cells "$TEST_DIR/spares_clocked" clocked
+expect_success clock_slew_spares_clocked "$TEST_DIR/spares_clocked.log" tiny_check "$TEST_DIR/spares_clocked" clock_slew.tcl TT
+for pattern in "register clock pins 5" "left out, 2 of them on a traced tree"; do
+  grep -q "$pattern" "$TEST_DIR/spares_clocked.log" || { echo "FAIL clock_slew_spares_clocked: no '$pattern'"; failures=$((failures + 1)); }
+done
+
 # the lowered limit written over two lines
 gated_design "$TEST_DIR/tight" 10
 sed -i 's/^set_max_transition -clock_path/set_max_transition \\\n  -clock_path/' "$TEST_DIR/tight/func.sdc"
