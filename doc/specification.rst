@@ -1342,8 +1342,9 @@ layout groups, including the static IR drop check, judge the layout. The
 project's own scripts cover what it does not measure: the floorplan check with
 the spare grid, flat timing across both levels, clock skew and insertion
 across both levels, utilization on the final layouts, the slew at every
-clock-tree pin, the sum of both levels' IR drops, and the scan shift
-simulation through all chains.
+clock-tree pin, the sum of both levels' IR drops, the distance from every
+logic cell to its nearest spare cluster, and the scan shift simulation
+through all chains.
 
 RTL freeze
 ----------
