@@ -2,32 +2,32 @@ name,figure,value
 bce_tile,bench_block_interval_cycles,32
 bce_tile,bench_cycles,13067
 bce_tile,bench_texels_per_cycle,2
-bce_tile,cell_area_um2,6881.06
+bce_tile,cell_area_um2,6940.59
 bce_tile,core_area_um2,12535
 bce_tile,die_area_um2,13071
 bce_tile,excepted_endpoints,3180
 bce_tile,exceptions,9
-bce_tile,hold_slack_ns,0.006814
+bce_tile,hold_slack_ns,0.008055
 bce_tile,max_delays_ns,0.909
 bce_tile,period_ns,0.909
-bce_tile,power_mw,15.9194
-bce_tile,setup_slack_ns,0.041788
+bce_tile,power_mw,15.735
+bce_tile,setup_slack_ns,0.037038
 bce_tile,synth_cells,37043
 bce_tile,timed_endpoints,41000
-bce_tile,wire_length_um,248252
+bce_tile,wire_length_um,248437
 bce_top,bench_block_interval_cycles,32
 bce_top,bench_cycles,13067
 bce_top,bench_texels_per_cycle,2
-bce_top,cell_area_um2,4237.55
+bce_top,cell_area_um2,4297.13
 bce_top,core_area_um2,121735
 bce_top,die_area_um2,126546
 bce_top,excepted_endpoints,84
 bce_top,exceptions,13
-bce_top,hold_slack_ns,0.009817
+bce_top,hold_slack_ns,0.009778
 bce_top,max_delays_ns,5.909
 bce_top,period_ns,0.909
-bce_top,power_mw,162.093
-bce_top,setup_slack_ns,0.01663
+bce_top,power_mw,160.632
+bce_top,setup_slack_ns,0.032537
 bce_top,synth_cells,21472
 bce_top,timed_endpoints,34297
-bce_top,wire_length_um,210991
+bce_top,wire_length_um,210995
