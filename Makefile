@@ -92,6 +92,7 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/trial.mk
+include flow/rehearsal.mk
 
 EQUIV_DIR = $(BUILD)/equiv
 export EQUIV_NETLIST = $(EQUIV_DIR)/inputs/netlist.v

@@ -1,0 +1,85 @@
+# metal-only ECO rehearsal on the tile
+REHEARSAL = eco/rehearsal
+REHEARSAL_DIR = build/rehearsal
+REHEARSAL_RTL_DIR = $(REHEARSAL_DIR)/rtl
+REHEARSAL_MODEL = $(REHEARSAL_DIR)/model/bce_model.py
+REHEARSAL_CASE_FILES = pixels.hex tiles.hex configs.hex expected.hex
+REHEARSAL_CASE = $(addprefix $(REHEARSAL)/case/,$(REHEARSAL_CASE_FILES))
+REHEARSAL_RTL_SOURCES = rtl/bce_pkg.sv $(filter-out rtl/bce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+REHEARSAL_RTL_FILES = $(patsubst rtl/%,$(REHEARSAL_RTL_DIR)/%,$(REHEARSAL_RTL_SOURCES))
+REHEARSAL_SPARE_PATCH = $(REHEARSAL)/spares.patch
+REHEARSAL_SIGNOFF = build/signoff/bce_tile-rehearsal
+REHEARSAL_BENCH_OUT = build/signoff-reh-bench
+
+.PHONY: rehearsal rehearsal-sources rehearsal-case rehearsal-synth rehearsal-directed rehearsal-bench \
+  rehearsal-eco rehearsal-signoff
+
+# patched copies
+$(REHEARSAL_RTL_DIR)/patched: $(REHEARSAL_RTL_SOURCES) $(REHEARSAL)/rtl.patch
+	rm -rf $(REHEARSAL_RTL_DIR) && mkdir -p $(REHEARSAL_RTL_DIR)
+	cp $(REHEARSAL_RTL_SOURCES) $(REHEARSAL_RTL_DIR)/
+	patch -s -p1 -d $(REHEARSAL_DIR) < $(REHEARSAL)/rtl.patch
+	touch $@
+
+$(REHEARSAL_MODEL): model/bce_model.py $(REHEARSAL)/model.patch
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp model/bce_model.py $@
+	patch -s -p1 -d $(REHEARSAL_DIR) < $(REHEARSAL)/model.patch
+
+rehearsal-sources: $(REHEARSAL_RTL_DIR)/patched $(REHEARSAL_MODEL)
+
+# The case is written again from the changed model and must equal the committed files.
+$(REHEARSAL_DIR)/case/made: $(REHEARSAL_MODEL) $(REHEARSAL)/generate.py tests/cases/pixels.hex tests/cases/tiles.hex \
+  $(REHEARSAL_CASE)
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 $(REHEARSAL)/generate.py --model $(REHEARSAL_MODEL) --out $(@D) > $(@D)/generate.log
+	cat $(@D)/generate.log
+	for file in $(REHEARSAL_CASE_FILES); do \
+	  cmp $(@D)/$$file $(REHEARSAL)/case/$$file || { echo "rehearsal: $(REHEARSAL)/case/$$file is stale"; exit 1; }; \
+	done
+	touch $@
+
+rehearsal-case: $(REHEARSAL_DIR)/case/made
+
+rehearsal-synth: $(REHEARSAL_RTL_DIR)/patched
+	$(MAKE) --no-print-directory synth LEVEL=bce_tile BUILD=$(REHEARSAL_DIR) RTL_FILES="$(REHEARSAL_RTL_FILES)"
+
+# directed case on the simulator: it must pass on the changed RTL and fail on the released RTL
+REHEARSAL_SIM_DIR = $(REHEARSAL_DIR)/directed
+REHEARSAL_SIM_MODELS = models/ICGx1_ASAP7_75t_L.sv models/fakeram7_128x64.sv tb/bce_port_checker.sv \
+  $(REHEARSAL)/rehearsal_tb.sv
+
+rehearsal-directed: $(REHEARSAL_RTL_DIR)/patched $(REHEARSAL_DIR)/case/made
+	@mkdir -p $(REHEARSAL_SIM_DIR)/changed $(REHEARSAL_SIM_DIR)/released
+	@printf '%s\n' $(REHEARSAL_RTL_FILES) $(REHEARSAL_SIM_MODELS) > $(REHEARSAL_SIM_DIR)/changed/files.f
+	@printf '%s\n' $(REHEARSAL_RTL_SOURCES) $(REHEARSAL_SIM_MODELS) > $(REHEARSAL_SIM_DIR)/released/files.f
+	-$(call simulate,$(REHEARSAL_SIM_DIR)/released/files.f,bce_rehearsal_tb,$(REHEARSAL_SIM_DIR)/released/sim.log,)
+	grep -m 3 '^BENCH FAIL tile' $(REHEARSAL_SIM_DIR)/released/sim.log
+	tail -n 1 $(REHEARSAL_SIM_DIR)/released/sim.log | grep -qx 'BENCH FAIL' || \
+	  { echo "rehearsal: the released RTL was not rejected"; exit 1; }
+	@echo "rehearsal: the released RTL fails the directed case"
+	-$(call simulate,$(REHEARSAL_SIM_DIR)/changed/files.f,bce_rehearsal_tb,$(REHEARSAL_SIM_DIR)/changed/sim.log,)
+	tail -n 2 $(REHEARSAL_SIM_DIR)/changed/sim.log
+	tail -n 1 $(REHEARSAL_SIM_DIR)/changed/sim.log | grep -qx 'BENCH PASS' || \
+	  { grep -m 10 '^BENCH FAIL\|^ERROR\|^FATAL' $(REHEARSAL_SIM_DIR)/changed/sim.log; exit 1; }
+
+# the locked bench's runs on the changed RTL, before any mapping
+rehearsal-bench: $(REHEARSAL_RTL_DIR)/patched $(REHEARSAL_DIR)/case/made
+	signoff run $(REHEARSAL)/bce_tile.toml --only design,bench -j 4 --out $(REHEARSAL_BENCH_OUT) \
+	  > $(REHEARSAL_BENCH_OUT).log 2>&1 || { tail -n 30 $(REHEARSAL_BENCH_OUT).log; exit 1; }
+	tail -n 3 $(REHEARSAL_BENCH_OUT).log
+
+# spares rewired in metal on the release's final tile
+rehearsal-eco:
+	$(MAKE) --no-print-directory metal-eco LEVEL=bce_tile ECO_PATCH=$(REHEARSAL_SPARE_PATCH) ECO_NAME=rehearsal
+
+rehearsal-signoff:
+	@mkdir -p $(dir $(REHEARSAL_SIGNOFF))
+	signoff run $(REHEARSAL)/bce_tile.toml -j 4 > $(REHEARSAL_SIGNOFF).log 2>&1; \
+	  status=$$?; tail -n 1 $(REHEARSAL_SIGNOFF).log; exit $$status
+
+rehearsal: rehearsal-sources rehearsal-case
+	$(MAKE) --no-print-directory rehearsal-synth
+	$(MAKE) --no-print-directory rehearsal-directed
+	$(MAKE) --no-print-directory rehearsal-eco
+	$(MAKE) --no-print-directory rehearsal-signoff
