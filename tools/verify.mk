@@ -5,6 +5,9 @@ VERIFY_THREADS ?= 4
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --threads $(VERIFY_THREADS) \
   --build-threads $(VERIFY_THREADS) $(4) > $(3) 2>&1
 
+# a netlist read with the kit's cell models, timing checks and specify paths off
+simulate_netlist = $(call simulate,$(1),$(2),$(3),-nospecify $(4))
+
 # reset X-check
 
 XCHECK_DIR = build/xcheck
