@@ -12,7 +12,7 @@ REHEARSAL_SIGNOFF = build/signoff/bce_tile-rehearsal
 REHEARSAL_BENCH_OUT = build/signoff-reh-bench
 
 .PHONY: rehearsal rehearsal-sources rehearsal-case rehearsal-synth rehearsal-directed rehearsal-bench \
-  rehearsal-eco rehearsal-signoff
+  rehearsal-eco rehearsal-gates rehearsal-signoff
 
 # patched copies
 $(REHEARSAL_RTL_DIR)/patched: $(REHEARSAL_RTL_SOURCES) $(REHEARSAL)/rtl.patch
@@ -63,6 +63,34 @@ rehearsal-directed: $(REHEARSAL_RTL_DIR)/patched $(REHEARSAL_DIR)/case/made
 	tail -n 1 $(REHEARSAL_SIM_DIR)/changed/sim.log | grep -qx 'BENCH PASS' || \
 	  { grep -m 10 '^BENCH FAIL\|^ERROR\|^FATAL' $(REHEARSAL_SIM_DIR)/changed/sim.log; exit 1; }
 
+# The directed case on the tile's final netlists, beside the rest of the top as RTL: the ECO's must
+# pass and the release's must fail. The kit models only its RVT cells, which share the L and SL
+# cells' functions, so the netlists are read with those names.
+REHEARSAL_GATES_DIR = $(REHEARSAL_DIR)/gates
+REHEARSAL_TOP_FILES = $(filter-out $(REHEARSAL_RTL_DIR)/bce_tile.sv,$(REHEARSAL_RTL_FILES))
+REHEARSAL_ECO_NETLIST = $(BUILD)/eco_rehearsal/$(DESIGN).v
+REHEARSAL_RELEASED_NETLIST = $(FINAL_DIR)/$(DESIGN).v
+
+# $(1) netlist, $(2) folder
+rehearsal_gate_files = mkdir -p $(2) && sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)/netlist.v && \
+  printf '%s\n' $(addprefix -v ,$(CELL_MODELS)) $(REHEARSAL_TOP_FILES) $(REHEARSAL_SIM_MODELS) $(2)/netlist.v \
+  > $(2)/files.f
+
+rehearsal-gates: $(REHEARSAL_RTL_DIR)/patched $(REHEARSAL_DIR)/case/made
+	@test -n "$(CELL_MODELS)" || { echo "rehearsal: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@test -s $(REHEARSAL_ECO_NETLIST) || { echo "rehearsal: $(REHEARSAL_ECO_NETLIST) is missing"; exit 1; }
+	@$(call rehearsal_gate_files,$(REHEARSAL_RELEASED_NETLIST),$(REHEARSAL_GATES_DIR)/released)
+	@$(call rehearsal_gate_files,$(REHEARSAL_ECO_NETLIST),$(REHEARSAL_GATES_DIR)/eco)
+	-$(call simulate_netlist,$(REHEARSAL_GATES_DIR)/released/files.f,bce_rehearsal_tb,$(REHEARSAL_GATES_DIR)/released/sim.log,)
+	grep -m 3 '^BENCH FAIL tile' $(REHEARSAL_GATES_DIR)/released/sim.log
+	tail -n 1 $(REHEARSAL_GATES_DIR)/released/sim.log | grep -qx 'BENCH FAIL' || \
+	  { echo "rehearsal: the released netlist was not rejected"; exit 1; }
+	@echo "rehearsal: the released netlist fails the directed case"
+	-$(call simulate_netlist,$(REHEARSAL_GATES_DIR)/eco/files.f,bce_rehearsal_tb,$(REHEARSAL_GATES_DIR)/eco/sim.log,)
+	tail -n 2 $(REHEARSAL_GATES_DIR)/eco/sim.log
+	tail -n 1 $(REHEARSAL_GATES_DIR)/eco/sim.log | grep -qx 'BENCH PASS' || \
+	  { grep -m 10 '^BENCH FAIL\|^ERROR\|^FATAL' $(REHEARSAL_GATES_DIR)/eco/sim.log; exit 1; }
+
 # the locked bench's runs on the changed RTL, before any mapping
 rehearsal-bench: $(REHEARSAL_RTL_DIR)/patched $(REHEARSAL_DIR)/case/made
 	signoff run $(REHEARSAL)/bce_tile.toml --only design,bench -j 4 --out $(REHEARSAL_BENCH_OUT) \
@@ -82,4 +110,5 @@ rehearsal: rehearsal-sources rehearsal-case
 	$(MAKE) --no-print-directory rehearsal-synth
 	$(MAKE) --no-print-directory rehearsal-directed
 	$(MAKE) --no-print-directory rehearsal-eco
+	$(MAKE) --no-print-directory rehearsal-gates
 	$(MAKE) --no-print-directory rehearsal-signoff
