@@ -1193,3 +1193,21 @@ phase-7 gate already gives and which left a branch that no input reaches.
 At the freeze the outline was 74.196 x 140.4 um for the tile and
 715.392 x 140.4 um for the top. Both have since been sized again from the
 final layout, and the die-area goals are the caps given in section Sizes.
+
+ECO rehearsal
+-------------
+
+Release 1.3 proves its metal-only ECO flow with a change that no release
+carries. It is made on copies of the RTL and the model, and on the spare cells
+of the final tile, and it is not part of the block's function.
+
+A search tile whose partition 4k is disabled gives no candidate in an odd
+block. Blocks are counted from the compute reset, from block 0. In an odd
+block, when partition-enable bit 0 of the tile's segment is clear in the active
+copy of the block's epoch, none of the tile's partitions gives a candidate, and
+the tile passes the candidate from the west unchanged. In every other case the
+tile works as released. No port, ring position or configuration field is
+added, and no configuration of the test cases disables partition 4k, so only
+the rehearsal's directed case reaches the change. The change, its directed
+case and its sign-off are described in the ECO rehearsal notes, and its run in
+the runs record ECO rehearsal on the snapshot tile.

@@ -56,6 +56,7 @@ release 1.2, first    bce_tile sign-off   +41.79   0        +6.81    0        0 
 release 1.2, first    bce_top  sign-off   +17.54   0        +9.79    0        0       6,416    release_1_2.rst
 release 1.2           bce_tile sign-off   +41.79   0        +6.81    0        0       6,881    release_1_2.rst
 release 1.2           bce_top  sign-off   +16.63   0        +9.82    0        0       6,404    release_1_2.rst
+tile, ECO rehearsal   bce_tile sign-off   +37.04   0        +8.06    0        0       6,941    eco_rehearsal.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.

@@ -143,6 +143,9 @@ Flow
    * - ``rehearsal-eco``
      - the metal ECO with ``spares.patch`` on ``build/bce_tile/6_final``, into
        ``build/bce_tile/eco_rehearsal``
+   * - ``rehearsal-gates``
+     - the directed case on the tile's final netlists with the rest of the top as RTL, which must
+       fail on the release's netlist and pass on the ECO's
    * - ``rehearsal-signoff``
      - the sign-off run of ``bce_tile.toml`` (``bce_tile-rehearsal``) into
        ``build/signoff/bce_tile-rehearsal``, with its log beside it
