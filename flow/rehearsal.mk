@@ -11,7 +11,7 @@ REHEARSAL_SPARE_PATCH = $(REHEARSAL)/spares.patch
 REHEARSAL_SIGNOFF = build/signoff/bce_tile-rehearsal
 REHEARSAL_BENCH_OUT = build/signoff-reh-bench
 
-.PHONY: rehearsal rehearsal-sources rehearsal-case rehearsal-synth rehearsal-directed rehearsal-bench \
+.PHONY: rehearsal rehearsal-sources rehearsal-case rehearsal-case-bad rehearsal-synth rehearsal-directed rehearsal-bench \
   rehearsal-eco rehearsal-gates rehearsal-signoff
 
 # patched copies
@@ -29,17 +29,29 @@ $(REHEARSAL_MODEL): model/bce_model.py $(REHEARSAL)/model.patch
 rehearsal-sources: $(REHEARSAL_RTL_DIR)/patched $(REHEARSAL_MODEL)
 
 # The case is written again from the changed model and must equal the committed files.
+# $(1) folder of the written case, $(2) folder of the committed one
+rehearsal_case_compare = for file in $(REHEARSAL_CASE_FILES); do \
+  cmp $(1)/$$file $(2)/$$file || { echo "rehearsal: $(2)/$$file is stale"; exit 1; }; done
+
 $(REHEARSAL_DIR)/case/made: $(REHEARSAL_MODEL) $(REHEARSAL)/generate.py tests/cases/pixels.hex tests/cases/tiles.hex \
   $(REHEARSAL_CASE)
 	rm -rf $(@D) && mkdir -p $(@D)
 	python3 $(REHEARSAL)/generate.py --model $(REHEARSAL_MODEL) --out $(@D) > $(@D)/generate.log
 	cat $(@D)/generate.log
-	for file in $(REHEARSAL_CASE_FILES); do \
-	  cmp $(@D)/$$file $(REHEARSAL)/case/$$file || { echo "rehearsal: $(REHEARSAL)/case/$$file is stale"; exit 1; }; \
-	done
+	$(call rehearsal_case_compare,$(@D),$(REHEARSAL)/case)
 	touch $@
 
 rehearsal-case: $(REHEARSAL_DIR)/case/made
+
+# the comparison must reject a copy of the committed case with the last expected block changed
+REHEARSAL_BAD_CASE = $(REHEARSAL_DIR)/case_bad
+rehearsal-case-bad: $(REHEARSAL_DIR)/case/made
+	rm -rf $(REHEARSAL_BAD_CASE) && mkdir -p $(REHEARSAL_BAD_CASE)
+	cp $(REHEARSAL_CASE) $(REHEARSAL_BAD_CASE)/
+	sed -i '$$y/0123456789abcdef/123456789abcdef0/' $(REHEARSAL_BAD_CASE)/expected.hex
+	if ( $(call rehearsal_case_compare,$(REHEARSAL_DIR)/case,$(REHEARSAL_BAD_CASE)) ) > $(REHEARSAL_BAD_CASE).log 2>&1; then \
+	  echo "rehearsal: the changed case was accepted"; exit 1; fi
+	grep -x 'rehearsal: $(REHEARSAL_BAD_CASE)/expected.hex is stale' $(REHEARSAL_BAD_CASE).log
 
 rehearsal-synth: $(REHEARSAL_RTL_DIR)/patched
 	$(MAKE) --no-print-directory synth LEVEL=bce_tile BUILD=$(REHEARSAL_DIR) RTL_FILES="$(REHEARSAL_RTL_FILES)"
@@ -106,7 +118,7 @@ rehearsal-signoff:
 	signoff run $(REHEARSAL)/bce_tile.toml -j 4 > $(REHEARSAL_SIGNOFF).log 2>&1; \
 	  status=$$?; tail -n 1 $(REHEARSAL_SIGNOFF).log; exit $$status
 
-rehearsal: rehearsal-sources rehearsal-case
+rehearsal: rehearsal-sources rehearsal-case rehearsal-case-bad
 	$(MAKE) --no-print-directory rehearsal-synth
 	$(MAKE) --no-print-directory rehearsal-directed
 	$(MAKE) --no-print-directory rehearsal-eco

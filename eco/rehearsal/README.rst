@@ -133,6 +133,9 @@ Flow
        ``model.patch`` applied
    * - ``rehearsal-case``
      - the directed case written again from the changed model, which must equal ``case/``
+   * - ``rehearsal-case-bad``
+     - the same comparison with one expected block changed in a copy of ``case/``, which it must
+       reject
    * - ``rehearsal-synth``
      - ``build/rehearsal/1_synth/bce_tile.v``, the changed RTL synthesized with the tile's settings
    * - ``rehearsal-directed``
