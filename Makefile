@@ -93,6 +93,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include flow/trial.mk
 include flow/metal_eco.mk
+include flow/rehearsal.mk
 
 EQUIV_DIR = $(BUILD)/equiv
 export EQUIV_NETLIST = $(EQUIV_DIR)/inputs/netlist.v

@@ -1454,3 +1454,21 @@ Release 1.3 proves the flow by a rehearsal in the tile, a change chosen to
 use the spare mix. It is a rehearsal of the flow and not part of the block's
 function, and the hand-off views stay those of the release database. A
 sign-off run of a top with the patched tile is not part of the release.
+
+ECO rehearsal
+-------------
+
+Release 1.3 proves its metal-only ECO flow with a change that no release
+carries. It is made on copies of the RTL and the model, and on the spare cells
+of the final tile, and it is not part of the block's function.
+
+A search tile whose partition 4k is disabled gives no candidate in an odd
+block. Blocks are counted from the compute reset, from block 0. In an odd
+block, when partition-enable bit 0 of the tile's segment is clear in the active
+copy of the block's epoch, none of the tile's partitions gives a candidate, and
+the tile passes the candidate from the west unchanged. In every other case the
+tile works as released. No port, ring position or configuration field is
+added, and no configuration of the test cases disables partition 4k, so only
+the rehearsal's directed case reaches the change. The change, its directed
+case and its sign-off are described in the ECO rehearsal notes, and its run in
+the runs record ECO rehearsal on the snapshot tile.

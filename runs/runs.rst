@@ -63,6 +63,7 @@ spares, trial tree    bce_tile clock tree not read not read not read not run  no
 spares, placed        bce_top  placement  +40.54   0        not run  not run  not run not read spare_trial.rst
 tile, ECO dev patch   bce_tile metal ECO  +32.34   0        +8.14    0        0       7,001    metal_eco_dev.rst
 tile, ECO 16 nets     bce_tile metal ECO  +32.34   0        +8.14    0        0       7,001    metal_eco_dev.rst
+tile, ECO rehearsal   bce_tile sign-off   +37.04   0        +8.06    0        0       6,941    eco_rehearsal.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
