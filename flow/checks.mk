@@ -127,8 +127,8 @@ floorplan-bad:
 	@echo "floorplan-bad: moved cluster rejected on the spare grid alone"
 
 # Clean build of both levels to GDS and views, the sign-off command at each level, then the own
-# checks. The tile's sign-off runs while the top is built against the tile's views. SIGNOFF_FLAGS passes on
-# options such as --record or --release.
+# checks and the metal-only ECO rehearsal on the final tile. The tile's sign-off runs while the top
+# is built against the tile's views. SIGNOFF_FLAGS passes on options such as --record or --release.
 SIGNOFF_LEVELS = bce_tile bce_top
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-levels $(foreach level,$(SIGNOFF_LEVELS),signoff-build-$(level) signoff-run-$(level))
@@ -139,6 +139,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -j 2 -k signoff-levels || failed=" sign-off"; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory rehearsal-release SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed rehearsal"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 

@@ -255,7 +255,7 @@ def compare(arguments):
     results.append((not moved, f"unchanged nets: {len(unchanged) - len(moved)} of {len(unchanged)} identical to the start"
                     + (f", differing: {' '.join(moved[:5])}" if moved else "")))
 
-    # changed nets: new wire stays on the ECO layers, upper wire that left is told
+    # changed nets: new wire stays on the ECO layers, and upper wire stays as it was
     rerouted = 0
     for name in changed:
         if name not in final_nets:
@@ -279,11 +279,12 @@ def compare(arguments):
             results.append((True, line + f", {pins} pin left"))
         elif not final_shapes:
             results.append((False, line + ", left without wires"))
-        elif new_upper:
-            results.append((False, line + f", {len(new_upper)} new shapes above {arguments.top_layer}"))
+        elif new_upper or gone_upper:
+            # the layers above the ECO's are masks that a metal-only fix keeps, so a lost shape fails too
+            results.append((False, line + f", {len(new_upper)} new and {len(gone_upper)} lost shapes above "
+                            f"{arguments.top_layer}"))
         else:
-            results.append((True, line + (f", {len(gone_upper)} shapes above {arguments.top_layer} left the net"
-                                          if gone_upper else "")))
+            results.append((True, line))
     results.append((True, f"nets rerouted: {rerouted}"))
 
     for passed, text in results:

@@ -11,7 +11,7 @@ REHEARSAL_SPARE_PATCH = $(REHEARSAL)/spares.patch
 REHEARSAL_SIGNOFF = build/signoff/bce_tile-rehearsal
 REHEARSAL_BENCH_OUT = build/signoff-reh-bench
 
-.PHONY: rehearsal rehearsal-sources rehearsal-case rehearsal-case-bad rehearsal-synth rehearsal-directed rehearsal-bench \
+.PHONY: rehearsal-flat-timing rehearsal-release rehearsal rehearsal-sources rehearsal-case rehearsal-case-bad rehearsal-synth rehearsal-directed rehearsal-bench \
   rehearsal-eco rehearsal-gates rehearsal-signoff
 
 # patched copies
@@ -115,7 +115,7 @@ rehearsal-eco:
 
 rehearsal-signoff:
 	@mkdir -p $(dir $(REHEARSAL_SIGNOFF))
-	signoff run $(REHEARSAL)/bce_tile.toml -j 4 > $(REHEARSAL_SIGNOFF).log 2>&1; \
+	signoff run $(REHEARSAL)/bce_tile.toml -j 4 $(SIGNOFF_FLAGS) > $(REHEARSAL_SIGNOFF).log 2>&1; \
 	  status=$$?; tail -n 1 $(REHEARSAL_SIGNOFF).log; exit $$status
 
 rehearsal: rehearsal-sources rehearsal-case rehearsal-case-bad
@@ -124,3 +124,22 @@ rehearsal: rehearsal-sources rehearsal-case rehearsal-case-bad
 	$(MAKE) --no-print-directory rehearsal-eco
 	$(MAKE) --no-print-directory rehearsal-gates
 	$(MAKE) --no-print-directory rehearsal-signoff
+
+# The top timed flat with the patched tile in every copy, from the rehearsal's and the top's sign-off
+# parasitics, at SS and FF in both modes.
+REHEARSAL_FLAT_DIR = build/checks/rehearsal
+rehearsal-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing CHECK_STAGE=6_final CHECK_DIR=$(REHEARSAL_FLAT_DIR) \
+	  CHECK_TILE_NETLIST=$(REHEARSAL_SIGNOFF)/layout/final.v \
+	  CHECK_TILE_PARASITICS=$(REHEARSAL_SIGNOFF)/parasitics/CORNER.spef
+
+# after both levels' sign-off: the stage's refusals and comparisons on bad inputs, the rehearsal and
+# the flat timing of the top with the patched tile
+rehearsal-release:
+	@failed=""; \
+	for target in metal-eco-bad eco-checks-bad rehearsal rehearsal-flat-timing; do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "rehearsal failed:$$failed"; exit 1; fi; \
+	echo "rehearsal passed"
