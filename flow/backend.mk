@@ -158,3 +158,15 @@ $(FINAL_IMAGE): $(FINAL_DB) flow/image.tcl
 	  > $(FINAL_DIR)/image.log 2>&1
 
 final-image: $(FINAL_IMAGE)
+
+# picture of the final layout with each spare cluster marked
+SPARE_IMAGE ?= $(FINAL_DIR)/$(DESIGN)_spares.png
+DIE_AREA_UM = $(shell awk '/^DIEAREA/ {print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit}' $(FINAL_DIR)/$(DESIGN).def)
+$(SPARE_IMAGE): $(FINAL_DB) flow/image.tcl flow/spare_image.py
+	awk '/^MACRO/ {name = $$2} /^ *SIZE/ && name {print name, $$2; name = ""}' $(SC_LEF_FILES) > $(FINAL_DIR)/cell_widths.txt
+	PLACE_DIR=$(FINAL_DIR) IMAGE_FILE=$(FINAL_DIR)/$(DESIGN)_die.png IMAGE_AREA="$(DIE_AREA_UM)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(FINAL_DIR)/spare_image.log 2>&1
+	python3 flow/spare_image.py --def $(FINAL_DIR)/$(DESIGN).def --image $(FINAL_DIR)/$(DESIGN)_die.png \
+	  --prefix $(SPARE_PREFIX) --lef-widths $(FINAL_DIR)/cell_widths.txt --output $@
+
+spare-image: $(SPARE_IMAGE)
