@@ -64,6 +64,8 @@ spares, placed        bce_top  placement  +40.54   0        not run  not run  no
 tile, ECO dev patch   bce_tile metal ECO  +32.34   0        +8.14    0        0       7,001    metal_eco_dev.rst
 tile, ECO 16 nets     bce_tile metal ECO  +32.34   0        +8.14    0        0       7,001    metal_eco_dev.rst
 tile, ECO rehearsal   bce_tile sign-off   +37.04   0        +8.06    0        0       6,941    eco_rehearsal.rst
+spares, record        bce_tile sign-off   +37.04   0        +8.06    0        0       6,941    runs.rst (f)
+spares, record        bce_top  sign-off   +32.54   0        +9.78    0        0       6,464    runs.rst (f)
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
@@ -81,6 +83,10 @@ registers, built without timing repair, and only the clock arrivals were read.
 release 1.2's design, with an empty build folder: both ended SIGNOFF PASS, and ``signoff.csv`` holds
 their figures, so the record is the release's (the top's setup slack +16.6 ps, where the earlier
 record held +18.1 ps from a build before the top's last two clock changes).
+
+(f) ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit a29cc43, the first with the
+spare clusters and their checks, with an empty build folder: both levels SIGNOFF PASS and every own
+check passing (``make signoff passed``), in 88 minutes; ``signoff.csv`` holds these figures.
 
 Records of runs that are not layout builds: ``mutants.rst`` (the bench runs that catch the mutant
 survivors), ``handoff_views.rst`` (the hand-off views and their read-back), ``flat_checks.rst``
