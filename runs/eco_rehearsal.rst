@@ -114,4 +114,54 @@ as RTL. The ECO's netlist passed all 64 blocks, and the release's failed as the 
   rehearsal: 8 blocks checked from 2 tiles
   BENCH FAIL
 
-The rehearsal was not run on a release 1.3 database.
+On the spare build's final tile
+-------------------------------
+
+The same committed files then ran as ``make rehearsal-release SIGNOFF_FLAGS=--record`` in the clean
+clone of commit a29cc43 whose ``make signoff`` had just built and signed off both levels (runs
+table, note f), after that clone was brought to commit 3fa247c. The tile there is the layout that
+release 1.3 rebuilds. The stage's refusal of the bad patch and its comparisons on a moved strap and
+a moved filler passed first::
+
+  eco: refused: line 5: _61141_ is not a listed spare, and of an existing cell only an input may be spliced
+  eco: refused: line 6: pin C does not exist on spare_c1_r05_nand2_2 (NAND2xp5_ASAP7_75t_L)
+  PASS supply_strap_moved
+  PASS compare_filler_moved
+
+The ECO stage took 17 s and changed the same 16 nets with the same 7 spares. Every changed net stays
+on M1 to M4, the clock leaf ``clknet_leaf_87_clk`` keeps its M5 and M6 wiring as it was, and the
+supply nets' 19,171 and 19,221 wiring statements are equal to the start's. The directed case passed
+on the ECO's netlist and failed on the release's. The sign-off run took 27 minutes and ended::
+
+  PASS  frozen       9 of 9 items passed, 78 s
+  SIGNOFF PASS bce_tile-rehearsal: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+============================== ======================= =======================
+Figure (sign-off command)      Released tile           After the ECO
+============================== ======================= =======================
+Cells added, removed, resized  none (start)            0, 0, 0, 0
+and moved
+Nets rerouted                  none (start)            16
+Layers changed                 none (start)            M1 to M4 of the 16 nets
+M5, M6, V4, V5, V6             none (start)            0 changes each
+Setup slack, SS                +37.04 ps               +37.04 ps
+Hold slack, FF                 +8.06 ps                +8.06 ps
+Setup slack, shift, SS         +81.31 ps               +80.57 ps
+Power at the workload, TT      15.735 mW               15.737 mW
+Synthesized cells              37,043                  37,327 (changed RTL)
+============================== ======================= =======================
+
+The released tile's figures are those of its own sign-off run in the same clone. The equivalence
+check proved all 7,894 registers and 682 outputs equal to the changed RTL's netlist, and the RTL
+comparison proved 7,006 registers and left 888 to 64 random runs with no difference. This run
+recorded the rehearsal's row in ``runs/signoff.csv``. The top was then timed flat with the patched tile
+in all eight places, from the rehearsal's and the top's sign-off parasitics
+(``make rehearsal-flat-timing``), and met timing in both modes at SS and FF, with worst slacks within 0.1 ps
+of the released tile's (setup in shift at SS +301.0 against +301.1 ps)::
+
+  pass setup/func/SS: wns 32.7 ps, tns 0.0 ps
+  pass hold/func/FF: wns 8.1 ps, tns 0.0 ps
+  pass setup/shift/SS: wns 301.0 ps, tns 0.0 ps
+  pass hold/shift/FF: wns 8.1 ps, tns 0.0 ps
+
+A sign-off run of a top with the patched tile was not made, since it is not part of the rehearsal.
