@@ -8,14 +8,19 @@ in a column along the west edge. The chip places one macro for each ROP
 partition. The macro's behaviour at its ports is given in the Featherback-BCE
 Interface, and its floorplan and budgets in the Featherback-BCE Specification.
 
-The macro is signed off against its whole specification. In the release run
-of release 1.2 (commit d8831b0) both levels' sign-off runs ended SIGNOFF PASS
-with the release bars, and every check of the project's own across both levels
-passed. A first release run of commit 1b126bb failed the clock-slew check at SS
-on a leaf with two SRAM clock pins, and each SRAM's clock now hangs on a leaf
-of its own (run record Release 1.2).
+The macro is signed off against its whole specification. Release 1.3 adds
+clusters of spare cells to both levels for metal-only fixes. A clean clone of
+commit a29cc43, the first with the spare clusters and their checks, was built
+from an empty build folder with ``make signoff SIGNOFF_FLAGS=--record``. Both
+levels' sign-off runs ended SIGNOFF PASS (27 checks passed in the tile and 30
+at the top, with the record check, which such a run only writes, not
+applicable), and every check of the project's own across both levels passed.
+The release run of release 1.3 (commit 048a112) builds the same layouts with
+the release bars. Each SRAM's clock hangs on a leaf of its own since a first
+release run of release 1.2 failed the clock-slew check at SS on a leaf with two
+SRAM clock pins (run record Release 1.2).
 
-.. list-table:: Sign-off runs, release run of release 1.2
+.. list-table:: Sign-off runs, release run of release 1.3 (commit 048a112)
    :header-rows: 1
 
    * - level
@@ -24,22 +29,22 @@ of its own (run record Release 1.2).
      - hold, FF
      - worst IR drop
    * - ``bce_tile``
-     - SIGNOFF PASS, 28 checks
-     - +41.8 ps
-     - +6.8 ps
-     - 0.359% (VSS)
+     - SIGNOFF PASS
+     - +37.0 ps
+     - +8.1 ps
+     - 0.320% (VSS)
    * - ``bce_top``
-     - SIGNOFF PASS, 31 checks
-     - +16.6 ps
+     - SIGNOFF PASS
+     - +32.5 ps
      - +9.8 ps
-     - 1.618% (VSS)
+     - 1.621% (VSS)
 
 Figures are taken from that run, which built both levels from a clean
 checkout, ran the sign-off command at each level and then the checks across
 both levels. The top's timing rests on the tile's Liberty models and on the
 SRAM's typical-only view, so its slacks are estimates.
 
-.. list-table:: Checks across both levels, release run of release 1.2
+.. list-table:: Checks across both levels, release run of release 1.3 (commit 048a112)
    :header-rows: 1
    :widths: 34 36 14 16
 
@@ -48,40 +53,44 @@ SRAM's typical-only view, so its slacks are estimates.
      - limit
      - result
    * - flat timing, ``func``
-     - setup +21.1 ps at SS, hold +7.7 ps at FF
+     - setup +32.7 ps at SS, hold +8.1 ps at FF
      - 0 ps
      - pass
    * - flat timing, ``shift``
-     - setup +307.7 ps at SS, hold +7.7 ps at FF
+     - setup +301.1 ps at SS, hold +8.1 ps at FF
      - 0 ps
      - pass
    * - clock insertion, SS
-     - 522.4 ps
+     - 521.4 ps
      - 595 ps
      - pass
    * - clock skew, SS
-     - 35.5 ps
+     - 43.9 ps
      - 100 ps
      - pass
    * - top registers from the tiles' mean
-     - 17.1 ps at SS, 18.0 ps at FF
+     - 11.1 ps at SS, 13.7 ps at FF
      - 20 ps
      - pass
    * - utilization
-     - tile 57.2%, top west region 50.0%
+     - tile 57.7%, top west region 50.4%
      - 55% to 58%, 49% to 52%
      - pass
    * - SLVT share, hold cells
-     - 8.75%, 5.90% of the cell area
+     - 6.34%, 5.99% of the cell area
      - 25%, 8%
      - pass
    * - static IR drop, both levels
-     - 1.383% VDD, 1.977% VSS
+     - 1.340% VDD, 1.940% VSS
      - 3%
      - pass
    * - clock-tree slew, both modes (worst of SS, FF, TT)
-     - 61.3 ps at SS, 46.1 ps at FF, 47.3 ps at TT
+     - 63.3 ps at SS, 53.3 ps at FF, 54.0 ps at TT
      - 75 ps
+     - pass
+   * - logic cell to the nearest spare cluster's centre
+     - tile 11.55 um, top west region 11.74 um
+     - 12 um
      - pass
 
 Views
@@ -253,7 +262,7 @@ channels and in the east strip.
      - 126,546 um2
      - west region 73.980 um wide, channels and east strip
 
-The floorplans of the release run of release 1.2 printed::
+The floorplans of the release run of release 1.3 (commit 048a112) printed::
 
   tile: cell area 5525.8 um2, final estimate 7012.0 um2, core 71.874 x 173.880 um, die 74.034 x 176.040 um
   tile: outline frozen at 74.250 x 176.040 um, 100.3% of the estimate's core
@@ -266,9 +275,12 @@ the estimate asks for.
 
 The utilization check of the same run read the final layouts as follows::
 
-  pass tile: 47896 placed cells of 6,941.6 um2 over 12,135.0 um2 of core less the keep-out's 400 um2, 57.2%, window 55 to 58
+  pass tile: 48576 placed cells of 7,001.2 um2 over 12,135.0 um2 of core less the keep-out's 400 um2, 57.7%, window 55 to 58
   pass channels: widths 5.67, 5.67, 5.67, 5.67, 5.67, 5.67, 5.67, 5.51, 5.67 um (between tiles, west of tile 0, east strip), limit 10
-  pass top: 4,261.6 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 73.980 x 173.880 um, 50.0%, window 49 to 52
+  pass top: 4,321.3 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 73.980 x 173.880 um, 50.4%, window 49 to 52
+
+The spare clusters account for most of the rise from release 1.2's 57.2% and
+50.0%.
 
 The tiles are placed in orientation R0 (N in the DEF) at y = 0. Each origin
 lies on a 0.432 um grid, the least common multiple of the site width and the
@@ -331,7 +343,8 @@ port to the south beside the output SRAMs.
      - 82.064 down to 27.984
 
 These are the positions in the top's pin order file of the release run of
-release 1.2. The pin order file of the hand-off folder is binding.
+release 1.3 (commit 048a112), the same as in release 1.2. The pin order file
+of the hand-off folder is binding.
 
 The chip reaches none of the tile pins. For reference, each tile has its link
 pins on M4 on its west and east edges, from y = 3.900 to 151.692 um, each west
@@ -339,10 +352,10 @@ pin level with its east partner so that a link crosses its channel straight.
 Its ``clk`` and ``ring_clk`` pins are on M6 on the west edge at y = 87.568 and
 88.528 um, inside a band of free M6 tracks (y = 86.74 to 89.30 um) that
 carries the top's clock trunk across every tile. These are the positions in
-the tile's pin order file from the release run of release 1.2. The tile's
-texel, chain and return outputs keep their last value outside their valid
-(Featherback-BCE Interface, section Tile outputs outside their valid), which
-no port of the macro shows.
+the tile's pin order file from the release run of release 1.3 (commit
+048a112), also unchanged from release 1.2. The tile's texel, chain and return
+outputs keep their last value outside their valid (Featherback-BCE Interface,
+section Tile outputs outside their valid), which no port of the macro shows.
 
 Monitor keep-out
 ----------------
@@ -371,9 +384,9 @@ the other tiles are covered by the top's M7 to M9.
      - x = 481.248 to 501.248, y = 156.04 to 176.04
 
 The centre lies at x = 491.248 um, 68.3% of the macro's length. In the release
-run of release 1.2 both floorplans printed the region (section Outline), the
-final tile's DEF carries the obstructions on M1 to M6 and the placement
-blockage at x = 2.16 to 22.16 um, and the final top's DEF carries the
+run of release 1.3 (commit 048a112) both floorplans printed the region (section
+Outline), the final tile's DEF carries the obstructions on M1 to M6 and the
+placement blockage at x = 2.16 to 22.16 um, and the final top's DEF carries the
 obstructions on M7 to M9 at x = 481.248 to 501.248 um. The abstract of the
 final layout is binding.
 
@@ -420,7 +433,7 @@ The static drop is limited to 3% a rail of the 0.7 V at which sign-off reads
 it, shared as 0.5% inside a tile and 2.5% at the top. The chip's grid must
 hold the supply at the bumps.
 
-.. list-table:: Static IR drop, release run of release 1.2
+.. list-table:: Static IR drop, release run of release 1.3 (commit 048a112)
    :header-rows: 1
 
    * - level
@@ -429,67 +442,74 @@ hold the supply at the bumps.
      - limit
    * - ``bce_tile``
      - VDD
-     - 0.335% (2.35 mV)
+     - 0.292% (2.04 mV)
      - 0.5%
    * - ``bce_tile``
      - VSS
-     - 0.359% (2.51 mV)
+     - 0.320% (2.24 mV)
      - 0.5%
    * - ``bce_top``
      - VDD
-     - 1.048% (7.33 mV)
+     - 1.047% (7.33 mV)
      - 2.5%
    * - ``bce_top``
      - VSS
-     - 1.618% (11.3 mV)
+     - 1.621% (11.3 mV)
      - 2.5%
    * - sum of both levels
      - VDD
-     - 1.383%
+     - 1.340%
      - 3%
    * - sum of both levels
      - VSS
-     - 1.977%
+     - 1.940%
      - 3%
 
 The tile is analysed with ideal supplies on its 99 M6 supply pin shapes a
 rail, and the top with the feed points above. The sum is the project's own
 check across both levels (``make check-ir-drop``).
 
-.. list-table:: Power in the workload at TT, release runs of releases 1.1 and 1.2
+.. list-table:: Power in the workload at TT, release runs of releases 1.1, 1.2 and 1.3
    :header-rows: 1
 
    * - part
      - release 1.1
      - release 1.2
+     - release 1.3
      - goal
    * - one tile
      - 17.89 mW
      - 15.92 mW
+     - 15.73 mW
      - 16.1 mW
    * - eight tiles
      - 143.1 mW
      - 127.4 mW
+     - 125.9 mW
      -
    * - six SRAMs
+     - 27.6 mW
      - 27.6 mW
      - 27.6 mW
      -
    * - top logic
      - 7.4 mW
      - 7.2 mW
+     - 7.2 mW
      -
    * - macro
      - 178.1 mW
      - 162.1 mW
+     - 160.6 mW
      - 165.0 mW
 
 The power is that of the sign-off command's power check on the testbench's
 sustained workload (``test=workload``) at 0.7 V, and both goals were met in the
-release run of release 1.2. Release 1.2 gates the clocks of the tile's link and
-chain data registers on their valids (Featherback-BCE Specification, section
-Clock gating), and 15.8 mW of the macro's 16.0 mW saving is in the tiles. The
-top's check counts each tile with the 15.92 mW of the tile's own run. It is an
+release run of release 1.3 (commit 048a112). Release 1.2 gates the clocks of the
+tile's link and chain data registers on their valids (Featherback-BCE
+Specification, section Clock gating), and 15.8 mW of the macro's 16.0 mW saving
+against release 1.1 is in the tiles. The top's check counts each tile with the
+15.73 mW of the tile's own run. It is an
 estimate, because each SRAM counts its typical Liberty power in the workload
 plus the 1.5 mW that the limits add, and because the activity comes from a
 simulation without cell delays, which leaves out glitch power. The top's IR
@@ -520,7 +540,7 @@ to it. The top balances the tile clock pins and its own registers itself. The
 timing models are written without a driving cell on the clock ports, so the
 chip's own clock driver must be timed in its own netlist.
 
-.. list-table:: Mean clock arrival at the registers (ps)
+.. list-table:: Mean clock arrival at the registers (ps), release 1.2
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -556,26 +576,29 @@ across both levels (``make check-clock-tree``) reads these, the spread of the
 tile clock pins and the top registers' distance from the tiles' mean, at SS
 and FF on the sign-off parasitics of both levels.
 
-In the release run of release 1.2 it read the following::
+The clock pins of the spare flip-flops and clock gates are tied low and are
+left out. In the release run of release 1.3 (commit 048a112) it read the
+following::
 
-  pass insertion/SS: 522.4 ps at the latest of 66997 registers, limit 595 ps, margin 72.6 ps
-  pass skew/SS: 35.5 ps (486.9 to 522.4 ps), limit 100 ps, margin 64.5 ps
-  pass tile_pins/SS: tile clock pins at 318.6, 310.8, 321.3, 312.8, 318.5, 310.5, 318.0, 310.2 ps, spread 11.1 ps, limit 30 ps, margin 18.9 ps
-  pass top_registers/SS: 4357 top registers at 486.9 to 509.4 ps, tiles' mean 504.0 ps, 17.1 ps off, limit 20 ps, margin 2.9 ps
-  pass top_registers/FF: 4357 top registers at 308.3 to 325.2 ps, tiles' mean 326.3 ps, 18.0 ps off, limit 20 ps, margin 2.0 ps
+  note: 482 clock pins of listed spare flip-flops and clock gates left out, 0 of them on a clock
+  pass insertion/SS: 521.4 ps at the latest of 66997 registers, limit 595 ps, margin 73.6 ps
+  pass skew/SS: 43.9 ps (477.5 to 521.4 ps), limit 100 ps, margin 56.1 ps
+  pass tile_pins/SS: tile clock pins at 321.6, 312.8, 324.2, 314.8, 321.4, 312.5, 321.0, 312.2 ps, spread 12.0 ps, limit 30 ps, margin 18.0 ps
+  pass top_registers/SS: 4357 top registers at 487.5 to 508.7 ps, tiles' mean 497.6 ps, 11.1 ps off, limit 20 ps, margin 8.9 ps
+  pass top_registers/FF: 4357 top registers at 309.1 to 328.8 ps, tiles' mean 322.7 ps, 13.7 ps off, limit 20 ps, margin 6.3 ps
 
-The spread inside each tile was 17.3 to 17.4 ps at SS (40 ps allowed), and the
-six SRAM clock pins lay at 495.0 to 507.9 ps. The sign-off command's goals,
-which take the top's mean register arrival and the skew over the top's own
-registers only, passed with 495.4 ps (595 ps allowed) and 22.5 ps (100 ps
-allowed) at SS.
+The spread inside each tile was 26.9 ps at SS (40 ps allowed), and the six
+SRAM clock pins lay at 490.9 to 501.7 ps. The sign-off command's goals, which
+take the top's mean register arrival and the skew over the top's own registers
+only, passed with 496.7 ps (595 ps allowed) and 21.2 ps (100 ps allowed) at
+SS.
 
 The top registers' share keeps the port registers inside the window that
 sign-off allows at ports and the top's links into tile 0 inside their hold
-budget. Both held in the release run of release 1.2. The sign-off command's
-port check at the top found the ``func`` port registers within 10.0 ps of their
-mean at SS (45.5 ps allowed), and flat hold across both levels was +7.7 ps at
-FF.
+budget. Both held in the release run of release 1.3 (commit 048a112). The
+sign-off command's port check at the top found the ``func`` port registers
+within 9.1 ps of their mean at SS (45.5 ps allowed), and flat hold across both
+levels was +8.1 ps at FF.
 
 Port timing
 -----------
@@ -816,7 +839,8 @@ LVS.
 The DRC deck runs on a sample of the die's 10 um windows (36 of 144 in the
 tile, 260 of 1,296 at the top), so the windows outside the sample are not
 checked. Markers in the rules that stock blocks break too are counted and not
-judged (16,192 in the tile and 265,806 at the top).
+judged (16,363 in the tile and 266,809 at the top in the release run of release
+1.3).
 
 The SRAM's timing, power and IR figures are estimates, because its Liberty
 view is typical only. Current density is not judged, because the kit gives no
@@ -828,19 +852,25 @@ along the chains out. The stitched chains of the whole macro therefore rest on
 the ``shift`` mode's timing and on the scan shift simulation (``make
 scan-sim``), which ``make signoff`` does not run. Equivalence is not a full
 proof either, because the sign-off command settles some compare points by
-20,000 random cycles (889 of 24,361 in the tile and 296 of 19,491 at the top).
+20,000 random cycles (888 of 24,361 in the tile and 412 of 19,491 at the top,
+release run of release 1.3).
 
 The top's sign-off run times each tile by its Liberty model and does not see
 the clock-domain crossings inside a tile. The tile's own run checks those
 crossings, and the flat timing across both levels times the tiles in place.
 
 The clock-slew check across both levels, which reads every pin of the clock
-trees at SS, FF and TT in both modes, passed in the release run of release 1.2
-with 61.3 ps at SS against 75 ps. The first stage of the top's delay line
-stands beside the ``clk`` port, so the chip's clock driver at that port sees a
-short wire and two BUFx16f inputs. The sign-off command's own slew check, which
-reads the register clock pins at TT, passed at both levels (24.8 ps in the tile
-and 40.9 ps at the top, 60 ps allowed).
+trees at SS, FF and TT in both modes, passed in the release run of release 1.3
+(commit 048a112) with 63.3 ps at SS against 75 ps. The first stage of the
+top's delay line stands beside the ``clk`` port, so the chip's clock driver at
+that port sees a short wire and two BUFx16f inputs. The sign-off command's own
+slew check, which reads the register clock pins at TT, passed at both levels
+(28.3 ps in the tile and 41.8 ps at the top, 60 ps allowed).
+
+The spare-reach check judges the top's logic cells in the west region only.
+The 45 cells that the top places east of tile 0's west edge (24 BUFx16f and
+21 tie cells) lie 92.1 to 573.9 um from the nearest spare and are counted in a
+note of the check, so a fix among them has no spares at hand.
 
 The tile's ``tile_id`` pins are tied off by the top and are listed in the
 sign-off configuration as static, which the sign-off run does not verify.
