@@ -377,8 +377,11 @@ bench check.
        exception. The floorplan check exempts exactly the listed spares from
        its full-scan item and checks their count, their grid and that none
        lies in the keep-out, the clock band or a channel.
-     - the floorplan check in CI on the placed tile, and its run on a copy
-       of a placement with one spare cluster off its grid
+     - the floorplan check on the placed tile and ``make floorplan-bad``,
+       which moves one cluster 5 um, both in CI. In a clean-clone CI run of
+       commit 3fa247c (12 passed, 0 failed) the check passed full scan with
+       7,893 of 7,893 flops on the chains and every spare item, and the
+       moved cluster failed the grid item alone.
    * - E2
      - A spare clock gate or flip-flop that is dont_touch with its clock pin
        on ``clk`` stops the clock tree build, because the tree builder must
@@ -388,8 +391,11 @@ bench check.
        are tied to the cluster's low tie, and they carry no dont_touch. The
        clock checks across both levels leave out exactly the listed spares,
        whose clock pins are not clock sinks.
-     - ``make trial-tree`` on the placed tile with its spares, and the
-       sign-off command's clocks and constrained checks
+     - ``make trial-tree`` on the placed tile with its spares, which built
+       its tree over the same 7,830 sinks as without them, and the sign-off
+       command's ``clocks`` and ``constrained`` checks, which passed on the
+       final tile (runs record Spare cell trial) and at both levels in the
+       record run of commit a29cc43
    * - E3
      - The tile's ring segment is full, and the locked testbench models all
        224 ring positions in every ring cycle. A rehearsal change behind a new
@@ -402,8 +408,11 @@ bench check.
        locked testbench must pass on the changed RTL before any mapping, and
        a directed extra testbench must pass on the changed RTL against the
        changed model and fail on the released RTL.
-     - the locked bench runs on the changed RTL, and the rehearsal's extra
-       bench on the changed and on the released RTL
+     - the locked bench's eleven runs, which passed on the changed RTL in
+       the rehearsal's sign-off run, and the directed case, which passed all
+       64 blocks on the changed RTL and on the ECO's netlist and failed on
+       the released RTL and netlist from the first odd block (runs record
+       ECO rehearsal)
    * - E4
      - The ``frozen`` check's layers item compares the shapes of every net on
        a layer, and every pin and rail is on M1 and M2, so holding the rails'
@@ -417,5 +426,8 @@ bench check.
        layers, pins, pin order and outline and holds M5 and M6 with their
        vias. The rails are judged by the ``grid`` and ``ir`` checks and by the
        project's comparison of the supply nets' shapes with the released DEF.
-     - the rehearsal's sign-off run with the ``frozen`` check, and the supply
-       comparison with its run on a DEF copy with one strap moved
+     - the rehearsal's sign-off run on the final tile of commit a29cc43,
+       which ended SIGNOFF PASS with the ``frozen`` check passing 9 of 9
+       items, and ``make eco-checks-bad``, in which the supply comparison
+       rejects a DEF copy with one strap moved as its test expects (4
+       passed, 0 failed)
