@@ -684,19 +684,20 @@ registers are balanced to the tiles' mean arrival.
      - 100 ps
 
 The insertion share leaves 65 ps of margin and the skew shares 30 ps. The
-insertion is split between the top's trunks and a tile's own tree as the
-trees built on the outline give it, and the margin is kept on the 595 ps
-total. On the 176.04 um outline the split is about 320 ps from the ``clk``
-port to the tile clock pins and 200 ps inside a tile, whose mean arrival is
-196 ps in the tile's own sign-off of release 1.2, against 171 ps before the
-link and chain registers were gated (runs record Release 1.2). The first build, on the 140.4 um outline, reached the tile clock
-pins at up to 339 ps and spent up to 209 ps inside a tile, more than the
-330 ps and 200 ps first planned, while its total stayed under the limit (runs
-records Top clock trunks, routing and finishing and Tile clock tree, routing
-and sign-off).
+insertion is split between the top's trunks and a tile's own tree as the trees
+built on the outline give it, and the margin is kept on the 595 ps total. On
+the 176.04 um outline the split is about 320 ps from the ``clk`` port to the
+tile clock pins and 200 ps inside a tile, whose mean arrival is 188.9 ps in the
+tile's own sign-off in the spare build's record run (commit a29cc43, runs
+record Runs), 196 ps in release 1.2 and 171 ps before the link and chain
+registers were gated (runs record Release 1.2). The first build, on the 140.4
+um outline, reached the tile clock pins at up to 339 ps and spent up to 209 ps
+inside a tile, more than the 330 ps and 200 ps first planned, while its total
+stayed under the limit (runs records Top clock trunks, routing and finishing
+and Tile clock tree, routing and sign-off).
 
 The clock check across both levels (``make check-clock-tree``) read the
-sign-off parasitics of the release run of release 1.2 as follows.
+sign-off parasitics of the spare build's record run as follows.
 
 .. list-table::
    :header-rows: 1
@@ -706,36 +707,39 @@ sign-off parasitics of the release run of release 1.2 as follows.
      - limit
      - margin
    * - insertion to the latest register, SS
-     - 522.4 ps
+     - 521.4 ps
      - 595 ps
-     - 72.6 ps
+     - 73.6 ps
    * - skew across the top and all tiles, SS
-     - 35.5 ps
+     - 43.9 ps
      - 100 ps
-     - 64.5 ps
+     - 56.1 ps
    * - tile clock pins, SS
-     - 310.2 to 321.3 ps, 11.1 ps apart
+     - 312.2 to 324.2 ps, 12.0 ps apart
      - 30 ps
-     - 18.9 ps
-   * - skew inside a tile, worst tile, SS
-     - 17.4 ps
-     - 40 ps
-     - 22.6 ps
-   * - top registers against the tiles' mean, SS
-     - 17.1 ps
-     - 20 ps
-     - 2.9 ps
-   * - top registers against the tiles' mean, FF
      - 18.0 ps
+   * - skew inside a tile, worst tile, SS
+     - 26.9 ps
+     - 40 ps
+     - 13.1 ps
+   * - top registers against the tiles' mean, SS
+     - 11.1 ps
      - 20 ps
-     - 2.0 ps
+     - 8.9 ps
+   * - top registers against the tiles' mean, FF
+     - 13.7 ps
+     - 20 ps
+     - 6.3 ps
 
 These checks (insertion, skew, the tile clock pins, the top registers'
 share and the spread inside a tile) and the clock-slew check leave out
 exactly the instances of the two levels' spare lists (section Spare cells).
 The clock pins of the spare flip-flops and clock gates are tied low, so they
 are not clock sinks and have no arrival or slew to measure. All other
-registers and tree pins are counted.
+registers and tree pins are counted. In the spare build's record run the
+checks left out 482 spare clock pins, none of them on a clock. They are the 55
+of each tile and the 42 of the top, which the flow's clock report of each
+level leaves out as well.
 
 A top register lies within 20 ps of the tiles' mean, so the top's port
 registers lie within 40 ps of the top's own mean, inside the 45 ps window that
@@ -754,8 +758,9 @@ while the leaf still ends before the latest top register, since the share
 bounds the earliest and the latest register. The ECO then trims the line to
 the middle of the registers' spread, trying one stage more or fewer with each
 size on the last two stages. The top's own tree then spreads its registers
-over about 23 ps at SS, which leaves the share 2 to 3 ps of margin at SS and
-at FF (runs record Top registers against the tiles' mean at SS and FF).
+over about 23 ps at SS, which left the share 2 to 3 ps of margin at SS and at
+FF in release 1.2 (runs record Top registers against the tiles' mean at SS and
+FF), and 8.9 ps and 6.3 ps in the spare build's record run.
 
 Clock tree
 ~~~~~~~~~~
@@ -1070,7 +1075,8 @@ gates carry no dont_touch, because the tree builder stops with an error when
 it has to move the clock pin of a dont_touch cell. Their clock pins are tied
 instead, so no tree reaches them. On the free clock a spare flip-flop would
 draw about 1.5 uW, and the tile's 47 together about 0.07 mW, against the
-0.18 mW by which the tile meets its power goal.
+0.37 mW by which the tile meets its power goal (15.73 mW in the spare build's
+record run).
 
 Spares are not scanned (section Scan), take no part in hold repair and are
 not counted as hold cells. The clock checks leave them out (section
@@ -1138,12 +1144,12 @@ of the logic that it changes.
 Area
 ~~~~
 
-The spares take 0.8% of the tile's final cell area of release 1.2 (6,941.6
-um2) and 1.0% of the top's logic cells (4,261.6 um2). The outlines do not
+The spares take 0.8% of the tile's final cell area (6,940.6 um2) and 1.0% of
+the top's (4,297.1 um2) in the spare build's record run. The outlines do not
 change, because the clusters are inserted after the floorplan and the tile
-keeps its 74.25 um width. The tile's utilization rises from 57.2% to about
-57.7% of its 55% to 58% window, and the top's west region from 50.0% to about
-50.3% of its 49% to 52%.
+keeps its 74.25 um width. In that run the tile's utilization rose from 57.2%
+in release 1.2 to 57.7% of its 55% to 58% window, and the top's west region
+from 50.0% to 50.4% of its 49% to 52%.
 
 Budgets
 -------
@@ -1470,5 +1476,12 @@ the tile passes the candidate from the west unchanged. In every other case the
 tile works as released. No port, ring position or configuration field is
 added, and no configuration of the test cases disables partition 4k, so only
 the rehearsal's directed case reaches the change. The change, its directed
-case and its sign-off are described in the ECO rehearsal notes, and its run in
-the runs record ECO rehearsal on the snapshot tile.
+case and its sign-off are described in the ECO rehearsal notes.
+
+The rehearsal was made on the final tile of the spare build (commit a29cc43).
+Its sign-off run under its own configuration ended SIGNOFF PASS. The
+``frozen`` check passed all 9 items, with no cell added, removed, resized or
+moved and 16 nets rerouted. Timed flat across both levels with the patched
+tile, the top met setup and hold at SS and FF in both modes, with setup
++32.7 ps at SS and hold +8.1 ps at FF in ``func``, as with the released tile
+(runs record ECO rehearsal).
