@@ -1,11 +1,12 @@
-ECO rehearsal on the snapshot tile
-==================================
+ECO rehearsal
+=============
 
 Release 1.3 adds spare clusters to both levels and a metal-only ECO flow. The rehearsal proves the
 flow on the tile with the change request of the ECO rehearsal notes (section Change request): a
 tile whose partition 4k is disabled gives no candidate in an odd block. The change is not part of
-the block's function. The release 1.3 tile database did not exist yet, so the run used the tile of
-commit e4c8c75, built to GDS with its 47 spare clusters, as the ECO's start.
+the block's function. The first runs, before the release 1.3 tile database existed, used the tile of
+commit e4c8c75, built to GDS with its 47 spare clusters, as the ECO's start (the snapshot below);
+the last ran on the spare build's final tile, which release 1.3 rebuilds.
 
 The RTL and the model were changed as patches on copies, and the locked files stayed as they are.
 In the quantizer, a new register ``skip`` takes partition-enable bit 0 of the active copy that
