@@ -540,7 +540,7 @@ to it. The top balances the tile clock pins and its own registers itself. The
 timing models are written without a driving cell on the clock ports, so the
 chip's own clock driver must be timed in its own netlist.
 
-.. list-table:: Mean clock arrival at the registers (ps), release 1.2
+.. list-table:: Mean clock arrival at the registers (ps), release 1.3
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -550,25 +550,25 @@ chip's own clock driver must be timed in its own netlist.
      - FF
      - source
    * - tile ``clk`` pin
-     - 198.88
-     - 150.02
-     - 122.82
-     - release run of release 1.2, tile views
+     - 188.44
+     - 142.50
+     - 116.99
+     - release run of release 1.3, tile views
    * - tile ``ring_clk`` pin
-     - 59.91
-     - 46.90
-     - 39.67
-     - release run of release 1.2, tile views
+     - 56.24
+     - 43.72
+     - 36.69
+     - release run of release 1.3, tile views
    * - top ``clk`` port
-     - 498.48
-     - 382.02
-     - 315.70
-     - release run of release 1.2, top views
+     - 494.74
+     - 380.45
+     - 315.83
+     - release run of release 1.3, top views
    * - top ``ring_clk`` port
-     - 349.23
-     - 273.75
-     - 230.61
-     - release run of release 1.2, top views
+     - 346.75
+     - 270.90
+     - 227.52
+     - release run of release 1.3, top views
 
 The insertion from the ``clk`` port to any register is limited to 595 ps at SS
 and the skew across the top and all tiles to 100 ps. The project's clock check
@@ -643,7 +643,7 @@ sign-off limits and of the mode constraints.
 
 The scan ports take 40% of their clock's period in both modes, and every other
 port takes 40% of the 10 ns period in ``shift``. The SDC files of the hand-off
-folder from the release run of release 1.2 carry these budgets. In ``func`` the
+folder from the release run of release 1.3 carry these budgets. In ``func`` the
 constraints hold ``scan_en`` at 0. ``rst_n`` and ``ring_rst_n`` are
 asynchronous and have no budget.
 
@@ -712,7 +712,7 @@ segment in each tile, turns at the east end, returns west through a second
 segment in each tile and ends in a top segment at its ``scan_out`` pin, which
 leaves from a top flop. The chains are stitched in the layout.
 
-.. list-table:: Scan flops in each chain, release run of release 1.2
+.. list-table:: Scan flops in each chain, release runs of releases 1.2 and 1.3
    :header-rows: 1
 
    * - chain
@@ -748,11 +748,11 @@ leaves from a top flop. The chains are stitched in the layout.
 
 A shift of the longest chain therefore takes 8,376 cycles.
 
-The scan shift simulation of the release run of release 1.2 passed on the
-placed and on the final netlists of both levels, after a copy with one scan
-link cut had failed as it must. At the top it compared 83,799 bits in 16,816
-shifts over the nine chains, and in the tile 10,917 bits in 1,044 shifts over
-its 18 segments.
+The scan shift simulation of the release run of release 1.3 passed on the
+placed and on the final netlists of both levels, as in release 1.2, after a
+copy with one scan link cut had failed as it must. At the top it compared
+83,799 bits in 16,816 shifts over the nine chains, and in the tile 10,917 bits
+in 1,044 shifts over its 18 segments.
 
 In the ``shift`` mode both clocks run at 10 ns, and ``scan_en`` is timed with
 the other ports at 40% of the period. It reaches each tile's clock gates and
@@ -875,8 +875,9 @@ note of the check, so a fix among them has no spares at hand.
 The tile's ``tile_id`` pins are tied off by the top and are listed in the
 sign-off configuration as static, which the sign-off run does not verify.
 
-In the release run of release 1.2 the hand-off read-back (run record Hand-off
-views of both levels) passed all 37 items on the views of the release build,
+In the release run of release 1.3 the hand-off read-back (run record Hand-off
+views of both levels) passed all 40 items on the views of the release build,
+the spare list of each level and the refusal of a bad copy of it among them,
 and ``make signoff`` does not repeat it. It did not read the routed databases
 again, parsed the clock arrival files without a tool, read each SDC only at its
 corners (``func`` at SS and FF, ``shift`` at TT), did not compare the Liberty

@@ -1136,6 +1136,13 @@ that it leaves out.
      - 55.5 um2
      - 42.5 um2
 
+.. figure:: images/bce_tile_spares.png
+   :width: 40%
+
+   The final tile of the release run of release 1.3 with its 47 spare clusters
+   marked in red (``make spare-image``). The monitor keep-out is the block in
+   the north-west corner, and the clock band crosses the middle.
+
 Half the diagonal of a grid cell is 11.6 um in the tile and 11.7 um at the
 top. A placed logic cell of the region must therefore lie within 12 um of
 the centre of a cluster, so that a fix finds its spares within a short wire
