@@ -85,7 +85,7 @@ Layout
 .. image:: ../doc/images/bce_tile_final.png
    :width: 240
 
-The final tile, redrawn from the release run of release 1.2 (run record Release 1.2). The keep-out
+The final tile, redrawn from the release run of release 1.3 (run record Release 1.3). The keep-out
 at the north-west corner and the clock band across the middle carry no wire of the tile's own.
 
 Sign-off

@@ -156,8 +156,8 @@ Layout
 .. image:: ../doc/images/bce_top_west_final.png
    :width: 400
 
-The west end of the final top, redrawn from the release run of release 1.2 (run record Release
-1.2) rather than from the builds of this record: the SRAM column, the top's logic, the blocked
+The west end of the final top, redrawn from the release run of release 1.3 (run record Release
+1.3) rather than from the builds of this record: the SRAM column, the top's logic, the blocked
 channel 0 and the first two tiles with their keep-out squares.
 
 Not checked
