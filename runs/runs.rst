@@ -66,6 +66,9 @@ tile, ECO 16 nets     bce_tile metal ECO  +32.34   0        +8.14    0        0 
 tile, ECO rehearsal   bce_tile sign-off   +37.04   0        +8.06    0        0       6,941    eco_rehearsal.rst
 spares, record        bce_tile sign-off   +37.04   0        +8.06    0        0       6,941    runs.rst (f)
 spares, record        bce_top  sign-off   +32.54   0        +9.78    0        0       6,464    runs.rst (f)
+release 1.3           bce_tile sign-off   +37.04   0        +8.06    0        0       6,941    release_1_3.rst
+release 1.3           bce_top  sign-off   +32.54   0        +9.78    0        0       6,464    release_1_3.rst
+release 1.3 rehearsal bce_tile sign-off   +37.04   0        +8.06    0        0       6,941    release_1_3.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
