@@ -29,7 +29,7 @@ uncertainty_ns = [0.008, 0.027]
 
 [[goal]]
 figure = "die_area_um2"
-max = 13500                # final cells of about 6,830 um2 at 55% to 58% of the core less the 400 um2 keep-out, with the core margin
+max = 12400                # final cells of about 6,460 um2, 7% below release 1.3, at 58% of the core less the 400 um2 keep-out with a 3% margin, 176.04 um high
 
 [[goal]]
 figure = "power_mw"

@@ -71,8 +71,7 @@ max = 32                   # one block each 32 cycles, sustained: 550 Mpixel/s a
 
 [[goal]]
 figure = "die_area_um2"
-max = 129000               # west region at 49% to 52% of its final cells and SRAMs, eight tiles at 55% to 58%, channels and the east strip
-
+max = 122000               # eight tiles of 12,400 um2 on the 0.432 um pitch grid with their channels, and the west region of release 1.3
 
 [[goal]]
 figure = "power_mw"
