@@ -29,9 +29,13 @@ export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_L H
 export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_L L
 export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 
-# weak cells ease congestion; flops without a scan twin, scan flops and clock gates
-# are kept out of mapping and repair, and only the scan swap and the RTL place them
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG*
+# kept out of mapping and repair: flops without a scan twin, scan flops and clock gates, which only
+# the scan swap and the RTL place, and the delay cells, which only hold repair frees
+# The xp33 gates named here and INVxp33 and INVxp67 stay out because each is as large as its xp5 or x1
+# twin with less drive. Allowed, they doubled the tile's SLVT share after repair. The x1p gates are
+# larger than x1 for no gain.
+export DONT_USE_CELLS = *x1p*_ASAP7* INVxp*_ASAP7* NAND2xp33_ASAP7* AOI21xp33_ASAP7* AOI22xp33_ASAP7* \
+  OAI21xp33_ASAP7* OAI22xp33_ASAP7* HB*xp67_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG*
 export SLVT_MAX_SHARE = 0.25
 
 # spare clusters: gates of the kinds that small fixes use, a flip-flop and the cluster's ties, all LVT,
