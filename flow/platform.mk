@@ -31,9 +31,9 @@ export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 
 # kept out of mapping and repair: flops without a scan twin, scan flops and clock gates, which only
 # the scan swap and the RTL place, and the delay cells, which only hold repair frees
-# The xp33 gates named here and INVxp33 and INVxp67 stay out because each is as large as its xp5 or x1
-# twin with less drive. Allowed, they doubled the tile's SLVT share after repair. The x1p gates are
-# larger than x1 for no gain.
+# The xp33 gates named here stay out because each is as large as its xp5 twin with less drive, and
+# allowed they doubled the tile's SLVT share after repair. INVxp33 and INVxp67 are as large as INVx1,
+# and the x1p gates are larger than x1, for no gain.
 export DONT_USE_CELLS = *x1p*_ASAP7* INVxp*_ASAP7* NAND2xp33_ASAP7* AOI21xp33_ASAP7* AOI22xp33_ASAP7* \
   OAI21xp33_ASAP7* OAI22xp33_ASAP7* HB*xp67_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG*
 export SLVT_MAX_SHARE = 0.25
