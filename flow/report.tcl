@@ -60,10 +60,12 @@ proc report_stage {out} {
   puts $report [format "spare flip-flops and clock gates left out %d, on a clock %d" [dict size $spares] \
     [llength [lsearch -all [dict values $spares] 1]]]
 
-  # threshold mix and hold buffers
+  # threshold mix and hold cells
   set cells 0
   set slvt 0
   set area 0.0
+  set hold_cells 0
+  set hold_by_master 0
   set hold_area 0.0
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
@@ -81,11 +83,19 @@ proc report_stage {out} {
     if {[string match *_SL $name]} {
       incr slvt
     }
-    if {[string match hold* [$inst getName]]} {
+
+    # repair also resizes port buffers to delay cells, which keep their input<N> names
+    set hold_named [regexp {^hold[0-9]+$} [$inst getName]]
+    if {$hold_named || [string match HB* $name]} {
+      incr hold_cells
+      if {!$hold_named} {
+        incr hold_by_master
+      }
       set hold_area [expr {$hold_area + $cell_area}]
     }
   }
   puts $report [format "cells %d slvt %d share %.4f" $cells $slvt [expr {double($slvt) / $cells}]]
-  puts $report [format "cell area %.1f um2 hold buffers %.1f um2 share %.4f" $area $hold_area [expr {$hold_area / $area}]]
+  puts $report [format "cell area %.1f um2 hold cells %d (%d by master only) %.1f um2 share %.4f" \
+    $area $hold_cells $hold_by_master $hold_area [expr {$hold_area / $area}]]
   close $report
 }

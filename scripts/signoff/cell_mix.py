@@ -9,8 +9,10 @@ SLVT_LIMIT = 25.0
 HOLD_LIMIT = 8.0
 TILE_COPIES = 8
 
-# hold repair names every buffer and delay cell that it inserts hold<N>
+# hold repair names the cells that it inserts hold<N>. Repair also resizes port buffers (input<N>)
+# and others to delay cells, which are counted by master.
 HOLD_NAME = re.compile(r"hold\d+$")
+DELAY_CELL = re.compile(r"HB\d")
 
 
 def measure(level, path, tile_lef):
@@ -20,10 +22,17 @@ def measure(level, path, tile_lef):
         raise ValueError(f"{path} has no placed standard cell")
     slvt = sum(1 for component in cells.values() if component["master"].endswith("_SL"))
     area = sum(lef.area(component["master"]) for component in cells.values())
-    hold = {name: component["master"] for name, component in cells.items() if HOLD_NAME.fullmatch(name.rsplit("/", 1)[-1])}
+    hold = {}
+    by_master = 0
+    for name, component in cells.items():
+        named = HOLD_NAME.fullmatch(name.rsplit("/", 1)[-1]) is not None
+        if named or DELAY_CELL.match(component["master"]):
+            hold[name] = component["master"]
+            by_master += not named
     hold_area = sum(lef.area(master) for master in hold.values())
     masters = sorted({re.sub(r"_ASAP7_75t_\w+$", "", master) for master in hold.values()})
-    return {"cells": len(cells), "slvt": slvt, "area": area, "hold": len(hold), "hold_area": hold_area, "masters": masters}
+    return {"cells": len(cells), "slvt": slvt, "area": area, "hold": len(hold), "by_master": by_master,
+            "hold_area": hold_area, "masters": masters}
 
 
 def main():
@@ -43,13 +52,14 @@ def main():
         return verdict.close()
 
     chip = {key: figures["bce_top"][key] + TILE_COPIES * figures["bce_tile"][key]
-            for key in ("cells", "slvt", "area", "hold", "hold_area")}
+            for key in ("cells", "slvt", "area", "hold", "by_master", "hold_area")}
     for name, counts in list(figures.items()) + [("chip", chip)]:
         share = 100.0 * counts["slvt"] / counts["cells"]
         verdict.at_most(f"slvt/{name}", share, SLVT_LIMIT, f"{counts['slvt']} of {counts['cells']} placed cells, {share:.2f}%")
         share = 100.0 * counts["hold_area"] / counts["area"]
         verdict.at_most(f"hold/{name}", share, HOLD_LIMIT,
-                        f"{counts['hold']} hold cells, {counts['hold_area']:.1f} of {counts['area']:.1f} um2, {share:.2f}%")
+                        f"{counts['hold']} hold cells ({counts['by_master']} by master only), "
+                        f"{counts['hold_area']:.1f} of {counts['area']:.1f} um2, {share:.2f}%")
     for level, counts in figures.items():
         print(f"note hold_masters/{level}: {', '.join(counts['masters']) or 'none'}")
     return verdict.close()

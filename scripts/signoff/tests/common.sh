@@ -31,6 +31,21 @@ expect_success() {
   fi
 }
 
+# $1 name, $2 text the run must print, $3 log, then the command
+expect_output() {
+  local name=$1 pattern=$2 log=$3
+  shift 3
+  if ! "$@" > "$log" 2>&1; then
+    echo "FAIL $name: a good input failed, see $log"
+    failures=$((failures + 1))
+  elif ! grep -q -- "$pattern" "$log"; then
+    echo "FAIL $name: passed without '$pattern', see $log"
+    failures=$((failures + 1))
+  else
+    echo "pass $name: $(grep -m 1 -- "$pattern" "$log")"
+  fi
+}
+
 finish() {
   exit $((failures > 0))
 }
