@@ -1177,7 +1177,7 @@ Budgets
      - 10 um at most
    * - SLVT cells
      - 25% of the cells at most, LVT otherwise
-   * - hold buffers
+   * - hold cells
      - under 8% of the cell area
    * - spare cells
      - 0.8% of the tile's cell area, 1.0% of the top's logic (section
@@ -1192,6 +1192,16 @@ netlist of up to 1.5 times the locked cell count, which is twice the planned
 size (78,000 cells for a tile), so that limit alone does not hold the plan.
 The plan is held by the sizing rule, the floorplan and the die-area goal that
 joins the limits at RTL freeze.
+
+A hold cell is a cell that hold repair names ``hold<N>`` or any delay cell
+(HB1xp67 to HB4xp67), counted once. In the tile, every delay cell under
+another name is an input port buffer (``input<N>``, 680 in release 1.3's final
+tile).
+Placement buffers every input port with a BUFx2, and the hold repair of the
+clock tree, routing and ECO stages resizes the buffers on the link inputs to
+HB1xp67 or HB2xp67, because the -60 ps minimum input delay (section Tile
+links) leaves those paths short of hold at FF and a resized buffer adds delay
+without adding a cell.
 
 Sizing parameter
 ----------------
