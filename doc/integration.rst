@@ -851,9 +851,12 @@ and the clock-domain check takes the scan inputs as 0 and leaves the paths
 along the chains out. The stitched chains of the whole macro therefore rest on
 the ``shift`` mode's timing and on the scan shift simulation (``make
 scan-sim``), which ``make signoff`` does not run. Equivalence is not a full
-proof either, because the sign-off command settles some compare points by
-20,000 random cycles (888 of 24,361 in the tile and 412 of 19,491 at the top,
-release run of release 1.3).
+proof either, because the sign-off command's ``rtl`` check settles some
+compare points by 20,000 random cycles, and their number varies between runs
+of the same layouts. In the tile it was 888 of 24,361 in both the spare
+build's record run (commit a29cc43) and the release run of release 1.3
+(commit 048a112). At the top it was 412 of 19,491 in the record run and 293 of
+19,491 in the release run, as in a later clean rebuild of commit ec41df3.
 
 The top's sign-off run times each tile by its Liberty model and does not see
 the clock-domain crossings inside a tile. The tile's own run checks those
