@@ -8,6 +8,8 @@ export SYNTH_KEEP_MODULES =
 export SYNTH_RESETS = rst_in ring_rst_in
 export SYNTH_EFFORT = medium
 export SYNTH_SLVT_PRICE = 0.2
+# 1 keeps every register at the RTL's polarity, 0 lets synthesis store the complement
+export SYNTH_SAME_POLARITY = 1
 
 # floorplan
 # growth from synthesis to the final layout, measured on the last build: the final tile of 6,830 um2 over its 5,543 um2 synthesized

@@ -8,6 +8,8 @@ export SYNTH_KEEP_MODULES =
 export SYNTH_RESETS = rst_n ring_rst_n
 export SYNTH_EFFORT = medium
 export SYNTH_SLVT_PRICE = 0.2
+# 1 keeps every register at the RTL's polarity, 0 lets synthesis store the complement
+export SYNTH_SAME_POLARITY = 1
 
 # blocks: the routed tile's abstract and slow view, since the placed abstract lacks the edge wires
 # that the top's wires must clear
