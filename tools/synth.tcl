@@ -24,7 +24,9 @@ set_layout_estimate -figures [list leak_price $env(SYNTH_SLVT_PRICE)]
 # registers and hierarchy
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+if {$env(SYNTH_SAME_POLARITY)} {
+  set_design_rules -same_polarity
+}
 set_reset_inputs $env(SYNTH_RESETS)
 if {$env(SYNTH_KEEP_MODULES) ne ""} {
   set_keep_hierarchy $env(SYNTH_KEEP_MODULES)
