@@ -52,6 +52,7 @@ report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_estimate -path_count 4 > $out/estimate.rpt
 report_checks -path_count 20 > $out/paths.rpt
+write_register_record -stored $out/registers.rpt
 
 # threshold mix
 set total 0
