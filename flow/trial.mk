@@ -11,3 +11,15 @@ trial-tree:
 	TRIAL_PLACE_DB=$(TRIAL_PLACE_DB) TRIAL_GATES=$(TRIAL_GATES) TRIAL_GATE_CELL=$(TRIAL_GATE_CELL) TRIAL_DIR=$(TRIAL_DIR) \
 	  $(call layout,flow/trial_tree.tcl,$(TRIAL_DIR)/trial_tree.log)
 	cat $(TRIAL_DIR)/trial_tree.rpt
+
+# hold cells by the ends they feed, and the link stages' clock arrivals against the tile's mean
+HOLD_REPORT_DB ?= $(CTS_DB)
+HOLD_REPORT_WIRES ?= placement
+HOLD_REPORT_DIR ?= $(dir $(HOLD_REPORT_DB))
+
+.PHONY: hold-report
+hold-report:
+	rm -f $(HOLD_REPORT_DIR)/hold_groups.rpt
+	HOLD_REPORT_DB=$(HOLD_REPORT_DB) HOLD_REPORT_WIRES=$(HOLD_REPORT_WIRES) HOLD_REPORT_DIR=$(HOLD_REPORT_DIR) \
+	  $(call layout,flow/hold_report.tcl,$(HOLD_REPORT_DIR)/hold_report.log)
+	cat $(HOLD_REPORT_DIR)/hold_groups.rpt
