@@ -135,7 +135,7 @@ Running the stage
      - The spare list of the placement stage.
    * - ``ECO_LAYERS``
      - ``M2-M4``
-     - Layers of the new wires.
+     - Layers of the new wires. The last one is the router's top layer.
    * - ``ECO_KEEP_WIRES``
      - 1
      - Changed nets keep their wires (see below). With 0 they are routed
@@ -150,29 +150,45 @@ ECO on the spare tile).
 
 The stage runs in three layout sessions. The first reads the start database,
 writes its DEF, applies the patch and writes the patched database and DEF with
-the list of changed nets (every net that gains or loses a pin). The second is a
-scratch session from the patched DEF, because one from the database can crash.
-It makes every other net special, with its wires as special wires, so that the
-router holds them as fixed shapes. It then routes the changed nets globally on
-``ECO_LAYERS`` and in detail, and cures antennas with metal alone. The third
-lays the changed nets' routed wires into the patched database and checks and
-writes the results. The GDS is then merged as for the final stage, and the DEF
-is compared with the start.
+the list of changed nets (every net that gains or loses a pin) and their pins.
+The second is a scratch session from the patched DEF, because one from the
+database can crash. It makes every other net special, with its wires as
+special wires, so that the router holds them as fixed shapes. It then routes
+the changed nets globally and in detail on ``ECO_LAYERS``, and cures antennas
+with metal alone. The third lays the changed nets' routed wires into the
+patched database and checks and writes the results. The GDS is then merged as
+for the final stage, and the DEF is compared with the start.
+
+The detailed route is given the top of ``ECO_LAYERS`` as its top routing
+layer, so that no new wire or via can be placed above it. The router routes
+any net that already has wire above its top layer anew, so a changed net with
+wires on M5 or M6 is never handed to it whole. Such a net is cut into pieces
+first (``eco_def.py pieces``). Its wires on ``ECO_LAYERS`` and below fall
+apart into parts that only its upper wires join, and each pin belongs to the
+part whose M1 or M2 point lies on it. A part that loses a pin is routed, and
+so is the part nearest to the pins that join, which take that part's name.
+Every other part is held like an unchanged net. The upper wires stay out of
+the route, except the landing of each via from a part up to the layer above
+``ECO_LAYERS``, which is held with its part and is a pin of a routed part, so
+that the router keeps the wire that reaches it. After the route the net's
+wiring is the routed parts' new wiring and every other statement of the net
+as it was in the start.
 
 A changed net keeps its wires by default. The router then cuts the branches to
-pins that left the net and adds branches to the new pins on ``ECO_LAYERS``,
-so that the net's wires on M5 and M6 stay where they were. This matters for a
-clock net that a spare flip-flop joins, since more than half of the tile's
-clock nets reach M5.
-Only a branch that served a pin that left is lost, with its upper metal if it
-had some. With ``ECO_KEEP_WIRES=0`` every changed net is routed anew on
-``ECO_LAYERS`` and loses all of its upper wires.
+pins that left the net and adds branches to the new pins, on ``ECO_LAYERS``
+only, and the net's wires on M5 and M6 stay where they were. This matters for
+a clock net that a spare flip-flop joins, since more than half of the tile's
+clock nets reach M5. A branch that served only a pin that left and hangs from
+wire above ``ECO_LAYERS`` cannot be removed in metal alone, so the stage
+refuses such a patch before the route
+(``eco: refused: net _06970_: the branch to _60162_/A, which left the net,
+hangs from wire above M4``), and such a change needs another mapping. With
+``ECO_KEEP_WIRES=0`` every changed net is routed anew on ``ECO_LAYERS`` and
+loses all of its upper wires.
 
-A net with the clock tree's non-default rule (from the clock ports to the clock
-gates and the leaf buffers) can take new wire above ``ECO_LAYERS``, which the
-comparison then fails. In the tile no net that clocks registers has that rule,
-so a spare flip-flop joins the clock through a register's clock pin, as in the
-development patch.
+Nets with the clock tree's non-default rule are held to the same top layer.
+In the tile no net that clocks registers has that rule, so a spare flip-flop
+joins the clock through a register's clock pin, as in the development patch.
 
 Results and checks
 ------------------
@@ -195,6 +211,10 @@ Results and checks
        worst slacks and the stage time.
    * - ``patch.log``, ``route.log``, ``splice.log``
      - The three sessions' logs.
+   * - ``changed.txt``, ``pins.txt``, ``pieces.txt``
+     - The changed nets, their pins before and after the patch with each
+       pin's outline, and the pieces of the nets that reach above
+       ``ECO_LAYERS``.
    * - ``start.def``, ``patched.def``, ``routed.def``
      - The start, the patched design before routing, and the scratch route.
    * - ``timing.rpt``, ``paths.rpt``

@@ -1,7 +1,7 @@
 import argparse
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 ROUTING_KEYWORDS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
 
@@ -103,6 +103,32 @@ def parse_statement(tokens):
     return layer, taper, items
 
 
+def read_pieces(path):
+    """Pieces of the nets that reach above the ECO's layers: net, then each piece with its pins and wiring."""
+    nets = {}
+    piece = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "net":
+                pieces = nets.setdefault(words[1], [])
+            elif words[0] == "piece":
+                piece = {"name": words[1], "kind": words[2], "pins": [], "lines": []}
+                pieces.append(piece)
+            elif words[0] == "pin":
+                piece["pins"].append(words[1])
+            else:
+                piece["lines"].append(line.rstrip("\n"))
+    return nets
+
+
+def statement_lines(kind, tokens, keyword="path"):
+    layer, taper, items = parse_statement(tokens)
+    return [f"{keyword} {layer} {taper}"] + [" ".join(str(value) for value in item) for item in items]
+
+
 def wires(arguments):
     """The changed nets' wiring of the scratch route, in lines that the splice step reads."""
     lines, start, end = read_def(arguments.routed)
@@ -111,24 +137,217 @@ def wires(arguments):
     patched = net_entries(lines, start, end)
     with open(arguments.nets) as handle:
         names = handle.read().split()
+    pieces = read_pieces(arguments.pieces) if arguments.pieces else {}
     output = []
     for name in names:
         if name not in routed or name not in patched:
             raise ValueError(f"changed net {name} is missing from a DEF")
-        head, statements = split_entry(routed[name])
-        patched_head, _ = split_entry(patched[name])
-        if head != patched_head:
-            raise ValueError(f"net {name} has other pins after the route")
+        patched_head, patched_statements = split_entry(patched[name])
+        routed_names = [name]
+        kept = []
+        if name in pieces:
+            # routed pieces come back from the route, and all else of the net is laid in as it was
+            routed_names = [piece["name"] for piece in pieces[name] if piece["kind"] == "routed"]
+            given = Counter()
+            for piece in pieces[name]:
+                if piece["kind"] == "routed":
+                    given.update(chunk for chunk in chunks(piece["lines"]) if chunk[0].startswith("path "))
+            for kind, tokens in patched_statements:
+                chunk = tuple(statement_lines(kind, tokens))
+                if given[chunk]:
+                    given[chunk] -= 1
+                else:
+                    kept.append(chunk)
+            if sum(given.values()):
+                raise ValueError(f"net {name}: {sum(given.values())} routed statements are not in the patched DEF")
+        else:
+            head, _ = split_entry(routed[name])
+            if head != patched_head:
+                raise ValueError(f"net {name} has other pins after the route")
         output.append(f"net {name}")
-        for kind, tokens in statements:
-            if kind != "ROUTED":
-                raise ValueError(f"net {name} has {kind} wiring")
-            layer, taper, items = parse_statement(tokens)
-            output.append(f"path {layer} {taper}")
-            output.extend(" ".join(str(value) for value in item) for item in items)
+        for piece_name in routed_names:
+            if piece_name not in routed:
+                raise ValueError(f"piece {piece_name} of net {name} is missing from the routed DEF")
+            for kind, tokens in split_entry(routed[piece_name])[1]:
+                if kind != "ROUTED":
+                    raise ValueError(f"net {piece_name} has {kind} wiring")
+                output.extend(statement_lines(kind, tokens))
+        for chunk in kept:
+            output.extend(chunk)
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(output) + "\n")
     print(f"wires: {len(names)} nets, {sum(1 for line in output if line.startswith('path'))} paths")
+
+
+def chunks(lines):
+    """Statements of a piece, each as the tuple of its lines."""
+    chunk = []
+    for line in lines:
+        if line.startswith(("path ", "hold ")) and chunk:
+            yield tuple(chunk)
+            chunk = []
+        chunk.append(line)
+    if chunk:
+        yield tuple(chunk)
+
+
+def read_pins(path):
+    pins = defaultdict(list)
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words:
+                pins[words[0]].append((words[1], words[2], tuple(int(value) for value in words[3:7])))
+    return pins
+
+
+class Components:
+    def __init__(self):
+        self.parent = {}
+
+    def find(self, node):
+        self.parent.setdefault(node, node)
+        while self.parent[node] != node:
+            self.parent[node] = self.parent[self.parent[node]]
+            node = self.parent[node]
+        return node
+
+    def join(self, first, second):
+        self.parent[self.find(first)] = self.find(second)
+
+
+def pieces(arguments):
+    """Splits each changed net with wiring above the top layer into pieces for the scratch route.
+
+    The wiring below and on the top layer falls apart into parts that only the upper wiring joins.
+    A part that gains or loses a pin is routed, each as a net of its own, and the others are held
+    as they are. Upper wires and vias stay out of the route, but a via that lands on a part is held
+    with it, so that the router keeps clear of its landing."""
+    routing, via_layers = lef_layers(arguments.tech_lef)
+    lines, start, end = read_def(arguments.patched)
+    via_layers.update(def_vias(lines))
+    nets = net_entries(lines, start, end)
+    with open(arguments.nets) as handle:
+        changed = handle.read().split()
+    pins = read_pins(arguments.pins)
+    top = routing.index(arguments.top_layer)
+    level = {layer: index for index, layer in enumerate(routing)}
+
+    def via_span(name):
+        levels = [level[layer] for layer in via_layers.get(name, []) if layer in level]
+        if not levels:
+            raise ValueError(f"via {name} has no routing layers")
+        return min(levels), max(levels)
+
+    output = []
+    split = 0
+    for name in changed:
+        if name not in nets:
+            continue
+        statements = split_entry(nets[name])[1]
+        parsed = [parse_statement(tokens) for kind, tokens in statements]
+        upper = []
+        for layer, taper, items in parsed:
+            high = level.get(layer, 0)
+            for item in items:
+                if item[0] == "via":
+                    high = max(high, via_span(item[1])[1])
+            upper.append(high > top)
+        if not any(upper):
+            continue
+        split += 1
+
+        components = Components()
+        segments = defaultdict(list)
+        nodes = set()
+        anchors = {}
+        for index, (layer, taper, items) in enumerate(parsed):
+            x, y = items[0][1], items[0][2]
+            here = (level[layer], x, y)
+            for item in items[1:]:
+                if item[0] == "via":
+                    low, high = via_span(item[1])
+                    if high > top:
+                        anchors[index] = (low, x, y)
+                    else:
+                        components.join((low, x, y), (high, x, y))
+                        nodes.update({(low, x, y), (high, x, y)})
+                elif item[0] == "point" and not upper[index]:
+                    segments[level[layer]].append(((x, y), (item[1], item[2])))
+                    components.join(here, (level[layer], item[1], item[2]))
+                    nodes.update({here, (level[layer], item[1], item[2])})
+            if not upper[index]:
+                nodes.add(here)
+                components.find(here)
+        for node in list(nodes) + list(anchors.values()):
+            for (x1, y1), (x2, y2) in segments[node[0]]:
+                if min(x1, x2) <= node[1] <= max(x1, x2) and min(y1, y2) <= node[2] <= max(y1, y2):
+                    components.join(node, (node[0], x1, y1))
+
+        # statements and pins by part
+        part_of = {}
+        for index, (layer, taper, items) in enumerate(parsed):
+            if index in anchors:
+                part_of[index] = components.find(anchors[index]) if anchors[index] in components.parent else None
+            elif not upper[index]:
+                part_of[index] = components.find((level[layer], items[0][1], items[0][2]))
+        members = defaultdict(list)
+        for node in nodes:
+            members[components.find(node)].append(node)
+        pin_parts = {}
+        for pin, state, (x1, y1, x2, y2) in pins[name]:
+            # pins are reached on M1, or on M2 where the pin shape lies under it
+            inside = [node for node in nodes if node[0] <= 1 and x1 <= node[1] <= x2 and y1 <= node[2] <= y2]
+            found = {components.find(node) for node in inside if node[0] == 0}
+            if not found:
+                found = {components.find(node) for node in inside}
+            if len(found) > 1:
+                raise ValueError(f"net {name}: pin {pin} touches {len(found)} parts")
+            pin_parts[pin] = (state, found.pop() if found else None)
+
+        routed = {}
+        for pin, (state, part) in pin_parts.items():
+            if state == "lost" and part is not None:
+                routed[part] = []
+        gained = [(pin, coordinates) for pin, state, coordinates in pins[name] if state == "gained"]
+        if gained:
+            x1, y1, x2, y2 = gained[0][1]
+            centre = ((x1 + x2) // 2, (y1 + y2) // 2)
+            nearest = min((abs(node[1] - centre[0]) + abs(node[2] - centre[1]), node)
+                          for node in nodes if node[0] >= 1)[1]
+            routed.setdefault(components.find(nearest), [])
+        roots = sorted(set(part for part in part_of.values() if part is not None) | set(routed))
+        ordered = [root for root in roots if root in routed] + [root for root in roots if root not in routed]
+        gained_root = components.find(nearest) if gained else ordered[0]
+        names = {gained_root: name}
+        for number, root in enumerate(ordered):
+            names.setdefault(root, f"{name}__piece{number}")
+
+        for root in routed:
+            kept = [pin for pin, (state, part) in pin_parts.items() if state == "old" and part == root]
+            if not kept and root != gained_root:
+                lost = [pin for pin, (state, part) in pin_parts.items() if state == "lost" and part == root]
+                raise ValueError(f"net {name}: the branch to {' '.join(lost)}, which left the net, hangs from wire "
+                                 f"above {arguments.top_layer}, which a metal-only change must keep, so it would "
+                                 f"be left open")
+        output.append(f"net {name}")
+        for root in ordered:
+            kind = "routed" if root in routed else "held"
+            output.append(f"piece {names[root]} {kind}")
+            for pin, (state, part) in sorted(pin_parts.items()):
+                if state == "old" and part == root or state == "gained" and root == gained_root:
+                    output.append(f"pin {pin}")
+            for index, (kind_, tokens) in enumerate(statements):
+                if part_of.get(index) != root:
+                    continue
+                keyword = "path" if kind == "routed" and index not in anchors else "hold"
+                output.extend(statement_lines(kind_, tokens, keyword))
+        unplaced = [pin for pin, (state, part) in pin_parts.items() if state == "old" and part is None]
+        if unplaced:
+            raise ValueError(f"net {name}: pins {' '.join(unplaced)} are on none of its parts")
+    with open(arguments.output, "w") as handle:
+        handle.write("\n".join(output) + ("\n" if output else ""))
+    print(f"pieces: {split} of {len(changed)} changed nets reach above {arguments.top_layer}")
 
 
 def lef_layers(path):
@@ -301,6 +520,14 @@ def main():
     command.add_argument("--routed", required=True)
     command.add_argument("--patched", required=True)
     command.add_argument("--nets", required=True)
+    command.add_argument("--pieces")
+    command.add_argument("--output", required=True)
+    command = commands.add_parser("pieces", help="nets above the ECO's layers cut into held and routed parts")
+    command.add_argument("--patched", required=True)
+    command.add_argument("--nets", required=True)
+    command.add_argument("--pins", required=True)
+    command.add_argument("--tech-lef", required=True)
+    command.add_argument("--top-layer", required=True)
     command.add_argument("--output", required=True)
     command = commands.add_parser("compare", help="the ECO's DEF against the start")
     command.add_argument("--start", required=True)
@@ -311,6 +538,13 @@ def main():
     arguments = parser.parse_args()
     if arguments.command == "wires":
         wires(arguments)
+        return 0
+    if arguments.command == "pieces":
+        try:
+            pieces(arguments)
+        except ValueError as error:
+            print(f"eco: refused: {error}")
+            return 1
         return 0
     return compare(arguments)
 

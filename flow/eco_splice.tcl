@@ -2,65 +2,30 @@ source flow/corners.tcl
 set out $::env(METAL_ECO_DIR)
 load_stage $out/patched.odb
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
+
+source flow/eco_wires.tcl
 
 # the changed nets' routed wires, laid into the patched database
-set encoder [odb::dbWireEncoder]
-set net ""
-set laid 0
+set wires {}
 set data [open $out/wires.txt]
 foreach line [split [read $data] \n] {
   set words [regexp -all -inline {\S+} $line]
-  switch -- [lindex $words 0] {
-    net {
-      if {$net ne ""} {
-        $encoder end
-      }
-      set net [$block findNet [lindex $words 1]]
-      if {$net eq "NULL"} {
-        error "eco: routed net [lindex $words 1] is not in the patched design"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      set rule [$net getNonDefaultRule]
-      $encoder begin [odb::dbWire_create $net]
-      incr laid
-    }
-    path {
-      set layer [$tech findLayer [lindex $words 1]]
-      if {$rule ne "NULL" && [lindex $words 2] ne "taper"} {
-        $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
-      } else {
-        $encoder newPath $layer ROUTED
-      }
-    }
-    point {
-      $encoder addPoint {*}[lrange $words 1 end]
-    }
-    via {
-      set via [$tech findVia [lindex $words 1]]
-      if {$via ne "NULL"} {
-        $encoder addTechVia $via
-      } elseif {[set via [$block findVia [lindex $words 1]]] ne "NULL"} {
-        $encoder addVia $via
-      } else {
-        error "eco: via [lindex $words 1] of the route is not in the patched design"
-      }
-    }
-    rect {
-      $encoder addRect {*}[lrange $words 1 end]
-    }
-    "" {
-    }
-    default {
-      error "eco: cannot read '$line' in $out/wires.txt"
-    }
+  if {[lindex $words 0] eq "net"} {
+    set name [lindex $words 1]
+    dict set wires $name {}
+  } elseif {$words ne ""} {
+    dict lappend wires $name $line
   }
 }
 close $data
-if {$net ne ""} {
-  $encoder end
+set laid 0
+dict for {name lines} $wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: routed net $name is not in the patched design"
+  }
+  lay_wire $net $lines
+  incr laid
 }
 
 # routing check: the rule violations that the start did not have, and antennas

@@ -9,7 +9,7 @@ export METAL_ECO_DIR = $(BUILD)/eco_$(ECO_NAME)
 METAL_ECO_TOP_LAYER = $(lastword $(subst -, ,$(ECO_LAYERS)))
 METAL_ECO_PASS = $(METAL_ECO_DIR)/metal_eco.pass
 
-METAL_ECO_SCRIPTS = flow/metal_eco.tcl flow/eco_route.tcl flow/eco_splice.tcl flow/eco_def.py flow/load.tcl \
+METAL_ECO_SCRIPTS = flow/metal_eco.tcl flow/eco_route.tcl flow/eco_splice.tcl flow/eco_wires.tcl flow/eco_def.py flow/load.tcl \
   flow/corners.tcl flow/hooks.tcl flow/report.tcl flow/gds.py scripts/eco/supply_shapes.py \
   $(wildcard $(FLOW_HOOKS)/eco_route.tcl $(FLOW_HOOKS)/detailed_route.tcl $(FLOW_HOOKS)/wiring_check.tcl \
   $(FLOW_HOOKS)/extract.tcl)
@@ -28,10 +28,13 @@ $(METAL_ECO_PASS): $(METAL_ECO_DIR)/inputs.sha256
 	@started=$$(date +%s); \
 	ECO_PATCH=$(ECO_PATCH) $(call layout,flow/metal_eco.tcl,$(METAL_ECO_DIR)/patch.log) || \
 	  { grep -h -e '^eco: refused' -e '^Error' $(METAL_ECO_DIR)/patch.log; echo "metal-eco: see $(METAL_ECO_DIR)/patch.log"; exit 1; }; \
+	python3 flow/eco_def.py pieces --patched $(METAL_ECO_DIR)/patched.def --nets $(METAL_ECO_DIR)/changed.txt \
+	  --pins $(METAL_ECO_DIR)/pins.txt --tech-lef $(TECH_LEF) --top-layer $(METAL_ECO_TOP_LAYER) \
+	  --output $(METAL_ECO_DIR)/pieces.txt || exit 1; \
 	$(call layout,flow/eco_route.tcl,$(METAL_ECO_DIR)/route.log) || \
 	  { echo "metal-eco: scratch route failed, see $(METAL_ECO_DIR)/route.log"; exit 1; }; \
 	python3 flow/eco_def.py wires --routed $(METAL_ECO_DIR)/routed.def --patched $(METAL_ECO_DIR)/patched.def \
-	  --nets $(METAL_ECO_DIR)/changed.txt --output $(METAL_ECO_DIR)/wires.txt || exit 1; \
+	  --nets $(METAL_ECO_DIR)/changed.txt --pieces $(METAL_ECO_DIR)/pieces.txt --output $(METAL_ECO_DIR)/wires.txt || exit 1; \
 	$(call layout,flow/eco_splice.tcl,$(METAL_ECO_DIR)/splice.log) || \
 	  { tail -n 3 $(METAL_ECO_DIR)/splice.log; echo "metal-eco: splice failed, see $(METAL_ECO_DIR)/splice.log"; exit 1; }; \
 	KLAYOUT_TECH=$(KLAYOUT_TECH) GDS_LEF_FILES="$(GDS_LEF_FILES)" GDS_CELL_FILES="$(GDS_CELL_FILES)" \

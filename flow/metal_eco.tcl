@@ -65,6 +65,16 @@ proc is_input {iterm} {
   return [expr {[$mterm getIoType] eq "INPUT" && [lsearch {POWER GROUND} [$mterm getSigType]] < 0}]
 }
 
+# the pin's outline in database units, for the split of nets that reach above the ECO's layers
+proc pin_box {pin} {
+  if {[string match PIN/* $pin]} {
+    set box [[$::block findBTerm [string range $pin 4 end]] getBBox]
+  } else {
+    set box [[lindex [find_pin $pin] 0] getBBox]
+  }
+  return "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -264,6 +274,7 @@ foreach object $untouched {
 # were. Otherwise every changed net is routed anew.
 set summary [open $out/patch.txt w]
 set names [open $out/changed.txt w]
+set pin_file [open $out/pins.txt w]
 puts $summary "spares: [dict size $spares] in the database and the list, [llength $unlisted] unlisted, $missing listed but absent"
 puts $summary "spares used: [llength [dict keys $used]]"
 foreach name [lsort [dict keys $used]] {
@@ -306,9 +317,19 @@ foreach net $changed {
   }
   puts $summary "  $name: $edits"
   puts $names $name
+  foreach pin [concat $pins $lost] {
+    set state old
+    if {[lsearch -exact $lost $pin] >= 0} {
+      set state lost
+    } elseif {[lsearch -exact $gained $pin] >= 0} {
+      set state gained
+    }
+    puts $pin_file "$name $pin $state [pin_box $pin]"
+  }
 }
 close $summary
 close $names
+close $pin_file
 
 write_db $out/patched.odb
 write_def $out/patched.def
