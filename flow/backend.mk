@@ -11,7 +11,7 @@ FINAL_DB = $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
 
 export TYPICAL_LIB_FILES = $(call lib_files,TT)
-BACKEND_SCRIPTS = flow/corners.tcl flow/hooks.tcl flow/report.tcl $(wildcard $(FLOW_HOOKS)/extract.tcl $(FLOW_HOOKS)/extraction_rules.tcl)
+BACKEND_SCRIPTS = flow/corners.tcl flow/hooks.tcl flow/report.tcl flow/spare_list.tcl $(wildcard $(FLOW_HOOKS)/extract.tcl $(FLOW_HOOKS)/extraction_rules.tcl)
 ROUTE_HOOK = $(wildcard $(FLOW_HOOKS)/detailed_route.tcl)
 
 # hardened blocks from their own level's final views, which the block's own make keeps up to date

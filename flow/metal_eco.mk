@@ -10,7 +10,7 @@ METAL_ECO_TOP_LAYER = $(lastword $(subst -, ,$(ECO_LAYERS)))
 METAL_ECO_PASS = $(METAL_ECO_DIR)/metal_eco.pass
 
 METAL_ECO_SCRIPTS = flow/metal_eco.tcl flow/eco_route.tcl flow/eco_splice.tcl flow/eco_wires.tcl flow/eco_def.py flow/load.tcl \
-  flow/corners.tcl flow/hooks.tcl flow/report.tcl flow/gds.py scripts/eco/supply_shapes.py \
+  flow/corners.tcl flow/hooks.tcl flow/report.tcl flow/spare_list.tcl flow/gds.py scripts/eco/supply_shapes.py \
   $(wildcard $(FLOW_HOOKS)/eco_route.tcl $(FLOW_HOOKS)/detailed_route.tcl $(FLOW_HOOKS)/wiring_check.tcl \
   $(FLOW_HOOKS)/extract.tcl)
 METAL_ECO_SETTINGS = SPARE_PREFIX ECO_LAYERS ECO_KEEP_WIRES MAX_ROUTING_LAYER DETAILED_ROUTE_ITERATIONS PHYSICAL_CELLS

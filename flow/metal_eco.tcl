@@ -9,15 +9,11 @@ write_def $out/start.def
 drt::check_drc -output_file $out/start_drc.rpt
 
 # spares: the prefix in the database, cross-checked with the placement's list
+source flow/spare_list.tcl
 set listed {}
-set list_file [open $::env(ECO_SPARE_LIST)]
-foreach line [split [read $list_file] \n] {
-  if {[regexp {^\s*(#|$)} $line]} {
-    continue
-  }
+foreach line [read_spare_list $::env(ECO_SPARE_LIST)] {
   dict set listed [lindex $line 0] 1
 }
-close $list_file
 set spares {}
 set unlisted {}
 foreach inst [$block getInsts] {

@@ -1,3 +1,5 @@
+source flow/spare_list.tcl
+
 proc report_stage {out} {
   set block [ord::get_db_block]
   report_worst_slack -max > $out/timing.rpt
@@ -15,15 +17,7 @@ proc report_stage {out} {
 
   # spare flip-flops and clock gates, whose clock pins are tied
   set spares {}
-  set list_file $::env(PLACE_DIR)/spares.txt
-  set list [open $list_file]
-  while {[gets $list line] >= 0} {
-    if {[string match "#*" $line] || [string trim $line] eq ""} {
-      continue
-    }
-    if {[llength $line] != 6} {
-      error "unparsed line in $list_file: $line"
-    }
+  foreach line [read_spare_list $::env(PLACE_DIR)/spares.txt] {
     set inst [$block findInst [lindex $line 0]]
     if {$inst eq "NULL"} {
       error "listed spare [lindex $line 0] is not in the design"
@@ -32,7 +26,6 @@ proc report_stage {out} {
       dict set spares [lindex $line 0] 0
     }
   }
-  close $list
 
   # clock insertion at the slow corner, port to register clock pin
   set report [open $out/clock.rpt w]

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] ../../flow/spare_list.tcl]
+
 set level $::env(LEVEL)
 set views $::env(VIEW_DIR)
 set figures [open $::env(FIGURES) a]
@@ -10,26 +12,10 @@ read_def $views/$level.def
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-proc spare_lines {path} {
-  set lines {}
-  set stream [open $path]
-  while {[gets $stream line] >= 0} {
-    if {[string match "#*" $line] || [string trim $line] eq ""} {
-      continue
-    }
-    if {[llength $line] != 6} {
-      error "unparsed line in $path: $line"
-    }
-    lappend lines $line
-  }
-  close $stream
-  return $lines
-}
-
 # each listed spare in the DEF with its master, origin, orientation and input nets; positions are written to 1 nm
 set listed {}
 set problems {}
-foreach line [spare_lines $::env(SPARE_LIST)] {
+foreach line [read_spare_list $::env(SPARE_LIST)] {
   lassign $line name master x y orient tied
   dict set listed $name 1
   set inst [$block findInst $name]
@@ -73,7 +59,7 @@ foreach inst [$block getInsts] {
 if {$unlisted} {
   lappend problems "$unlisted spares of the DEF are not listed"
 }
-set placed [llength [spare_lines $::env(PLACE_SPARES)]]
+set placed [llength [read_spare_list $::env(PLACE_SPARES)]]
 if {$placed != [dict size $listed]} {
   lappend problems "[dict size $listed] spares listed, $placed in the placement's list $::env(PLACE_SPARES)"
 }
