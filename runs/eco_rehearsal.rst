@@ -166,3 +166,27 @@ of the released tile's (setup in shift at SS +301.0 against +301.1 ps)::
   pass hold/shift/FF: wns 8.1 ps, tns 0.0 ps
 
 A sign-off run of a top with the patched tile was not made, since it is not part of the rehearsal.
+
+Release 1.4
+-----------
+
+The ECO stage now keeps every new wire of a changed net on M2 to M4 by its top routing layer, and
+holds the upper wiring of a changed net out of the route (run record Metal-only ECO on M2 to M4 by
+construction). Every pair of neighbouring clusters in the table above then passed the stage's
+comparison, and the pair c1_r03 and c1_r04 also passed the frozen check. The rehearsal's patch
+still maps onto c1_r03 and c0_r05, since its cluster names are chosen again on the narrower tile.
+
+The one violation that the stage's report counts in the start and the ECO alike is an end-of-line
+keep-out on M2 (``Lef58EolKeepOut``, the technology LEF's ``LEF58_EOLKEEPOUT`` of 25 nm). The VSS
+follow-pin rail of the row at y = 156.06 um ends at x = 2.142 um, 18 nm west of the monitor
+keep-out, whose routing obstruction on M1 to M6 starts at x = 2.160 um::
+
+  violation type: Lef58EolKeepOut
+    srcs: net:VSS obstruction:
+    bbox = (2.1420, 156.0400) - (2.1600, 156.0510) on Layer M2
+
+The stage's rule check (``start_drc.rpt`` and ``final_drc.rpt``) reads the obstruction as metal.
+The router itself leaves the marker out of its count, as one of supplies against a blockage, and
+so did the routing check of the released tile's sign-off, which reported 0 violations. The
+sign-off DRC runs the flow's KLayout deck on the GDS, where an obstruction is not drawn, so the
+rail's end faces no shape there and the deck has nothing to mark. No metal breaks the rule.
