@@ -15,10 +15,10 @@ Release 1.3 gave the scratch route two layer limits. The changed nets got M2 to 
 ``set_net_routing -layers``, and the detailed route ran with the level's own top layer, M6, so
 that a changed net with wire above M4 (the clock leaf that the spare flip-flop joins) was not
 routed anew. The per-net range is a preference, which the router gives up where a route is
-crowded, and says so. On the pair c1_r03 and c1_r04, which release 1.3 had rejected, it put
-three shapes of ``_00866_`` (the QN of ``u_config_stage.active1[0]``) on M5::
+crowded, and its log warns of the nets that miss it. On the pair c1_r03 and c1_r04, which
+release 1.3 had rejected, it put three shapes of ``_00866_`` (the QN of
+``u_config_stage.active1[0]``) on M5, and warned of two nets::
 
-  [WARNING DRT-9860] 2 net(s) miss the layers or lengths of set_net_routing (first: _00866_); report_net_routing lists them.
   FAIL net _00866_: start M1,M2,M3, now M1,M2,M3,M4,M5, 3 new and 0 lost shapes above M4
 
 The global route was held to M2 to M4, and the changed nets kept their wires, so neither the
@@ -27,7 +27,6 @@ the same patch routed every changed net on M4 and below, but the router then rou
 leaf ``clknet_leaf_87_clk`` anew, since it had wire on M5 and M6, and the comparison failed on
 the 29 shapes that it lost::
 
-  [WARNING DRT-9675] 1 nets have wire above the top routing layer and are routed anew.
   FAIL net clknet_leaf_87_clk: start M1,M2,M3,M4,M5,M6, now M1,M2,M3,M4, 0 new and 29 lost shapes above M4
 
 Fix
