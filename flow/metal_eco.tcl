@@ -9,15 +9,11 @@ write_def $out/start.def
 drt::check_drc -output_file $out/start_drc.rpt
 
 # spares: the prefix in the database, cross-checked with the placement's list
+source flow/spare_list.tcl
 set listed {}
-set list_file [open $::env(ECO_SPARE_LIST)]
-foreach line [split [read $list_file] \n] {
-  if {[regexp {^\s*(#|$)} $line]} {
-    continue
-  }
+foreach line [read_spare_list $::env(ECO_SPARE_LIST)] {
   dict set listed [lindex $line 0] 1
 }
-close $list_file
 set spares {}
 set unlisted {}
 foreach inst [$block getInsts] {
@@ -63,6 +59,16 @@ proc pin_name {iterm} {
 proc is_input {iterm} {
   set mterm [$iterm getMTerm]
   return [expr {[$mterm getIoType] eq "INPUT" && [lsearch {POWER GROUND} [$mterm getSigType]] < 0}]
+}
+
+# the pin's outline in database units, for the split of nets that reach above the ECO's layers
+proc pin_box {pin} {
+  if {[string match PIN/* $pin]} {
+    set box [[$::block findBTerm [string range $pin 4 end]] getBBox]
+  } else {
+    set box [[lindex [find_pin $pin] 0] getBBox]
+  }
+  return "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
 proc net_pins {net} {
@@ -264,6 +270,7 @@ foreach object $untouched {
 # were. Otherwise every changed net is routed anew.
 set summary [open $out/patch.txt w]
 set names [open $out/changed.txt w]
+set pin_file [open $out/pins.txt w]
 puts $summary "spares: [dict size $spares] in the database and the list, [llength $unlisted] unlisted, $missing listed but absent"
 puts $summary "spares used: [llength [dict keys $used]]"
 foreach name [lsort [dict keys $used]] {
@@ -306,9 +313,19 @@ foreach net $changed {
   }
   puts $summary "  $name: $edits"
   puts $names $name
+  foreach pin [concat $pins $lost] {
+    set state old
+    if {[lsearch -exact $lost $pin] >= 0} {
+      set state lost
+    } elseif {[lsearch -exact $gained $pin] >= 0} {
+      set state gained
+    }
+    puts $pin_file "$name $pin $state [pin_box $pin]"
+  }
 }
 close $summary
 close $names
+close $pin_file
 
 write_db $out/patched.odb
 write_def $out/patched.def
