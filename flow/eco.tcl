@@ -3,7 +3,6 @@ load_stage $::env(ECO_INPUT)
 set out $::env(ECO_DIR)
 set mode $::env(ECO_MODE)
 set block [ord::get_db_block]
-unset_dont_use $::env(HOLD_BUFFER_CELLS)
 source_hook extraction_rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -85,7 +84,9 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < $::env(HOLD_SLACK
   set places [cell_places]
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  unset_dont_use $::env(HOLD_BUFFER_CELLS)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  set_dont_use $::env(HOLD_BUFFER_CELLS)
   detailed_placement
   reroute $places {} repair
 }

@@ -1,7 +1,6 @@
 source flow/corners.tcl
 load_stage $::env(CTS_DIR)/$::env(DESIGN).odb
 set out $::env(ROUTE_DIR)
-unset_dont_use $::env(HOLD_BUFFER_CELLS)
 source_hook extraction_rules
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -18,7 +17,9 @@ report_worst_slack -min >> $out/global.rpt
 # repair on global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $::env(HOLD_BUFFER_CELLS)
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
