@@ -12,11 +12,12 @@ export SYNTH_SLVT_PRICE = 0.2
 export SYNTH_SAME_POLARITY = 1
 
 # floorplan
-# growth from synthesis to the final layout, measured on the last build: the final tile of 6,830 um2 over its 5,543 um2 synthesized
-export FINAL_AREA_GROWTH = 1.232
+# growth from synthesis to the final layout, measured on the area trial build of release 1.4: the final
+# tile of 6,383.9 um2 over its 5,003.4 um2 synthesized
+export FINAL_AREA_GROWTH = 1.276
 export CORE_UTILIZATION = 58
-# the outline of release 1.1, which release 1.2 keeps
-export DIE_WIDTH = 74.25
+# the outline that the trial build's growth gives, frozen for release 1.4
+export DIE_WIDTH = 69.714
 export CLOCK_PIN_REACH = 2.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

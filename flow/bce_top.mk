@@ -18,8 +18,9 @@ export BLOCK_LEF_FILES = $(TILE_VIEWS)/bce_tile.lef
 export BLOCK_LIB_FILES = $(TILE_VIEWS)/bce_tile_slow.lib
 
 # floorplan
-# growth from synthesis to the final layout, measured on the last build: the final top cells of 4,386 um2 over their 3,176 um2 synthesized
-export FINAL_AREA_GROWTH = 1.381
+# growth from synthesis to the final layout, measured on the first build of release 1.4's cells on the narrower tile: the final
+# top cells of 4,268.2 um2 over their 2,931.6 um2 synthesized
+export FINAL_AREA_GROWTH = 1.456
 export CORE_UTILIZATION = 52
 export CHANNEL_WIDTH = 5.4
 export TILE_INSTANCES = u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
