@@ -603,7 +603,9 @@ def check_top(report, lef, layout, settings, netlist):
     report.item("scan_chains", not problems, f"{CHAINS} chains through the tile row, problems {problems[:3] or 'none'}")
 
 
-SPARE_GRID_TOLERANCE_UM = 1.5
+# A tap on a grid point pushes its cluster aside by up to half the widest cluster (5.18 um with the
+# clock gate) and the tap's width.
+SPARE_GRID_TOLERANCE_UM = 2.7
 SPARE_SETTINGS = ["SPARE_PREFIX", "SPARE_CELLS", "SPARE_GATE_CELL", "SPARE_GATE_EVERY", "SPARE_COLUMNS", "SPARE_ROWS",
                   "CLOCK_BAND_Y", "CLOCK_BAND_HEIGHT", "TIELO_CELL_AND_PORT", "TIEHI_CELL_AND_PORT"]
 
