@@ -201,15 +201,6 @@ sources.VDD = [
   ["M9", 665, 30.02], ["M9", 665, 34.02], ["M9", 665, 38.02], ["M9", 665, 42.02], ["M9", 665, 46.02],
   ["M9", 665, 80.02], ["M9", 665, 84.02], ["M9", 665, 88.02], ["M9", 665, 92.02], ["M9", 665, 96.02],
   ["M9", 665, 130.02], ["M9", 665, 134.02], ["M9", 665, 138.02], ["M9", 665, 142.02], ["M9", 665, 146.02],
-  ["M9", 705, 30.02], ["M9", 705, 34.02], ["M9", 705, 38.02], ["M9", 705, 42.02], ["M9", 705, 46.02],
-  ["M9", 705, 80.02], ["M9", 705, 84.02], ["M9", 705, 88.02], ["M9", 705, 92.02], ["M9", 705, 96.02],
-  ["M9", 705, 130.02], ["M9", 705, 134.02], ["M9", 705, 138.02], ["M9", 705, 142.02], ["M9", 705, 146.02],
-  ["M9", 710, 30.02], ["M9", 710, 34.02], ["M9", 710, 38.02], ["M9", 710, 42.02], ["M9", 710, 46.02],
-  ["M9", 710, 80.02], ["M9", 710, 84.02], ["M9", 710, 88.02], ["M9", 710, 92.02], ["M9", 710, 96.02],
-  ["M9", 710, 130.02], ["M9", 710, 134.02], ["M9", 710, 138.02], ["M9", 710, 142.02], ["M9", 710, 146.02],
-  ["M9", 715, 30.02], ["M9", 715, 34.02], ["M9", 715, 38.02], ["M9", 715, 42.02], ["M9", 715, 46.02],
-  ["M9", 715, 80.02], ["M9", 715, 84.02], ["M9", 715, 88.02], ["M9", 715, 92.02], ["M9", 715, 96.02],
-  ["M9", 715, 130.02], ["M9", 715, 134.02], ["M9", 715, 138.02], ["M9", 715, 142.02], ["M9", 715, 146.02],
 ]
 sources.VSS = [
   ["M9", 30, 5.02], ["M9", 30, 9.02], ["M9", 30, 13.02], ["M9", 30, 17.02], ["M9", 30, 21.02],
@@ -323,12 +314,15 @@ sources.VSS = [
   ["M9", 480, 5.02], ["M9", 480, 9.02], ["M9", 480, 13.02], ["M9", 480, 17.02], ["M9", 480, 21.02],
   ["M9", 480, 55.02], ["M9", 480, 59.02], ["M9", 480, 63.02], ["M9", 480, 67.02], ["M9", 480, 71.02],
   ["M9", 480, 105.02], ["M9", 480, 109.02], ["M9", 480, 113.02], ["M9", 480, 117.02], ["M9", 480, 121.02],
+  ["M9", 480, 155.02], ["M9", 480, 159.02], ["M9", 480, 163.02], ["M9", 480, 167.02], ["M9", 480, 171.02],
   ["M9", 485, 5.02], ["M9", 485, 9.02], ["M9", 485, 13.02], ["M9", 485, 17.02], ["M9", 485, 21.02],
   ["M9", 485, 55.02], ["M9", 485, 59.02], ["M9", 485, 63.02], ["M9", 485, 67.02], ["M9", 485, 71.02],
   ["M9", 485, 105.02], ["M9", 485, 109.02], ["M9", 485, 113.02], ["M9", 485, 117.02], ["M9", 485, 121.02],
+  ["M9", 485, 155.02], ["M9", 485, 159.02], ["M9", 485, 163.02], ["M9", 485, 167.02], ["M9", 485, 171.02],
   ["M9", 490, 5.02], ["M9", 490, 9.02], ["M9", 490, 13.02], ["M9", 490, 17.02], ["M9", 490, 21.02],
   ["M9", 490, 55.02], ["M9", 490, 59.02], ["M9", 490, 63.02], ["M9", 490, 67.02], ["M9", 490, 71.02],
   ["M9", 490, 105.02], ["M9", 490, 109.02], ["M9", 490, 113.02], ["M9", 490, 117.02], ["M9", 490, 121.02],
+  ["M9", 490, 155.02], ["M9", 490, 159.02], ["M9", 490, 163.02], ["M9", 490, 167.02], ["M9", 490, 171.02],
   ["M9", 530, 5.02], ["M9", 530, 9.02], ["M9", 530, 13.02], ["M9", 530, 17.02], ["M9", 530, 21.02],
   ["M9", 530, 55.02], ["M9", 530, 59.02], ["M9", 530, 63.02], ["M9", 530, 67.02], ["M9", 530, 71.02],
   ["M9", 530, 105.02], ["M9", 530, 109.02], ["M9", 530, 113.02], ["M9", 530, 117.02], ["M9", 530, 121.02],
@@ -365,18 +359,6 @@ sources.VSS = [
   ["M9", 640, 55.02], ["M9", 640, 59.02], ["M9", 640, 63.02], ["M9", 640, 67.02], ["M9", 640, 71.02],
   ["M9", 640, 105.02], ["M9", 640, 109.02], ["M9", 640, 113.02], ["M9", 640, 117.02], ["M9", 640, 121.02],
   ["M9", 640, 155.02], ["M9", 640, 159.02], ["M9", 640, 163.02], ["M9", 640, 167.02], ["M9", 640, 171.02],
-  ["M9", 680, 5.02], ["M9", 680, 9.02], ["M9", 680, 13.02], ["M9", 680, 17.02], ["M9", 680, 21.02],
-  ["M9", 680, 55.02], ["M9", 680, 59.02], ["M9", 680, 63.02], ["M9", 680, 67.02], ["M9", 680, 71.02],
-  ["M9", 680, 105.02], ["M9", 680, 109.02], ["M9", 680, 113.02], ["M9", 680, 117.02], ["M9", 680, 121.02],
-  ["M9", 680, 155.02], ["M9", 680, 159.02], ["M9", 680, 163.02], ["M9", 680, 167.02], ["M9", 680, 171.02],
-  ["M9", 685, 5.02], ["M9", 685, 9.02], ["M9", 685, 13.02], ["M9", 685, 17.02], ["M9", 685, 21.02],
-  ["M9", 685, 55.02], ["M9", 685, 59.02], ["M9", 685, 63.02], ["M9", 685, 67.02], ["M9", 685, 71.02],
-  ["M9", 685, 105.02], ["M9", 685, 109.02], ["M9", 685, 113.02], ["M9", 685, 117.02], ["M9", 685, 121.02],
-  ["M9", 685, 155.02], ["M9", 685, 159.02], ["M9", 685, 163.02], ["M9", 685, 167.02], ["M9", 685, 171.02],
-  ["M9", 690, 5.02], ["M9", 690, 9.02], ["M9", 690, 13.02], ["M9", 690, 17.02], ["M9", 690, 21.02],
-  ["M9", 690, 55.02], ["M9", 690, 59.02], ["M9", 690, 63.02], ["M9", 690, 67.02], ["M9", 690, 71.02],
-  ["M9", 690, 105.02], ["M9", 690, 109.02], ["M9", 690, 113.02], ["M9", 690, 117.02], ["M9", 690, 121.02],
-  ["M9", 690, 155.02], ["M9", 690, 159.02], ["M9", 690, 163.02], ["M9", 690, 167.02], ["M9", 690, 171.02],
 ]
 
 # each tile's gated link outputs hold outside their valid, and its epoch follows the top's
