@@ -11,8 +11,9 @@ again from the area of the final layout. Rows P1 to P7 come from a review of
 release 1.2, which clock-gates the tile's link and chain data registers on
 their valid to reduce power. Rows E1 to E4 come from a review of release 1.3,
 which adds spare cells to both levels and a metal-only ECO flow that uses
-them, proved by a rehearsal. The fixes are part of the Featherback-BCE
-Specification and Interface.
+them, proved by a rehearsal. Rows A1 to A5 come from a review of release 1.4,
+which takes cell area out of both levels and sizes both outlines again. The
+fixes are part of the Featherback-BCE Specification and Interface.
 
 Bench runs are those of the top-level testbench under the sign-off command's
 bench check.
@@ -431,3 +432,84 @@ bench check.
        items, and ``make eco-checks-bad``, in which the supply comparison
        rejects a DEF copy with one strap moved as its test expects (4
        passed, 0 failed)
+   * - A1
+     - Without the register polarity rule, synthesis may store a register as
+       the complement of its RTL bit. A metal-only ECO copies cones of the
+       changed RTL onto spares and reads released registers at their QN
+       pins. If the new build stores ``first_half`` inverted and the release
+       does not, the copied cone takes the wrong parity, the rehearsal's
+       ``skip`` acts in even blocks, and the directed case and ``equiv``
+       fail.
+     - serious
+     - The rule is dropped only if the sign-off command's ``equiv`` and
+       ``rtl`` checks pass on a trial netlist. Synthesis writes each
+       register's stored sense in its register record, and a mapping reads
+       each cone input's sense from the released build before it is made.
+       The trial showed that the register-keeping settings already hold every
+       register at the RTL's sense, so the rule changed nothing and stays.
+     - the polarity trial (runs record Register polarity trial): the netlist
+       without the rule was identical, ``equiv`` and ``rtl`` passed on it,
+       and every register of both levels is listed as storing the RTL value;
+       the rehearsal mapped again on the release 1.4 tile, with ``frozen``,
+       ``equiv`` and ``rtl`` in its sign-off run
+   * - A2
+     - A width cut that only an assertion justifies holds only on the runs
+       that reach it. The locked cases are not the worst case of the error
+       sum (exact in 42 bits with 4-bit weights), so an error narrowed to
+       what they reach passes the locked bench and the assertion, and a legal
+       block with weights of 15 and full-range or clamped texels then wraps,
+       another partition or mode wins, and the block differs from the model.
+     - serious
+     - A width is cut only where the specification derives its range for
+       every legal input or a formal proof covers it. An assertion may guard
+       such a cut but does not justify it.
+     - release 1.4 cuts no width. A search of the synthesized tile for
+       registers that no output or live register reads found none (runs
+       record Area recovery and outlines of release 1.4).
+   * - A3
+     - Sizing from release 1.3's growth (1.256) carries about 1,040 um2 that
+       does not scale with the logic (scan swap, hold cells, spares). If the
+       area changes remove more than about 290 um2 after synthesis, the tile
+       lands under 55%, and if they remove inverters before synthesis the
+       estimate runs about 1.2 points under the 58% bound.
+     - serious
+     - Both outlines are sized from the final cell area of a complete build
+       with all area changes in, and the release is built on that outline.
+     - the utilization check on the trial builds and on the release's final
+       layouts. The first sizing of the top, from a trial on release 1.3's
+       tile, read 52.5% on the new outline and was sized again from that
+       build (runs record Area recovery and outlines of release 1.4).
+   * - A4
+     - The stock pattern ``*xp*_ASAP7*`` also keeps out the delay cells
+       ``HB1xp67`` to ``HB4xp67``, which the flow frees for hold repair only.
+       Dropping the pattern lets synthesis and setup repair use them as small
+       slow buffers. The hold-cell figure counts cells by the repair's
+       instance names, so 680 delay cells named ``input*`` at the tile's
+       input ports (45 um2) are outside it, 5.94% counted against 6.6% by
+       master.
+     - minor
+     - The delay cells stay out of synthesis and setup repair when the xp
+       gates are freed, and every stage frees them for its hold repair alone.
+       The hold-cell figure counts a cell by its name or by a delay-cell
+       master, once.
+     - the cell list trial's cell reports (runs record Cell list trial); the
+       routing and ECO stages, whose setup repair at the top had taken 1,661
+       ``HB1xp67`` as buffers before they were kept out there; ``make
+       check-scripts``, whose test counts delay cells of another name once
+   * - A5
+     - Each tile is repaired alone against the -0.06 ns budget, so a later
+       launch register in the neighbour removes no hold cell in the receiving
+       tile, and an earlier clock on the link input registers takes the same
+       time from the paths out of them and moves port registers away from the
+       tile's mean, against the 40 ps spread.
+     - minor
+     - Hold remedies are judged at the tree by the hold cells of the whole
+       tile, with both gated link stages balanced together to the tile's mean
+       arrival. In release 1.3's tree the gated link stages already sit within
+       6 ps of the mean, so the hold cells on the link inputs come from the
+       budget, the uncertainty and the derates, and only the tree's sink
+       clustering was changed.
+     - the hold trial (runs record Hold cells at the tile's link and scan inputs):
+       ``make hold-report`` before and after, the sign-off command's
+       ``slack`` and ``clocks`` checks, and the tile's mean arrival and
+       spread at sign-off

@@ -482,14 +482,16 @@ earlier height of 140.4 um a tile that holds its final cells at 58% would be
 about 90 to 93 um wide. Scaled from the first clock tree, whose latest
 register is about 535 ps after the port (runs record Top clock trunks, routing
 and finishing), the latest register would then move to 580 to 620 ps, beyond
-the 595 ps insertion limit. At 176.04 um the tile stays about 74 um wide and
-the row about 718 um long. Another outline is adopted only after a trial
-clock tree on it meets the insertion limit with margin.
+the 595 ps insertion limit. At 176.04 um the tile of release 1.4 is about
+70 um wide and the row about 680 um long (74 and 718 um in release 1.3).
+Another outline is adopted only after a trial clock tree on it meets the
+insertion limit with margin.
 
 .. image:: images/bce_top_place.png
 
-The picture shows the placed top of the release run (run record Release 1.0),
-718.848 um long and 176.04 um high, with the tiles drawn as their abstracts.
+The picture shows the placed top of the release run of release 1.0 (run
+record Release 1.0), on that release's outline of 718.848 x 176.04 um, with
+the tiles drawn as their abstracts.
 The SRAM column is at the west edge, spread over the height, and the keep-out
 of ``u_tile_5`` is drawn darker than the reserved regions of the other tiles.
 
@@ -551,11 +553,17 @@ Sizes
 ~~~~~
 
 Each level is sized from its synthesized cell area, grown by the factor that
-the last complete build measured from synthesis to the final layout, with a
-further 3% margin for the growth of the next build (``AREA_MARGIN`` in the
-flow's geometry settings), at its utilization target. The growth covers what
-the flow adds after synthesis: scan flops in place of plain ones, port
-buffers, clock trees, repair and hold buffers and tap cells.
+a complete build of the same cells measured from synthesis to the final
+layout, with a further 3% margin for the growth of the next build
+(``AREA_MARGIN`` in the flow's geometry settings), at its utilization target.
+The growth covers what the flow adds after synthesis: scan flops in place of
+plain ones, port buffers, clock trees, repair and hold buffers, spare
+clusters and tap cells. Part of it does not scale with the logic (the scan
+swap, the hold cells and the spares, about 1,040 um2 in release 1.3's tile),
+so a factor measured on other cells does not carry over. Release 1.4 took the
+tile's factor from a trial build of its cells on release 1.3's outline, and
+the top's from the first build of its cells beside the narrower tile, after
+the tile's factor had put the top's west region at 52.5%.
 
 .. list-table::
    :header-rows: 1
@@ -565,18 +573,17 @@ buffers, clock trees, repair and hold buffers and tap cells.
      - final layout
      - growth
    * - ``bce_tile``
-     - 5,542.7 um2
-     - 6,830 um2
-     - 1.232
+     - 5,003.4 um2
+     - 6,383.9 um2
+     - 1.276
    * - ``bce_top``, own cells
-     - 3,176.1 um2
-     - 4,386 um2
-     - 1.381
+     - 2,931.6 um2
+     - 4,268.2 um2
+     - 1.456
 
-The synthesized areas are those of the runs records Tile sizing trial and Top
-floorplan and placement, and the final areas those of the runs records Tile
-clock tree, routing and sign-off and Top clock trunks, routing and finishing.
-The SRAMs add 2,166.9 um2 (six of 16.72 x 21.6 um) at the top, with no growth.
+The builds are recorded in the runs record Area recovery and outlines of
+release 1.4. The SRAMs add 2,166.9 um2 (six of 16.72 x 21.6 um) at the top,
+with no growth.
 
 The height is shared by both levels, and the tile's width follows from it. A
 channel of at least 5.4 um follows the west region and each tile, the last one
@@ -584,8 +591,8 @@ being the east strip. Each tile then starts on a 0.432 um grid, the least
 common multiple of the site width and the M1 to M6 track pitches, so that the
 tile's tracks continue the top's. A tile half a track off that grid leaves
 end-of-line faults along its edge in the top's route. The channels between the
-tiles and the east strip are therefore 5.67 um wide and the channel before
-tile 0 is 5.508 um, within the 10 um limit.
+tiles and the east strip are therefore 5.454 um wide and the channel before
+tile 0 is 5.562 um, within the 10 um limit.
 
 .. list-table::
    :header-rows: 1
@@ -595,37 +602,37 @@ tile 0 is 5.508 um, within the 10 um limit.
      - derivation
      - size
    * - tile cells, final estimate
-     - 5,542.7 x 1.232 x 1.03
-     - 7,033.5 um2
+     - 5,003.4 x 1.276 x 1.03
+     - 6,575.9 um2
    * - tile core
-     - 7,033.5 / 0.58 + 400 = 12,527 um2 over a core height of 173.88 um
+     - 6,575.9 / 0.58 + 400 = 11,737.7 um2 over a core height of 173.88 um
        (644 rows), rounded up to the site grid
-     - 72.090 x 173.880 um (1,335 sites)
+     - 67.554 x 173.880 um (1,251 sites)
    * - tile
      - core and a 1.08 um margin on each side
-     - 74.250 x 176.040 um (13,071 um2)
+     - 69.714 x 176.040 um (12,272 um2)
    * - west region
-     - (3,176.1 x 1.381 x 1.03 + 2,166.9) / 0.52 / 173.88 = 73.94 um over
+     - (2,931.6 x 1.456 x 1.03 + 2,166.9) / 0.52 / 173.88 = 72.59 um over
        the row height, rounded up to the site grid
-     - 73.980 um wide
+     - 72.630 um wide
    * - tile 0 origin
-     - 73.980 + 5.4 = 79.380 um, rounded up to the 0.432 um grid
-     - x = 79.488 um
+     - 72.630 + 5.4 = 78.030 um, rounded up to the 0.432 um grid
+     - x = 78.192 um
    * - tile pitch
-     - 74.250 + 5.4 = 79.650 um, rounded up to the 0.432 um grid
-     - 79.920 um
+     - 69.714 + 5.4 = 75.114 um, rounded up to the 0.432 um grid
+     - 75.168 um
    * - die
-     - 79.488 + 8 x 79.920
-     - 718.848 x 176.040 um (126,546 um2)
+     - 78.192 + 8 x 75.168
+     - 679.536 x 176.040 um (119,626 um2)
 
-The die-area goals of the sign-off limits are 13,500 um2 for the tile and
-129,000 um2 for the top, which leaves room for the margin. Without it the
+The die-area goals of the sign-off limits are 12,400 um2 for the tile and
+122,000 um2 for the top, which leaves room for the margin. Without it the
 final cells are expected to fill 58 / 1.03 = 56.3% of the tile's core less the
-keep-out, and about 50.9% of the top's west region, whose SRAMs take no
-margin. These are expectations from the sizing. The flow's build of the tile
-on this outline measured 56.4% (runs record Outlines sized from the final
-layout), and the measured figures of the final layouts are in the run
-records.
+keep-out, and about 51.0% of the top's west region, whose SRAMs take no
+margin. These are expectations from the sizing. The flow's build on this
+outline measured 57.0% and 50.4%, counting tap cells, and the measured
+figures of the final layouts are in the run records. Release 1.3's outlines
+(13,071 um2 and 126,546 um2) stand above these goals.
 
 Keep-out
 ~~~~~~~~
@@ -634,11 +641,11 @@ The chip's thermal and process monitor needs a 20 x 20 um keep-out on the
 north edge about two thirds of the way east. The tiles stay identical, so
 every tile reserves a 20 x 20 um region on its north edge at the same offset,
 with no cells, wires or power in it on M1 to M6. Two thirds of the die length
-is x = 479.2 um, just inside tile 5, which starts at 479.088 um. The region is
-therefore placed 2.16 um from the tile's west edge (tile coordinates x = 2.16
-to 22.16 um, y = 156.04 to 176.04 um), which puts the keep-out of
-``u_tile_5`` at x = 481.248 to 501.248 um and y = 156.04 to 176.04 um, with
-its centre at 68.3% of the die length. At the top only that region is a
+is x = 453.0 um, in the channel just west of tile 5, which starts at
+454.032 um. The region is placed 2.16 um from the tile's west edge (tile
+coordinates x = 2.16 to 22.16 um, y = 156.04 to 176.04 um), which puts the
+keep-out of ``u_tile_5`` at x = 456.192 to 476.192 um and y = 156.04 to
+176.04 um, with its centre at 68.6% of the die length. At the top only that region is a
 keep-out, blocked on M7 to M9 as well. The reserved regions of the other tiles
 are covered by the top's M7 to M9 as usual.
 
