@@ -2,19 +2,19 @@ name,figure,value
 bce_tile,bench_block_interval_cycles,32
 bce_tile,bench_cycles,13067
 bce_tile,bench_texels_per_cycle,2
-bce_tile,cell_area_um2,6940.59
-bce_tile,core_area_um2,12535
-bce_tile,die_area_um2,13071
+bce_tile,cell_area_um2,6403.33
+bce_tile,core_area_um2,11746.3
+bce_tile,die_area_um2,12272.5
 bce_tile,excepted_endpoints,3180
 bce_tile,exceptions,9
-bce_tile,hold_slack_ns,0.008055
+bce_tile,hold_slack_ns,0.00744
 bce_tile,max_delays_ns,0.909
 bce_tile,period_ns,0.909
-bce_tile,power_mw,15.735
-bce_tile,setup_slack_ns,0.037038
-bce_tile,synth_cells,37043
+bce_tile,power_mw,14.047
+bce_tile,setup_slack_ns,0.028325
+bce_tile,synth_cells,37762
 bce_tile,timed_endpoints,41000
-bce_tile,wire_length_um,248437
+bce_tile,wire_length_um,233775
 bce_tile-rehearsal,bench_block_interval_cycles,32
 bce_tile-rehearsal,bench_cycles,13067
 bce_tile-rehearsal,bench_texels_per_cycle,2
