@@ -34,16 +34,16 @@ bce_tile-rehearsal,wire_length_um,248649
 bce_top,bench_block_interval_cycles,32
 bce_top,bench_cycles,13067
 bce_top,bench_texels_per_cycle,2
-bce_top,cell_area_um2,4297.13
-bce_top,core_area_um2,121735
-bce_top,die_area_um2,126546
+bce_top,cell_area_um2,4166.41
+bce_top,core_area_um2,114900
+bce_top,die_area_um2,119626
 bce_top,excepted_endpoints,84
 bce_top,exceptions,13
-bce_top,hold_slack_ns,0.009778
+bce_top,hold_slack_ns,0.009984
 bce_top,max_delays_ns,5.909
 bce_top,period_ns,0.909
-bce_top,power_mw,160.632
-bce_top,setup_slack_ns,0.032537
-bce_top,synth_cells,21472
+bce_top,power_mw,146.836
+bce_top,setup_slack_ns,0.017278
+bce_top,synth_cells,21847
 bce_top,timed_endpoints,34297
-bce_top,wire_length_um,210995
+bce_top,wire_length_um,205915
