@@ -18,19 +18,19 @@ bce_tile,wire_length_um,248437
 bce_tile-rehearsal,bench_block_interval_cycles,32
 bce_tile-rehearsal,bench_cycles,13067
 bce_tile-rehearsal,bench_texels_per_cycle,2
-bce_tile-rehearsal,cell_area_um2,6940.59
-bce_tile-rehearsal,core_area_um2,12535
-bce_tile-rehearsal,die_area_um2,13071
+bce_tile-rehearsal,cell_area_um2,6403.33
+bce_tile-rehearsal,core_area_um2,11746.3
+bce_tile-rehearsal,die_area_um2,12272.5
 bce_tile-rehearsal,excepted_endpoints,3180
 bce_tile-rehearsal,exceptions,9
-bce_tile-rehearsal,hold_slack_ns,0.008055
+bce_tile-rehearsal,hold_slack_ns,0.00744
 bce_tile-rehearsal,max_delays_ns,0.909
 bce_tile-rehearsal,period_ns,0.909
-bce_tile-rehearsal,power_mw,15.7375
-bce_tile-rehearsal,setup_slack_ns,0.037038
-bce_tile-rehearsal,synth_cells,37327
+bce_tile-rehearsal,power_mw,14.0487
+bce_tile-rehearsal,setup_slack_ns,0.028311
+bce_tile-rehearsal,synth_cells,37550
 bce_tile-rehearsal,timed_endpoints,41002
-bce_tile-rehearsal,wire_length_um,248649
+bce_tile-rehearsal,wire_length_um,233824
 bce_top,bench_block_interval_cycles,32
 bce_top,bench_cycles,13067
 bce_top,bench_texels_per_cycle,2
