@@ -1,7 +1,7 @@
 ECO rehearsal
 =============
 
-The rehearsal proves the metal-only ECO flow of release 1.3 on the search tile. It makes a small
+The rehearsal proves the metal-only ECO flow on the search tile. It makes a small
 functional change in the tile on the spare cells, in metal only, on the released final layout.
 The change was chosen to use the spare cells' mix. It is not part of the block's function, and
 no release carries it.
@@ -48,8 +48,9 @@ The synthesized netlist of the changed RTL gives ``skip`` an OAI22, a NOR2 and t
 folds ``skip`` into the cone of ``valid``. The database keeps the old cone of ``valid``, so the
 patch (``spares.patch``) takes its output, the net on the D pin of ``valid``, and drops it in
 phase 6 while ``skip`` is set. Existing nets are named by a register's pin, so the patch applies
-to any rebuild of the release with the same spare grid. Every register in the layout has only
-QN, so the gates take inverted inputs.
+to any rebuild of the release with the same spare grid. Every register in the layout has only QN
+and stores the RTL value, so each register's net carries the complement and the gates take
+inverted inputs.
 
 .. list-table::
    :header-rows: 1
@@ -58,33 +59,33 @@ QN, so the gates take inverted inputs.
    * - spare
      - cell
      - output
-   * - ``spare_c1_r03_inv_1``
+   * - ``spare_c0_r05_inv_1``
      - INVx2
      - ``first_epoch``
-   * - ``spare_c1_r03_aoi22_1``
+   * - ``spare_c0_r05_aoi22_1``
      - AOI22xp5
      - partition-enable bit 0 of the copy that ``first_epoch`` selects
-   * - ``spare_c1_r03_inv_2``
+   * - ``spare_c0_r05_inv_2``
      - INVx2
      - ``first_half``
-   * - ``spare_c1_r03_nor2_1``
+   * - ``spare_c0_r05_nor2_1``
      - NOR2xp33
      - the next ``skip``
-   * - ``spare_c1_r03_dffhqn_1``
+   * - ``spare_c0_r05_dffhqn_1``
      - DFFHQNx1
-     - ``skip`` on QN, clocked from the leaf of ``phase[9]``
-   * - ``spare_c0_r05_oai22_1``
+     - ``skip`` on QN, clocked from the leaf of ``active0[0]``
+   * - ``spare_c1_r05_oai22_1``
      - OAI22xp5
      - not the next ``valid``, from ``phase[6]``, ``skip`` and the old next state
-   * - ``spare_c0_r05_inv_1``
+   * - ``spare_c1_r05_inv_1``
      - INVx2
      - the next ``valid``, into its D pin
 
-Cluster c1_r03 stands beside ``first_epoch`` and ``first_half``, and c0_r05 beside ``valid`` and
-the active copies. The registers of the change spread over 35 um of the tile's height, more than
-two neighbouring clusters span. With the gates in neighbouring clusters, the router took one to
-four of the 20 to 40 um connections onto M5, which the ECO must leave as it was. This pair routed
-every connection on M2 to M4.
+Each cone sits in the cluster nearest the registers that it reads and writes. Cluster c0_r05 stands
+within 5 um of ``first_half``, both active copies and the buffer of their clock leaf, and c1_r05
+within 6 um of ``valid`` and ``phase[6]``. The connection from ``first_epoch``, 29 um below c0_r05
+beside c0_r03, and the one from ``skip`` to c1_r05, 16 um east, are the long ones. The ECO stage
+keeps every new wire on M2 to M4 whatever the distance, so the clusters need no trial routes.
 
 Directed case
 -------------
