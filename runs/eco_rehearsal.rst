@@ -330,3 +330,19 @@ proved 7,019 registers and left 875 to 64 random runs of 20,000 cycles, which sh
 Mutants caught were 28 of 30 and 18 of 20, as on the released tile. The run was made with
 ``--record`` because the release 1.3 rows of ``runs/signoff.csv`` lie far outside the record
 check's 2% (cell area 6,940.6 against 6,403.3 um2), and it renewed the rehearsal's 16 rows.
+
+The top was then timed flat with the patched tile in all eight places, from the rehearsal's
+sign-off parasitics and those of the top's release 1.4 sign-off run, which ended SIGNOFF PASS
+(``make rehearsal-flat-timing``, 20 minutes). It met timing in both modes at SS and FF::
+
+  pass setup/func/SS: wns 22.0 ps, tns 0.0 ps
+  pass hold/func/FF: wns 7.4 ps, tns 0.0 ps
+  pass setup/shift/SS: wns 320.6 ps, tns 0.0 ps
+  pass hold/shift/FF: wns 7.4 ps, tns 0.0 ps
+
+Not run
+~~~~~~~
+
+The top was not timed flat with the unpatched release 1.4 tile, so the flat slacks above have no
+column to compare with. No other cluster pair was tried on the release 1.4 tile, and no sign-off
+run of a top with the patched tile was made, since it is not part of the rehearsal.
