@@ -1,7 +1,7 @@
 Featherback-BCE Integration
 ===========================
 
-``bce_top`` is a hard macro on ASAP7, a rectangle 718.848 um long and 176.04 um
+``bce_top`` is a hard macro on ASAP7, a rectangle 679.536 um long and 176.04 um
 high with all of its signal ports on the west edge. It contains eight instances
 of the hardened tile ``bce_tile`` in one row and six ``fakeram7_128x64`` SRAMs
 in a column along the west edge. The chip places one macro for each ROP
@@ -254,40 +254,36 @@ channels and in the east strip.
      - area
      - rows
    * - ``bce_tile``
-     - 74.250 x 176.040 um
-     - 13,071 um2
-     - core 72.090 x 173.880 um, 644 rows, cut around the keep-out
+     - 69.714 x 176.040 um
+     - 12,272 um2
+     - core 67.554 x 173.880 um, 644 rows, cut around the keep-out
    * - ``bce_top``
-     - 718.848 x 176.040 um
-     - 126,546 um2
-     - west region 73.980 um wide, channels and east strip
+     - 679.536 x 176.040 um
+     - 119,626 um2
+     - west region 72.630 um wide, channels and east strip
 
-The floorplans of the release run of release 1.3 (commit 048a112) printed::
+Release 1.4 narrowed the tile from 74.25 um and shortened the row from
+718.848 um, after the cell area fell by 7.7% in the tile and 3.0% among the
+top's own cells. The floorplans of the release 1.4 build printed::
 
-  tile: cell area 5525.8 um2, final estimate 7012.0 um2, core 71.874 x 173.880 um, die 74.034 x 176.040 um
-  tile: outline frozen at 74.250 x 176.040 um, 100.3% of the estimate's core
+  tile: cell area 5003.4 um2, final estimate 6575.9 um2, core 67.554 x 173.880 um, die 69.714 x 176.040 um
+  tile: outline frozen at 69.714 x 176.040 um, 100.0% of the estimate's core
   tile: keep-out 2.16 156.04 22.16 176.04
-  top: cells 3176.1 um2, SRAMs 2166.9 um2, west region 73.980 um, tile pitch 79.920 um, die 718.848 x 176.040 um
-  top: monitor keep-out in u_tile_5 at 481.248 156.040 501.248 176.040, centre at 68.3% of the die length
+  top: cells 2931.6 um2, SRAMs 2166.9 um2, west region 72.630 um, tile pitch 75.168 um, die 679.536 x 176.040 um
+  top: monitor keep-out in u_tile_5 at 456.192 156.040 476.192 176.040, centre at 68.6% of the die length
 
-The tile's outline stays frozen at its earlier size, 100.3% of the core that
-the estimate asks for.
+The utilization check read the final layouts of the same build as follows::
 
-The utilization check of the same run read the final layouts as follows::
-
-  pass tile: 48576 placed cells of 7,001.2 um2 over 12,135.0 um2 of core less the keep-out's 400 um2, 57.7%, window 55 to 58
-  pass channels: widths 5.67, 5.67, 5.67, 5.67, 5.67, 5.67, 5.67, 5.51, 5.67 um (between tiles, west of tile 0, east strip), limit 10
-  pass top: 4,321.3 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 73.980 x 173.880 um, 50.4%, window 49 to 52
-
-The spare clusters account for most of the rise from release 1.2's 57.2% and
-50.0%.
+  pass tile: 49086 placed cells of 6,462.8 um2 over 11,346.3 um2 of core less the keep-out's 400 um2, 57.0%, window 55 to 58
+  pass channels: widths 5.45, 5.45, 5.45, 5.45, 5.45, 5.45, 5.45, 5.56, 5.45 um (between tiles, west of tile 0, east strip), limit 10
+  pass top: 4,190.4 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 72.630 x 173.880 um, 50.3%, window 49 to 52
 
 The tiles are placed in orientation R0 (N in the DEF) at y = 0. Each origin
 lies on a 0.432 um grid, the least common multiple of the site width and the
 M1 to M6 track pitches, so that a tile's tracks continue the top's. The tile
-pitch is 79.92 um. The channels between tiles and the east strip are
-therefore 5.67 um wide, and the channel between the west region and tile 0 is
-5.508 um.
+pitch is 75.168 um. The channels between tiles and the east strip are
+therefore 5.454 um wide, and the channel between the west region and tile 0 is
+5.562 um.
 
 .. list-table::
    :header-rows: 1
@@ -295,23 +291,23 @@ therefore 5.67 um wide, and the channel between the west region and tile 0 is
    * - instance
      - x (um)
    * - ``u_tile_0``
-     - 79.488
+     - 78.192
    * - ``u_tile_1``
-     - 159.408
+     - 153.360
    * - ``u_tile_2``
-     - 239.328
+     - 228.528
    * - ``u_tile_3``
-     - 319.248
+     - 303.696
    * - ``u_tile_4``
-     - 399.168
+     - 378.864
    * - ``u_tile_5``
-     - 479.088
+     - 454.032
    * - ``u_tile_6``
-     - 559.008
+     - 529.200
    * - ``u_tile_7``
-     - 638.928
+     - 604.368
 
-Tile 7 ends at x = 713.178 um, 5.67 um short of the macro's east edge.
+Tile 7 ends at x = 674.082 um, 5.454 um short of the macro's east edge.
 
 Pins
 ----
@@ -378,16 +374,16 @@ the other tiles are covered by the top's M7 to M9.
    * - M1 to M6
      - ``u_tile_5``, with a routing obstruction on each layer, a placement
        blockage and its rows cut around the region
-     - x = 481.248 to 501.248, y = 156.04 to 176.04
+     - x = 456.192 to 476.192, y = 156.04 to 176.04
    * - M7 to M9
      - the top, with a routing obstruction on each layer
-     - x = 481.248 to 501.248, y = 156.04 to 176.04
+     - x = 456.192 to 476.192, y = 156.04 to 176.04
 
-The centre lies at x = 491.248 um, 68.3% of the macro's length. In the release
-run of release 1.3 (commit 048a112) both floorplans printed the region (section
-Outline), the final tile's DEF carries the obstructions on M1 to M6 and the
-placement blockage at x = 2.16 to 22.16 um, and the final top's DEF carries the
-obstructions on M7 to M9 at x = 481.248 to 501.248 um. The abstract of the
+The centre lies at x = 466.192 um, 68.6% of the macro's length. In the release
+1.4 build both floorplans printed the region (section Outline), the final
+tile's DEF carries the obstructions on M1 to M6 and the placement blockage at
+x = 2.16 to 22.16 um, and the final top's DEF carries the obstructions on M7 to
+M9 at x = 456.192 to 476.192 um. The abstract of the
 final layout is binding.
 
 Power
