@@ -772,7 +772,12 @@ FF), and 8.9 ps and 6.3 ps in the spare build's record run.
 Clock tree
 ~~~~~~~~~~
 
-The trees are built from BUFx12f, BUFx16f and BUFx24 in LVT. Each SRAM's
+The trees are built from BUFx12f, BUFx16f and BUFx24 in LVT. The tree
+builder clusters the tile's sinks 40 at a time within 35 um and the top's 32
+within 30 um. The larger clusters gave the tile 202 fewer hold cells and a
+smaller spread, and the top's registers a wider spread against the tiles'
+mean (runs records Hold cells at the tile's link and scan inputs, and Area
+recovery and outlines of release 1.4). Each SRAM's
 clock pin hangs on the nearest leaf of the top's register tree that carries no
 other SRAM, since an SRAM's clock pin loads a leaf like several registers and
 two on one leaf broke the slew limit (runs record Top registers against the
@@ -1122,14 +1127,14 @@ that it leaves out.
      - ``bce_tile``
      - ``bce_top``
    * - region (um)
-     - x = 1.08 to 73.17, y = 1.08 to 174.96
-     - x = 18.738 to 73.98, y = 1.08 to 174.96
+     - x = 1.08 to 68.634, y = 1.08 to 174.96
+     - x = 18.738 to 72.63, y = 1.08 to 174.96
    * - grid, columns x rows
      - 4 x 12
      - 3 x 12
    * - pitch
-     - 18.023 x 14.490 um
-     - 18.414 x 14.490 um
+     - 16.889 x 14.490 um
+     - 17.964 x 14.490 um
    * - clusters
      - 47
      - 36
@@ -1146,11 +1151,11 @@ that it leaves out.
 .. figure:: images/bce_tile_spares.png
    :width: 40%
 
-   The final tile of the release run of release 1.3 with its 47 spare clusters
+   The final tile of the release run of release 1.4 with its 47 spare clusters
    marked in red (``make spare-image``). The monitor keep-out is the block in
    the north-west corner, and the clock band crosses the middle.
 
-Half the diagonal of a grid cell is 11.6 um in the tile and 11.7 um at the
+Half the diagonal of a grid cell is 11.1 um in the tile and 11.5 um at the
 top. A placed logic cell of the region must therefore lie within 12 um of
 the centre of a cluster, so that a fix finds its spares within a short wire
 of the logic that it changes.
@@ -1158,12 +1163,10 @@ of the logic that it changes.
 Area
 ~~~~
 
-The spares take 0.8% of the tile's final cell area (6,940.6 um2) and 1.0% of
-the top's (4,297.1 um2) in the spare build's record run. The outlines do not
-change, because the clusters are inserted after the floorplan and the tile
-keeps its 74.25 um width. In that run the tile's utilization rose from 57.2%
-in release 1.2 to 57.7% of its 55% to 58% window, and the top's west region
-from 50.0% to 50.4% of its 49% to 52%.
+The spares take 0.9% of the tile's final cell area (6,403.3 um2) and 1.0% of
+the top's (4,166.4 um2) in the record runs of release 1.4. They are inserted
+after the floorplan, and the outlines of release 1.4 were sized from builds
+that hold them (section Sizes).
 
 Budgets
 -------
@@ -1187,7 +1190,7 @@ Budgets
    * - hold cells
      - under 8% of the cell area
    * - spare cells
-     - 0.8% of the tile's cell area, 1.0% of the top's logic (section
+     - 0.9% of the tile's cell area, 1.0% of the top's logic (section
        Spare cells)
    * - cells
      - 26,000 a tile and 17,500 for the top's own logic
@@ -1209,6 +1212,15 @@ clock tree, routing and ECO stages resizes the buffers on the link inputs to
 HB1xp67 or HB2xp67, because the -60 ps minimum input delay (section Tile
 links) leaves those paths short of hold at FF and a resized buffer adds delay
 without adding a cell.
+
+Synthesis and repair may use the kit's xp logic gates (NAND, NOR, AOI, OAI,
+XOR and XNOR of the smallest drives, and HAxp5) since release 1.4, which took
+7.6% of the tile's cell area out. The delay cells are kept out of synthesis
+and setup repair, because at SS they are slow buffers smaller than BUFx2, and
+every stage frees them for its hold repair alone. The x1p gates, INVxp33 and
+INVxp67 stay out, as do NAND2xp33, AOI21xp33, AOI22xp33, OAI21xp33 and
+OAI22xp33, each of which has the area of its xp5 twin with less drive (runs
+record Cell list trial).
 
 Sizing parameter
 ----------------
