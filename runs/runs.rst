@@ -69,6 +69,20 @@ spares, record        bce_top  sign-off   +32.54   0        +9.78    0        0 
 release 1.3           bce_tile sign-off   +37.04   0        +8.06    0        0       6,941    release_1_3.rst
 release 1.3           bce_top  sign-off   +32.54   0        +9.78    0        0       6,464    release_1_3.rst
 release 1.3 rehearsal bce_tile sign-off   +37.04   0        +8.06    0        0       6,941    release_1_3.rst
+polarity rule off     bce_tile final      +32.34   0        +8.14    0        0       6,941    area_polarity.rst
+cell list, kept       bce_tile final      +24.47   0        +7.94    0        0       6,413    area_cell_list.rst
+cell list, kept (g)   bce_tile sign-off   +29.2    0        +7.5     not run  not run 6,413    area_cell_list.rst
+cell list, kept       bce_top  final      +15.11   0        +9.85    0        0       6,267    area_cell_list.rst
+tile clusters 40      bce_tile final      +30.1    0        +7.9     0        0       6,909    area_hold.rst
+trial, 1.3 outline    bce_tile final      +42.11   0        +6.98    0        0       6,384    area_outlines.rst
+trial, 1.3 outline    bce_top  final      +11.69   0        +9.67    0        0       6,265    area_outlines.rst
+1.4 outline           bce_tile final      +23.71   0        +7.51    0        0       6,403    area_outlines.rst
+1.4 outline, first    bce_top  final      +13.17   0        +8.69    0        0       6,409    area_outlines.rst
+delay cells for hold  bce_top  final      +11.43   0        +10.13   0        0       6,435    area_outlines.rst
+top sized again       bce_top  final      +12.96   0        +9.64    0        0       6,333    area_outlines.rst
+1.4 record (h)        bce_tile sign-off   +28.33   0        +7.44    0        0       6,403    area_outlines.rst
+1.4 record (h)        bce_top  sign-off   +17.28   0        +9.98    0        0       6,333    area_outlines.rst
+1.4 rehearsal         bce_tile sign-off   +28.31   0        +7.44    0        0       6,403    eco_rehearsal.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
@@ -90,6 +104,12 @@ record held +18.1 ps from a build before the top's last two clock changes).
 (f) ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit a29cc43, the first with the
 spare clusters and their checks, with an empty build folder: both levels SIGNOFF PASS and every own
 check passing (``make signoff passed``), in 88 minutes; ``signoff.csv`` holds these figures.
+
+(g) only the sign-off command's ``slack`` and ``electrical`` groups were run.
+
+(h) whole sign-off runs with ``--record`` on the working build: the tile of commit 1dee8ab, and the
+top of commit 5eabb13, which differs from it only in the top's clock sink clusters. Both ended
+SIGNOFF PASS, and ``signoff.csv`` holds their figures.
 
 Records of runs that are not layout builds: ``mutants.rst`` (the bench runs that catch the mutant
 survivors), ``handoff_views.rst`` (the hand-off views and their read-back), ``flat_checks.rst``
