@@ -134,3 +134,40 @@ parasitics do on the same release 1.3 layout (17.9 against 11.1 ps), so a readin
 there was expected to come to about 16 ps at sign-off. The larger sink clusters at the top spread
 its registers over 34.8 ps in the flow's report, against 25.5 ps with 32 sinks within 30 um, so
 the top keeps release 1.3's clusters. The figures at sign-off are below.
+
+Sign-off on the new outlines
+----------------------------
+
+Both levels' whole sign-off runs with ``--record`` ended SIGNOFF PASS on the working build (runs
+table, note h): the tile with 27 checks passed, setup +28.3 ps, hold +7.4 ps, 14.05 mW, mean clock
+arrival 190.0 ps and skew 31.9 ps against its 200 ps and 40 ps goals, and the top with 30 checks
+passed, setup +17.3 ps, hold +10.0 ps and 146.84 mW. The checks across both levels, run on their
+layouts and parasitics with ``make own-checks``, passed::
+
+  pass setup/func/SS: wns 22.0 ps, tns 0.0 ps
+  pass hold/func/FF: wns 7.4 ps, tns 0.0 ps
+  pass insertion/SS: 510.8 ps at the latest of 66997 registers, limit 595 ps, margin 84.2 ps
+  pass tile_pins/SS: tile clock pins at 315.3, 306.1, 319.4, 309.1, 315.1, 305.8, 315.6, 306.4 ps, spread 13.6 ps, limit 30 ps, margin 16.4 ps
+  pass top_registers/SS: 4357 top registers at 469.2 to 497.1 ps, tiles' mean 487.2 ps, 18.0 ps off, limit 20 ps, margin 2.0 ps
+  pass top_registers/FF: 4357 top registers at 299.4 to 319.6 ps, tiles' mean 315.7 ps, 16.3 ps off, limit 20 ps, margin 3.7 ps
+  pass tile: 49086 placed cells of 6,462.8 um2 over 11,346.3 um2 of core less the keep-out's 400 um2, 57.0%, window 55 to 58
+  pass top: 4,190.4 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 72.630 x 173.880 um, 50.3%, window 49 to 52
+  pass hold/chip: 56670 hold cells (5345 by master only), 4059.2 of 55393.1 um2, 7.33%, limit 8
+  pass reach/bce_tile: 46426 cells, 47 spare clusters, worst 11.81 um at _65341_ (AOI22xp5_ASAP7_75t_L) at 18.95 117.04 um, 0 over, limit 12
+
+The top registers' share is the thinnest margin. As the trial tree foretold, the sign-off
+parasitics read 4.6 ps less than the flow's (22.6 ps). The top's registers spread over 27.9 ps
+(21.2 ps in release 1.3) and their middle lies 4.0 ps before the tiles' mean. The tile's spare
+reach of 11.81 um, above the grid's half diagonal of 11.1 um, comes from column 1's clusters,
+which stand 1.83 um east of their points beside the tap column. The release record gives the same
+checks from the release run.
+
+Not checked
+-----------
+
+Only the tile was tried at placement for each cause, and the top took the kept settings. The
+growth of the top's other buffers and inverters (111 um2 more than in release 1.3, from the setup
+repair on the paths from the tiles to the packer) was read but not reduced. The scan enable's tree
+was left as the repair builds it. The view parasitics of the flow and the sign-off extraction
+differ by about 7 ps on the top registers' share, which was measured on both releases but not
+traced to its cause.
