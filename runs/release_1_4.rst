@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Run: a clean clone of commit RUNHASH with an empty build folder, then::
+Run: a clean clone of commit 9e54716 with an empty build folder, then::
 
   make signoff SIGNOFF_FLAGS=--release
 
