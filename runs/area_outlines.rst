@@ -18,7 +18,7 @@ register polarity rule dropped       no change (identical netlist)  rule stays o
                                                                     already kept at the RTL's sense
 xp logic gates allowed               6,940.6 to 6,412.9 um2         yes, with the delay cells, x1p,
                                                                     INVxp and five xp33 gates out
-tile clock sinks 40 within 35 um     6,412.9 to 6,383.9 um2         yes, at the tile only
+clock sinks 40 within 35 um          6,412.9 to 6,383.9 um2         yes, at both levels
 delay cells freed for hold repair    tile 6,403.3 um2 unchanged;    yes, in the routing and ECO
 alone in every stage                 top 1,661 fewer HB rebuffers   stages
 scan enable tree without strong      6,940.6 to 6,935.1 um2         no: -5.5 um2 for 4 ps of setup
@@ -131,15 +131,21 @@ FF
 
 The flow's parasitics put the top registers 6.8 ps further from the tiles' mean than the sign-off
 parasitics do on the same release 1.3 layout (17.9 against 11.1 ps), so a reading of 22.6 ps
-there was expected to come to about 16 ps at sign-off. The larger sink clusters at the top spread
-its registers over 34.8 ps in the flow's report, against 25.5 ps with 32 sinks within 30 um, so
-the top keeps release 1.3's clusters. The figures at sign-off are below.
+there was expected to come to about 16 ps at sign-off. The larger sink clusters spread the top's
+registers over 34.8 ps in the flow's report, against 25.5 ps with 32 sinks within 30 um, so the
+top was first given release 1.3's clusters back (commit 5eabb13), and the record runs below were
+made on that top. The release run then built the top with the tile's clusters after all, because
+``make signoff`` builds the top in a sub-make that inherits the settings that the tile's make
+exports, while a direct build of the top did not. With sign-off parasitics, that top read 16.8 ps
+at SS and 16.7 ps at FF, against 18.0 and 16.3 ps for the top of the record runs. The setting is
+now shared by both levels (commit e0e6c3d), and a direct build of the top rebuilds the release
+run's final DEF byte for byte. The release record gives the figures of the release run.
 
 Sign-off on the new outlines
 ----------------------------
 
 Both levels' whole sign-off runs with ``--record`` ended SIGNOFF PASS on the working build (runs
-table, note h): the tile with 27 checks passed, setup +28.3 ps, hold +7.4 ps, 14.05 mW, mean clock
+table, note h), with the top's sinks clustered 32 within 30 um: the tile with 27 checks passed, setup +28.3 ps, hold +7.4 ps, 14.05 mW, mean clock
 arrival 190.0 ps and skew 31.9 ps against its 200 ps and 40 ps goals, and the top with 30 checks
 passed, setup +17.3 ps, hold +10.0 ps and 146.84 mW. The checks across both levels, run on their
 layouts and parasitics with ``make own-checks``, passed::
