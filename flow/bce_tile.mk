@@ -48,6 +48,10 @@ export SPARE_ROWS = 12
 # clock pins reach, and each owned layer closed between them
 export ABSTRACT_EDGE_WIDTH = 2.0
 
+# clock tree: larger sink clusters give the tile fewer hold cells and a smaller spread
+export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_DIAMETER = 35
+
 # equivalence
 export SCAN_OUTPUTS = scan_east_out* scan_west_out*
 export EQUIV_CONSTANTS = scan_en_in: 0

@@ -53,6 +53,10 @@ export PLACE_DENSITY = 0.60
 export SPARE_COLUMNS = 3
 export SPARE_ROWS = 12
 
+# clock tree: each SRAM's clock pin joins a leaf, and leaves of 40 sinks took it over the slew limit
+export CTS_CLUSTER_SIZE = 32
+export CTS_CLUSTER_DIAMETER = 30
+
 # equivalence
 export SCAN_OUTPUTS = scan_out*
 export EQUIV_CONSTANTS = scan_en: 0
