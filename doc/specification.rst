@@ -773,9 +773,12 @@ Clock tree
 ~~~~~~~~~~
 
 The trees are built from BUFx12f, BUFx16f and BUFx24 in LVT. The tree
-builder clusters the sinks 40 at a time within 35 um at both levels, which
-gave the tile 202 fewer hold cells than 32 within 30 um and a smaller spread
-(runs record Hold cells at the tile's link and scan inputs). Each SRAM's
+builder clusters the tile's sinks 40 at a time within 35 um, which gave the
+tile 202 fewer hold cells than 32 within 30 um and a smaller spread (runs
+record Hold cells at the tile's link and scan inputs). The top keeps 32
+within 30 um, because a leaf of 40 sinks with an SRAM's clock pin on it
+reached 75.7 ps of slew at SS (runs record Area recovery and outlines of
+release 1.4). Each SRAM's
 clock pin hangs on the nearest leaf of the top's register tree that carries no
 other SRAM, since an SRAM's clock pin loads a leaf like several registers and
 two on one leaf broke the slew limit (runs record Top registers against the

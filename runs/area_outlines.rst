@@ -18,7 +18,7 @@ register polarity rule dropped       no change (identical netlist)  rule stays o
                                                                     already kept at the RTL's sense
 xp logic gates allowed               6,940.6 to 6,412.9 um2         yes, with the delay cells, x1p,
                                                                     INVxp and five xp33 gates out
-clock sinks 40 within 35 um          6,412.9 to 6,383.9 um2         yes, at both levels
+tile clock sinks 40 within 35 um     6,412.9 to 6,383.9 um2         yes, at the tile only
 delay cells freed for hold repair    tile 6,403.3 um2 unchanged;    yes, in the routing and ECO
 alone in every stage                 top 1,661 fewer HB rebuffers   stages
 scan enable tree without strong      6,940.6 to 6,935.1 um2         no: -5.5 um2 for 4 ps of setup
@@ -133,13 +133,18 @@ The flow's parasitics put the top registers 6.8 ps further from the tiles' mean 
 parasitics do on the same release 1.3 layout (17.9 against 11.1 ps), so a reading of 22.6 ps
 there was expected to come to about 16 ps at sign-off. The larger sink clusters spread the top's
 registers over 34.8 ps in the flow's report, against 25.5 ps with 32 sinks within 30 um, so the
-top was first given release 1.3's clusters back (commit 5eabb13), and the record runs below were
-made on that top. The release run then built the top with the tile's clusters after all, because
-``make signoff`` builds the top in a sub-make that inherits the settings that the tile's make
-exports, while a direct build of the top did not. With sign-off parasitics, that top read 16.8 ps
-at SS and 16.7 ps at FF, against 18.0 and 16.3 ps for the top of the record runs. The setting is
-now shared by both levels (commit e0e6c3d), and a direct build of the top rebuilds the release
-run's final DEF byte for byte. The release record gives the figures of the release run.
+top was given release 1.3's clusters back (commit 5eabb13), and the record runs below were made
+on that top. The first release run, of commit 9e54716, then built the top with the tile's clusters
+after all, because ``make signoff`` builds the top in a sub-make that inherits the settings that
+the tile's make exports, while a direct build of the top did not. With sign-off parasitics that top
+read 16.8 ps at SS against 18.0 ps, but the clock slew check failed at SS on the clock pin of
+``u_output_buffer.g_half[0].u_sram.u_macro``, on a leaf of the larger clusters::
+
+  FAIL clock_slew/func/SS: 75254 pins, worst 75.7 ps at u_output_buffer.g_half[0].u_sram.u_macro/clk, 1 over 75 ps, margin -0.7 ps
+
+The run was stopped there. Each level's settings now give its clusters (commit b111c49), and the
+top, built with the tile's setting in the environment, rebuilds the record run's final DEF byte for
+byte. The release record gives the figures of the release run.
 
 Sign-off on the new outlines
 ----------------------------

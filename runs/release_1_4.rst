@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Run: a clean clone of commit 9e54716 with an empty build folder, then::
+Run: a clean clone of commit b111c49 with an empty build folder, then::
 
   make signoff SIGNOFF_FLAGS=--release
 
@@ -21,6 +21,19 @@ sized again from the final cell area (run record Area recovery and outlines of r
 hold-cell count by name or delay-cell master, the metal-only ECO stage's new wiring held to M2 to M4
 by construction (run record Metal-only ECO on M2 to M4) and the rehearsal mapped again on the new
 tile. The RTL and the constraints are release 1.3's.
+
+A first release run, of commit 9e54716, passed both levels' sign-off with the release bars (tile
+28 checks, top 31), but built the top with the tile's clock sink clusters of 40 within 35 um,
+because ``make signoff`` builds the top in a sub-make that inherited the settings exported by the
+tile's make. Its checks across both levels passed flat timing, the clock tree (top registers
+16.8 ps from the tiles' mean at SS), utilization, cell mix and IR drop, and then failed the clock
+slew at SS on one SRAM clock pin::
+
+  FAIL clock_slew/func/SS: 75254 pins, worst 75.7 ps at u_output_buffer.g_half[0].u_sram.u_macro/clk, 1 over 75 ps, margin -0.7 ps
+
+That run was stopped. Commit b111c49 sets the clusters in each level's own settings, so the top
+keeps 32 within 30 um however it is built, and its final DEF is the one of the top's record run,
+whose checks across both levels had passed (run record Area recovery and outlines of release 1.4).
 
 TIMES
 
