@@ -339,8 +339,9 @@ port to the south beside the output SRAMs.
      - 82.064 down to 27.984
 
 These are the positions in the top's pin order file of the release run of
-release 1.3 (commit 048a112), the same as in release 1.2. The pin order file
-of the hand-off folder is binding.
+release 1.4 (commit 9e54716). Every top pin has the same name, order, edge,
+layer and height as in releases 1.2 and 1.3, although the macro is 39.312 um
+shorter. The pin order file of the hand-off folder is binding.
 
 The chip reaches none of the tile pins. For reference, each tile has its link
 pins on M4 on its west and east edges, from y = 3.900 to 151.692 um, each west
@@ -348,8 +349,10 @@ pin level with its east partner so that a link crosses its channel straight.
 Its ``clk`` and ``ring_clk`` pins are on M6 on the west edge at y = 87.568 and
 88.528 um, inside a band of free M6 tracks (y = 86.74 to 89.30 um) that
 carries the top's clock trunk across every tile. These are the positions in
-the tile's pin order file from the release run of release 1.3 (commit
-048a112), also unchanged from release 1.2. The tile's texel, chain and return
+the tile's pin order file from the release run of release 1.4 (commit
+9e54716). The east pins moved west with the tile's east edge, from x = 74.208
+to 69.672 um. Every tile pin keeps its name, order, edge, layer and height
+from releases 1.2 and 1.3. The tile's texel, chain and return
 outputs keep their last value outside their valid (Featherback-BCE Interface,
 section Tile outputs outside their valid), which no port of the macro shows.
 
@@ -406,23 +409,26 @@ directions. The VDD columns lie over the SRAM column. Each pad lands on three
      - VDD
      - VSS
    * - bump columns, x (um)
-     - 10 + 50k, k = 0 to 14
-     - 35 + 50k, k = 0 to 13
+     - 10 + 50k, k = 0 to 13
+     - 35 + 50k, k = 0 to 12
    * - bump rows, y (um)
      - 38.02, 88.02, 138.02
      - 13.02, 63.02, 113.02, 163.02
    * - feed points in the IR analysis
-     - 675
-     - 825
+     - 630
+     - 780
 
 The IR analysis feeds each pad as five points 4 um apart along each of its
 three straps. The points are listed in the ``[power]`` section of
 ``signoff/bce_top.toml``, written by ``scripts/bump_sources.py`` from the top's
-M9 straps (run record Top static IR drop), and the same script gives the same
-675 and 825 points on the final top of the release run of release 1.2. The VSS
-pad that the lattice would place at (485, 163.02) um overlaps the monitor
-keep-out. The VSS straps at x = 480, 485 and 490 um end at y = 153.0 um, short
-of the keep-out, so the analysis has no feed points there. A chip bump plan
+M9 straps (run record Top static IR drop). Release 1.4 wrote them again from
+the placed top of the shorter outline, which drops the lattice's easternmost
+column of each rail, and the same script gives the same 630 and 780 points on
+the final top of the release run of release 1.4 (commit 9e54716). No pad
+overlaps the monitor keep-out. The VDD column at x = 460 um crosses its x
+range, and the column's straps end short of it, at y = 156.0 um (x = 455 um)
+and 150.0 um (x = 460 and 465 um), above the column's top pad at y = 138.02
+um. Every pad of the lattice therefore has its feed points. A chip bump plan
 other than this lattice needs the drop analysed again.
 
 The static drop is limited to 3% a rail of the 0.7 V at which sign-off reads
@@ -536,7 +542,7 @@ to it. The top balances the tile clock pins and its own registers itself. The
 timing models are written without a driving cell on the clock ports, so the
 chip's own clock driver must be timed in its own netlist.
 
-.. list-table:: Mean clock arrival at the registers (ps), release 1.3
+.. list-table:: Mean clock arrival at the registers (ps), release 1.4
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -546,25 +552,25 @@ chip's own clock driver must be timed in its own netlist.
      - FF
      - source
    * - tile ``clk`` pin
-     - 188.44
-     - 142.50
-     - 116.99
-     - release run of release 1.3, tile views
+     - 185.38
+     - 140.93
+     - 116.30
+     - release run of release 1.4, tile views
    * - tile ``ring_clk`` pin
-     - 56.24
-     - 43.72
-     - 36.69
-     - release run of release 1.3, tile views
+     - 55.76
+     - 43.26
+     - 36.46
+     - release run of release 1.4, tile views
    * - top ``clk`` port
-     - 494.74
-     - 380.45
-     - 315.83
-     - release run of release 1.3, top views
+     - 485.45
+     - 372.45
+     - 308.26
+     - release run of release 1.4, top views
    * - top ``ring_clk`` port
-     - 346.75
-     - 270.90
-     - 227.52
-     - release run of release 1.3, top views
+     - 336.91
+     - 262.83
+     - 220.23
+     - release run of release 1.4, top views
 
 The insertion from the ``clk`` port to any register is limited to 595 ps at SS
 and the skew across the top and all tiles to 100 ps. The project's clock check
@@ -639,7 +645,7 @@ sign-off limits and of the mode constraints.
 
 The scan ports take 40% of their clock's period in both modes, and every other
 port takes 40% of the 10 ns period in ``shift``. The SDC files of the hand-off
-folder from the release run of release 1.3 carry these budgets. In ``func`` the
+folder from the release run of release 1.4 carry these budgets. In ``func`` the
 constraints hold ``scan_en`` at 0. ``rst_n`` and ``ring_rst_n`` are
 asynchronous and have no budget.
 
@@ -708,7 +714,7 @@ segment in each tile, turns at the east end, returns west through a second
 segment in each tile and ends in a top segment at its ``scan_out`` pin, which
 leaves from a top flop. The chains are stitched in the layout.
 
-.. list-table:: Scan flops in each chain, release runs of releases 1.2 and 1.3
+.. list-table:: Scan flops in each chain, release runs of releases 1.2 to 1.4
    :header-rows: 1
 
    * - chain
@@ -811,17 +817,27 @@ Metal-only ECO flow.
        at SS and FF in both modes
      - the checks across both levels
 
-The fix keeps every cell, filler, decap and tap where it was. The changed
-nets are routed on M2 to M4, and the ``frozen`` check holds the base layers,
-the pins, the pin order and the outline, and in the tile M5 and M6 with their
+The fix keeps every cell, filler, decap and tap where it was. Every new wire
+of a changed net is laid on M2 to M4, and wiring that the net already has
+above M4 stays as it was. The ``frozen`` check holds the base layers, the
+pins, the pin order and the outline, and in the tile M5 and M6 with their
 vias. The chip's floorplan and its connections to the macro therefore stay
 as they are. The stage does not write the Liberty models, SPEF, SDC or abstract
 again, and the hand-off folder is not rebuilt.
 
-Release 1.3 rehearses the flow on a change in the tile that is not part of
-the block's function. The hand-off views of the release are those of the
-release database, not of the rehearsal, and a sign-off run of a top with the
-patched tile is not part of the release.
+A patch reads each register in the sense of the RTL. No register of either
+level is stored as its complement. The synthesis register record of the
+release run lists all 7,893 tile registers and all 4,410 top registers as
+storing the RTL value, which the flip-flop gives inverted on its QN pin, so a
+register's QN net always carries the complement of the RTL signal. A fix on
+the hand-off relies on this and must be mapped again if a later release
+changes it.
+
+Release 1.4 rehearses the flow again on the change of release 1.3 in the tile,
+which is not part of the block's function. On the narrower tile its cones are
+mapped onto spare clusters c0_r05 and c1_r05. The hand-off views of the
+release are those of the release database, not of the rehearsal, and a
+sign-off run of a top with the patched tile is not part of the release.
 
 Not checked
 -----------
