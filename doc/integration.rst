@@ -8,19 +8,24 @@ in a column along the west edge. The chip places one macro for each ROP
 partition. The macro's behaviour at its ports is given in the Featherback-BCE
 Interface, and its floorplan and budgets in the Featherback-BCE Specification.
 
-The macro is signed off against its whole specification. Release 1.3 adds
-clusters of spare cells to both levels for metal-only fixes. A clean clone of
-commit a29cc43, the first with the spare clusters and their checks, was built
-from an empty build folder with ``make signoff SIGNOFF_FLAGS=--record``. Both
-levels' sign-off runs ended SIGNOFF PASS (27 checks passed in the tile and 30
-at the top, with the record check, which such a run only writes, not
-applicable), and every check of the project's own across both levels passed.
-The release run of release 1.3 (commit 048a112) builds the same layouts with
-the release bars. Each SRAM's clock hangs on a leaf of its own since a first
-release run of release 1.2 failed the clock-slew check at SS on a leaf with two
-SRAM clock pins (run record Release 1.2).
+The macro is signed off against its whole specification. Release 1.4 takes
+cell area out of both levels and sizes both outlines again from the final
+layout, with the function, the ports, the clocks and every other target of
+release 1.3. The tile is 4.536 um narrower and the macro 39.312 um shorter
+(section Outline). Whole sign-off runs of both levels with ``--record`` on the
+working build ended SIGNOFF PASS (the tile of commit 1dee8ab and the top of
+commit 5eabb13). The release run of release 1.4 (commit 9e54716) built both
+levels again from a clean clone with an empty build folder and ran
+``make signoff SIGNOFF_FLAGS=--release``, which signs off each level with the
+release bars, runs the checks across both levels and rehearses a metal-only
+fix. Its tile equals the recorded tile file for file, but for the date fields
+of the GDS, and its top differs from the recorded top in the clock tree
+(section Clocks). Each SRAM's clock hangs
+on a leaf of its own since a first release run of release 1.2 failed the
+clock-slew check at SS on a leaf with two SRAM clock pins (run record
+Release 1.2).
 
-.. list-table:: Sign-off runs, release run of release 1.3 (commit 048a112)
+.. list-table:: Sign-off runs, release run of release 1.4 (commit 9e54716)
    :header-rows: 1
 
    * - level
@@ -30,14 +35,14 @@ SRAM clock pins (run record Release 1.2).
      - worst IR drop
    * - ``bce_tile``
      - SIGNOFF PASS
-     - +37.0 ps
-     - +8.1 ps
-     - 0.320% (VSS)
+     - +28.3 ps
+     - +7.4 ps
+     - 0.405% (VSS)
    * - ``bce_top``
      - SIGNOFF PASS
-     - +32.5 ps
-     - +9.8 ps
-     - 1.621% (VSS)
+     - +20.0 ps
+     - +10.0 ps
+     - 1.618% (VSS)
 
 Figures are taken from that run, which built both levels from a clean
 checkout, ran the sign-off command at each level and then the checks across
@@ -435,7 +440,7 @@ The static drop is limited to 3% a rail of the 0.7 V at which sign-off reads
 it, shared as 0.5% inside a tile and 2.5% at the top. The chip's grid must
 hold the supply at the bumps.
 
-.. list-table:: Static IR drop, release run of release 1.3 (commit 048a112)
+.. list-table:: Static IR drop, release run of release 1.4 (commit 9e54716)
    :header-rows: 1
 
    * - level
@@ -444,19 +449,19 @@ hold the supply at the bumps.
      - limit
    * - ``bce_tile``
      - VDD
-     - 0.292% (2.04 mV)
+     - 0.364% (2.55 mV)
      - 0.5%
    * - ``bce_tile``
      - VSS
-     - 0.320% (2.24 mV)
+     - 0.405% (2.84 mV)
      - 0.5%
    * - ``bce_top``
      - VDD
-     - 1.047% (7.33 mV)
+     - 1.053% (7.37 mV)
      - 2.5%
    * - ``bce_top``
      - VSS
-     - 1.621% (11.3 mV)
+     - 1.618% (11.3 mV)
      - 2.5%
    * - sum of both levels
      - VDD
@@ -471,25 +476,29 @@ The tile is analysed with ideal supplies on its 99 M6 supply pin shapes a
 rail, and the top with the feed points above. The sum is the project's own
 check across both levels (``make check-ir-drop``).
 
-.. list-table:: Power in the workload at TT, release runs of releases 1.1, 1.2 and 1.3
+.. list-table:: Power in the workload at TT, release runs of releases 1.1 to 1.4
    :header-rows: 1
 
    * - part
      - release 1.1
      - release 1.2
      - release 1.3
+     - release 1.4
      - goal
    * - one tile
      - 17.89 mW
      - 15.92 mW
      - 15.73 mW
+     - 14.05 mW
      - 16.1 mW
    * - eight tiles
      - 143.1 mW
      - 127.4 mW
      - 125.9 mW
+     - 112.4 mW
      -
    * - six SRAMs
+     - 27.6 mW
      - 27.6 mW
      - 27.6 mW
      - 27.6 mW
@@ -498,20 +507,23 @@ check across both levels (``make check-ir-drop``).
      - 7.4 mW
      - 7.2 mW
      - 7.2 mW
+     - 6.7 mW
      -
    * - macro
      - 178.1 mW
      - 162.1 mW
      - 160.6 mW
+     - 146.7 mW
      - 165.0 mW
 
 The power is that of the sign-off command's power check on the testbench's
 sustained workload (``test=workload``) at 0.7 V, and both goals were met in the
-release run of release 1.3 (commit 048a112). Release 1.2 gates the clocks of the
+release run of release 1.4 (commit 9e54716). Release 1.2 gates the clocks of the
 tile's link and chain data registers on their valids (Featherback-BCE
 Specification, section Clock gating), and 15.8 mW of the macro's 16.0 mW saving
-against release 1.1 is in the tiles. The top's check counts each tile with the
-15.73 mW of the tile's own run. It is an
+against release 1.1 is in the tiles. With the cell area of release 1.4 the
+macro draws 14.0 mW less than in release 1.3, 13.5 mW of it in the tiles. The
+top's check counts each tile with the 14.05 mW of the tile's own run. It is an
 estimate, because each SRAM counts its typical Liberty power in the workload
 plus the 1.5 mW that the limits add, and because the activity comes from a
 simulation without cell delays, which leaves out glitch power. The top's IR
@@ -532,6 +544,13 @@ own behind a line of buffers in the west region, whose first stage stands
 beside the port. The ECO stage delays each leaf of that tree whose registers
 come more than 5 ps ahead of the median register, and trims the line so that
 the middle of the registers' spread meets the tiles' mean register arrival.
+
+The top's own tree clusters its sinks 32 within 30 um and the tile's tree 40
+within 35 um. In the release run of release 1.4 the top's clock tree stage
+took the tile's clustering instead, because ``make signoff`` builds the top in
+a second make call that inherits the tile's settings. The recorded top of
+commit 5eabb13 has its own clustering. The top that is handed over is the
+release run's, and every top figure in these notes is its own.
 
 The chip's tree ends at the ``clk`` and ``ring_clk`` ports and must balance
 nothing else. Each port is a sink whose insertion delay is the macro's mean
@@ -848,11 +867,11 @@ its pins without checking inside, since the tile's own run checks it. The
 SRAMs have no layout in the kit and are taken as their LEF pins in DRC and
 LVS.
 
-The DRC deck runs on a sample of the die's 10 um windows (36 of 144 in the
-tile, 260 of 1,296 at the top), so the windows outside the sample are not
+The DRC deck runs on a sample of the die's 10 um windows (36 of 126 in the
+tile, 245 of 1,224 at the top), so the windows outside the sample are not
 checked. Markers in the rules that stock blocks break too are counted and not
-judged (16,363 in the tile and 266,809 at the top in the release run of release
-1.3).
+judged (18,992 in 12 rules in the tile and 261,315 in 14 rules at the top in
+the release run of release 1.4).
 
 The SRAM's timing, power and IR figures are estimates, because its Liberty
 view is typical only. Current density is not judged, because the kit gives no
@@ -864,11 +883,13 @@ along the chains out. The stitched chains of the whole macro therefore rest on
 the ``shift`` mode's timing and on the scan shift simulation (``make
 scan-sim``), which ``make signoff`` does not run. Equivalence is not a full
 proof either, because the sign-off command's ``rtl`` check settles some
-compare points by 20,000 random cycles, and their number varies between runs
-of the same layouts. In the tile it was 888 of 24,361 in both the spare
-build's record run (commit a29cc43) and the release run of release 1.3
-(commit 048a112). At the top it was 412 of 19,491 in the record run and 293 of
-19,491 in the release run, as in a later clean rebuild of commit ec41df3.
+compare points by 20,000 random cycles, and their number can vary between
+runs of the same layout (412 and 293 of 19,491 at the top of release 1.3). In
+the tile it was 869 of 24,361 in both the record run of release 1.4 (commit
+1dee8ab) and the release run of release 1.4 (commit 9e54716), on the same
+layout. At the top it was 297 of 19,491 in the release run and 292 in the
+record run (commit 5eabb13), whose top has another clock tree (section
+Clocks).
 
 The top's sign-off run times each tile by its Liberty model and does not see
 the clock-domain crossings inside a tile. The tile's own run checks those
@@ -880,7 +901,8 @@ trees at SS, FF and TT in both modes, passed in the release run of release 1.3
 top's delay line stands beside the ``clk`` port, so the chip's clock driver at
 that port sees a short wire and two BUFx16f inputs. The sign-off command's own
 slew check, which reads the register clock pins at TT, passed at both levels
-(28.3 ps in the tile and 41.8 ps at the top, 60 ps allowed).
+in the release run of release 1.4 (30.1 ps in the tile and 48.1 ps at the top,
+60 ps allowed).
 
 The spare-reach check judges the top's logic cells in the west region only.
 The 45 cells that the top places east of tile 0's west edge (24 BUFx16f and
