@@ -49,7 +49,7 @@ checkout, ran the sign-off command at each level and then the checks across
 both levels. The top's timing rests on the tile's Liberty models and on the
 SRAM's typical-only view, so its slacks are estimates.
 
-.. list-table:: Checks across both levels, release run of release 1.3 (commit 048a112)
+.. list-table:: Checks across both levels, release run of release 1.4 (commit 9e54716)
    :header-rows: 1
    :widths: 34 36 14 16
 
@@ -58,35 +58,39 @@ SRAM's typical-only view, so its slacks are estimates.
      - limit
      - result
    * - flat timing, ``func``
-     - setup +32.7 ps at SS, hold +8.1 ps at FF
+     - setup +24.9 ps at SS, hold +7.4 ps at FF
      - 0 ps
      - pass
    * - flat timing, ``shift``
-     - setup +301.1 ps at SS, hold +8.1 ps at FF
+     - setup +319.4 ps at SS, hold +7.4 ps at FF
      - 0 ps
      - pass
    * - clock insertion, SS
-     - 521.4 ps
+     - 510.0 ps
      - 595 ps
      - pass
    * - clock skew, SS
-     - 43.9 ps
+     - 51.1 ps
      - 100 ps
      - pass
    * - top registers from the tiles' mean
-     - 11.1 ps at SS, 13.7 ps at FF
+     - 16.8 ps at SS, 16.7 ps at FF
      - 20 ps
      - pass
    * - utilization
-     - tile 57.7%, top west region 50.4%
+     - tile 57.0%, top west region 50.4%
      - 55% to 58%, 49% to 52%
      - pass
-   * - SLVT share, hold cells
-     - 6.34%, 5.99% of the cell area
-     - 25%, 8%
+   * - SLVT cells, share of the cells
+     - 5.63%
+     - 25%
+     - pass
+   * - hold cells, share of the cell area
+     - 7.36%
+     - 8%
      - pass
    * - static IR drop, both levels
-     - 1.340% VDD, 1.940% VSS
+     - 1.417% VDD, 2.024% VSS
      - 3%
      - pass
    * - clock-tree slew, both modes (worst of SS, FF, TT)
@@ -97,6 +101,12 @@ SRAM's typical-only view, so its slacks are estimates.
      - tile 11.55 um, top west region 11.74 um
      - 12 um
      - pass
+
+From release 1.4 on, a hold cell is counted once if it is named ``hold<N>``
+or is a delay cell (HB1xp67 to HB4xp67). Release 1.3 counted the names only
+and read 5.99%, and it left out the port buffers that hold repair had resized
+to delay cells under their own names. Of the 56,830 hold cells of release 1.4
+across the eight tiles and the top, 5,357 are counted by their master only.
 
 Views
 -----
@@ -269,7 +279,8 @@ channels and in the east strip.
 
 Release 1.4 narrowed the tile from 74.25 um and shortened the row from
 718.848 um, after the cell area fell by 7.7% in the tile and 3.0% among the
-top's own cells. The floorplans of the release 1.4 build printed::
+top's own cells. The floorplans of the release run of release 1.4 (commit
+9e54716) printed::
 
   tile: cell area 5003.4 um2, final estimate 6575.9 um2, core 67.554 x 173.880 um, die 69.714 x 176.040 um
   tile: outline frozen at 69.714 x 176.040 um, 100.0% of the estimate's core
@@ -277,11 +288,11 @@ top's own cells. The floorplans of the release 1.4 build printed::
   top: cells 2931.6 um2, SRAMs 2166.9 um2, west region 72.630 um, tile pitch 75.168 um, die 679.536 x 176.040 um
   top: monitor keep-out in u_tile_5 at 456.192 156.040 476.192 176.040, centre at 68.6% of the die length
 
-The utilization check read the final layouts of the same build as follows::
+The utilization check of the same run read the final layouts as follows::
 
   pass tile: 49086 placed cells of 6,462.8 um2 over 11,346.3 um2 of core less the keep-out's 400 um2, 57.0%, window 55 to 58
   pass channels: widths 5.45, 5.45, 5.45, 5.45, 5.45, 5.45, 5.45, 5.56, 5.45 um (between tiles, west of tile 0, east strip), limit 10
-  pass top: 4,190.4 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 72.630 x 173.880 um, 50.3%, window 49 to 52
+  pass top: 4,200.8 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 72.630 x 173.880 um, 50.4%, window 49 to 52
 
 The tiles are placed in orientation R0 (N in the DEF) at y = 0. Each origin
 lies on a 0.432 um grid, the least common multiple of the site width and the
@@ -387,12 +398,12 @@ the other tiles are covered by the top's M7 to M9.
      - the top, with a routing obstruction on each layer
      - x = 456.192 to 476.192, y = 156.04 to 176.04
 
-The centre lies at x = 466.192 um, 68.6% of the macro's length. In the release
-1.4 build both floorplans printed the region (section Outline), the final
-tile's DEF carries the obstructions on M1 to M6 and the placement blockage at
-x = 2.16 to 22.16 um, and the final top's DEF carries the obstructions on M7 to
-M9 at x = 456.192 to 476.192 um. The abstract of the
-final layout is binding.
+The centre lies at x = 466.192 um, 68.6% of the macro's length. In the
+release run of release 1.4 both floorplans printed the region (section
+Outline), the final tile's DEF carries the obstructions on M1 to M6 and the
+placement blockage at x = 2.16 to 22.16 um, and the final top's DEF carries
+the obstructions on M7 to M9 at x = 456.192 to 476.192 um. The abstract of
+the final layout is binding.
 
 Power
 -----
@@ -598,28 +609,29 @@ tile clock pins and the top registers' distance from the tiles' mean, at SS
 and FF on the sign-off parasitics of both levels.
 
 The clock pins of the spare flip-flops and clock gates are tied low and are
-left out. In the release run of release 1.3 (commit 048a112) it read the
+left out. In the release run of release 1.4 (commit 9e54716) it read the
 following::
 
   note: 482 clock pins of listed spare flip-flops and clock gates left out, 0 of them on a clock
-  pass insertion/SS: 521.4 ps at the latest of 66997 registers, limit 595 ps, margin 73.6 ps
-  pass skew/SS: 43.9 ps (477.5 to 521.4 ps), limit 100 ps, margin 56.1 ps
-  pass tile_pins/SS: tile clock pins at 321.6, 312.8, 324.2, 314.8, 321.4, 312.5, 321.0, 312.2 ps, spread 12.0 ps, limit 30 ps, margin 18.0 ps
-  pass top_registers/SS: 4357 top registers at 487.5 to 508.7 ps, tiles' mean 497.6 ps, 11.1 ps off, limit 20 ps, margin 8.9 ps
-  pass top_registers/FF: 4357 top registers at 309.1 to 328.8 ps, tiles' mean 322.7 ps, 13.7 ps off, limit 20 ps, margin 6.3 ps
+  pass insertion/SS: 510.0 ps at the latest of 66997 registers, limit 595 ps, margin 85.0 ps
+  pass skew/SS: 51.1 ps (458.9 to 510.0 ps), limit 100 ps, margin 48.9 ps
+  pass tile_pins/SS: tile clock pins at 314.5, 305.3, 318.7, 308.4, 314.4, 305.1, 314.9, 305.7 ps, spread 13.6 ps, limit 30 ps, margin 16.4 ps
+  pass top_registers/SS: 4357 top registers at 469.7 to 500.4 ps, tiles' mean 486.5 ps, 16.8 ps off, limit 20 ps, margin 3.2 ps
+  pass top_registers/FF: 4357 top registers at 298.8 to 324.0 ps, tiles' mean 315.5 ps, 16.7 ps off, limit 20 ps, margin 3.3 ps
 
-The spread inside each tile was 26.9 ps at SS (40 ps allowed), and the six
-SRAM clock pins lay at 490.9 to 501.7 ps. The sign-off command's goals, which
+The spread inside each tile was 31.9 ps at SS (40 ps allowed), and the six
+SRAM clock pins lay at 478.4 to 498.4 ps. The sign-off command's goals, which
 take the top's mean register arrival and the skew over the top's own registers
-only, passed with 496.7 ps (595 ps allowed) and 21.2 ps (100 ps allowed) at
+only, passed with 483.1 ps (595 ps allowed) and 30.8 ps (100 ps allowed) at
 SS.
 
 The top registers' share keeps the port registers inside the window that
 sign-off allows at ports and the top's links into tile 0 inside their hold
-budget. Both held in the release run of release 1.3 (commit 048a112). The
+budget. Both held in the release run of release 1.4 (commit 9e54716). The
 sign-off command's port check at the top found the ``func`` port registers
 within 9.1 ps of their mean at SS (45.5 ps allowed), and flat hold across both
-levels was +8.1 ps at FF.
+levels was +7.4 ps at FF. The top registers' margin of 3.2 ps at SS is less
+than the 8.9 ps of release 1.3.
 
 Port timing
 -----------
