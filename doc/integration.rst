@@ -20,10 +20,9 @@ levels again from a clean clone with an empty build folder and ran
 release bars, runs the checks across both levels and rehearses a metal-only
 fix. Its tile equals the recorded tile file for file, but for the date fields
 of the GDS, and its top differs from the recorded top in the clock tree
-(section Clocks). Each SRAM's clock hangs
-on a leaf of its own since a first release run of release 1.2 failed the
-clock-slew check at SS on a leaf with two SRAM clock pins (run record
-Release 1.2).
+(section Clocks). Each SRAM's clock hangs on a leaf of its own since a first
+release run of release 1.2 failed the clock-slew check at SS on a leaf with
+two SRAM clock pins (run record Release 1.2).
 
 .. list-table:: Sign-off runs, release run of release 1.4 (commit 9e54716)
    :header-rows: 1
@@ -476,11 +475,11 @@ hold the supply at the bumps.
      - 2.5%
    * - sum of both levels
      - VDD
-     - 1.340%
+     - 1.417%
      - 3%
    * - sum of both levels
      - VSS
-     - 1.940%
+     - 2.024%
      - 3%
 
 The tile is analysed with ideal supplies on its 99 M6 supply pin shapes a
