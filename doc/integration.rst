@@ -8,23 +8,29 @@ in a column along the west edge. The chip places one macro for each ROP
 partition. The macro's behaviour at its ports is given in the Featherback-BCE
 Interface, and its floorplan and budgets in the Featherback-BCE Specification.
 
-The macro is signed off against its whole specification. Release 1.4 takes
-cell area out of both levels and sizes both outlines again from the final
-layout, with the function, the ports, the clocks and every other target of
-release 1.3. The tile is 4.536 um narrower and the macro 39.312 um shorter
-(section Outline). Whole sign-off runs of both levels with ``--record`` on the
-working build ended SIGNOFF PASS (the tile of commit 1dee8ab and the top of
-commit 5eabb13). The release run of release 1.4 (commit 9e54716) built both
-levels again from a clean clone with an empty build folder and ran
-``make signoff SIGNOFF_FLAGS=--release``, which signs off each level with the
-release bars, runs the checks across both levels and rehearses a metal-only
-fix. Its tile equals the recorded tile file for file, but for the date fields
-of the GDS, and its top differs from the recorded top in the clock tree
-(section Clocks). Each SRAM's clock hangs on a leaf of its own since a first
-release run of release 1.2 failed the clock-slew check at SS on a leaf with
-two SRAM clock pins (run record Release 1.2).
+Release 1.4 takes cell area out of both levels and sizes both outlines again
+from the final layout, with the function, the ports, the clocks and every
+other target of release 1.3. The tile is 4.536 um narrower and the macro
+39.312 um shorter (section Outline). Whole sign-off runs of both levels with
+``--record`` on the working build ended SIGNOFF PASS (the tile of commit
+1dee8ab and the top of commit 5eabb13). The release run of release 1.4
+(commit b111c49) builds both levels again from a clean clone with an empty
+build folder and runs ``make signoff SIGNOFF_FLAGS=--release``, which signs off
+each level with the release bars, runs the checks across both levels and
+rehearses a metal-only fix. Its tile and top are those of the record runs.
+This version of the notes quotes its views and its sign-off runs. Its checks
+across both levels, its rehearsal, its scan shift simulation and its hand-off
+read-back are not quoted here, and for them the notes give release 1.3's
+figures, labelled as such. The macro is signed off against its whole
+specification only once those checks pass in the release run of release 1.4.
 
-.. list-table:: Sign-off runs, release run of release 1.4 (commit 9e54716)
+A first release run of release 1.4, of commit 9e54716, built the top with the
+tile's clock sink clustering and failed the clock-slew check across both
+levels (section Clocks). Each SRAM's clock hangs on a leaf of its own since a
+first release run of release 1.2 failed the same check at SS on a leaf with two
+SRAM clock pins (run record Release 1.2).
+
+.. list-table:: Sign-off runs, release run of release 1.4 (commit b111c49)
    :header-rows: 1
 
    * - level
@@ -43,12 +49,10 @@ two SRAM clock pins (run record Release 1.2).
      - +10.0 ps
      - 1.618% (VSS)
 
-Figures are taken from that run, which built both levels from a clean
-checkout, ran the sign-off command at each level and then the checks across
-both levels. The top's timing rests on the tile's Liberty models and on the
+The figures are those of the sign-off command in that run. The top's timing rests on the tile's Liberty models and on the
 SRAM's typical-only view, so its slacks are estimates.
 
-.. list-table:: Checks across both levels, release run of release 1.4 (commit 9e54716)
+.. list-table:: Checks across both levels, release run of release 1.3 (commit 048a112)
    :header-rows: 1
    :widths: 34 36 14 16
 
@@ -57,39 +61,35 @@ SRAM's typical-only view, so its slacks are estimates.
      - limit
      - result
    * - flat timing, ``func``
-     - setup +24.9 ps at SS, hold +7.4 ps at FF
+     - setup +32.7 ps at SS, hold +8.1 ps at FF
      - 0 ps
      - pass
    * - flat timing, ``shift``
-     - setup +319.4 ps at SS, hold +7.4 ps at FF
+     - setup +301.1 ps at SS, hold +8.1 ps at FF
      - 0 ps
      - pass
    * - clock insertion, SS
-     - 510.0 ps
+     - 521.4 ps
      - 595 ps
      - pass
    * - clock skew, SS
-     - 51.1 ps
+     - 43.9 ps
      - 100 ps
      - pass
    * - top registers from the tiles' mean
-     - 16.8 ps at SS, 16.7 ps at FF
+     - 11.1 ps at SS, 13.7 ps at FF
      - 20 ps
      - pass
    * - utilization
-     - tile 57.0%, top west region 50.4%
+     - tile 57.7%, top west region 50.4%
      - 55% to 58%, 49% to 52%
      - pass
-   * - SLVT cells, share of the cells
-     - 5.63%
-     - 25%
-     - pass
-   * - hold cells, share of the cell area
-     - 7.36%
-     - 8%
+   * - SLVT cells, hold cells
+     - 6.34% of the cells, 5.99% of the cell area
+     - 25%, 8%
      - pass
    * - static IR drop, both levels
-     - 1.417% VDD, 2.024% VSS
+     - 1.340% VDD, 1.940% VSS
      - 3%
      - pass
    * - clock-tree slew, both modes (worst of SS, FF, TT)
@@ -102,10 +102,12 @@ SRAM's typical-only view, so its slacks are estimates.
      - pass
 
 From release 1.4 on, a hold cell is counted once if it is named ``hold<N>``
-or is a delay cell (HB1xp67 to HB4xp67). Release 1.3 counted the names only
-and read 5.99%, and it left out the port buffers that hold repair had resized
-to delay cells under their own names. Of the 56,830 hold cells of release 1.4
-across the eight tiles and the top, 5,357 are counted by their master only.
+or is a delay cell (HB1xp67 to HB4xp67), in the cell-mix check and in the
+flow's final report. Release 1.3 counted the names only, which left out the
+port buffers that hold repair had resized to delay cells under their own
+names. The final reports of the release run of release 1.4 count 6,580 hold
+cells in the tile (473.5 um2, 7.40% of its cell area), 660 of them by master
+only, and 4,030 at the top (270.9 um2, 6.50%), 65 of them by master only.
 
 Views
 -----
@@ -278,8 +280,7 @@ channels and in the east strip.
 
 Release 1.4 narrowed the tile from 74.25 um and shortened the row from
 718.848 um, after the cell area fell by 7.7% in the tile and 3.0% among the
-top's own cells. The floorplans of the release run of release 1.4 (commit
-9e54716) printed::
+top's own cells. The floorplans of the release 1.4 build printed::
 
   tile: cell area 5003.4 um2, final estimate 6575.9 um2, core 67.554 x 173.880 um, die 69.714 x 176.040 um
   tile: outline frozen at 69.714 x 176.040 um, 100.0% of the estimate's core
@@ -287,11 +288,11 @@ top's own cells. The floorplans of the release run of release 1.4 (commit
   top: cells 2931.6 um2, SRAMs 2166.9 um2, west region 72.630 um, tile pitch 75.168 um, die 679.536 x 176.040 um
   top: monitor keep-out in u_tile_5 at 456.192 156.040 476.192 176.040, centre at 68.6% of the die length
 
-The utilization check of the same run read the final layouts as follows::
+The utilization check read the final layouts of the same build as follows::
 
   pass tile: 49086 placed cells of 6,462.8 um2 over 11,346.3 um2 of core less the keep-out's 400 um2, 57.0%, window 55 to 58
   pass channels: widths 5.45, 5.45, 5.45, 5.45, 5.45, 5.45, 5.45, 5.56, 5.45 um (between tiles, west of tile 0, east strip), limit 10
-  pass top: 4,200.8 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 72.630 x 173.880 um, 50.4%, window 49 to 52
+  pass top: 4,190.4 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 72.630 x 173.880 um, 50.3%, window 49 to 52
 
 The tiles are placed in orientation R0 (N in the DEF) at y = 0. Each origin
 lies on a 0.432 um grid, the least common multiple of the site width and the
@@ -354,7 +355,7 @@ port to the south beside the output SRAMs.
      - 82.064 down to 27.984
 
 These are the positions in the top's pin order file of the release run of
-release 1.4 (commit 9e54716). Every top pin has the same name, order, edge,
+release 1.4 (commit b111c49). Every top pin has the same name, order, edge,
 layer and height as in releases 1.2 and 1.3, although the macro is 39.312 um
 shorter. The pin order file of the hand-off folder is binding.
 
@@ -365,7 +366,7 @@ Its ``clk`` and ``ring_clk`` pins are on M6 on the west edge at y = 87.568 and
 88.528 um, inside a band of free M6 tracks (y = 86.74 to 89.30 um) that
 carries the top's clock trunk across every tile. These are the positions in
 the tile's pin order file from the release run of release 1.4 (commit
-9e54716). The east pins moved west with the tile's east edge, from x = 74.208
+b111c49). The east pins moved west with the tile's east edge, from x = 74.208
 to 69.672 um. Every tile pin keeps its name, order, edge, layer and height
 from releases 1.2 and 1.3. The tile's texel, chain and return
 outputs keep their last value outside their valid (Featherback-BCE Interface,
@@ -397,12 +398,12 @@ the other tiles are covered by the top's M7 to M9.
      - the top, with a routing obstruction on each layer
      - x = 456.192 to 476.192, y = 156.04 to 176.04
 
-The centre lies at x = 466.192 um, 68.6% of the macro's length. In the
-release run of release 1.4 both floorplans printed the region (section
-Outline), the final tile's DEF carries the obstructions on M1 to M6 and the
-placement blockage at x = 2.16 to 22.16 um, and the final top's DEF carries
-the obstructions on M7 to M9 at x = 456.192 to 476.192 um. The abstract of
-the final layout is binding.
+The centre lies at x = 466.192 um, 68.6% of the macro's length. In the release
+1.4 build both floorplans printed the region (section Outline), the final
+tile's DEF carries the obstructions on M1 to M6 and the placement blockage at
+x = 2.16 to 22.16 um, and the final top's DEF carries the obstructions on M7 to
+M9 at x = 456.192 to 476.192 um. The abstract of the
+final layout is binding.
 
 Power
 -----
@@ -439,7 +440,7 @@ three straps. The points are listed in the ``[power]`` section of
 M9 straps (run record Top static IR drop). Release 1.4 wrote them again from
 the placed top of the shorter outline, which drops the lattice's easternmost
 column of each rail, and the same script gives the same 630 and 780 points on
-the final top of the release run of release 1.4 (commit 9e54716). No pad
+the final top of the release run of release 1.4 (commit b111c49). No pad
 overlaps the monitor keep-out. The VDD column at x = 460 um crosses its x
 range, and the column's straps end short of it, at y = 156.0 um (x = 455 um)
 and 150.0 um (x = 460 and 465 um), above the column's top pad at y = 138.02
@@ -450,7 +451,7 @@ The static drop is limited to 3% a rail of the 0.7 V at which sign-off reads
 it, shared as 0.5% inside a tile and 2.5% at the top. The chip's grid must
 hold the supply at the bumps.
 
-.. list-table:: Static IR drop, release run of release 1.4 (commit 9e54716)
+.. list-table:: Static IR drop, release run of release 1.4 (commit b111c49)
    :header-rows: 1
 
    * - level
@@ -473,18 +474,11 @@ hold the supply at the bumps.
      - VSS
      - 1.618% (11.3 mV)
      - 2.5%
-   * - sum of both levels
-     - VDD
-     - 1.417%
-     - 3%
-   * - sum of both levels
-     - VSS
-     - 2.024%
-     - 3%
 
 The tile is analysed with ideal supplies on its 99 M6 supply pin shapes a
-rail, and the top with the feed points above. The sum is the project's own
-check across both levels (``make check-ir-drop``).
+rail, and the top with the feed points above. The two levels' drops add, and
+their sum is the project's own check across both levels (``make
+check-ir-drop``), given with the other such checks at the top of these notes.
 
 .. list-table:: Power in the workload at TT, release runs of releases 1.1 to 1.4
    :header-rows: 1
@@ -528,7 +522,7 @@ check across both levels (``make check-ir-drop``).
 
 The power is that of the sign-off command's power check on the testbench's
 sustained workload (``test=workload``) at 0.7 V, and both goals were met in the
-release run of release 1.4 (commit 9e54716). Release 1.2 gates the clocks of the
+release run of release 1.4 (commit b111c49). Release 1.2 gates the clocks of the
 tile's link and chain data registers on their valids (Featherback-BCE
 Specification, section Clock gating), and 15.8 mW of the macro's 16.0 mW saving
 against release 1.1 is in the tiles. With the cell area of release 1.4 the
@@ -555,12 +549,13 @@ beside the port. The ECO stage delays each leaf of that tree whose registers
 come more than 5 ps ahead of the median register, and trims the line so that
 the middle of the registers' spread meets the tiles' mean register arrival.
 
-The top's own tree clusters its sinks 32 within 30 um and the tile's tree 40
-within 35 um. In the release run of release 1.4 the top's clock tree stage
-took the tile's clustering instead, because ``make signoff`` builds the top in
-a second make call that inherits the tile's settings. The recorded top of
-commit 5eabb13 has its own clustering. The top that is handed over is the
-release run's, and every top figure in these notes is its own.
+The tile's tree clusters its sinks 40 within 35 um and the top's own tree 32
+within 30 um. The first release run of release 1.4 (commit 9e54716) built the
+top in a second make call that inherited the tile's clustering, and one SRAM
+clock pin on a leaf of 40 sinks then reached 75.7 ps at SS, over the 75 ps
+limit of the clock-slew check across both levels. That run was stopped.
+Commit b111c49 sets the clustering in each level's own settings, and its top
+is the top of the record run.
 
 The chip's tree ends at the ``clk`` and ``ring_clk`` ports and must balance
 nothing else. Each port is a sink whose insertion delay is the macro's mean
@@ -591,14 +586,14 @@ chip's own clock driver must be timed in its own netlist.
      - 36.46
      - release run of release 1.4, tile views
    * - top ``clk`` port
-     - 485.45
-     - 372.45
-     - 308.26
+     - 488.03
+     - 374.66
+     - 310.00
      - release run of release 1.4, top views
    * - top ``ring_clk`` port
-     - 336.91
-     - 262.83
-     - 220.23
+     - 339.52
+     - 265.40
+     - 222.64
      - release run of release 1.4, top views
 
 The insertion from the ``clk`` port to any register is limited to 595 ps at SS
@@ -608,29 +603,28 @@ tile clock pins and the top registers' distance from the tiles' mean, at SS
 and FF on the sign-off parasitics of both levels.
 
 The clock pins of the spare flip-flops and clock gates are tied low and are
-left out. In the release run of release 1.4 (commit 9e54716) it read the
+left out. In the release run of release 1.3 (commit 048a112) it read the
 following::
 
   note: 482 clock pins of listed spare flip-flops and clock gates left out, 0 of them on a clock
-  pass insertion/SS: 510.0 ps at the latest of 66997 registers, limit 595 ps, margin 85.0 ps
-  pass skew/SS: 51.1 ps (458.9 to 510.0 ps), limit 100 ps, margin 48.9 ps
-  pass tile_pins/SS: tile clock pins at 314.5, 305.3, 318.7, 308.4, 314.4, 305.1, 314.9, 305.7 ps, spread 13.6 ps, limit 30 ps, margin 16.4 ps
-  pass top_registers/SS: 4357 top registers at 469.7 to 500.4 ps, tiles' mean 486.5 ps, 16.8 ps off, limit 20 ps, margin 3.2 ps
-  pass top_registers/FF: 4357 top registers at 298.8 to 324.0 ps, tiles' mean 315.5 ps, 16.7 ps off, limit 20 ps, margin 3.3 ps
+  pass insertion/SS: 521.4 ps at the latest of 66997 registers, limit 595 ps, margin 73.6 ps
+  pass skew/SS: 43.9 ps (477.5 to 521.4 ps), limit 100 ps, margin 56.1 ps
+  pass tile_pins/SS: tile clock pins at 321.6, 312.8, 324.2, 314.8, 321.4, 312.5, 321.0, 312.2 ps, spread 12.0 ps, limit 30 ps, margin 18.0 ps
+  pass top_registers/SS: 4357 top registers at 487.5 to 508.7 ps, tiles' mean 497.6 ps, 11.1 ps off, limit 20 ps, margin 8.9 ps
+  pass top_registers/FF: 4357 top registers at 309.1 to 328.8 ps, tiles' mean 322.7 ps, 13.7 ps off, limit 20 ps, margin 6.3 ps
 
-The spread inside each tile was 31.9 ps at SS (40 ps allowed), and the six
-SRAM clock pins lay at 478.4 to 498.4 ps. The sign-off command's goals, which
+The spread inside each tile was 26.9 ps at SS (40 ps allowed), and the six
+SRAM clock pins lay at 490.9 to 501.7 ps. The sign-off command's goals, which
 take the top's mean register arrival and the skew over the top's own registers
-only, passed with 483.1 ps (595 ps allowed) and 30.8 ps (100 ps allowed) at
+only, passed with 496.7 ps (595 ps allowed) and 21.2 ps (100 ps allowed) at
 SS.
 
 The top registers' share keeps the port registers inside the window that
 sign-off allows at ports and the top's links into tile 0 inside their hold
-budget. Both held in the release run of release 1.4 (commit 9e54716). The
+budget. Both held in the release run of release 1.3 (commit 048a112). The
 sign-off command's port check at the top found the ``func`` port registers
 within 9.1 ps of their mean at SS (45.5 ps allowed), and flat hold across both
-levels was +7.4 ps at FF. The top registers' margin of 3.2 ps at SS is less
-than the 8.9 ps of release 1.3.
+levels was +8.1 ps at FF.
 
 Port timing
 -----------
@@ -897,7 +891,7 @@ proof either, because the sign-off command's ``rtl`` check settles some
 compare points by 20,000 random cycles, and their number can vary between
 runs of the same layout (412 and 293 of 19,491 at the top of release 1.3). In
 the tile it was 869 of 24,361 in both the record run of release 1.4 (commit
-1dee8ab) and the release run of release 1.4 (commit 9e54716), on the same
+1dee8ab) and the release run of release 1.4 (commit b111c49), on the same
 layout. At the top it was 297 of 19,491 in the release run and 292 in the
 record run (commit 5eabb13), whose top has another clock tree (section
 Clocks).
