@@ -45,9 +45,9 @@ SRAM clock pins (run record Release 1.2).
      - 0.405% (VSS)
    * - ``bce_top``
      - SIGNOFF PASS
-     - +20.0 ps
+     - +17.3 ps
      - +10.0 ps
-     - 1.618% (VSS)
+     - 1.621% (VSS)
 
 The figures are those of the sign-off command in that run. The top's timing rests on the tile's Liberty models and on the
 SRAM's typical-only view, so its slacks are estimates.
@@ -472,7 +472,7 @@ hold the supply at the bumps.
      - 2.5%
    * - ``bce_top``
      - VSS
-     - 1.618% (11.3 mV)
+     - 1.621% (11.3 mV)
      - 2.5%
 
 The tile is analysed with ideal supplies on its 99 M6 supply pin shapes a
@@ -511,13 +511,13 @@ check-ir-drop``), given with the other such checks at the top of these notes.
      - 7.4 mW
      - 7.2 mW
      - 7.2 mW
-     - 6.7 mW
+     - 6.9 mW
      -
    * - macro
      - 178.1 mW
      - 162.1 mW
      - 160.6 mW
-     - 146.7 mW
+     - 146.8 mW
      - 165.0 mW
 
 The power is that of the sign-off command's power check on the testbench's
@@ -526,7 +526,7 @@ release run of release 1.4 (commit b111c49). Release 1.2 gates the clocks of the
 tile's link and chain data registers on their valids (Featherback-BCE
 Specification, section Clock gating), and 15.8 mW of the macro's 16.0 mW saving
 against release 1.1 is in the tiles. With the cell area of release 1.4 the
-macro draws 14.0 mW less than in release 1.3, 13.5 mW of it in the tiles. The
+macro draws 13.8 mW less than in release 1.3, 13.5 mW of it in the tiles. The
 top's check counts each tile with the 14.05 mW of the tile's own run. It is an
 estimate, because each SRAM counts its typical Liberty power in the workload
 plus the 1.5 mW that the limits add, and because the activity comes from a
@@ -614,10 +614,11 @@ following::
   pass top_registers/FF: 4357 top registers at 309.1 to 328.8 ps, tiles' mean 322.7 ps, 13.7 ps off, limit 20 ps, margin 6.3 ps
 
 The spread inside each tile was 26.9 ps at SS (40 ps allowed), and the six
-SRAM clock pins lay at 490.9 to 501.7 ps. The sign-off command's goals, which
-take the top's mean register arrival and the skew over the top's own registers
-only, passed with 496.7 ps (595 ps allowed) and 21.2 ps (100 ps allowed) at
-SS.
+SRAM clock pins lay at 490.9 to 501.7 ps. In the release run of release 1.4 the
+sign-off command's goals, which take the top's mean register arrival and the
+skew over the top's own registers only, passed with 484.2 ps (595 ps allowed)
+and 26.0 ps (100 ps allowed) at SS, and its port check at the top found the
+``func`` port registers within 14.9 ps of their mean at SS (45.5 ps allowed).
 
 The top registers' share keeps the port registers inside the window that
 sign-off allows at ports and the top's links into tile 0 inside their hold
@@ -875,7 +876,7 @@ LVS.
 The DRC deck runs on a sample of the die's 10 um windows (36 of 126 in the
 tile, 245 of 1,224 at the top), so the windows outside the sample are not
 checked. Markers in the rules that stock blocks break too are counted and not
-judged (18,992 in 12 rules in the tile and 261,315 in 14 rules at the top in
+judged (18,992 in 12 rules in the tile and 260,722 in 14 rules at the top in
 the release run of release 1.4).
 
 The SRAM's timing, power and IR figures are estimates, because its Liberty
@@ -891,10 +892,9 @@ proof either, because the sign-off command's ``rtl`` check settles some
 compare points by 20,000 random cycles, and their number can vary between
 runs of the same layout (412 and 293 of 19,491 at the top of release 1.3). In
 the tile it was 869 of 24,361 in both the record run of release 1.4 (commit
-1dee8ab) and the release run of release 1.4 (commit b111c49), on the same
-layout. At the top it was 297 of 19,491 in the release run and 292 in the
-record run (commit 5eabb13), whose top has another clock tree (section
-Clocks).
+1dee8ab) and the release run of release 1.4 (commit b111c49), and at the top
+292 of 19,491 in both the record run (commit 5eabb13) and the release run, on
+the same layouts.
 
 The top's sign-off run times each tile by its Liberty model and does not see
 the clock-domain crossings inside a tile. The tile's own run checks those
@@ -906,7 +906,7 @@ trees at SS, FF and TT in both modes, passed in the release run of release 1.3
 top's delay line stands beside the ``clk`` port, so the chip's clock driver at
 that port sees a short wire and two BUFx16f inputs. The sign-off command's own
 slew check, which reads the register clock pins at TT, passed at both levels
-in the release run of release 1.4 (30.1 ps in the tile and 48.1 ps at the top,
+in the release run of release 1.4 (30.1 ps in the tile and 39.3 ps at the top,
 60 ps allowed).
 
 The spare-reach check judges the top's logic cells in the west region only.
