@@ -669,8 +669,8 @@ sign-off limits and of the mode constraints.
      - none
 
 The scan ports take 40% of their clock's period in both modes, and every other
-port takes 40% of the 10 ns period in ``shift``. The SDC files of the hand-off
-folder from the release run of release 1.4 carry these budgets. In ``func`` the
+port takes 40% of the 10 ns period in ``shift``. The SDC views of the release
+run of release 1.4 (commit b111c49) carry these budgets. In ``func`` the
 constraints hold ``scan_en`` at 0. ``rst_n`` and ``ring_rst_n`` are
 asynchronous and have no budget.
 
@@ -850,13 +850,13 @@ vias. The chip's floorplan and its connections to the macro therefore stay
 as they are. The stage does not write the Liberty models, SPEF, SDC or abstract
 again, and the hand-off folder is not rebuilt.
 
-A patch reads each register in the sense of the RTL. No register of either
-level is stored as its complement. The synthesis register record of the
+A patch can take each register's sense from the RTL, because no register of
+either level is stored as its complement. The synthesis register record of the
 release run lists all 7,893 tile registers and all 4,410 top registers as
-storing the RTL value, which the flip-flop gives inverted on its QN pin, so a
-register's QN net always carries the complement of the RTL signal. A fix on
-the hand-off relies on this and must be mapped again if a later release
-changes it.
+storing the RTL value, which the flip-flop gives out inverted on its QN pin,
+so a register's QN net carries the complement of its RTL signal. A fix on the
+hand-off relies on this and must be mapped again if a later release changes
+it.
 
 Release 1.4 rehearses the flow again on the change of release 1.3 in the tile,
 which is not part of the block's function. On the narrower tile its cones are
