@@ -8,19 +8,29 @@ in a column along the west edge. The chip places one macro for each ROP
 partition. The macro's behaviour at its ports is given in the Featherback-BCE
 Interface, and its floorplan and budgets in the Featherback-BCE Specification.
 
-The macro is signed off against its whole specification. Release 1.3 adds
-clusters of spare cells to both levels for metal-only fixes. A clean clone of
-commit a29cc43, the first with the spare clusters and their checks, was built
-from an empty build folder with ``make signoff SIGNOFF_FLAGS=--record``. Both
-levels' sign-off runs ended SIGNOFF PASS (27 checks passed in the tile and 30
-at the top, with the record check, which such a run only writes, not
-applicable), and every check of the project's own across both levels passed.
-The release run of release 1.3 (commit 048a112) builds the same layouts with
-the release bars. Each SRAM's clock hangs on a leaf of its own since a first
-release run of release 1.2 failed the clock-slew check at SS on a leaf with two
+Release 1.4 takes cell area out of both levels and sizes both outlines again
+from the final layout, with the function, the ports, the clocks and every
+other target of release 1.3. The tile is 4.536 um narrower and the macro
+39.312 um shorter (section Outline). Whole sign-off runs of both levels with
+``--record`` on the working build ended SIGNOFF PASS (the tile of commit
+1dee8ab and the top of commit 5eabb13). The release run of release 1.4
+(commit b111c49) builds both levels again from a clean clone with an empty
+build folder and runs ``make signoff SIGNOFF_FLAGS=--release``, which signs off
+each level with the release bars, runs the checks across both levels and
+rehearses a metal-only fix. Its tile and top are those of the record runs.
+This version of the notes quotes its views and its sign-off runs. Its checks
+across both levels, its rehearsal, its scan shift simulation and its hand-off
+read-back are not quoted here, and for them the notes give release 1.3's
+figures, labelled as such. The macro is signed off against its whole
+specification only once those checks pass in the release run of release 1.4.
+
+A first release run of release 1.4, of commit 9e54716, built the top with the
+tile's clock sink clustering and failed the clock-slew check across both
+levels (section Clocks). Each SRAM's clock hangs on a leaf of its own since a
+first release run of release 1.2 failed the same check at SS on a leaf with two
 SRAM clock pins (run record Release 1.2).
 
-.. list-table:: Sign-off runs, release run of release 1.3 (commit 048a112)
+.. list-table:: Sign-off runs, release run of release 1.4 (commit b111c49)
    :header-rows: 1
 
    * - level
@@ -30,18 +40,16 @@ SRAM clock pins (run record Release 1.2).
      - worst IR drop
    * - ``bce_tile``
      - SIGNOFF PASS
-     - +37.0 ps
-     - +8.1 ps
-     - 0.320% (VSS)
+     - +28.3 ps
+     - +7.4 ps
+     - 0.405% (VSS)
    * - ``bce_top``
      - SIGNOFF PASS
-     - +32.5 ps
-     - +9.8 ps
+     - +17.3 ps
+     - +10.0 ps
      - 1.621% (VSS)
 
-Figures are taken from that run, which built both levels from a clean
-checkout, ran the sign-off command at each level and then the checks across
-both levels. The top's timing rests on the tile's Liberty models and on the
+The figures are those of the sign-off command in that run. The top's timing rests on the tile's Liberty models and on the
 SRAM's typical-only view, so its slacks are estimates.
 
 .. list-table:: Checks across both levels, release run of release 1.3 (commit 048a112)
@@ -76,8 +84,8 @@ SRAM's typical-only view, so its slacks are estimates.
      - tile 57.7%, top west region 50.4%
      - 55% to 58%, 49% to 52%
      - pass
-   * - SLVT share, hold cells
-     - 6.34%, 5.99% of the cell area
+   * - SLVT cells, hold cells
+     - 6.34% of the cells, 5.99% of the cell area
      - 25%, 8%
      - pass
    * - static IR drop, both levels
@@ -92,6 +100,14 @@ SRAM's typical-only view, so its slacks are estimates.
      - tile 11.55 um, top west region 11.74 um
      - 12 um
      - pass
+
+From release 1.4 on, a hold cell is counted once if it is named ``hold<N>``
+or is a delay cell (HB1xp67 to HB4xp67), in the cell-mix check and in the
+flow's final report. Release 1.3 counted the names only, which left out the
+port buffers that hold repair had resized to delay cells under their own
+names. The final reports of the release run of release 1.4 count 6,580 hold
+cells in the tile (473.5 um2, 7.40% of its cell area), 660 of them by master
+only, and 4,030 at the top (270.9 um2, 6.50%), 65 of them by master only.
 
 Views
 -----
@@ -339,8 +355,9 @@ port to the south beside the output SRAMs.
      - 82.064 down to 27.984
 
 These are the positions in the top's pin order file of the release run of
-release 1.3 (commit 048a112), the same as in release 1.2. The pin order file
-of the hand-off folder is binding.
+release 1.4 (commit b111c49). Every top pin has the same name, order, edge,
+layer and height as in releases 1.2 and 1.3, although the macro is 39.312 um
+shorter. The pin order file of the hand-off folder is binding.
 
 The chip reaches none of the tile pins. For reference, each tile has its link
 pins on M4 on its west and east edges, from y = 3.900 to 151.692 um, each west
@@ -348,8 +365,10 @@ pin level with its east partner so that a link crosses its channel straight.
 Its ``clk`` and ``ring_clk`` pins are on M6 on the west edge at y = 87.568 and
 88.528 um, inside a band of free M6 tracks (y = 86.74 to 89.30 um) that
 carries the top's clock trunk across every tile. These are the positions in
-the tile's pin order file from the release run of release 1.3 (commit
-048a112), also unchanged from release 1.2. The tile's texel, chain and return
+the tile's pin order file from the release run of release 1.4 (commit
+b111c49). The east pins moved west with the tile's east edge, from x = 74.208
+to 69.672 um. Every tile pin keeps its name, order, edge, layer and height
+from releases 1.2 and 1.3. The tile's texel, chain and return
 outputs keep their last value outside their valid (Featherback-BCE Interface,
 section Tile outputs outside their valid), which no port of the macro shows.
 
@@ -406,30 +425,33 @@ directions. The VDD columns lie over the SRAM column. Each pad lands on three
      - VDD
      - VSS
    * - bump columns, x (um)
-     - 10 + 50k, k = 0 to 14
-     - 35 + 50k, k = 0 to 13
+     - 10 + 50k, k = 0 to 13
+     - 35 + 50k, k = 0 to 12
    * - bump rows, y (um)
      - 38.02, 88.02, 138.02
      - 13.02, 63.02, 113.02, 163.02
    * - feed points in the IR analysis
-     - 675
-     - 825
+     - 630
+     - 780
 
 The IR analysis feeds each pad as five points 4 um apart along each of its
 three straps. The points are listed in the ``[power]`` section of
 ``signoff/bce_top.toml``, written by ``scripts/bump_sources.py`` from the top's
-M9 straps (run record Top static IR drop), and the same script gives the same
-675 and 825 points on the final top of the release run of release 1.2. The VSS
-pad that the lattice would place at (485, 163.02) um overlaps the monitor
-keep-out. The VSS straps at x = 480, 485 and 490 um end at y = 153.0 um, short
-of the keep-out, so the analysis has no feed points there. A chip bump plan
+M9 straps (run record Top static IR drop). Release 1.4 wrote them again from
+the placed top of the shorter outline, which drops the lattice's easternmost
+column of each rail, and the same script gives the same 630 and 780 points on
+the final top of the release run of release 1.4 (commit b111c49). No pad
+overlaps the monitor keep-out. The VDD column at x = 460 um crosses its x
+range, and the column's straps end short of it, at y = 156.0 um (x = 455 um)
+and 150.0 um (x = 460 and 465 um), above the column's top pad at y = 138.02
+um. Every pad of the lattice therefore has its feed points. A chip bump plan
 other than this lattice needs the drop analysed again.
 
 The static drop is limited to 3% a rail of the 0.7 V at which sign-off reads
 it, shared as 0.5% inside a tile and 2.5% at the top. The chip's grid must
 hold the supply at the bumps.
 
-.. list-table:: Static IR drop, release run of release 1.3 (commit 048a112)
+.. list-table:: Static IR drop, release run of release 1.4 (commit b111c49)
    :header-rows: 1
 
    * - level
@@ -438,52 +460,49 @@ hold the supply at the bumps.
      - limit
    * - ``bce_tile``
      - VDD
-     - 0.292% (2.04 mV)
+     - 0.364% (2.55 mV)
      - 0.5%
    * - ``bce_tile``
      - VSS
-     - 0.320% (2.24 mV)
+     - 0.405% (2.84 mV)
      - 0.5%
    * - ``bce_top``
      - VDD
-     - 1.047% (7.33 mV)
+     - 1.053% (7.37 mV)
      - 2.5%
    * - ``bce_top``
      - VSS
      - 1.621% (11.3 mV)
      - 2.5%
-   * - sum of both levels
-     - VDD
-     - 1.340%
-     - 3%
-   * - sum of both levels
-     - VSS
-     - 1.940%
-     - 3%
 
 The tile is analysed with ideal supplies on its 99 M6 supply pin shapes a
-rail, and the top with the feed points above. The sum is the project's own
-check across both levels (``make check-ir-drop``).
+rail, and the top with the feed points above. The two levels' drops add, and
+their sum is the project's own check across both levels (``make
+check-ir-drop``), given with the other such checks at the top of these notes.
 
-.. list-table:: Power in the workload at TT, release runs of releases 1.1, 1.2 and 1.3
+.. list-table:: Power in the workload at TT, release runs of releases 1.1 to 1.4
    :header-rows: 1
 
    * - part
      - release 1.1
      - release 1.2
      - release 1.3
+     - release 1.4
      - goal
    * - one tile
      - 17.89 mW
      - 15.92 mW
      - 15.73 mW
+     - 14.05 mW
      - 16.1 mW
    * - eight tiles
      - 143.1 mW
      - 127.4 mW
      - 125.9 mW
+     - 112.4 mW
      -
    * - six SRAMs
+     - 27.6 mW
      - 27.6 mW
      - 27.6 mW
      - 27.6 mW
@@ -492,20 +511,23 @@ check across both levels (``make check-ir-drop``).
      - 7.4 mW
      - 7.2 mW
      - 7.2 mW
+     - 6.9 mW
      -
    * - macro
      - 178.1 mW
      - 162.1 mW
      - 160.6 mW
+     - 146.8 mW
      - 165.0 mW
 
 The power is that of the sign-off command's power check on the testbench's
 sustained workload (``test=workload``) at 0.7 V, and both goals were met in the
-release run of release 1.3 (commit 048a112). Release 1.2 gates the clocks of the
+release run of release 1.4 (commit b111c49). Release 1.2 gates the clocks of the
 tile's link and chain data registers on their valids (Featherback-BCE
 Specification, section Clock gating), and 15.8 mW of the macro's 16.0 mW saving
-against release 1.1 is in the tiles. The top's check counts each tile with the
-15.73 mW of the tile's own run. It is an
+against release 1.1 is in the tiles. With the cell area of release 1.4 the
+macro draws 13.8 mW less than in release 1.3, 13.5 mW of it in the tiles. The
+top's check counts each tile with the 14.05 mW of the tile's own run. It is an
 estimate, because each SRAM counts its typical Liberty power in the workload
 plus the 1.5 mW that the limits add, and because the activity comes from a
 simulation without cell delays, which leaves out glitch power. The top's IR
@@ -527,6 +549,14 @@ beside the port. The ECO stage delays each leaf of that tree whose registers
 come more than 5 ps ahead of the median register, and trims the line so that
 the middle of the registers' spread meets the tiles' mean register arrival.
 
+The tile's tree clusters its sinks 40 within 35 um and the top's own tree 32
+within 30 um. The first release run of release 1.4 (commit 9e54716) built the
+top in a second make call that inherited the tile's clustering, and one SRAM
+clock pin on a leaf of 40 sinks then reached 75.7 ps at SS, over the 75 ps
+limit of the clock-slew check across both levels. That run was stopped.
+Commit b111c49 sets the clustering in each level's own settings, and its top
+is the top of the record run.
+
 The chip's tree ends at the ``clk`` and ``ring_clk`` ports and must balance
 nothing else. Each port is a sink whose insertion delay is the macro's mean
 register arrival at that corner, given in the top's ``.latency`` files of the
@@ -536,7 +566,7 @@ to it. The top balances the tile clock pins and its own registers itself. The
 timing models are written without a driving cell on the clock ports, so the
 chip's own clock driver must be timed in its own netlist.
 
-.. list-table:: Mean clock arrival at the registers (ps), release 1.3
+.. list-table:: Mean clock arrival at the registers (ps), release 1.4
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -546,25 +576,25 @@ chip's own clock driver must be timed in its own netlist.
      - FF
      - source
    * - tile ``clk`` pin
-     - 188.44
-     - 142.50
-     - 116.99
-     - release run of release 1.3, tile views
+     - 185.38
+     - 140.93
+     - 116.30
+     - release run of release 1.4, tile views
    * - tile ``ring_clk`` pin
-     - 56.24
-     - 43.72
-     - 36.69
-     - release run of release 1.3, tile views
+     - 55.76
+     - 43.26
+     - 36.46
+     - release run of release 1.4, tile views
    * - top ``clk`` port
-     - 494.74
-     - 380.45
-     - 315.83
-     - release run of release 1.3, top views
+     - 488.03
+     - 374.66
+     - 310.00
+     - release run of release 1.4, top views
    * - top ``ring_clk`` port
-     - 346.75
-     - 270.90
-     - 227.52
-     - release run of release 1.3, top views
+     - 339.52
+     - 265.40
+     - 222.64
+     - release run of release 1.4, top views
 
 The insertion from the ``clk`` port to any register is limited to 595 ps at SS
 and the skew across the top and all tiles to 100 ps. The project's clock check
@@ -584,10 +614,11 @@ following::
   pass top_registers/FF: 4357 top registers at 309.1 to 328.8 ps, tiles' mean 322.7 ps, 13.7 ps off, limit 20 ps, margin 6.3 ps
 
 The spread inside each tile was 26.9 ps at SS (40 ps allowed), and the six
-SRAM clock pins lay at 490.9 to 501.7 ps. The sign-off command's goals, which
-take the top's mean register arrival and the skew over the top's own registers
-only, passed with 496.7 ps (595 ps allowed) and 21.2 ps (100 ps allowed) at
-SS.
+SRAM clock pins lay at 490.9 to 501.7 ps. In the release run of release 1.4 the
+sign-off command's goals, which take the top's mean register arrival and the
+skew over the top's own registers only, passed with 484.2 ps (595 ps allowed)
+and 26.0 ps (100 ps allowed) at SS, and its port check at the top found the
+``func`` port registers within 14.9 ps of their mean at SS (45.5 ps allowed).
 
 The top registers' share keeps the port registers inside the window that
 sign-off allows at ports and the top's links into tile 0 inside their hold
@@ -638,8 +669,8 @@ sign-off limits and of the mode constraints.
      - none
 
 The scan ports take 40% of their clock's period in both modes, and every other
-port takes 40% of the 10 ns period in ``shift``. The SDC files of the hand-off
-folder from the release run of release 1.3 carry these budgets. In ``func`` the
+port takes 40% of the 10 ns period in ``shift``. The SDC views of the release
+run of release 1.4 (commit b111c49) carry these budgets. In ``func`` the
 constraints hold ``scan_en`` at 0. ``rst_n`` and ``ring_rst_n`` are
 asynchronous and have no budget.
 
@@ -708,7 +739,7 @@ segment in each tile, turns at the east end, returns west through a second
 segment in each tile and ends in a top segment at its ``scan_out`` pin, which
 leaves from a top flop. The chains are stitched in the layout.
 
-.. list-table:: Scan flops in each chain, release runs of releases 1.2 and 1.3
+.. list-table:: Scan flops in each chain, release runs of releases 1.2 to 1.4
    :header-rows: 1
 
    * - chain
@@ -811,17 +842,27 @@ Metal-only ECO flow.
        at SS and FF in both modes
      - the checks across both levels
 
-The fix keeps every cell, filler, decap and tap where it was. The changed
-nets are routed on M2 to M4, and the ``frozen`` check holds the base layers,
-the pins, the pin order and the outline, and in the tile M5 and M6 with their
+The fix keeps every cell, filler, decap and tap where it was. Every new wire
+of a changed net is laid on M2 to M4, and wiring that the net already has
+above M4 stays as it was. The ``frozen`` check holds the base layers, the
+pins, the pin order and the outline, and in the tile M5 and M6 with their
 vias. The chip's floorplan and its connections to the macro therefore stay
 as they are. The stage does not write the Liberty models, SPEF, SDC or abstract
 again, and the hand-off folder is not rebuilt.
 
-Release 1.3 rehearses the flow on a change in the tile that is not part of
-the block's function. The hand-off views of the release are those of the
-release database, not of the rehearsal, and a sign-off run of a top with the
-patched tile is not part of the release.
+A patch can take each register's sense from the RTL, because no register of
+either level is stored as its complement. The synthesis register record of the
+release run lists all 7,893 tile registers and all 4,410 top registers as
+storing the RTL value, which the flip-flop gives out inverted on its QN pin,
+so a register's QN net carries the complement of its RTL signal. A fix on the
+hand-off relies on this and must be mapped again if a later release changes
+it.
+
+Release 1.4 rehearses the flow again on the change of release 1.3 in the tile,
+which is not part of the block's function. On the narrower tile its cones are
+mapped onto spare clusters c0_r05 and c1_r05. The hand-off views of the
+release are those of the release database, not of the rehearsal, and a
+sign-off run of a top with the patched tile is not part of the release.
 
 Not checked
 -----------
@@ -832,11 +873,11 @@ its pins without checking inside, since the tile's own run checks it. The
 SRAMs have no layout in the kit and are taken as their LEF pins in DRC and
 LVS.
 
-The DRC deck runs on a sample of the die's 10 um windows (36 of 144 in the
-tile, 260 of 1,296 at the top), so the windows outside the sample are not
+The DRC deck runs on a sample of the die's 10 um windows (36 of 126 in the
+tile, 245 of 1,224 at the top), so the windows outside the sample are not
 checked. Markers in the rules that stock blocks break too are counted and not
-judged (16,363 in the tile and 266,809 at the top in the release run of release
-1.3).
+judged (18,992 in 12 rules in the tile and 260,722 in 14 rules at the top in
+the release run of release 1.4).
 
 The SRAM's timing, power and IR figures are estimates, because its Liberty
 view is typical only. Current density is not judged, because the kit gives no
@@ -848,11 +889,12 @@ along the chains out. The stitched chains of the whole macro therefore rest on
 the ``shift`` mode's timing and on the scan shift simulation (``make
 scan-sim``), which ``make signoff`` does not run. Equivalence is not a full
 proof either, because the sign-off command's ``rtl`` check settles some
-compare points by 20,000 random cycles, and their number varies between runs
-of the same layouts. In the tile it was 888 of 24,361 in both the spare
-build's record run (commit a29cc43) and the release run of release 1.3
-(commit 048a112). At the top it was 412 of 19,491 in the record run and 293 of
-19,491 in the release run, as in a later clean rebuild of commit ec41df3.
+compare points by 20,000 random cycles, and their number can vary between
+runs of the same layout (412 and 293 of 19,491 at the top of release 1.3). In
+the tile it was 869 of 24,361 in both the record run of release 1.4 (commit
+1dee8ab) and the release run of release 1.4 (commit b111c49), and at the top
+292 of 19,491 in both the record run (commit 5eabb13) and the release run, on
+the same layouts.
 
 The top's sign-off run times each tile by its Liberty model and does not see
 the clock-domain crossings inside a tile. The tile's own run checks those
@@ -864,7 +906,8 @@ trees at SS, FF and TT in both modes, passed in the release run of release 1.3
 top's delay line stands beside the ``clk`` port, so the chip's clock driver at
 that port sees a short wire and two BUFx16f inputs. The sign-off command's own
 slew check, which reads the register clock pins at TT, passed at both levels
-(28.3 ps in the tile and 41.8 ps at the top, 60 ps allowed).
+in the release run of release 1.4 (30.1 ps in the tile and 39.3 ps at the top,
+60 ps allowed).
 
 The spare-reach check judges the top's logic cells in the west region only.
 The 45 cells that the top places east of tile 0's west edge (24 BUFx16f and
