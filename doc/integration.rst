@@ -18,11 +18,10 @@ other target of release 1.3. The tile is 4.536 um narrower and the macro
 build folder and runs ``make signoff SIGNOFF_FLAGS=--release``, which signs off
 each level with the release bars, runs the checks across both levels and
 rehearses a metal-only fix. Its tile and top are those of the record runs.
-This version of the notes quotes its views and its sign-off runs. Its checks
-across both levels, its rehearsal, its scan shift simulation and its hand-off
-read-back are not quoted here, and for them the notes give release 1.3's
-figures, labelled as such. The macro is signed off against its whole
-specification only once those checks pass in the release run of release 1.4.
+These notes quote its views, its sign-off runs, its checks across both
+levels, its rehearsal, its scan shift simulation and its hand-off read-back.
+Every check passed, so the macro is signed off against its whole
+specification.
 
 A first release run of release 1.4, of commit 9e54716, built the top with the
 tile's clock sink clustering and failed the clock-slew check across both
@@ -52,7 +51,7 @@ SRAM clock pins (run record Release 1.2).
 The figures are those of the sign-off command in that run. The top's timing rests on the tile's Liberty models and on the
 SRAM's typical-only view, so its slacks are estimates.
 
-.. list-table:: Checks across both levels, release run of release 1.3 (commit 048a112)
+.. list-table:: Checks across both levels, release run of release 1.4 (commit b111c49)
    :header-rows: 1
    :widths: 34 36 14 16
 
@@ -61,43 +60,43 @@ SRAM's typical-only view, so its slacks are estimates.
      - limit
      - result
    * - flat timing, ``func``
-     - setup +32.7 ps at SS, hold +8.1 ps at FF
+     - setup +22.0 ps at SS, hold +7.4 ps at FF
      - 0 ps
      - pass
    * - flat timing, ``shift``
-     - setup +301.1 ps at SS, hold +8.1 ps at FF
+     - setup +320.6 ps at SS, hold +7.4 ps at FF
      - 0 ps
      - pass
    * - clock insertion, SS
-     - 521.4 ps
+     - 510.8 ps
      - 595 ps
      - pass
    * - clock skew, SS
-     - 43.9 ps
+     - 51.1 ps
      - 100 ps
      - pass
    * - top registers from the tiles' mean
-     - 11.1 ps at SS, 13.7 ps at FF
+     - 18.0 ps at SS, 16.3 ps at FF
      - 20 ps
      - pass
    * - utilization
-     - tile 57.7%, top west region 50.4%
+     - tile 57.0%, top west region 50.3%
      - 55% to 58%, 49% to 52%
      - pass
    * - SLVT cells, hold cells
-     - 6.34% of the cells, 5.99% of the cell area
+     - 5.63% of the cells, 7.33% of the cell area
      - 25%, 8%
      - pass
    * - static IR drop, both levels
-     - 1.340% VDD, 1.940% VSS
+     - 1.417% VDD, 2.026% VSS
      - 3%
      - pass
    * - clock-tree slew, both modes (worst of SS, FF, TT)
-     - 63.3 ps at SS, 53.3 ps at FF, 54.0 ps at TT
+     - 63.8 ps at SS, 55.3 ps at FF, 56.7 ps at TT
      - 75 ps
      - pass
    * - logic cell to the nearest spare cluster's centre
-     - tile 11.55 um, top west region 11.74 um
+     - tile 11.81 um, top west region 11.64 um
      - 12 um
      - pass
 
@@ -603,18 +602,19 @@ tile clock pins and the top registers' distance from the tiles' mean, at SS
 and FF on the sign-off parasitics of both levels.
 
 The clock pins of the spare flip-flops and clock gates are tied low and are
-left out. In the release run of release 1.3 (commit 048a112) it read the
+left out. In the release run of release 1.4 (commit b111c49) it read the
 following::
 
   note: 482 clock pins of listed spare flip-flops and clock gates left out, 0 of them on a clock
-  pass insertion/SS: 521.4 ps at the latest of 66997 registers, limit 595 ps, margin 73.6 ps
-  pass skew/SS: 43.9 ps (477.5 to 521.4 ps), limit 100 ps, margin 56.1 ps
-  pass tile_pins/SS: tile clock pins at 321.6, 312.8, 324.2, 314.8, 321.4, 312.5, 321.0, 312.2 ps, spread 12.0 ps, limit 30 ps, margin 18.0 ps
-  pass top_registers/SS: 4357 top registers at 487.5 to 508.7 ps, tiles' mean 497.6 ps, 11.1 ps off, limit 20 ps, margin 8.9 ps
-  pass top_registers/FF: 4357 top registers at 309.1 to 328.8 ps, tiles' mean 322.7 ps, 13.7 ps off, limit 20 ps, margin 6.3 ps
+  pass insertion/SS: 510.8 ps at the latest of 66997 registers, limit 595 ps, margin 84.2 ps
+  pass skew/SS: 51.1 ps (459.6 to 510.8 ps), limit 100 ps, margin 48.9 ps
+  pass tile_pins/SS: tile clock pins at 315.3, 306.1, 319.4, 309.1, 315.1, 305.8, 315.6, 306.4 ps, spread 13.6 ps, limit 30 ps, margin 16.4 ps
+  pass top_registers/SS: 4357 top registers at 469.2 to 497.1 ps, tiles' mean 487.2 ps, 18.0 ps off, limit 20 ps, margin 2.0 ps
+  pass top_registers/FF: 4357 top registers at 299.4 to 319.6 ps, tiles' mean 315.7 ps, 16.3 ps off, limit 20 ps, margin 3.7 ps
 
-The spread inside each tile was 26.9 ps at SS (40 ps allowed), and the six
-SRAM clock pins lay at 490.9 to 501.7 ps. In the release run of release 1.4 the
+The spread inside each tile was 31.9 ps at SS (40 ps allowed), and the six
+SRAM clock pins lay at 476.0 to 497.1 ps. The top registers' share has 2.0 ps
+of room at SS, the least of the clock goals. In the release run of release 1.4 the
 sign-off command's goals, which take the top's mean register arrival and the
 skew over the top's own registers only, passed with 484.2 ps (595 ps allowed)
 and 26.0 ps (100 ps allowed) at SS, and its port check at the top found the
@@ -622,10 +622,10 @@ and 26.0 ps (100 ps allowed) at SS, and its port check at the top found the
 
 The top registers' share keeps the port registers inside the window that
 sign-off allows at ports and the top's links into tile 0 inside their hold
-budget. Both held in the release run of release 1.3 (commit 048a112). The
+budget. Both held in the release run of release 1.4 (commit b111c49). The
 sign-off command's port check at the top found the ``func`` port registers
-within 9.1 ps of their mean at SS (45.5 ps allowed), and flat hold across both
-levels was +8.1 ps at FF.
+within 14.9 ps of their mean at SS (45.5 ps allowed), and flat hold across both
+levels was +7.4 ps at FF.
 
 Port timing
 -----------
@@ -775,9 +775,9 @@ leaves from a top flop. The chains are stitched in the layout.
 
 A shift of the longest chain therefore takes 8,376 cycles.
 
-The scan shift simulation of the release run of release 1.3 passed on the
-placed and on the final netlists of both levels, as in release 1.2, after a
-copy with one scan link cut had failed as it must. At the top it compared
+The scan shift simulation of the release run of release 1.4 passed on the
+placed and on the final netlists of both levels, as in releases 1.2 and 1.3,
+after a copy with one scan link cut had failed as it must. At the top it compared
 83,799 bits in 16,816 shifts over the nine chains, and in the tile 10,917 bits
 in 1,044 shifts over its 18 segments.
 
@@ -901,8 +901,8 @@ the clock-domain crossings inside a tile. The tile's own run checks those
 crossings, and the flat timing across both levels times the tiles in place.
 
 The clock-slew check across both levels, which reads every pin of the clock
-trees at SS, FF and TT in both modes, passed in the release run of release 1.3
-(commit 048a112) with 63.3 ps at SS against 75 ps. The first stage of the
+trees at SS, FF and TT in both modes, passed in the release run of release 1.4
+(commit b111c49) with 63.8 ps at SS against 75 ps. The first stage of the
 top's delay line stands beside the ``clk`` port, so the chip's clock driver at
 that port sees a short wire and two BUFx16f inputs. The sign-off command's own
 slew check, which reads the register clock pins at TT, passed at both levels
@@ -911,13 +911,13 @@ in the release run of release 1.4 (30.1 ps in the tile and 39.3 ps at the top,
 
 The spare-reach check judges the top's logic cells in the west region only.
 The 45 cells that the top places east of tile 0's west edge (24 BUFx16f and
-21 tie cells) lie 92.1 to 573.9 um from the nearest spare and are counted in a
+21 tie cells) lie 87.2 to 540.5 um from the nearest spare and are counted in a
 note of the check, so a fix among them has no spares at hand.
 
 The tile's ``tile_id`` pins are tied off by the top and are listed in the
 sign-off configuration as static, which the sign-off run does not verify.
 
-In the release run of release 1.3 the hand-off read-back (run record Hand-off
+In the release run of release 1.4 the hand-off read-back (run record Hand-off
 views of both levels) passed all 40 items on the views of the release build,
 the spare list of each level and the refusal of a bad copy of it among them,
 and ``make signoff`` does not repeat it. It did not read the routed databases

@@ -83,6 +83,10 @@ top sized again       bce_top  final      +12.96   0        +9.64    0        0 
 1.4 record (h)        bce_tile sign-off   +28.33   0        +7.44    0        0       6,403    area_outlines.rst
 1.4 record (h)        bce_top  sign-off   +17.28   0        +9.98    0        0       6,333    area_outlines.rst
 1.4 rehearsal         bce_tile sign-off   +28.31   0        +7.44    0        0       6,403    eco_rehearsal.rst
+release 1.4, first    bce_tile sign-off   +28.33   0        +7.44    0        0       6,403    release_1_4.rst
+release 1.4, first    bce_top  sign-off   +20.03   0        +10.03   0        0       6,344    release_1_4.rst
+release 1.4           bce_tile sign-off   +28.33   0        +7.44    0        0       6,403    release_1_4.rst
+release 1.4           bce_top  sign-off   +17.28   0        +9.98    0        0       6,333    release_1_4.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
