@@ -3,6 +3,12 @@ THREADS ?= 8
 export THREADS
 .DEFAULT_GOAL := place
 
+# A level's settings come from its own files only. A sub-make for another level (make signoff builds
+# the top after the tile) would otherwise inherit the settings that the first level exported and the
+# second one leaves unset, such as the tile's abstract edge width.
+LEVEL_SETTING_NAMES := $(shell sed -n 's/^export \([A-Z0-9_]*\) *[:?]*=.*/\1/p' flow/platform.mk flow/geometry.mk flow/bce_*.mk)
+$(foreach name,$(sort $(LEVEL_SETTING_NAMES)),$(if $(filter environment,$(origin $(name))),$(eval undefine $(name))))
+
 include flow/platform.mk
 include flow/$(LEVEL).mk
 include tools/tools.mk

@@ -1,5 +1,7 @@
-create_clock -name clk -period 909 [get_ports clk]
-create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set clk_period 833
+set ring_clk_period 5000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -52,10 +54,10 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # tile_id is tied off at the top and never changes while the tile runs. it is bounded to one clk period to keep
 # the partition tables short, and needs no hold check. the zero input delay only gives the timer a start.
 set_input_delay {*}$clk_outside 0 [get_ports tile_id*]
-set_max_delay -ignore_clock_latency 909 -from [get_ports tile_id*]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports tile_id*]
 set_false_path -hold -from [get_ports tile_id*]
 
 # the staged copy samples the shadow registers only while the synchronized stable flag is high, and the shadow
 # holds for two ring cycles around that window. one clk period bounds the skew between the bits.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

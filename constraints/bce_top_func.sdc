@@ -1,5 +1,7 @@
-create_clock -name clk -period 909 [get_ports clk]
-create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set clk_period 833
+set ring_clk_period 5000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -62,14 +64,14 @@ set_output_delay {*}$ring_outside -min 0 [get_ports scan_out[8]]
 # rst_n and ring_rst_n are asynchronous and reach only their own two-flop synchronizers. each is bounded to its
 # domain's period and has no hold check. the zero input delay only gives the timer a start for the bounded path.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency $ring_clk_period -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # every ring_clk to clk path ends in a two-flop synchronizer (stable flag, update toggle, configured flag,
 # ring reset) or in the staged copy, which loads the shadow registers only while the synchronized stable flag
 # is high. one clk period bounds the skew between the bits.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

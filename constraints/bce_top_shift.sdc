@@ -1,3 +1,7 @@
+# the bounded crossings take the functional periods
+set clk_func_period 833
+set ring_clk_func_period 5000
+
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -42,14 +46,14 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # rst_n and ring_rst_n are asynchronous and reach only their own two-flop synchronizers. each is bounded to its
 # functional period and has no hold check. the zero input delay only gives the timer a start for the bounded path.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_func_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency 5000 -from [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency $ring_clk_func_period -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # every ring_clk to clk path ends in a two-flop synchronizer (stable flag, update toggle, configured flag,
 # ring reset) or in the staged copy, which loads the shadow registers only while the synchronized stable flag
 # is high. the functional clk period bounds the skew between the bits.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_func_period -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

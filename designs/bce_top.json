@@ -10,7 +10,7 @@
             "rtl/bce_one_region_lane.sv", "rtl/bce_one_region.sv", "rtl/bce_packer.sv",
             "rtl/bce_output_buffer.sv", "rtl/bce_block_port.sv", "rtl/bce_top.sv"],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+  "clocks": [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
              {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],

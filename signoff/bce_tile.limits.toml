@@ -12,7 +12,7 @@ top_layer = "M6"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.909          # 1.1 GHz at SS, 0.63 V, 100 C
+period_ns = 0.833          # 1.2 GHz at SS, 0.63 V, 100 C
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
@@ -33,4 +33,4 @@ max = 12400                # final cells of about 6,460 um2, 7% below release 1.
 
 [[goal]]
 figure = "power_mw"
-max = 16.1                 # a tenth below release 1.1's 17.89 mW at the same workload, with the link, chain and return registers clock-gated
+max = 16.1                 # at 1.2 GHz: release 1.4's 14.05 mW at 1.1 GHz scaled by the clock is about 15.3 mW

@@ -15,7 +15,7 @@ macro_mw = { fakeram7_128x64 = 1.5 }
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.909          # 1.1 GHz at SS, 0.63 V, 100 C
+period_ns = 0.833          # 1.2 GHz at SS, 0.63 V, 100 C
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
@@ -67,7 +67,7 @@ load_ff = 10.0
 
 [[goal]]
 figure = "bench_block_interval_cycles"
-max = 32                   # one block each 32 cycles, sustained: 550 Mpixel/s at 1.1 GHz
+max = 32                   # one block each 32 cycles, sustained: 600 Mpixel/s at 1.2 GHz
 
 [[goal]]
 figure = "die_area_um2"
@@ -75,4 +75,4 @@ max = 122000               # eight tiles of 12,400 um2 on the 0.432 um pitch gri
 
 [[goal]]
 figure = "power_mw"
-max = 165.0                # eight tiles at 16.1 mW and the top's own 35.0 mW of release 1.1, SRAMs counted as before
+max = 165.0                # at 1.2 GHz: release 1.4's 146.84 mW at 1.1 GHz scaled by the clock, SRAMs fixed at 9 mW, is about 159 mW
