@@ -13,6 +13,12 @@ module bce_packer
   output logic [127:0]         block_data
 );
 
+  logic              link_valid;
+  logic [MODE_W-1:0] link_mode;
+  logic [PART_W-1:0] link_part;
+  logic [ENDPT_W-1:0] link_endpt;
+  logic [INDEX_W-1:0] link_index;
+  logic              link_clk;
   logic              fields_valid;
   logic [MODE_W-1:0] mode;
   logic [PART_W-1:0] part;
@@ -39,23 +45,46 @@ module bce_packer
   logic [64:0]       one_header;
   logic [127:0]      block_next;
 
+  // return link register, so that the hop from tile 0 ends in a flop ahead of the delta transform
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_valid <= 1'b0;
+    end else begin
+      link_valid <= ret_valid;
+    end
+  end
+
+  bce_clock_gate u_link_gate (
+    .clk(clk),
+    .enable(ret_valid),
+    .test_enable(scan_en),
+    .gated_clk(link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    link_mode <= ret_mode;
+    link_part <= ret_part;
+    link_endpt <= ret_endpt;
+    link_index <= ret_index;
+  end
+
   // deltas against E0
-  assign transformed = (ret_mode != 4'd10) && (ret_mode != 4'd11);
+  assign transformed = (link_mode != 4'd10) && (link_mode != 4'd11);
 
   always_comb begin
     for (int e = 1; e < 4; e++) begin
       for (int c = 0; c < 3; c++) begin
         if (transformed) begin
-          field_next[e][c] = ret_endpt[(e * 3 + c) * 16 +: 10] - ret_endpt[c * 16 +: 10];
+          field_next[e][c] = link_endpt[(e * 3 + c) * 16 +: 10] - link_endpt[c * 16 +: 10];
         end else begin
-          field_next[e][c] = ret_endpt[(e * 3 + c) * 16 +: 10];
+          field_next[e][c] = link_endpt[(e * 3 + c) * 16 +: 10];
         end
       end
     end
   end
 
   always_comb begin
-    case (partition_anchor(ret_part))
+    case (partition_anchor(link_part))
       4'd2: anchor_next = 2'd0;
       4'd8: anchor_next = 2'd1;
       default: anchor_next = 2'd2;
@@ -66,25 +95,25 @@ module bce_packer
     if (rst) begin
       fields_valid <= 1'b0;
     end else begin
-      fields_valid <= ret_valid;
+      fields_valid <= link_valid;
     end
   end
 
   bce_clock_gate u_fields_gate (
     .clk(clk),
-    .enable(ret_valid),
+    .enable(link_valid),
     .test_enable(scan_en),
     .gated_clk(fields_clk)
   );
 
   always_ff @(posedge fields_clk) begin
-    mode <= ret_mode;
-    part <= ret_part;
+    mode <= link_mode;
+    part <= link_part;
     anchor_sel <= anchor_next;
-    index <= ret_index;
-    r0 <= ret_endpt[0 +: 16];
-    g0 <= ret_endpt[16 +: 16];
-    b0 <= ret_endpt[32 +: 16];
+    index <= link_index;
+    r0 <= link_endpt[0 +: 16];
+    g0 <= link_endpt[16 +: 16];
+    b0 <= link_endpt[32 +: 16];
     r1 <= field_next[1][0];
     g1 <= field_next[1][1];
     b1 <= field_next[1][2];

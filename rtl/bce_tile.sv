@@ -355,13 +355,24 @@ module bce_tile
   logic [6:0]       wait_age [4];
   logic [1:0]       wait_head;
   logic [1:0]       wait_tail;
+  logic [3:0]       wait_scored;
+  logic [1:0]       score_tail;
+  logic             last_result;
+
+  assign last_result = result_valid && (result_part == 2'd3);
 
   always_ff @(posedge clk) begin
     if (rst_in) begin
       wait_busy <= '0;
       wait_head <= '0;
       wait_tail <= '0;
+      wait_scored <= '0;
+      score_tail <= '0;
     end else begin
+      if (last_result) begin
+        wait_scored[score_tail] <= 1'b1;
+        score_tail <= score_tail + 2'd1;
+      end
       for (int slot = 0; slot < 4; slot++) begin
         if (wait_busy[slot] && (wait_age[slot] != 7'h7f)) begin
           wait_age[slot] <= wait_age[slot] + 7'd1;
@@ -373,6 +384,7 @@ module bce_tile
       end
       if (tex_in_valid && tex_in_first) begin
         wait_busy[wait_tail] <= 1'b1;
+        wait_scored[wait_tail] <= 1'b0;
         wait_age[wait_tail] <= 7'd1;
         wait_tail <= wait_tail + 2'd1;
       end
@@ -391,6 +403,16 @@ module bce_tile
   always_ff @(posedge clk) begin
     if (!rst_in) begin
       chain_on_time: assert (!cand_in_valid || !wait_busy[wait_head] || (wait_age[wait_head] == 7'(CAND_IN_CYCLE)));
+    end
+  end
+
+  // The chain compare reads the tile's best one cycle after the chain input loads, so the block's last
+  // partition result must be in by then. The bench sees a late one only as a wrong block.
+  always_ff @(posedge clk) begin
+    if (!rst_in) begin
+      last_result_on_time: assert (!cand_in_valid || !wait_busy[wait_head] || wait_scored[wait_head]
+                                   || (last_result && (score_tail == wait_head)))
+        else $error("partition 3 of a block reached the tile's best after its chain compare");
     end
   end
 

@@ -7,7 +7,7 @@
             "build/rehearsal/rtl/bce_error_path.sv", "build/rehearsal/rtl/bce_tile_best.sv",
             "build/rehearsal/rtl/bce_tile.sv"],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+  "clocks": [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
              {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}],
   "reset": {"port": "rst_in", "active": "high", "sync": true},
   "more_resets": [{"port": "ring_rst_in", "active": "high", "sync": true}],

@@ -89,7 +89,7 @@ module bce_rehearsal_tb;
   int pixel_index = 0;
   int blocks_checked = 0;
   int idle_cycles = 0;
-  real period_ns = 0.909;
+  real period_ns = 0.833;
 
   function automatic void fail(string message);
     failures++;
