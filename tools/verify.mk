@@ -98,3 +98,33 @@ endif
 	@echo "scan-sim: cut copy rejected"
 	@$(call scan_simulate,$(SCAN_DIR)) || { grep -h '^SCAN F\|^ERROR\|^FATAL' $(SCAN_DIR)/scan.log; exit 1; }
 	@grep -h '^SCAN PASS [0-9]' $(SCAN_DIR)/scan.log
+
+# locked bench on the RTL outside the sign-off command
+
+BENCH_DIR = build/bench
+BENCH_RTL = rtl/bce_pkg.sv $(filter-out rtl/bce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS = models/ICGx1_ASAP7_75t_L.sv models/fakeram7_128x64.sv tb/bce_port_checker.sv tb/bce_tb.sv
+
+.PHONY: bench-909 late-result-bad
+
+# one workload run at 909 ps, for parts that run at 1.1 GHz
+bench-909:
+	@mkdir -p $(BENCH_DIR)/909
+	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) > $(BENCH_DIR)/909/files.f
+	$(call simulate,$(BENCH_DIR)/909/files.f,bce_tb,$(BENCH_DIR)/909/workload.log,+test=workload +period_ns=0.909) || \
+	  { grep -m 10 'FAIL\|ERROR\|FATAL' $(BENCH_DIR)/909/workload.log; exit 1; }
+	@tail -n 3 $(BENCH_DIR)/909/workload.log
+
+# A copy whose error path hands its results over four cycles late, one stage more than the cycle budget
+# allows: in the late-start run, partition 3 of a block that starts late reaches the tile's best after
+# the chain compare, and the tile's assertion must name it.
+LATE_RESULT_DIR = $(BENCH_DIR)/late_result
+late-result-bad:
+	@mkdir -p $(LATE_RESULT_DIR)
+	python3 scripts/late_result_copy.py rtl/bce_error_path.sv 4 > $(LATE_RESULT_DIR)/bce_error_path.sv
+	@printf '%s\n' $(patsubst rtl/bce_error_path.sv,$(LATE_RESULT_DIR)/bce_error_path.sv,$(BENCH_RTL)) $(BENCH_MODELS) \
+	  > $(LATE_RESULT_DIR)/files.f
+	if $(call simulate,$(LATE_RESULT_DIR)/files.f,bce_tb,$(LATE_RESULT_DIR)/late_starts.log,+test=late_starts +period_ns=0.833); then \
+	  echo "late-result-bad: the late copy passed"; exit 1; fi
+	grep -m 3 "partition 3 of a block reached the tile's best after its chain compare" $(LATE_RESULT_DIR)/late_starts.log
+	@echo "late-result-bad: late copy rejected by the tile's assertion"
