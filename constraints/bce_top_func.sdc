@@ -52,13 +52,13 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_sdo]
 # scan ports, 40% of the period of each chain's clock
 set scan_clk_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$clk_outside -max 364 $scan_clk_inputs
+set_input_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] $scan_clk_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_clk_inputs
-set_output_delay {*}$clk_outside -max 364 $scan_clk_outputs
+set_output_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] $scan_clk_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_clk_outputs
-set_input_delay {*}$ring_outside -max 2000 [get_ports scan_in[8]]
+set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_clk_period}] [get_ports scan_in[8]]
 set_input_delay {*}$ring_outside -min 0 [get_ports scan_in[8]]
-set_output_delay {*}$ring_outside -max 2000 [get_ports scan_out[8]]
+set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_clk_period}] [get_ports scan_out[8]]
 set_output_delay {*}$ring_outside -min 0 [get_ports scan_out[8]]
 
 # rst_n and ring_rst_n are asynchronous and reach only their own two-flop synchronizers. each is bounded to its
