@@ -128,3 +128,31 @@ late-result-bad:
 	  echo "late-result-bad: the late copy passed"; exit 1; fi
 	grep -m 3 "partition 3 of a block reached the tile's best after its chain compare" $(LATE_RESULT_DIR)/late_starts.log
 	@echo "late-result-bad: late copy rejected by the tile's assertion"
+
+# Measured latencies: the workload passes with the RTL's latency assertions set to the figures below
+# and fails with each one cycle lower, so the figures are the largest latencies of the run.
+BLOCK_LATENCY = 107
+CANDIDATE_LATENCY = 72
+LATENCY_DIR = $(BENCH_DIR)/latency
+.PHONY: latency
+
+# $(1) run name, $(2) block limit, $(3) candidate limit
+latency_run = mkdir -p $(LATENCY_DIR)/$(1) && \
+  sed -e 's/BLOCK_LATENCY_LIMIT = 160;/BLOCK_LATENCY_LIMIT = $(2);/' \
+      -e 's/CAND_OUT_LIMIT = (TEXELS_PER_CYCLE == 2) ? 80 :/CAND_OUT_LIMIT = (TEXELS_PER_CYCLE == 2) ? $(3) :/' \
+      rtl/bce_pkg.sv > $(LATENCY_DIR)/$(1)/bce_pkg.sv && \
+  grep -q 'BLOCK_LATENCY_LIMIT = $(2);' $(LATENCY_DIR)/$(1)/bce_pkg.sv && \
+  grep -q 'CAND_OUT_LIMIT = (TEXELS_PER_CYCLE == 2) ? $(3) :' $(LATENCY_DIR)/$(1)/bce_pkg.sv && \
+  printf '%s\n' $(patsubst rtl/bce_pkg.sv,$(LATENCY_DIR)/$(1)/bce_pkg.sv,$(BENCH_RTL)) $(BENCH_MODELS) > $(LATENCY_DIR)/$(1)/files.f && \
+  $(call simulate,$(LATENCY_DIR)/$(1)/files.f,bce_tb,$(LATENCY_DIR)/$(1)/workload.log,+test=workload +period_ns=0.833)
+
+latency:
+	@if $(call latency_run,block_short,$(shell expr $(BLOCK_LATENCY) - 1),80); then \
+	  echo "latency: the workload passed with a block limit of $$(( $(BLOCK_LATENCY) - 1 ))"; exit 1; fi
+	@grep -m 1 'block latency over' $(LATENCY_DIR)/block_short/workload.log
+	@if $(call latency_run,candidate_short,160,$(shell expr $(CANDIDATE_LATENCY) - 1)); then \
+	  echo "latency: the workload passed with a candidate limit of $$(( $(CANDIDATE_LATENCY) - 1 ))"; exit 1; fi
+	@grep -m 1 'candidate_latency' $(LATENCY_DIR)/candidate_short/workload.log
+	@$(call latency_run,both,$(BLOCK_LATENCY),$(CANDIDATE_LATENCY)) || \
+	  { grep -m 5 'ERROR\|FAIL' $(LATENCY_DIR)/both/workload.log; exit 1; }
+	@echo "latency: block $(BLOCK_LATENCY) cycles, tile candidate $(CANDIDATE_LATENCY) cycles, each the workload's largest"
