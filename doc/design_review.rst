@@ -12,8 +12,9 @@ release 1.2, which clock-gates the tile's link and chain data registers on
 their valid to reduce power. Rows E1 to E4 come from a review of release 1.3,
 which adds spare cells to both levels and a metal-only ECO flow that uses
 them, proved by a rehearsal. Rows A1 to A5 come from a review of release 1.4,
-which takes cell area out of both levels and sizes both outlines again. The
-fixes are part of the Featherback-BCE Specification and Interface.
+which takes cell area out of both levels and sizes both outlines again. Rows
+G1 to G4 come from a review of release 1.5, which closes the block at 833 ps.
+The fixes are part of the Featherback-BCE Specification and Interface.
 
 Bench runs are those of the top-level testbench under the sign-off command's
 bench check.
@@ -513,3 +514,55 @@ bench check.
        ``make hold-report`` before and after, the sign-off command's
        ``slack`` and ``clocks`` checks, and the tile's mean arrival and
        spread at sign-off
+   * - G1
+     - The tile's candidate leaves at ``CAND_IN_CYCLE`` + 2 (72) however deep
+       the tile is, because the seed arrives at cycle 70 and the chain
+       compare reads the tile's best at 71. Partition 3's result reaches the
+       best at 64, or at 67 when the block's bounds pass starts late. Four
+       more stages on the way to the result (bounds mapping, product, square
+       and error sum) bring a late block's partition 3 to 71. The compare
+       then sees partitions 0 to 2 only, and a block whose best is partition
+       3 gets the wrong candidate, while ``candidate_latency`` and
+       ``chain_on_time`` still pass. Moving ``CAND_IN_CYCLE`` alone is held
+       back by the one-region capture (``SEED_WAIT``), and the double-buffered
+       projection registers take only two stages ahead of the palette step.
+     - serious
+     - A tile takes at most three more stages between ``tex_in`` and its
+       result, at most two of them ahead of the palette step. More stages move
+       ``CAND_IN_CYCLE`` and the one-region capture later together, and the
+       candidate then leaves at ``CAND_IN_CYCLE`` + 2, at most 80. The
+       assertion ``last_result_on_time`` checks that each block's partition 3
+       result reaches the best before its chain compare. Release 1.5 adds no
+       stage to the tile.
+     - ``last_result_on_time``, which ``make late-result-bad`` sees fire,
+       test=late_starts and test=stalls at 833 ps, and the workload at
+       909 ps (``make bench-909``)
+   * - G2
+     - The packer's new return register adds one cycle to every block, so
+       the block latency becomes 107 cycles, not 106.
+     - minor
+     - The specification gives 107 of 160 cycles.
+     - ``make latency`` (107 of 160) and the RTL's block latency assertion
+   * - G3
+     - At 1.2 GHz the top's own cells and SRAMs are expected to draw about
+       36.8 mW (release 1.4's figure scaled by 909/833, with about 9 mW of
+       the SRAMs fixed). A tile at 16.05 mW meets its own 16.1 mW goal, but
+       eight of them and the top come to 165.2 mW, over the block's 165.0 mW.
+     - minor
+     - A tile is held to about 16.03 mW through the block's goal, and what
+       the top adds counts against the block's margin.
+     - both levels' power at the workload in the sign-off runs of release
+       1.5, against the tile's goal of 16.1 mW and the block's 165.0 mW, with
+       the tile held to about 16.03 mW
+   * - G4
+     - The tile's headroom was counted as 64 um2 of cells (1% of the cell
+       area) and one 0.432 um step of width. The 58% bound leaves 118 um2
+       (0.58 x 11,346.3 - 6,462.8), and the tile widens in sites of 0.054 um,
+       with only its origin and pitch on the 0.432 um grid, so the die-area
+       goal allows 13 more sites (70.416 um, 12,396 um2, the top
+       120,842 um2). Counting less would widen the tile early and lay out its
+       keep-out, spare grid and trial clock tree again for nothing.
+     - minor
+     - Added cells may take 118 um2, then the tile widens by up to 13 sites
+       (about 71 um2 more cells at 58%).
+     - ``make check-utilization`` on each build, tile window 55% to 58%

@@ -8,6 +8,13 @@ in a column along the west edge. The chip places one macro for each ROP
 partition. The macro's behaviour at its ports is given in the Featherback-BCE
 Interface, and its floorplan and budgets in the Featherback-BCE Specification.
 
+Release 1.5 runs ``clk`` at 833 ps (1.2 GHz at SS), with the function, the
+ports and every other target of release 1.4, and parts that run at 1.1 GHz
+take the same macro at 909 ps. The packer registers the return from tile 0,
+which adds one cycle to the block latency (Featherback-BCE Specification,
+section Cycle budget). No sign-off run of release 1.5 is on record yet, so the
+measured figures in these notes are those of release 1.4 at 909 ps.
+
 Release 1.4 takes cell area out of both levels and sizes both outlines again
 from the final layout, with the function, the ports, the clocks and every
 other target of release 1.3. The tile is 4.536 um narrower and the macro
@@ -20,7 +27,7 @@ each level with the release bars, runs the checks across both levels and
 rehearses a metal-only fix. Its tile and top are those of the record runs.
 These notes quote its views, its sign-off runs, its checks across both
 levels, its rehearsal, its scan shift simulation and its hand-off read-back.
-Every check passed, so the macro is signed off against its whole
+Every check passed, so release 1.4 is signed off against its whole
 specification.
 
 A first release run of release 1.4, of commit 9e54716, built the top with the
@@ -535,9 +542,10 @@ drop rests on the same SRAM power and is an estimate too.
 Clocks
 ------
 
-``clk`` runs at 909 ps in the ``func`` mode, and ``ring_clk`` at 5 ns with no
-phase relation to it. Both run at 10 ns in the ``shift`` mode, and both must
-run during each reset and during ring transfers.
+``clk`` runs at 833 ps in the ``func`` mode, or at 909 ps in parts that run at
+1.1 GHz, and ``ring_clk`` at 5 ns with no phase relation to it. Both run at
+10 ns in the ``shift`` mode, and both must run during each reset and during
+ring transfers.
 
 Each clock enters on the west edge. The top drives the eight tile clock pins
 through a trunk built as a balanced binary tree along the row, with its wires
@@ -657,7 +665,7 @@ sign-off limits and of the mode constraints.
      - 4 ns
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk``
-     - 364 ps
+     - 333 ps
      - 4 ns
    * - ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
@@ -669,8 +677,10 @@ sign-off limits and of the mode constraints.
      - none
 
 The scan ports take 40% of their clock's period in both modes, and every other
-port takes 40% of the 10 ns period in ``shift``. The SDC views of the release
-run of release 1.4 (commit b111c49) carry these budgets. In ``func`` the
+port takes 40% of the 10 ns period in ``shift``. The mode constraints set each
+clock period once and compute the scan budgets from it. The SDC views of the
+release run of release 1.4 (commit b111c49) carry these budgets at that
+release's 909 ps, which gave 364 ps on the ``clk`` scan ports. In ``func`` the
 constraints hold ``scan_en`` at 0. ``rst_n`` and ``ring_rst_n`` are
 asynchronous and have no budget.
 

@@ -31,7 +31,7 @@ All ports are on the west edge.
      - in
      - 1
      -
-     - compute clock, 909 ps
+     - compute clock, 833 ps (909 ps in parts that run at 1.1 GHz)
    * - ``rst_n``
      - in
      - 1

@@ -3,7 +3,7 @@ Featherback-BCE Specification
 
 Featherback-BCE is the BC6H HDR block encoder of the render-to-texture path. It
 takes 16x16 tiles of RGBA16F pixels and sends out one 128-bit BC6H block for
-every 4x4 block, at one block every 32 cycles of a 1.1 GHz clock. It is
+every 4x4 block, at one block every 32 cycles of a 1.2 GHz clock. It is
 hardened on ASAP7 as two levels. The search tile ``bce_tile`` tests four of the
 32 two-region partitions and is placed eight times in one row. The top level
 ``bce_top`` holds the pixel and block ports, the feeder, the one-region search,
@@ -25,7 +25,7 @@ Clocks, resets and modes
      - ``shift`` mode
    * - ``clk``
      - clock
-     - 909 ps (1.1 GHz at SS, 0.63 V, 100 C)
+     - 833 ps (1.2 GHz at SS, 0.63 V, 100 C)
      - 10 ns
    * - ``ring_clk``
      - clock
@@ -39,6 +39,10 @@ Clocks, resets and modes
      - reset, active low
      - resets the ``ring_clk`` domain
      -
+
+Parts that run at 1.1 GHz take the same macro with ``clk`` at 909 ps. The
+block interval stays 32 cycles, which gives 600 Mpixel/s at 1.2 GHz and 550
+Mpixel/s at 1.1 GHz.
 
 All flops are scan flops, except the spare flip-flops, which hold no state of
 the design (section Spare cells). Registers that load on an enable, including
@@ -118,11 +122,35 @@ Return, packer and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top joins tile 7's ``cand_out`` to tile 7's ``ret_in``. The winner returns
-west through two flops a tile to the packer, which builds the BC6H block and
-writes it into the output buffer. The output buffer is the two output SRAMs
-side by side, 128 entries of 128 bits, used as a FIFO. A packer write has
-priority over a read in the same cycle. The block port is fed from a two-entry
-skid buffer.
+west through two flops a tile to the packer, which builds the BC6H block in
+three register stages.
+
+.. list-table:: Packer stages
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - stage
+     - registers
+     - loads
+   * - link
+     - ``link_valid`` on the free clock, with reset, and ``link_mode``,
+       ``link_part``, ``link_endpt``, ``link_index`` behind ``u_link_gate``
+     - tile 0's ``ret_out_*``, gated by ``ret_valid``
+   * - fields
+     - ``fields_valid``, and the mode, partition, anchor, index and endpoint
+       fields behind ``u_fields_gate``
+     - the link registers through the delta transform, gated by
+       ``link_valid``
+   * - block
+     - ``block_valid``, and ``block_data`` behind ``u_block_gate``
+     - the fields packed into a BC6H block, which is then written into the
+       output buffer
+
+The link stage ends the return link in a flop at the top, as at every other
+hop, so the delta transform's adders lie between two packer registers. The
+output buffer is the two output SRAMs side by side, 128 entries of 128 bits,
+used as a FIFO. A packer write has priority over a read in the same cycle. The
+block port is fed from a two-entry skid buffer.
 
 The output buffer holds data only. Blocks leave in order, 16 a tile, so
 ``blk_addr`` is rebuilt on the read side from a FIFO of tile surface addresses
@@ -385,7 +413,9 @@ uses.
    * - total
      - 49
 
-The 64-cycle spacing leaves 15 ring cycles of margin.
+The ``clk`` cycles are converted at 909 ps, the longer of the two periods at
+which the macro is used, and the 64-cycle spacing leaves 15 ring cycles of
+margin. At 833 ps the total is 47 ring cycles.
 
 Reset lengths
 ~~~~~~~~~~~~~
@@ -450,8 +480,8 @@ Cycles count from a block's first beat at a tile. Figures in brackets are for
      - from 10 + 8j (10 + 16j), at most 6 deep
    * - error pass of partition j
      - 16 + 8j to 23 + 8j (16 + 16j to 31 + 16j)
-   * - last error sum, tile best
-     - about 54 to 58 (86 to 90)
+   * - partition 3's result reaches the tile's best
+     - 64, or 67 after a late bounds pass (96, or 99)
    * - candidate arrives on ``cand_in``
      - 70 (102)
    * - candidate leaves on ``cand_out``
@@ -459,10 +489,35 @@ Cycles count from a block's first beat at a tile. Figures in brackets are for
    * - limit for the candidate to leave
      - 80 (112)
 
+The chain stage loads the candidate from ``cand_in`` at ``CAND_IN_CYCLE`` and
+the chain compare reads the tile's best one cycle later, so the candidate
+leaves at ``CAND_IN_CYCLE`` + 2 however deep the tile is. Partition 3's result
+must reach the best by cycle 70 (102), and it comes at 64, or at 67 when the
+block's bounds pass starts late (``test=late_starts`` reaches that case). The
+tile's pipeline therefore has room for a few more stages, under this rule:
+
+- At most three more stages may be added between ``tex_in`` and the tile's
+  result, and at most two of them ahead of the palette step, because the
+  double-buffered projection registers take no more.
+- A tile with more stages than that must move ``CAND_IN_CYCLE`` and the
+  one-region search's capture later together. Its candidate then leaves at
+  ``CAND_IN_CYCLE`` + 2, which must stay within 80 cycles.
+
+Release 1.5 adds no stage to the tile. The assertion ``last_result_on_time``
+in ``bce_tile`` requires each block's partition 3 result to reach the tile's
+best no later than the cycle in which the block's candidate loads from
+``cand_in``. Without it a late result would show only as a wrong block, and
+only in a block whose best is partition 3.
+
 The texel stream reaches tile 7 about 18 cycles after the block's first input
-read. Tile 7 sends its candidate at its cycle 72 (104), the return path takes
-16 cycles and the packer about 4, so a block is written about 110 (142) cycles
-after its first input read, against the limit of 160. Both limits are
+read, and tile 7 sends its candidate at its cycle 72 (104). The return path
+takes 16 cycles to tile 0's ``ret_out``, and the packer's link, fields and
+block stages follow. Since release 1.5 the link stage adds one cycle to every
+block. In the workload a block is written at most 107 cycles after its first
+input read, against the limit of 160, and a tile's candidate leaves at most
+72 cycles after the block's first beat, against 80 (``make latency``). At one
+texel a cycle the candidate leaves 32 cycles later, which gives about 139
+cycles for a block. That setting was not measured. Both limits are
 assertions in the RTL.
 
 Floorplan
@@ -633,6 +688,15 @@ margin. These are expectations from the sizing. The flow's build on this
 outline measured 57.0% and 50.4%, counting tap cells, and the measured
 figures of the final layouts are in the run records. Release 1.3's outlines
 (13,071 um2 and 126,546 um2) stand above these goals.
+
+Release 1.5 keeps these outlines while the utilization windows allow. The
+tile's final cells of release 1.4 (6,462.8 um2 over 11,346.3 um2) can grow by
+0.58 x 11,346.3 - 6,462.8 = 118 um2 before they reach 58%. Beyond that the
+tile widens in sites of 0.054 um, while its origin and pitch stay on the
+0.432 um grid. The die-area goals allow up to 13 more sites (a tile 70.416 um
+wide, 12,396 um2, and a top of 120,842 um2), about 71 um2 more cells at 58%. A
+wider tile is sized from a complete build, and its keep-out, spare grid and
+trial clock tree are laid out again.
 
 Keep-out
 ~~~~~~~~
@@ -810,7 +874,11 @@ section Tile outputs outside their valid). This gating and that of the
 quantizer's selection registers serve the power goals of 16.1 mW a tile and
 165 mW for the top, both at TT over the bench's workload. The top's goal is
 eight such tiles and the 35.0 mW that the top's own cells and SRAMs drew in
-release 1.1.
+release 1.1. Both goals stand at 1.2 GHz. The top's own share is then
+estimated at about 36.8 mW (release 1.4's figure scaled by 909/833, with about
+9 mW of the SRAMs fixed), so the block's goal holds a tile to
+(165.0 - 36.8) / 8 = 16.03 mW, just under the tile's own goal. What the top
+adds counts against the same margin of the block's goal.
 
 .. list-table:: Gated groups of a tile
    :header-rows: 1
@@ -950,7 +1018,7 @@ Link outputs come straight from flops at the tile's edge. The sender's part
 of a link is therefore the flop's clock-to-output delay, the output pin and
 at most 10 um of channel wire, which together with up to 50 ps of clock skew
 between the tiles stays well below the 300 ps that the receiver assumes. The
-receiver keeps 582 ps of the period for its part, after the 27 ps setup
+receiver keeps 506 ps of the period for its part, after the 27 ps setup
 uncertainty. Flat timing across both levels confirms the sum.
 
 The -60 ps minimum covers a neighbour whose clock is early. Its launching
@@ -962,6 +1030,66 @@ the clock-to-output delay. The top's registers that launch into tile 0 are
 held to the same bound by their 20 ps share. Hold at the fast corner is
 therefore met at each tile alone. The ring links have the same budgets on
 ``ring_clk``.
+
+The links between the top and tile 0 end in registers at both ends, except
+where the table below says otherwise.
+
+.. list-table:: Links between the top and tile 0
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - link
+     - top's end
+     - tile 0's end
+   * - texel stream
+     - the feeder's ``tex_*`` registers
+     - the tile's texel input registers
+   * - seed, on ``cand_in_*``
+     - the one-region search's ``seed_*`` registers, with
+       ``seed_endpt[191:96]`` and ``seed_part`` constant
+     - the chain stage
+   * - return, from ``ret_out_*``
+     - the packer's link stage (section Return, packer and output)
+     - the second return stage
+   * - ring forward, ``ring_in_sdi`` and ``ring_in_shift``
+     - the top segment's last shift-register bit and ``shift_late[2]``
+     - the ring input flops
+   * - ring forward, ``ring_in_update``
+     - none (``segment_update & ~ring_rst``, two gates after
+       ``update_late[2]``, ``ring_rst_seen`` and ``ring_rst``)
+     - the ring input flop
+   * - ring return, from ``ring_ret_out_*``
+     - the ``ring_sdo`` and ``returned`` registers
+     - the ring return flops
+   * - compute reset, ``rst_in``
+     - ``stream_rst``
+     - the first flop of the reset pipeline
+   * - ring reset, ``ring_rst_in``
+     - the output of the ring reset synchronizer
+     - the ring reset flop and the reset of the ring return flops
+   * - scan data, ``scan_east_in``
+     - none (the ``scan_in`` port)
+     - the first flop of the eastbound segment
+   * - scan data, from ``scan_west_out``
+     - the first flop of the top's scan segment
+     - the last flop of the westbound segment
+   * - scan enable, ``scan_en_in``
+     - none (the ``scan_en`` port)
+     - the one-buffer feedthrough and the enable network
+
+The ring update is timed at the 5 ns period of ``ring_clk``. No stage may be
+added on the ring to remove its two gates, because the locked testbench holds
+the ring's delays. Release 1.5 adds no stage to the texel stream, the chain,
+the return hops, the ring or the reset pipelines, and no multicycle path.
+
+``scan_in`` reaches tile 0 as a port path with the scan ports' budget of 40%
+of the clock period (333 ps at 833 ps). Timed at 833 ps with release 1.4's
+fixed budget of 364 ps, the release 1.4 design missed setup at SS by 11.9 ps
+on ``scan_in[0]``, so the constraints derive every scan port budget from the
+clock period. ``scan_en`` is held at 0 in ``func`` and timed in ``shift``
+(section Scan). Up to release 1.4 the return had no register at the top's end
+either, and the delta transform's adders lay between tile 0's ``ret_out_*``
+flops and the packer's fields registers.
 
 Power grid
 ----------
@@ -1227,10 +1355,11 @@ Sizing parameter
 ----------------
 
 ``TEXELS_PER_CYCLE`` (2 or 1, in ``bce_pkg``) sets the width of each tile's
-error path and the one-region search. It stays 2 unless trial synthesis shows
-that the tile cannot meet a stated target at 2: timing at 909 ps, the clock
-insertion limit, or the cell limit. The failing figure is then recorded with
-the choice. At 1 the block interval becomes 64 cycles, ``CAND_IN_CYCLE`` becomes
+error path and the one-region search. It was chosen at 909 ps, the clock of
+releases 1.0 to 1.4. It stays 2 unless trial synthesis shows that the tile
+cannot meet a stated target at 2: timing at the clock period (909 ps at the
+time), the clock insertion limit, or the cell limit. The failing figure is
+then recorded with the choice. At 1 the block interval becomes 64 cycles, ``CAND_IN_CYCLE`` becomes
 102 and the candidate limit 112, while the texel stream still carries two
 texels a cycle.
 
@@ -1240,7 +1369,7 @@ texels a cycle.
    * - setting
      - cells
      - area
-     - slack estimate
+     - slack estimate at 909 ps
    * - 2 texels a cycle
      - 37,250
      - 5,542.7 um2
@@ -1250,9 +1379,9 @@ texels a cycle.
      - 4,476.8 um2
      - 0 ps
 
-At 2 the tile is 43% over the estimate of 26,000 cells, but it meets the clock
-after placement (+60 ps), stays under the locked 52,000 cells with 39,738 cells
-after placement, and keeps its SLVT share at 11.5%. ``TEXELS_PER_CYCLE``
+At 2 the tile is 43% over the estimate of 26,000 cells, but it met the 909 ps
+clock after placement (+60 ps), stays under the locked 52,000 cells with
+39,738 cells after placement, and keeps its SLVT share at 11.5%. ``TEXELS_PER_CYCLE``
 therefore stays 2. Clock insertion, which is measured only once the clock
 trees are built, is met at 2 as well (section Clocking). The figures come from
 the runs records Tile sizing trial and Tile floorplan and placement.
@@ -1307,7 +1436,8 @@ set in every endpoint and channel.
 
 The testbench ``tb/bce_tb.sv`` drives ``bce_top`` and compares every block and
 address with the model's. The tiles are tested where they stand. Its runs are
-the sign-off command's bench check, built with Verilator.
+the sign-off command's bench check, built with Verilator, with ``clk`` at
+833 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1378,8 +1508,10 @@ The nine survivors change their own level's outputs, but no sequence that the
 Interface allows at the ports of ``bce_top`` shows them. Each is listed with
 its reason in ``tb/surviving_mutants`` (runs record Mutant survivors).
 
-The RTL holds assertions for the two latency limits, and for the tile outputs
-and epochs given in the Interface, section Tile outputs outside their valid.
+The RTL holds assertions for the two latency limits, for each block's last
+partition result ahead of its chain compare (``last_result_on_time``, section
+Cycle budget), and for the tile outputs and epochs given in the Interface,
+section Tile outputs outside their valid.
 The sign-off command (``signoff run``) runs at each level, and its timing and
 layout groups, including the static IR drop check, judge the layout. The
 project's own scripts cover what it does not measure: the floorplan check with
@@ -1388,6 +1520,30 @@ across both levels, utilization on the final layouts, the slew at every
 clock-tree pin, the sum of both levels' IR drops, the distance from every
 logic cell to its nearest spare cluster, and the scan shift simulation
 through all chains.
+
+Three make targets run the testbench on the RTL outside the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - target
+     - run
+     - passes when
+   * - ``make latency``
+     - ``test=workload`` at 833 ps three times, with the RTL's block latency
+       limit and then its candidate limit one cycle below the measured
+       figures of section Cycle budget, and with both at those figures
+     - each lowered limit fails and the last run passes, so the figures are
+       the workload's largest latencies
+   * - ``make late-result-bad``
+     - ``test=late_starts`` at 833 ps on a copy of the error path whose
+       results pass four more registers, one stage more than the tile's rule
+       allows (written by ``scripts/late_result_copy.py``)
+     - the run fails and ``last_result_on_time`` reports partition 3
+   * - ``make bench-909``
+     - ``test=workload`` at 909 ps, for parts that run at 1.1 GHz
+     - the run passes
 
 RTL freeze
 ----------
@@ -1405,6 +1561,10 @@ at commit d0b07dc to clock-gate the tile's link and chain data registers
 once the compute reset is known low, for the four-state reset check, and
 commit 014e00c drops the quantizer's late-tag load condition, which the
 phase-7 gate already gives and which left a branch that no input reaches.
+Release 1.5 changed the RTL at commit 619966a to register the return from
+tile 0 in the packer, because the top's worst paths at 833 ps ran from
+``u_tile_0/ret_out_*`` through the delta transform, and to add the assertion
+``last_result_on_time`` for review row G1 (Featherback-BCE Design Review).
 
 At the freeze the outline was 74.196 x 140.4 um for the tile and
 715.392 x 140.4 um for the top. Both have since been sized again from the
