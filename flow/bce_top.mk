@@ -22,6 +22,9 @@ export BLOCK_LIB_FILES = $(TILE_VIEWS)/bce_tile_slow.lib
 # top cells of 4,268.2 um2 over their 2,931.6 um2 synthesized
 export FINAL_AREA_GROWTH = 1.456
 export CORE_UTILIZATION = 52
+# the west region of release 1.4, frozen so that the outline, the tile origins, the keep-out and the
+# bump feed points stay where they are while the window allows
+export WEST_WIDTH = 72.630
 export CHANNEL_WIDTH = 5.4
 export TILE_INSTANCES = u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
 export INPUT_SRAMS = u_feeder.*
@@ -34,7 +37,7 @@ export MAX_ROUTING_LAYER = M7
 export FLOORPLAN_TCL = flow/top_floorplan.tcl
 export IO_CONSTRAINTS = flow/top_pins.tcl
 export PDN_TCL = flow/top_pdn.tcl
-LEVEL_FLOORPLAN_SETTINGS = CHANNEL_WIDTH TILE_INSTANCES INPUT_SRAMS OUTPUT_SRAMS SRAM_SPACING SRAM_HALO \
+LEVEL_FLOORPLAN_SETTINGS = WEST_WIDTH CHANNEL_WIDTH TILE_INSTANCES INPUT_SRAMS OUTPUT_SRAMS SRAM_SPACING SRAM_HALO \
   MONITOR_SHARE
 
 # scan: each chain ends in a top segment behind tile 0's westbound output

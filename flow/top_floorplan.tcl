@@ -49,6 +49,10 @@ set channel $::env(CHANNEL_WIDTH)
 set final_area [expr {$cell_area * $::env(FINAL_AREA_GROWTH) * $::env(AREA_MARGIN) + $sram_area}]
 set core_height [expr {$die_height - 2 * $::env(CORE_MARGIN)}]
 set west_width [to_sites [expr {$final_area * 100.0 / $::env(CORE_UTILIZATION) / $core_height}]]
+if {[info exists ::env(WEST_WIDTH)] && $::env(WEST_WIDTH) ne ""} {
+  puts [format "top: west region sized at %.3f um, frozen at %.3f um" $west_width $::env(WEST_WIDTH)]
+  set west_width $::env(WEST_WIDTH)
+}
 
 # Each tile starts on a common multiple of the site width and of the M1 to M6 track pitches
 # across the row (0.054, 0.036 and 0.048 um), so that the tile's own tracks continue the top's.
