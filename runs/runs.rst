@@ -87,6 +87,15 @@ release 1.4, first    bce_tile sign-off   +28.33   0        +7.44    0        0 
 release 1.4, first    bce_top  sign-off   +20.03   0        +10.03   0        0       6,344    release_1_4.rst
 release 1.4           bce_tile sign-off   +28.33   0        +7.44    0        0       6,403    release_1_4.rst
 release 1.4           bce_top  sign-off   +17.28   0        +9.98    0        0       6,333    release_1_4.rst
+1.4 at 833 ps         bce_tile final      +16.97   0        +7.68    0        0       6,432    speed_grade.rst
+1.4 at 833 ps (g)     bce_tile sign-off   +20.02   0        +7.82    not run  not run 6,432    speed_grade.rst
+1.4 at 833 ps         bce_top  final      +5.61    0        +9.66    0        0       6,422    speed_grade.rst
+1.4 at 833 ps (g)     bce_top  sign-off   -11.94   -22.48   +9.58    not run  not run 6,422    speed_grade.rst
+return register, wide bce_top  final      +17.80   0        +9.69    0        0       6,492    speed_grade.rst
+return register, wide bce_top  sign-off   +21.61   0        +10.20   0        0       6,492    speed_grade.rst
+1.5 record (i)        bce_tile sign-off   +20.02   0        +7.82    0        0       6,432    speed_grade.rst
+1.5 record (i)        bce_top  sign-off   +11.82   0        +9.72    0        0       6,527    speed_grade.rst
+1.5 rehearsal (i)     bce_tile sign-off   +20.02   0        +7.21    0        0       6,432    speed_grade.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
@@ -114,6 +123,10 @@ check passing (``make signoff passed``), in 88 minutes; ``signoff.csv`` holds th
 (h) whole sign-off runs with ``--record`` on the working build: the tile of commit 1dee8ab, and the
 top of commit 5eabb13, which differs from it only in the top's clock sink clusters. Both ended
 SIGNOFF PASS, and ``signoff.csv`` holds their figures.
+
+(i) whole sign-off runs with ``--record`` in a clean worktree of commit 005db67, which holds release
+1.5's design, with an empty build folder: the tile, the top and the rehearsal ended SIGNOFF PASS,
+and ``signoff.csv`` holds their figures.
 
 Records of runs that are not layout builds: ``mutants.rst`` (the bench runs that catch the mutant
 survivors), ``handoff_views.rst`` (the hand-off views and their read-back), ``flat_checks.rst``
