@@ -12,31 +12,18 @@ Release 1.5 runs ``clk`` at 833 ps (1.2 GHz at SS), with the function, the
 ports and every other target of release 1.4, and parts that run at 1.1 GHz
 take the same macro at 909 ps. The packer registers the return from tile 0,
 which adds one cycle to the block latency (Featherback-BCE Specification,
-section Cycle budget). No sign-off run of release 1.5 is on record yet, so the
-measured figures in these notes are those of release 1.4 at 909 ps.
+section Cycle budget) and 187 flip-flops to the top. The top's west region is
+held at the 72.630 um of release 1.4. The outline, the tile origins, the pins,
+the monitor keep-out and the bump feed points are therefore those of release
+1.4 (section Outline).
 
-Release 1.4 takes cell area out of both levels and sizes both outlines again
-from the final layout, with the function, the ports, the clocks and every
-other target of release 1.3. The tile is 4.536 um narrower and the macro
-39.312 um shorter (section Outline). Whole sign-off runs of both levels with
-``--record`` on the working build ended SIGNOFF PASS (the tile of commit
-1dee8ab and the top of commit 5eabb13). The release run of release 1.4
-(commit b111c49) builds both levels again from a clean clone with an empty
-build folder and runs ``make signoff SIGNOFF_FLAGS=--release``, which signs off
-each level with the release bars, runs the checks across both levels and
-rehearses a metal-only fix. Its tile and top are those of the record runs.
-These notes quote its views, its sign-off runs, its checks across both
-levels, its rehearsal, its scan shift simulation and its hand-off read-back.
-Every check passed, so release 1.4 is signed off against its whole
-specification.
+The measured figures in these notes are those of the release 1.5 build (commit
+6ce2051). Whole sign-off runs of both levels and of the rehearsed metal-only
+fix ended SIGNOFF PASS on it, and the checks across both levels, the scan
+shift simulation and the hand-off read-back passed. The build was not measured
+at 909 ps.
 
-A first release run of release 1.4, of commit 9e54716, built the top with the
-tile's clock sink clustering and failed the clock-slew check across both
-levels (section Clocks). Each SRAM's clock hangs on a leaf of its own since a
-first release run of release 1.2 failed the same check at SS on a leaf with two
-SRAM clock pins (run record Release 1.2).
-
-.. list-table:: Sign-off runs, release run of release 1.4 (commit b111c49)
+.. list-table:: Sign-off runs, release 1.5 build (commit 6ce2051)
    :header-rows: 1
 
    * - level
@@ -46,19 +33,20 @@ SRAM clock pins (run record Release 1.2).
      - worst IR drop
    * - ``bce_tile``
      - SIGNOFF PASS
-     - +28.3 ps
-     - +7.4 ps
-     - 0.405% (VSS)
+     - +20.0 ps
+     - +7.8 ps
+     - 0.381% (VSS)
    * - ``bce_top``
      - SIGNOFF PASS
-     - +17.3 ps
-     - +10.0 ps
-     - 1.621% (VSS)
+     - +11.8 ps
+     - +9.7 ps
+     - 1.719% (VSS)
 
-The figures are those of the sign-off command in that run. The top's timing rests on the tile's Liberty models and on the
-SRAM's typical-only view, so its slacks are estimates.
+The figures are those of the sign-off command in those runs. The top's timing
+rests on the tile's Liberty models and on the SRAM's typical-only view, so its
+slacks are estimates.
 
-.. list-table:: Checks across both levels, release run of release 1.4 (commit b111c49)
+.. list-table:: Checks across both levels, release 1.5 build (commit 6ce2051)
    :header-rows: 1
    :widths: 34 36 14 16
 
@@ -67,43 +55,43 @@ SRAM's typical-only view, so its slacks are estimates.
      - limit
      - result
    * - flat timing, ``func``
-     - setup +22.0 ps at SS, hold +7.4 ps at FF
+     - setup +12.3 ps at SS, hold +7.8 ps at FF
      - 0 ps
      - pass
    * - flat timing, ``shift``
-     - setup +320.6 ps at SS, hold +7.4 ps at FF
+     - setup +244.7 ps at SS, hold +7.8 ps at FF
      - 0 ps
      - pass
    * - clock insertion, SS
-     - 510.8 ps
+     - 525.1 ps
      - 595 ps
      - pass
    * - clock skew, SS
-     - 51.1 ps
+     - 66.0 ps
      - 100 ps
      - pass
    * - top registers from the tiles' mean
-     - 18.0 ps at SS, 16.3 ps at FF
+     - 17.2 ps at SS, 18.9 ps at FF
      - 20 ps
      - pass
    * - utilization
-     - tile 57.0%, top west region 50.3%
+     - tile 57.2%, top west region 51.9%
      - 55% to 58%, 49% to 52%
      - pass
    * - SLVT cells, hold cells
-     - 5.63% of the cells, 7.33% of the cell area
+     - 15.36% of the cells, 7.27% of the cell area
      - 25%, 8%
      - pass
    * - static IR drop, both levels
-     - 1.417% VDD, 2.026% VSS
+     - 1.471% VDD, 2.100% VSS
      - 3%
      - pass
    * - clock-tree slew, both modes (worst of SS, FF, TT)
-     - 63.8 ps at SS, 55.3 ps at FF, 56.7 ps at TT
+     - 74.9 ps at SS, 68.2 ps at FF, 69.8 ps at TT
      - 75 ps
      - pass
    * - logic cell to the nearest spare cluster's centre
-     - tile 11.81 um, top west region 11.64 um
+     - tile 11.83 um, top west region 11.58 um
      - 12 um
      - pass
 
@@ -111,9 +99,9 @@ From release 1.4 on, a hold cell is counted once if it is named ``hold<N>``
 or is a delay cell (HB1xp67 to HB4xp67), in the cell-mix check and in the
 flow's final report. Release 1.3 counted the names only, which left out the
 port buffers that hold repair had resized to delay cells under their own
-names. The final reports of the release run of release 1.4 count 6,580 hold
-cells in the tile (473.5 um2, 7.40% of its cell area), 660 of them by master
-only, and 4,030 at the top (270.9 um2, 6.50%), 65 of them by master only.
+names. The final reports of the release 1.5 build count 6,531 hold cells in
+the tile (468.7 um2, 7.29% of its cell area), 596 of them by master only, and
+4,408 at the top (306.8 um2, 7.04%), 66 of them by master only.
 
 Views
 -----
@@ -286,19 +274,25 @@ channels and in the east strip.
 
 Release 1.4 narrowed the tile from 74.25 um and shortened the row from
 718.848 um, after the cell area fell by 7.7% in the tile and 3.0% among the
-top's own cells. The floorplans of the release 1.4 build printed::
+top's own cells. Release 1.5 keeps both outlines. Its tile floorplan estimates
+a die 70.200 um wide from the 833 ps netlist and keeps the outline frozen at
+69.714 um. The top's floorplan sizes the west region at 74.898 um, which would
+move the tile origins, the keep-out and the bump feed points, so the region is
+held at 72.630 um (``WEST_WIDTH``, run record Speed grade at 833 ps). The
+floorplans of the release 1.5 build printed::
 
-  tile: cell area 5003.4 um2, final estimate 6575.9 um2, core 67.554 x 173.880 um, die 69.714 x 176.040 um
-  tile: outline frozen at 69.714 x 176.040 um, 100.0% of the estimate's core
+  tile: cell area 5041.2 um2, final estimate 6625.5 um2, core 68.040 x 173.880 um, die 70.200 x 176.040 um
+  tile: outline frozen at 69.714 x 176.040 um, 99.3% of the estimate's core
   tile: keep-out 2.16 156.04 22.16 176.04
-  top: cells 2931.6 um2, SRAMs 2166.9 um2, west region 72.630 um, tile pitch 75.168 um, die 679.536 x 176.040 um
+  top: west region sized at 74.898 um, frozen at 72.630 um
+  top: cells 3067.9 um2, SRAMs 2166.9 um2, west region 72.630 um, tile pitch 75.168 um, die 679.536 x 176.040 um
   top: monitor keep-out in u_tile_5 at 456.192 156.040 476.192 176.040, centre at 68.6% of the die length
 
 The utilization check read the final layouts of the same build as follows::
 
-  pass tile: 49086 placed cells of 6,462.8 um2 over 11,346.3 um2 of core less the keep-out's 400 um2, 57.0%, window 55 to 58
+  pass tile: 49727 placed cells of 6,491.1 um2 over 11,346.3 um2 of core less the keep-out's 400 um2, 57.2%, window 55 to 58
   pass channels: widths 5.45, 5.45, 5.45, 5.45, 5.45, 5.45, 5.45, 5.56, 5.45 um (between tiles, west of tile 0, east strip), limit 10
-  pass top: 4,190.4 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 72.630 x 173.880 um, 50.3%, window 49 to 52
+  pass top: 4,382.9 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 72.630 x 173.880 um, 51.9%, window 49 to 52
 
 The tiles are placed in orientation R0 (N in the DEF) at y = 0. Each origin
 lies on a 0.432 um grid, the least common multiple of the site width and the
@@ -360,10 +354,10 @@ port to the south beside the output SRAMs.
      - ``blk_addr``, ``blk_data``, ``blk_ready``, ``blk_valid``
      - 82.064 down to 27.984
 
-These are the positions in the top's pin order file of the release run of
-release 1.4 (commit b111c49). Every top pin has the same name, order, edge,
-layer and height as in releases 1.2 and 1.3, although the macro is 39.312 um
-shorter. The pin order file of the hand-off folder is binding.
+These are the positions in the top's pin order file of the release 1.5 build
+(commit 6ce2051), which is the same file as that of release 1.4. Every top pin
+has kept its name, order, edge, layer and height since release 1.2. The pin
+order file of the hand-off folder is binding.
 
 The chip reaches none of the tile pins. For reference, each tile has its link
 pins on M4 on its west and east edges, from y = 3.900 to 151.692 um, each west
@@ -371,10 +365,10 @@ pin level with its east partner so that a link crosses its channel straight.
 Its ``clk`` and ``ring_clk`` pins are on M6 on the west edge at y = 87.568 and
 88.528 um, inside a band of free M6 tracks (y = 86.74 to 89.30 um) that
 carries the top's clock trunk across every tile. These are the positions in
-the tile's pin order file from the release run of release 1.4 (commit
-b111c49). The east pins moved west with the tile's east edge, from x = 74.208
-to 69.672 um. Every tile pin keeps its name, order, edge, layer and height
-from releases 1.2 and 1.3. The tile's texel, chain and return
+the tile's pin order file of the release 1.5 build, which is the same file as
+that of release 1.4. Release 1.4 moved the east pins west with the tile's east
+edge, from x = 74.208 to 69.672 um. Every tile pin has kept its name, order,
+edge, layer and height since release 1.2. The tile's texel, chain and return
 outputs keep their last value outside their valid (Featherback-BCE Interface,
 section Tile outputs outside their valid), which no port of the macro shows.
 
@@ -405,7 +399,7 @@ the other tiles are covered by the top's M7 to M9.
      - x = 456.192 to 476.192, y = 156.04 to 176.04
 
 The centre lies at x = 466.192 um, 68.6% of the macro's length. In the release
-1.4 build both floorplans printed the region (section Outline), the final
+1.5 build both floorplans printed the region (section Outline), the final
 tile's DEF carries the obstructions on M1 to M6 and the placement blockage at
 x = 2.16 to 22.16 um, and the final top's DEF carries the obstructions on M7 to
 M9 at x = 456.192 to 476.192 um. The abstract of the
@@ -445,19 +439,20 @@ three straps. The points are listed in the ``[power]`` section of
 ``signoff/bce_top.toml``, written by ``scripts/bump_sources.py`` from the top's
 M9 straps (run record Top static IR drop). Release 1.4 wrote them again from
 the placed top of the shorter outline, which drops the lattice's easternmost
-column of each rail, and the same script gives the same 630 and 780 points on
-the final top of the release run of release 1.4 (commit b111c49). No pad
-overlaps the monitor keep-out. The VDD column at x = 460 um crosses its x
-range, and the column's straps end short of it, at y = 156.0 um (x = 455 um)
-and 150.0 um (x = 460 and 465 um), above the column's top pad at y = 138.02
-um. Every pad of the lattice therefore has its feed points. A chip bump plan
-other than this lattice needs the drop analysed again.
+column of each rail. Release 1.5 keeps the outline and the points. Its final
+top has the M9 straps of release 1.4, and its sign-off IR analysis fed the
+same 630 and 780 points. No pad overlaps the monitor keep-out. The VDD column
+at x = 460 um crosses its x range, and the column's straps end short of it, at
+y = 156.0 um (x = 455 um) and 150.0 um (x = 460 and 465 um), above the
+column's top pad at y = 138.02 um. Every pad of the lattice therefore has
+its feed points. A chip bump plan other than this lattice needs the drop
+analysed again.
 
 The static drop is limited to 3% a rail of the 0.7 V at which sign-off reads
 it, shared as 0.5% inside a tile and 2.5% at the top. The chip's grid must
 hold the supply at the bumps.
 
-.. list-table:: Static IR drop, release run of release 1.4 (commit b111c49)
+.. list-table:: Static IR drop, release 1.5 build (commit 6ce2051)
    :header-rows: 1
 
    * - level
@@ -466,19 +461,19 @@ hold the supply at the bumps.
      - limit
    * - ``bce_tile``
      - VDD
-     - 0.364% (2.55 mV)
+     - 0.356% (2.49 mV)
      - 0.5%
    * - ``bce_tile``
      - VSS
-     - 0.405% (2.84 mV)
+     - 0.381% (2.67 mV)
      - 0.5%
    * - ``bce_top``
      - VDD
-     - 1.053% (7.37 mV)
+     - 1.116% (7.81 mV)
      - 2.5%
    * - ``bce_top``
      - VSS
-     - 1.621% (11.3 mV)
+     - 1.719% (12.0 mV)
      - 2.5%
 
 The tile is analysed with ideal supplies on its 99 M6 supply pin shapes a
@@ -486,58 +481,43 @@ rail, and the top with the feed points above. The two levels' drops add, and
 their sum is the project's own check across both levels (``make
 check-ir-drop``), given with the other such checks at the top of these notes.
 
-.. list-table:: Power in the workload at TT, release runs of releases 1.1 to 1.4
+.. list-table:: Power in the workload at TT
    :header-rows: 1
 
    * - part
-     - release 1.1
-     - release 1.2
-     - release 1.3
-     - release 1.4
+     - release 1.4, 909 ps
+     - release 1.5, 833 ps
      - goal
    * - one tile
-     - 17.89 mW
-     - 15.92 mW
-     - 15.73 mW
      - 14.05 mW
+     - 15.45 mW
      - 16.1 mW
    * - eight tiles
-     - 143.1 mW
-     - 127.4 mW
-     - 125.9 mW
      - 112.4 mW
+     - 123.6 mW
      -
    * - six SRAMs
      - 27.6 mW
-     - 27.6 mW
-     - 27.6 mW
-     - 27.6 mW
+     - 29.2 mW
      -
    * - top logic
-     - 7.4 mW
-     - 7.2 mW
-     - 7.2 mW
      - 6.9 mW
+     - 7.7 mW
      -
    * - macro
-     - 178.1 mW
-     - 162.1 mW
-     - 160.6 mW
      - 146.8 mW
+     - 160.5 mW
      - 165.0 mW
 
 The power is that of the sign-off command's power check on the testbench's
 sustained workload (``test=workload``) at 0.7 V, and both goals were met in the
-release run of release 1.4 (commit b111c49). Release 1.2 gates the clocks of the
-tile's link and chain data registers on their valids (Featherback-BCE
-Specification, section Clock gating), and 15.8 mW of the macro's 16.0 mW saving
-against release 1.1 is in the tiles. With the cell area of release 1.4 the
-macro draws 13.8 mW less than in release 1.3, 13.5 mW of it in the tiles. The
-top's check counts each tile with the 14.05 mW of the tile's own run. It is an
-estimate, because each SRAM counts its typical Liberty power in the workload
-plus the 1.5 mW that the limits add, and because the activity comes from a
-simulation without cell delays, which leaves out glitch power. The top's IR
-drop rests on the same SRAM power and is an estimate too.
+release 1.5 build (commit 6ce2051). At 833 ps the macro draws 13.7 mW more than
+release 1.4 at 909 ps, 11.2 mW of it in the tiles. The top's check counts
+each tile with the 15.45 mW of the tile's own run. It is an estimate, because
+each SRAM counts its typical Liberty power in the workload plus the 1.5 mW
+that the limits add, and because the activity comes from a simulation without
+cell delays, which leaves out glitch power. The top's IR drop rests on the
+same SRAM power and is an estimate too.
 
 Clocks
 ------
@@ -557,12 +537,13 @@ come more than 5 ps ahead of the median register, and trims the line so that
 the middle of the registers' spread meets the tiles' mean register arrival.
 
 The tile's tree clusters its sinks 40 within 35 um and the top's own tree 32
-within 30 um. The first release run of release 1.4 (commit 9e54716) built the
-top in a second make call that inherited the tile's clustering, and one SRAM
-clock pin on a leaf of 40 sinks then reached 75.7 ps at SS, over the 75 ps
-limit of the clock-slew check across both levels. That run was stopped.
-Commit b111c49 sets the clustering in each level's own settings, and its top
-is the top of the record run.
+within 30 um, each set in its own level's settings. A first release run of
+release 1.4 (commit 9e54716) built the top in a second make call that
+inherited the tile's clustering, and one SRAM clock pin on a leaf of 40 sinks
+then reached 75.7 ps at SS, over the 75 ps limit of the clock-slew check
+across both levels. Each SRAM's clock hangs on a leaf of its own since a first
+release run of release 1.2 failed the same check at SS on a leaf with two SRAM
+clock pins (run record Release 1.2).
 
 The chip's tree ends at the ``clk`` and ``ring_clk`` ports and must balance
 nothing else. Each port is a sink whose insertion delay is the macro's mean
@@ -573,7 +554,7 @@ to it. The top balances the tile clock pins and its own registers itself. The
 timing models are written without a driving cell on the clock ports, so the
 chip's own clock driver must be timed in its own netlist.
 
-.. list-table:: Mean clock arrival at the registers (ps), release 1.4
+.. list-table:: Mean clock arrival at the registers (ps), release 1.5 build (commit 6ce2051)
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -583,25 +564,25 @@ chip's own clock driver must be timed in its own netlist.
      - FF
      - source
    * - tile ``clk`` pin
-     - 185.38
-     - 140.93
-     - 116.30
-     - release run of release 1.4, tile views
+     - 185.33
+     - 141.70
+     - 117.45
+     - tile views
    * - tile ``ring_clk`` pin
-     - 55.76
-     - 43.26
-     - 36.46
-     - release run of release 1.4, tile views
+     - 61.86
+     - 49.15
+     - 41.95
+     - tile views
    * - top ``clk`` port
-     - 488.03
-     - 374.66
-     - 310.00
-     - release run of release 1.4, top views
+     - 490.32
+     - 375.96
+     - 310.51
+     - top views
    * - top ``ring_clk`` port
-     - 339.52
-     - 265.40
-     - 222.64
-     - release run of release 1.4, top views
+     - 347.74
+     - 272.59
+     - 229.71
+     - top views
 
 The insertion from the ``clk`` port to any register is limited to 595 ps at SS
 and the skew across the top and all tiles to 100 ps. The project's clock check
@@ -610,30 +591,27 @@ tile clock pins and the top registers' distance from the tiles' mean, at SS
 and FF on the sign-off parasitics of both levels.
 
 The clock pins of the spare flip-flops and clock gates are tied low and are
-left out. In the release run of release 1.4 (commit b111c49) it read the
-following::
+left out. In the release 1.5 build (commit 6ce2051) it read the following::
 
   note: 482 clock pins of listed spare flip-flops and clock gates left out, 0 of them on a clock
-  pass insertion/SS: 510.8 ps at the latest of 66997 registers, limit 595 ps, margin 84.2 ps
-  pass skew/SS: 51.1 ps (459.6 to 510.8 ps), limit 100 ps, margin 48.9 ps
-  pass tile_pins/SS: tile clock pins at 315.3, 306.1, 319.4, 309.1, 315.1, 305.8, 315.6, 306.4 ps, spread 13.6 ps, limit 30 ps, margin 16.4 ps
-  pass top_registers/SS: 4357 top registers at 469.2 to 497.1 ps, tiles' mean 487.2 ps, 18.0 ps off, limit 20 ps, margin 2.0 ps
-  pass top_registers/FF: 4357 top registers at 299.4 to 319.6 ps, tiles' mean 315.7 ps, 16.3 ps off, limit 20 ps, margin 3.7 ps
+  pass insertion/SS: 525.1 ps at the latest of 67184 registers, limit 595 ps, margin 69.9 ps
+  pass skew/SS: 66.0 ps (459.1 to 525.1 ps), limit 100 ps, margin 34.0 ps
+  pass tile_pins/SS: tile clock pins at 317.0, 308.0, 328.7, 314.8, 316.3, 307.2, 314.6, 306.1 ps, spread 22.6 ps, limit 30 ps, margin 7.4 ps
+  pass top_registers/SS: 4544 top registers at 471.5 to 503.4 ps, tiles' mean 488.7 ps, 17.2 ps off, limit 20 ps, margin 2.8 ps
+  pass top_registers/FF: 4544 top registers at 298.8 to 325.2 ps, tiles' mean 317.7 ps, 18.9 ps off, limit 20 ps, margin 1.1 ps
 
-The spread inside each tile was 31.9 ps at SS (40 ps allowed), and the six
-SRAM clock pins lay at 476.0 to 497.1 ps. The top registers' share has 2.0 ps
-of room at SS, the least of the clock goals. In the release run of release 1.4 the
-sign-off command's goals, which take the top's mean register arrival and the
-skew over the top's own registers only, passed with 484.2 ps (595 ps allowed)
-and 26.0 ps (100 ps allowed) at SS, and its port check at the top found the
-``func`` port registers within 14.9 ps of their mean at SS (45.5 ps allowed).
+The spread inside each tile was 35.0 ps at SS (40 ps allowed), and the six
+SRAM clock pins lay at 479.1 to 500.9 ps. The top registers' share has 1.1 ps
+of room at FF, the least of the clock goals. The sign-off command's goals,
+which take the top's mean register arrival and the skew over the top's own
+registers only, passed with 489.5 ps (595 ps allowed) and 31.8 ps (100 ps
+allowed) at SS.
 
 The top registers' share keeps the port registers inside the window that
 sign-off allows at ports and the top's links into tile 0 inside their hold
-budget. Both held in the release run of release 1.4 (commit b111c49). The
-sign-off command's port check at the top found the ``func`` port registers
-within 14.9 ps of their mean at SS (45.5 ps allowed), and flat hold across both
-levels was +7.4 ps at FF.
+budget. Both held in the release 1.5 build. The sign-off command's port check
+at the top found the ``func`` port registers within 17.4 ps of their mean at
+SS (41.65 ps allowed), and flat hold across both levels was +7.8 ps at FF.
 
 Port timing
 -----------
@@ -679,10 +657,10 @@ sign-off limits and of the mode constraints.
 The scan ports take 40% of their clock's period in both modes, and every other
 port takes 40% of the 10 ns period in ``shift``. The mode constraints set each
 clock period once and compute the scan budgets from it. The SDC views of the
-release run of release 1.4 (commit b111c49) carry these budgets at that
-release's 909 ps, which gave 364 ps on the ``clk`` scan ports. In ``func`` the
-constraints hold ``scan_en`` at 0. ``rst_n`` and ``ring_rst_n`` are
-asynchronous and have no budget.
+release 1.5 build (commit 6ce2051) carry these budgets at 833 ps, which gives
+333.2 ps on the ``clk`` scan ports. In ``func`` the constraints hold
+``scan_en`` at 0. ``rst_n`` and ``ring_rst_n`` are asynchronous and have no
+budget.
 
 Resets
 ------
@@ -749,7 +727,7 @@ segment in each tile, turns at the east end, returns west through a second
 segment in each tile and ends in a top segment at its ``scan_out`` pin, which
 leaves from a top flop. The chains are stitched in the layout.
 
-.. list-table:: Scan flops in each chain, release runs of releases 1.2 to 1.4
+.. list-table:: Scan flops in each chain, release 1.5 build (commit 6ce2051)
    :header-rows: 1
 
    * - chain
@@ -757,39 +735,41 @@ leaves from a top flop. The chains are stitched in the layout.
      - each tile, east and west
      - top
      - total
-   * - 0
+   * - 0, 4
      - ``clk``
      - 489 + 489
-     - 543
-     - 8,367
+     - 567
+     - 8,391
    * - 1, 5
      - ``clk``
      - 490 + 489
-     - 544
-     - 8,376
-   * - 2, 3, 6, 7
+     - 567
+     - 8,399
+   * - 2, 6
      - ``clk``
      - 489 + 490
-     - 544
-     - 8,376
-   * - 4
+     - 567
+     - 8,399
+   * - 3, 7
      - ``clk``
-     - 489 + 489
-     - 544
-     - 8,368
+     - 489 + 490
+     - 568
+     - 8,400
    * - 8
      - ``ring_clk``
      - 31 + 32
      - 59
      - 563
 
-A shift of the longest chain therefore takes 8,376 cycles.
+A shift of the longest chain therefore takes 8,400 cycles. The tile segments
+are those of release 1.4, and the packer's 187 new flip-flops lengthen the top
+segments of chains 0 to 7 by 23 or 24 flops each.
 
-The scan shift simulation of the release run of release 1.4 passed on the
-placed and on the final netlists of both levels, as in releases 1.2 and 1.3,
-after a copy with one scan link cut had failed as it must. At the top it compared
-83,799 bits in 16,816 shifts over the nine chains, and in the tile 10,917 bits
-in 1,044 shifts over its 18 segments.
+The scan shift simulation of the release 1.5 build passed on the placed and on
+the final netlists of both levels, after a copy with one scan link cut had
+failed as it must. At the top it compared 84,044 bits in 16,864 shifts over
+the nine chains, and in the tile 10,917 bits in 1,044 shifts over its 18
+segments.
 
 In the ``shift`` mode both clocks run at 10 ns, and ``scan_en`` is timed with
 the other ports at 40% of the period. It reaches each tile's clock gates and
@@ -862,16 +842,17 @@ again, and the hand-off folder is not rebuilt.
 
 A patch can take each register's sense from the RTL, because no register of
 either level is stored as its complement. The synthesis register record of the
-release run lists all 7,893 tile registers and all 4,410 top registers as
+release 1.5 build lists all 7,893 tile registers and all 4,597 top registers as
 storing the RTL value, which the flip-flop gives out inverted on its QN pin,
 so a register's QN net carries the complement of its RTL signal. A fix on the
 hand-off relies on this and must be mapped again if a later release changes
 it.
 
-Release 1.4 rehearses the flow again on the change of release 1.3 in the tile,
-which is not part of the block's function. On the narrower tile its cones are
-mapped onto spare clusters c0_r05 and c1_r05. The hand-off views of the
-release are those of the release database, not of the rehearsal, and a
+Release 1.5 rehearses the flow again on the change of release 1.3 in the tile,
+which is not part of the block's function. Its cones are mapped onto spare
+clusters c0_r05 and c1_r05, as in release 1.4, and the rehearsal's sign-off
+run ended SIGNOFF PASS with setup +20.0 ps and hold +7.2 ps. The hand-off views
+of the release are those of the release database, not of the rehearsal, and a
 sign-off run of a top with the patched tile is not part of the release.
 
 Not checked
@@ -886,8 +867,8 @@ LVS.
 The DRC deck runs on a sample of the die's 10 um windows (36 of 126 in the
 tile, 245 of 1,224 at the top), so the windows outside the sample are not
 checked. Markers in the rules that stock blocks break too are counted and not
-judged (18,992 in 12 rules in the tile and 260,722 in 14 rules at the top in
-the release run of release 1.4).
+judged (17,865 in 12 rules in the tile and 259,061 in 14 rules at the top in
+the release 1.5 build).
 
 The SRAM's timing, power and IR figures are estimates, because its Liberty
 view is typical only. Current density is not judged, because the kit gives no
@@ -901,23 +882,23 @@ scan-sim``), which ``make signoff`` does not run. Equivalence is not a full
 proof either, because the sign-off command's ``rtl`` check settles some
 compare points by 20,000 random cycles, and their number can vary between
 runs of the same layout (412 and 293 of 19,491 at the top of release 1.3). In
-the tile it was 869 of 24,361 in both the record run of release 1.4 (commit
-1dee8ab) and the release run of release 1.4 (commit b111c49), and at the top
-292 of 19,491 in both the record run (commit 5eabb13) and the release run, on
-the same layouts.
+the release 1.5 build it was 863 of 24,361 in the tile and 297 of 20,052 at the
+top.
 
 The top's sign-off run times each tile by its Liberty model and does not see
 the clock-domain crossings inside a tile. The tile's own run checks those
 crossings, and the flat timing across both levels times the tiles in place.
 
 The clock-slew check across both levels, which reads every pin of the clock
-trees at SS, FF and TT in both modes, passed in the release run of release 1.4
-(commit b111c49) with 63.8 ps at SS against 75 ps. The first stage of the
-top's delay line stands beside the ``clk`` port, so the chip's clock driver at
-that port sees a short wire and two BUFx16f inputs. The sign-off command's own
-slew check, which reads the register clock pins at TT, passed at both levels
-in the release run of release 1.4 (30.1 ps in the tile and 39.3 ps at the top,
-60 ps allowed).
+trees at SS, FF and TT in both modes, passed in the release 1.5 build with
+74.9 ps at SS against 75 ps. The worst pin in both modes is the input of the
+root clock buffer of ``u_tile_2`` (``clkbuf_0_clk``), where the top's trunk
+enters the tile, and it leaves 0.1 ps of margin. The first stage of the top's
+delay line stands beside the ``clk`` port, so the chip's clock driver at that
+port sees a short wire and two BUFx16f inputs. The sign-off command's own slew
+check, which reads the register clock pins at TT, passed at both levels in the
+release 1.5 build (32.2 ps in the tile and 37.2 ps at the top, 60 ps
+allowed).
 
 The spare-reach check judges the top's logic cells in the west region only.
 The 45 cells that the top places east of tile 0's west edge (24 BUFx16f and
@@ -927,11 +908,11 @@ note of the check, so a fix among them has no spares at hand.
 The tile's ``tile_id`` pins are tied off by the top and are listed in the
 sign-off configuration as static, which the sign-off run does not verify.
 
-In the release run of release 1.4 the hand-off read-back (run record Hand-off
-views of both levels) passed all 40 items on the views of the release build,
-the spare list of each level and the refusal of a bad copy of it among them,
-and ``make signoff`` does not repeat it. It did not read the routed databases
-again, parsed the clock arrival files without a tool, read each SDC only at its
+In the release 1.5 build the hand-off read-back (run record Hand-off views of
+both levels) passed all 40 items on the views of that build, the spare list of
+each level and the refusal of a bad copy of it among them, and ``make
+signoff`` does not repeat it. It did not read the routed databases again,
+parsed the clock arrival files without a tool, read each SDC only at its
 corners (``func`` at SS and FF, ``shift`` at TT), did not compare the Liberty
-models with timing through the netlists or the LEF's obstructions with the GDS,
-and ran neither GDS through DRC or LVS.
+models with timing through the netlists or the LEF's obstructions with the
+GDS, and ran neither GDS through DRC or LVS.
