@@ -200,3 +200,13 @@ quantizer's late tags behind a gate that opens in phase 7 alone, and the conditi
 
 The four faults that the top's configuration plants (``tests/faults/``) each turn the bench's
 check from pass to fail through the assertion that they were written for.
+
+Release 1.5
+-----------
+
+The packer's return register changes the top's draw. In the release run of commit 6ce2051 the top
+caught 30 of 30 mutants in all and 16 of 20 in the control logic, and the tile 28 of 30 and 18 of
+20, as in the record runs of commit 005db67. The top's survivor 4 (bit 7 of E1's blue code) is no
+longer drawn, and the ``pass_active`` survivor is 109 in this draw. The list in
+``tb/surviving_mutants`` now holds top 90, 94, 99 and 109, tile 10, 25, 91 and 109, each with its
+reason unchanged. Coverage stayed at 100% of lines and branches at both levels.
