@@ -7,6 +7,21 @@ outlines. The limits of release 1.4 timed on its own final netlists gave 238 til
 starts from release 1.4 rebuilt with only the clock changed, reads where that build fails, and
 follows the fixes to the design that release 1.5 builds.
 
+Release 1.4's netlists at 833 ps
+--------------------------------
+
+Release 1.4 rebuilds from its commit b111c49: a clean worktree built both levels to final DEFs
+byte for byte equal to its release run's. Against the release 1.5 limits its sign-off ``sdc``
+check fails at both levels (``fail period/func: clk: 0.909 ns (at most 0.833, [[timing.clock]]
+period_ns)``). With its constraints edited in that worktree to 833 ps (and the scan budgets to
+333.2 ps), ``--only slack`` on its own final layouts gave::
+
+  fail setup/func/SS: -0.047675 ns (at least 0), u_quantizer.late_part[0]$_DFF_P_/QN to u_quantizer.g_buffer[1].buffer_delta[100]$_DFF_P_/D; 238 of 15826 endpoints miss, by 3.342 ns in all
+  fail setup/func/SS: -0.058722 ns (at least 0), u_tile_0/ret_out_mode[1] to u_packer.r1[9]$_DFF_P_/D; 131 of 14737 endpoints miss, by 3.126 ns in all
+
+the first at the tile and the second at the top, whose worst path is the return link through the
+packer's delta transform.
+
 Baseline: release 1.4 with the 833 ps clock
 -------------------------------------------
 
@@ -40,8 +55,9 @@ top::
 
   fail setup/func/SS: -0.011935 ns (at least 0), scan_in[0] to u_tile_0/scan_east_in[0]; 2 of 14737 endpoints miss, by 0.02248 ns in all
 
-The packer's paths from ``u_tile_0/ret_out_*`` were not among the top's late registers at
-placement (none under 60 ps), so the resynthesized delta transform met the faster clock. The
+The packer's paths from ``u_tile_0/ret_out_*``, the worst of release 1.4's own top at 833 ps, were
+not among the baseline's late registers at placement (none under 60 ps), so the delta transform
+synthesized for 833 ps met the faster clock. The
 tile's power at the workload was 15.45 mW and the top's own cells and SRAMs drew 36.80 mW, about
 160.4 mW for the block. SLVT rose from 4.53% to 14.61% of the tile's cells and from 18.55% to
 22.42% of the top's, and hold cells stood at 7.29% and 6.17% of cell area.
