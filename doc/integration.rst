@@ -17,11 +17,13 @@ held at the 72.630 um of release 1.4. The outline, the tile origins, the pins,
 the monitor keep-out and the bump feed points are therefore those of release
 1.4 (section Outline).
 
-The measured figures in these notes are those of the release 1.5 build (commit
-6ce2051). Whole sign-off runs of both levels and of the rehearsed metal-only
-fix ended SIGNOFF PASS on it, and the checks across both levels, the scan
-shift simulation and the hand-off read-back passed. The build was not measured
-at 909 ps.
+The measured figures in these notes are those of the release 1.5 build, which
+the release run of commit 6ce2051 made from a clean clone with ``make signoff
+SIGNOFF_FLAGS=--release``. Both levels and the rehearsed metal-only fix ended
+SIGNOFF PASS with the release bars, and the checks across both levels, the
+scan shift simulation and the hand-off read-back passed, so release 1.5 is
+signed off against its whole specification. Its timing was not measured at
+909 ps, where the testbench's workload passes (``make bench-909``).
 
 .. list-table:: Sign-off runs, release 1.5 build (commit 6ce2051)
    :header-rows: 1

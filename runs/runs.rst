@@ -96,6 +96,9 @@ return register, wide bce_top  sign-off   +21.61   0        +10.20   0        0 
 1.5 record (i)        bce_tile sign-off   +20.02   0        +7.82    0        0       6,432    speed_grade.rst
 1.5 record (i)        bce_top  sign-off   +11.82   0        +9.72    0        0       6,527    speed_grade.rst
 1.5 rehearsal (i)     bce_tile sign-off   +20.02   0        +7.21    0        0       6,432    speed_grade.rst
+release 1.5           bce_tile sign-off   +20.02   0        +7.82    0        0       6,432    release_1_5.rst
+release 1.5           bce_top  sign-off   +11.82   0        +9.72    0        0       6,527    release_1_5.rst
+release 1.5 rehearsal bce_tile sign-off   +20.02   0        +7.21    0        0       6,432    release_1_5.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
@@ -132,5 +135,6 @@ Records of runs that are not layout builds: ``mutants.rst`` (the bench runs that
 survivors), ``handoff_views.rst`` (the hand-off views and their read-back), ``flat_checks.rst``
 (the checks across both levels), ``tile_shift_scan_enable.rst`` (the first shift-mode timing of
 the scan enable) and ``power_recovery.rst`` (the power by group and module of releases 1.1 and
-1.2, read from their sign-off runs). ``signoff.csv`` holds the figures that the sign-off command's last recorded run
+1.2, read from their sign-off runs). ``view_parasitics.rst`` compares the flow's and the sign-off
+parasitics on the clock. ``signoff.csv`` holds the figures that the sign-off command's last recorded run
 of each level wrote.
