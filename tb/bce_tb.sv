@@ -20,6 +20,9 @@ module bce_tb;
   localparam int AUTO_STAGED_DELAY = 24;
   localparam int AUTO_RETURN_MIN = 16;
   localparam int RING_RESET_SWEEP = 27;
+  localparam int RACE_STEPS = 21;
+  localparam int RACE_RING_RESET_START = 18;
+  localparam int RACE_RING_RESET_CYCLES = 48;
 
   // resets
   localparam int CLK_RESET_CYCLES = 64;
@@ -1140,6 +1143,47 @@ module bce_tb;
     wait_drained();
   endtask
 
+  // A compute reset ends while an update crosses the levels, 6 to 16 ring cycles after ring_update in
+  // half-cycle steps, and a ring reset from 18 ring cycles after the update cancels the update's
+  // return. Every block after the compute reset must use one configuration in all levels: the one
+  // before the update, the update's, or the defaults of the automatic update.
+  task automatic run_update_reset_race();
+    tile_list_t tiles;
+    real update_time;
+    real release_time;
+    longint previous_update;
+    tiles = rank_tiles(0, 3);
+    for (int step = 0; step < RACE_STEPS; step++) begin
+      shift_config(configs[3]);
+
+      // twelve idle cycles, then the update is driven at a falling edge and sampled half a cycle later
+      update_time = $realtime + 13.5 * RING_PERIOD;
+      release_time = update_time + (6.0 + 0.5 * real'(step)) * RING_PERIOD;
+      previous_update = update_cycle;
+      fork
+        begin
+          ring_idle(12);
+          pulse_update(3);
+        end
+        begin
+          #(release_time - (real'(CLK_RESET_CYCLES) + 0.5) * period_ns - $realtime);
+          fork
+            clk_reset(CLK_RESET_CYCLES);
+            begin
+              wait (rst_n === 1'b0);
+              send_tile(tiles[step % 4]);
+            end
+          join
+        end
+        begin
+          wait (update_cycle != previous_update);
+          ring_reset_at(update_cycle + 64'(RACE_RING_RESET_START), RACE_RING_RESET_CYCLES);
+        end
+      join
+      wait_drained();
+    end
+  endtask
+
   function automatic real watchdog_ns(string name);
     case (name)
       "workload": return 20000.0;
@@ -1153,6 +1197,7 @@ module bce_tb;
       "random_start": return 8000.0;
       "signed_steps": return 8000.0;
       "late_starts": return 12000.0;
+      "update_reset_race": return 80000.0;
       default: return 1000.0;
     endcase
   endfunction
@@ -1170,6 +1215,7 @@ module bce_tb;
       "random_start": run_random_start();
       "signed_steps": run_signed_steps();
       "late_starts": run_late_starts();
+      "update_reset_race": run_update_reset_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
