@@ -23,7 +23,7 @@
             "plusargs": ["+test=workload", "+test=stalls", "+test=configs", "+test=update_traffic",
                          "+test=update_stalled", "+test=clk_reset", "+test=ring_reset", "+test=both_resets",
                          "+test=random_start +verilator+rand+reset+2",
-                         "+test=signed_steps", "+test=late_starts"]},
+                         "+test=signed_steps", "+test=late_starts", "+test=update_reset_race"]},
   "spec": "doc/specification.rst",
   "model": "model/bce_model.py",
   "macros": [],

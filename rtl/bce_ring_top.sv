@@ -74,16 +74,24 @@ module bce_ring_top
     .stable(stable)
   );
 
-  // an update still in the late stages at reset entry is not sent on, so its return cannot flip the epoch after the reset
+  // the link into tile 0 starts at a register: the host update leaves with the top segment's, and
+  // the automatic update one ring cycle after it; an update in the late stages when the reset
+  // rises goes out with the reset, which wins at every segment, and the return line is cleared
   assign tile_ring_rst = ring_rst;
   assign tile_ring_shift = shift_late[2];
-  assign tile_ring_update = segment_update & ~ring_rst;
+
+  always_ff @(posedge ring_clk) begin
+    tile_ring_update <= (update_late[1] & ~ring_rst) | auto_update;
+  end
 
   // return from tile 0
   always_ff @(posedge ring_clk) begin
     ring_sdo <= tile_ret_sdi;
   end
 
+  // configured: every level holds the configuration of the last returned update, and no host
+  // update is between the port and its return; it falls in the cycle after the port samples an
+  // update, and a ring reset keeps it low until the automatic update has returned
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       returned <= 1'b0;
@@ -92,7 +100,7 @@ module bce_ring_top
     end else begin
       returned <= tile_ret_update;
       returned_seen <= returned;
-      configured <= configured | returned_seen;
+      configured <= (configured | returned_seen) & ~update_pipe[0];
     end
   end
 
