@@ -127,8 +127,10 @@ floorplan-bad:
 	@echo "floorplan-bad: moved cluster rejected on the spare grid alone"
 
 # Clean build of both levels to GDS and views, the sign-off command at each level, then the own
-# checks and the metal-only ECO rehearsal on the final tile. The tile's sign-off runs while the top
-# is built against the tile's views. SIGNOFF_FLAGS passes on options such as --record or --release.
+# checks, the scan shift simulation through every chain of both levels' final netlists, the
+# four-state reset check and the metal-only ECO rehearsal on the final tile. The tile's sign-off
+# runs while the top is built against the tile's views. SIGNOFF_FLAGS passes on options such as
+# --record or --release.
 SIGNOFF_LEVELS = bce_tile bce_top
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-levels $(foreach level,$(SIGNOFF_LEVELS),signoff-build-$(level) signoff-run-$(level))
@@ -139,11 +141,20 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -j 2 -k signoff-levels || failed=" sign-off"; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory final-scan-sim || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory rehearsal-release SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed rehearsal"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 
 signoff-levels: $(foreach level,$(SIGNOFF_LEVELS),signoff-run-$(level))
+
+# scan shift simulation of the final netlists: the tile's chains, then every chain of the top
+# through the eight tiles, each after its copy with one cut link has failed
+.PHONY: final-scan-sim
+final-scan-sim:
+	$(MAKE) --no-print-directory scan-sim LEVEL=bce_tile SCAN_STAGE_DIR=build/bce_tile/6_final
+	$(MAKE) --no-print-directory scan-sim LEVEL=bce_top SCAN_STAGE_DIR=build/bce_top/6_final
 
 # The top counts each tile with the power of the tile's own passing run on the same GDS, so the
 # top's run waits for the tile's.
@@ -162,3 +173,23 @@ signoff-run-$(1): signoff-build-$(1)
 	  status=$$$$?; tail -n 40 build/signoff/$(1).log; exit $$$$status
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_run,$(level))))
+
+# The links between the top and tile 0 are flop to flop: in the synthesized top, each texel stream,
+# seed and ring forward input of tile 0 is driven straight from a register of the top, and its return
+# and ring return inputs straight from tile 1's pins. A copy whose ring_in_update passes a gate must
+# fail first, on the ring forward group alone.
+LINK_NETLIST ?= build/bce_top/1_synth/bce_top.v
+LINK_DIR = build/checks/link_registers
+.PHONY: link-registers
+link-registers:
+	@test -s $(LINK_NETLIST) || { echo "link-registers: $(LINK_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(LINK_DIR)
+	python3 scripts/link_gate_copy.py $(LINK_NETLIST) > $(LINK_DIR)/gate_copy.v
+	@if python3 scripts/link_registers.py --netlist $(LINK_DIR)/gate_copy.v --liberty $(SLOW_LIB_FILES) \
+	  > $(LINK_DIR)/gate_copy.log; then echo "link-registers: the gated copy passed"; exit 1; fi
+	@grep '^FAIL' $(LINK_DIR)/gate_copy.log
+	@test "$$(grep -c '^FAIL  ' $(LINK_DIR)/gate_copy.log)" = 1 && \
+	  grep -q '^FAIL  ring forward: 1 of 3 bits' $(LINK_DIR)/gate_copy.log || \
+	  { echo "link-registers: expected one failure, on the ring forward group, see $(LINK_DIR)/gate_copy.log"; exit 1; }
+	@echo "link-registers: gated copy rejected on the ring forward group alone"
+	python3 scripts/link_registers.py --netlist $(LINK_NETLIST) --liberty $(SLOW_LIB_FILES)

@@ -37,11 +37,12 @@ step tile_scan_shift make scan-sim LEVEL=bce_tile THREADS=4
 step reset_xcheck make xcheck
 
 step top_synth make synth LEVEL=bce_top THREADS=4
+step top_link_registers make link-registers LEVEL=bce_top
 step top_early signoff run signoff/bce_top.toml --early build/bce_top/1_synth/bce_top.v -j 4 --out build/signoff-ci/bce_top.early
 
 wait
 
-names="tile_function top_function model tile_place tile_equivalence tile_early tile_floorplan tile_floorplan_bad tile_scan_shift reset_xcheck top_synth top_early"
+names="tile_function top_function model tile_place tile_equivalence tile_early tile_floorplan tile_floorplan_bad tile_scan_shift reset_xcheck top_synth top_link_registers top_early"
 passed=0
 failed=0
 for name in $names; do
