@@ -14,6 +14,8 @@ which adds spare cells to both levels and a metal-only ECO flow that uses
 them, proved by a rehearsal. Rows A1 to A5 come from a review of release 1.4,
 which takes cell area out of both levels and sizes both outlines again. Rows
 G1 to G4 come from a review of release 1.5, which closes the block at 833 ps.
+Row H1 is a case of the locked testbench's run ``update_reset_race``, which
+crosses a compute reset, a ring update and a ring reset.
 The fixes are part of the Featherback-BCE Specification and Interface.
 
 Bench runs are those of the top-level testbench under the sign-off command's
@@ -196,9 +198,10 @@ bench check.
      - test=update_traffic
    * - F3
      - An update in the first ring cycle after a ring reset (which the port
-       takes) reaches each segment 3 ring cycles behind the automatic update,
-       and its flip follows the automatic update's flip by about 16 ``clk``
-       cycles. Blocks of the epoch from before the reset that are still in
+       takes) reaches the top segment 3 ring cycles and each tile's segment 2
+       ring cycles behind the automatic update, and its flip follows the
+       automatic update's flip by about 2 ring cycles (12 ``clk`` cycles at
+       833 ps). Blocks of the epoch from before the reset that are still in
        the tiles are then finished with the new configuration.
      - serious
      - The automatic update counts as an update at the release of the ring
@@ -566,3 +569,20 @@ bench check.
      - Added cells may take 118 um2, then the tile widens by up to 13 sites
        (about 71 um2 more cells at 58%).
      - ``make check-utilization`` on each build, tile window 55% to 58%
+   * - H1
+     - Configuration 3 is shifted in and ``ring_update`` sampled in ring cycle
+       c, a 64-cycle compute reset ends 6 to 16 ring cycles after c, and a
+       48-cycle ring reset starts at c + 18, with a tile offered from the
+       compute reset on. Each level loads its active copies from its staged
+       copy while in compute reset, and the update reaches the staged copies
+       one level at a time, so the near levels load the update and the far
+       ones the old configuration. The ring reset clears the update's return,
+       no flip reloads the copies until the automatic update, and 1 to 6
+       blocks leave before it encoded with a mix of both configurations.
+     - serious
+     - After a compute reset the top keeps ``pix_ready`` low while a host
+       update is between the port and its return, and, if a ring reset
+       cancels the return, until the automatic update's flip (Specification,
+       section Compute reset).
+     - test=update_reset_race, 21 steps of the compute reset's end in half
+       ring cycles, each block matched whole against configuration 0 or 3

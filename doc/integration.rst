@@ -880,7 +880,12 @@ Equivalence is proved with ``scan_en`` at 0 and leaves the scan outputs out,
 and the clock-domain check takes the scan inputs as 0 and leaves the paths
 along the chains out. The stitched chains of the whole macro therefore rest on
 the ``shift`` mode's timing and on the scan shift simulation (``make
-scan-sim``), which ``make signoff`` does not run. Equivalence is not a full
+scan-sim``), which ``make signoff`` runs through every chain of both levels'
+final netlists, after its copy with one cut link has failed. ``make signoff``
+also runs the four-state reset check (``make xcheck``), a simulation of the
+RTL from unknown state in which no control output may be unknown after reset,
+after its copy with ``blk_valid`` left out of the block port's reset has
+failed. ``make signoff`` fails when either script fails. Equivalence is not a full
 proof either, because the sign-off command's ``rtl`` check settles some
 compare points by 20,000 random cycles, and their number can vary between
 runs of the same layout (412 and 293 of 19,491 at the top of release 1.3). In

@@ -210,16 +210,24 @@ one (0).
 Flow control
 ~~~~~~~~~~~~
 
-``pix_ready`` is low in these cases:
+``pix_ready`` is low only in these cases:
 
-- while the compute reset is asserted, and until the two-flop synchronizer and
-  the ``pix_ready`` flop have seen its release;
+- while the compute reset is asserted, and after it until the two-flop
+  synchronizer, the hold register and the ``pix_ready`` flop have seen its
+  release: ``pix_ready`` is first high at the fifth ``clk`` edge after
+  ``rst_n`` is first sampled high, or two edges later while a configuration
+  flip is pending;
 - after a compute reset, until the first configuration flip, if the ring reset
   was asserted or its automatic update had not returned when the compute reset
   ended (see Resets);
-- at pixel 0 of a tile, while the input buffer that the tile goes to (by the
-  parity of its tile count) still holds a tile that is not fully read;
-- at pixel 0 of a tile, while the address FIFO holds 10 tiles.
+- after a compute reset, until the flip of a ring update that the port had
+  sampled and that had not returned to the top when the compute reset ended,
+  or, if a ring reset cancels that return, until the automatic update's flip
+  (see Resets);
+- from pixel 2 of a tile (pixels 0 and 1 wait in the skid buffer), while the
+  input buffer that the tile goes to (by the parity of its tile count) still
+  holds a tile that is not fully read;
+- from pixel 2 of a tile, while the address FIFO holds 10 tiles.
 
 The encoder takes one block every 32 cycles at ``TEXELS_PER_CYCLE`` = 2 (64 at
 1). With ``pix_valid`` always high the port therefore settles at 16 pixels a
@@ -229,11 +237,16 @@ Block port
 ----------
 
 A block is transferred at a rising edge of ``clk`` at which ``blk_valid`` and
-``blk_ready`` are both high. While ``blk_valid`` is high and ``blk_ready`` is
-low, ``blk_data`` and ``blk_addr`` hold their values. ``blk_ready`` may stay low
-for any time. The output buffer then fills (128 blocks), the feeder stops
-issuing blocks, the input buffers fill and the pixel port stops. No block or
-pixel is lost.
+``blk_ready`` are both high. ``blk_valid`` stays high until the block is
+taken. While ``blk_valid`` is high and ``blk_ready`` is low, ``blk_data`` and
+``blk_addr`` hold their values. ``blk_ready`` may stay low for any time. The
+output buffer then fills (128 blocks), the feeder stops issuing blocks, the
+input buffers fill and the pixel port stops. No block or pixel is lost.
+
+With the encoder idle and ``blk_ready`` high, block 0 of a tile is offered at
+most 113 cycles after the tile's last pixel is taken (145 at
+``TEXELS_PER_CYCLE`` = 1), and each later block one block interval after the
+one before.
 
 Blocks leave in tile order, 16 a tile, and within a tile in raster order of
 the 4x4 blocks: block b lies at bx = b mod 4, by = b / 4.
@@ -548,8 +561,11 @@ of its own clock, with no reset of its own, for assertion and release alike,
 so a reset acts two edges of its clock after the input falls: ``pix_ready``
 and ``blk_valid`` are low from the third ``clk`` edge of a compute reset on,
 and the ring port ignores ``ring_shift`` and ``ring_update`` from the same
-point of a ring reset. Each reset then travels east through the tiles with the
-signals that it guards. Both clocks must run during a reset.
+point of a ring reset. A transfer can still take place at each of the first
+three ``clk`` edges at which ``rst_n`` is sampled low. A block taken there is
+whole. A pixel taken there is lost with its tile. Each reset then travels east
+through the tiles with the signals that it guards. Both clocks must run during
+a reset.
 
 .. list-table::
    :header-rows: 1
@@ -569,6 +585,18 @@ flight and the pixels of a partly received tile are lost. ``pix_ready`` and
 each level loads both of its active copies from its staged copy while it is in
 reset. A ring update that returns during the reset is therefore not lost.
 
+A ring update reaches the levels' staged copies one level at a time. If the
+compute reset ends while a ring update that the port has sampled has not yet
+returned to the top, the levels can have loaded different configurations, so
+``pix_ready`` stays low until that update's flip has been sent, and, if a ring
+reset cancels the update's return, until the automatic update's flip. The
+first blocks are then encoded with one configuration in all levels: the
+update's, or the defaults after a ring reset. This holds when ``ring_update``
+was sampled at least two ``ring_clk`` cycles before ``rst_n`` is first sampled
+high. When the two are closer, ``pix_ready`` may open at once, and every level
+has then loaded the configuration from before the update, which the first
+blocks use until the update's flip.
+
 A ring reset alone returns the configuration to the defaults through an
 automatic update, which the top sends when the reset ends. Blocks whose first
 beat left before that update's flip keep the previous configuration. Pixel
@@ -581,6 +609,11 @@ When both resets are asserted, each domain behaves as above. If the compute
 reset ends while the ring reset is still asserted, or before the automatic
 update has returned, ``pix_ready`` stays low until that update's flip has been
 sent. The first blocks are then encoded with the default configuration.
+``pix_ready`` waits for the automatic update's flip when ``ring_rst_n`` was
+first sampled low at least three ``ring_clk`` cycles before ``rst_n`` is first
+sampled high. When the two are closer, ``pix_ready`` may open at once, and the
+first blocks then use the configuration from before the ring reset until that
+flip.
 At power-up both resets must be asserted, because the staged copies have no
 reset.
 
@@ -606,10 +639,13 @@ Where requests meet
      - They never meet on one SRAM. The tile being written and the tile being
        read are in different buffers, a tile is read only after all 256 of its
        pixels are written, and a buffer takes its next tile only after all 16
-       of its blocks have been read. ``pix_ready`` stays low meanwhile.
+       of its blocks have been read. Pixels 0 and 1 of the next tile wait in
+       the pixel port's skid buffer, and ``pix_ready`` is low from pixel 2
+       meanwhile.
    * - address FIFO full (10 tiles)
-     - Pixel 0 of the next tile waits with ``pix_ready`` low until an entry
-       is freed. Pixels 1 to 255 of a tile already started are not held by it.
+     - Pixels 0 and 1 of the next tile wait in the skid buffer, with
+       ``pix_ready`` low from pixel 2, until an entry is freed. Pixels 1 to
+       255 of a tile already started are not held by it.
    * - ``ring_update`` and ``ring_shift`` within three cycles
      - Not allowed (see Updates).
    * - ``ring_update`` and ring reset
@@ -617,7 +653,9 @@ Where requests meet
        levels or in none, and after the reset the defaults are in force
        everywhere.
    * - ring update and compute reset
-     - The update is kept (see Resets).
+     - The update is kept. A compute reset that ends before the update has
+       returned keeps ``pix_ready`` low until every level holds one
+       configuration (see Resets).
    * - configuration flip and block beats
      - The epoch changes only on a block's first beat or in a cycle without a
        beat, so all beats of a block carry one epoch.

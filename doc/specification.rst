@@ -156,9 +156,10 @@ The output buffer holds data only. Blocks leave in order, 16 a tile, so
 ``blk_addr`` is rebuilt on the read side from a FIFO of tile surface addresses
 and a block counter. The FIFO has 10 entries, one for each tile from its
 pixel 0 until its last block is read from the output buffer. That covers the
-tiles that the output buffer can hold and those in flight. Pixel 0 of a tile
-is not taken while the FIFO is full, which can only happen while the block
-port is stalled and costs no throughput.
+tiles that the output buffer can hold and those in flight. The feeder holds
+pixel 0 of a tile while the FIFO is full, with pixels 0 and 1 in the pixel
+port's skid buffer, which can only happen while the block port is stalled and
+costs no throughput.
 
 Encoding algorithm
 ------------------
@@ -374,6 +375,22 @@ asserted, or before the automatic update has returned, it keeps ``pix_ready``
 low until that update's flip has been sent. No block can then use a staged
 copy that holds power-up values.
 
+A ring update reaches the staged copies one level at a time: the top's at
+about ring cycle c + 8 for an update sampled in cycle c, and tile k's one ring
+cycle later a tile. A compute reset that ends in that window leaves the near
+levels with the update and the far ones without it. The update's return then
+flips the epoch, and every level reloads from its staged copy before the first
+block. A ring reset can cancel that return, so the top also keeps
+``pix_ready`` low after a compute reset while a host update is between the port
+and its return: the ring side's ``configured`` flag falls in the ring cycle
+after the port samples an update and rises one ring cycle after the update's
+return, or, after a ring reset, after the automatic update's return, and the
+epoch's hold waits for the synchronized flag, as it does after a ring reset.
+No block is then issued while the levels' active copies can differ. An update
+sampled less than two ring cycles before the compute reset ends reaches no
+staged copy before every level has left its reset, so all levels load the
+configuration from before it.
+
 Ring port pipeline
 ~~~~~~~~~~~~~~~~~~
 
@@ -387,6 +404,19 @@ sampled in the last three cycles before the reset is dropped by every
 segment. From the top segment on, the ring reset travels with ``ring_shift``
 and ``ring_update``, one flop a tile, so it reaches each segment in the same
 order as the port's shifts.
+
+The link into tile 0 starts at a register at the top's end. It takes a host
+update from ``update_late[1]``, gated by the synchronized ring reset, so a
+host update reaches tile k's segment at the end of ring cycle c + 6 + k, as the
+Interface gives. It takes the automatic update in the first ring cycle after
+the synchronized reset falls, one cycle after the top segment sees it. For
+``ring_rst_n`` first sampled high in ring cycle p, the top segment sees the
+automatic update at the end of p + 2 and tile k's segment at the end of
+p + 4 + k. A shift sampled in cycle p reaches the top segment at the end of
+p + 5 and tile k's segment at the end of p + 6 + k, behind the automatic
+update at every segment. An update that is in the last port stage when the
+synchronized reset rises leaves for tile 0 together with the reset, which wins
+at every segment.
 
 Update spacing
 ~~~~~~~~~~~~~~
@@ -1051,13 +1081,10 @@ where the table below says otherwise.
    * - return, from ``ret_out_*``
      - the packer's link stage (section Return, packer and output)
      - the second return stage
-   * - ring forward, ``ring_in_sdi`` and ``ring_in_shift``
-     - the top segment's last shift-register bit and ``shift_late[2]``
+   * - ring forward, ``ring_in_*``
+     - the top segment's last shift-register bit, ``shift_late[2]`` and the
+       forwarded update register ``tile_ring_update``
      - the ring input flops
-   * - ring forward, ``ring_in_update``
-     - none (``segment_update & ~ring_rst``, two gates after
-       ``update_late[2]``, ``ring_rst_seen`` and ``ring_rst``)
-     - the ring input flop
    * - ring return, from ``ring_ret_out_*``
      - the ``ring_sdo`` and ``returned`` registers
      - the ring return flops
@@ -1077,10 +1104,12 @@ where the table below says otherwise.
      - none (the ``scan_en`` port)
      - the one-buffer feedthrough and the enable network
 
-The ring update is timed at the 5 ns period of ``ring_clk``. No stage may be
-added on the ring to remove its two gates, because the locked testbench holds
-the ring's delays. Release 1.5 adds no stage to the texel stream, the chain,
-the return hops, the ring or the reset pipelines, and no multicycle path.
+The texel stream, the chain, the return hops, the ring and the reset
+pipelines have no multicycle path. ``make link-registers`` checks in the
+synthesized top that every texel stream, seed and ring forward input of tile 0
+is driven straight from a register of the top, through buffers or inverters
+alone or from a constant, and that its return and ring return inputs come
+straight from tile 1's pins.
 
 ``scan_in`` reaches tile 0 as a port path with the scan ports' budget of 40%
 of the clock period (333 ps at 833 ps). Timed at 833 ps with release 1.4's
