@@ -885,11 +885,11 @@ final netlists, after its copy with one cut link has failed. ``make signoff``
 also runs the four-state reset check (``make xcheck``), a simulation of the
 RTL from unknown state in which no control output may be unknown after reset,
 after its copy with ``blk_valid`` left out of the block port's reset has
-failed. ``make signoff`` fails when either script fails. Equivalence is not a full
-proof either, because the sign-off command's ``rtl`` check settles some
-compare points by 20,000 random cycles, and their number can vary between
-runs of the same layout (412 and 293 of 19,491 at the top of release 1.3). In
-the release 1.5 build it was 863 of 24,361 in the tile and 297 of 20,052 at the
+failed. ``make signoff`` fails when either script fails. Equivalence is not a
+full proof either, because the sign-off command's ``rtl`` check settles some
+compare points by 20,000 random cycles, and their number can vary between runs
+of the same layout (412 and 293 of 19,491 at the top of release 1.3). In the
+release 1.5 build it was 863 of 24,361 in the tile and 297 of 20,052 at the
 top.
 
 The top's sign-off run times each tile by its Liberty model and does not see
