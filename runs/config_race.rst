@@ -63,3 +63,45 @@ and on f2361b1 all five groups pass::
 
 The target first runs the check on a copy of the netlist in which ``ring_in_update`` passes an AND
 cell, and requires it to fail on the ring forward group alone.
+
+Rebuild
+-------
+
+Both levels were built again from the mended RTL with ``make backend LEVEL=bce_top`` in one build
+folder. The tile's RTL, constraints and flow are release 1.5's, and its sign-off run gave release
+1.5's figures. The top was synthesized, laid out and finished anew, with no change to its
+floorplan, flow or settings. The whole sign-off runs with the release bars on that build, and the
+project's checks that ``make signoff`` runs after them, gave:
+
+=================================== ================== ==================
+Figure                              top, release 1.5   top, this build
+=================================== ================== ==================
+Synthesized cells                   23,312             23,354
+Cell area (um2)                     4,360.5            4,372.7
+Flow setup slack, final, SS (ps)    not read           +12.3
+Sign-off setup, func SS (ps)        +11.8              +19.2
+Sign-off hold, func FF (ps)         +9.7               +10.2
+Power at the workload (mW)          160.51             160.55
+West region utilization             51.9%              52.0% (51.97%)
+Top registers to tiles' mean, FF    18.9 ps            18.1 ps
+Clock slew, SS                      74.9 ps            64.3 ps
+=================================== ================== ==================
+
+::
+
+  SIGNOFF PASS bce_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS bce_top: 31 passed; not applicable: frozen, antenna, rebuilt
+  pass top: 4,395.7 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 72.630 x 173.880 um, 52.0%, window 49 to 52
+  pass top_registers/FF: 4544 top registers at 300.6 to 319.1 ps, tiles' mean 318.7 ps, 18.1 ps off, limit 20 ps, margin 1.9 ps
+  pass clock_slew/func/SS: 75762 pins, worst 64.3 ps at u_tile_2/clkbuf_0_clk/A, 0 over 75 ps, margin 10.7 ps
+  SCAN PASS 18 segments, 10917 bits compared, 1044 shifts        (bce_tile, final)
+  SCAN PASS 9 segments, 84043 bits compared, 16864 shifts        (bce_top, final)
+  XCHECK PASS order both,clk,ring,both, 2718.870 ns
+  XCHECK PASS order both,ring,clk,both, 2718.870 ns
+
+The top's worst setup path at sign-off moved from the scan port into tile 0 to a product register
+of the one-region search's lane 1. The top's clock tree came out differently with the new netlist:
+the tile clock pins lie within 12.1 ps (22.6 ps before), and tile 2's root buffer input, the worst
+clock slew, reads 64.3 ps at SS. The top's scan shift simulation compares 84,043 bits, one fewer
+than release 1.5's. The release run of release 1.6 rebuilt this design from a clean clone
+(``runs/release_1_6.rst``).
