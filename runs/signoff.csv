@@ -34,16 +34,16 @@ bce_tile-rehearsal,wire_length_um,237809
 bce_top,bench_block_interval_cycles,32
 bce_top,bench_cycles,13108
 bce_top,bench_texels_per_cycle,2
-bce_top,cell_area_um2,4360.48
+bce_top,cell_area_um2,4372.69
 bce_top,core_area_um2,114900
 bce_top,die_area_um2,119626
 bce_top,excepted_endpoints,84
 bce_top,exceptions,13
-bce_top,hold_slack_ns,0.009715
+bce_top,hold_slack_ns,0.010157
 bce_top,max_delays_ns,5.833
 bce_top,period_ns,0.833
-bce_top,power_mw,160.51
-bce_top,setup_slack_ns,0.011819
-bce_top,synth_cells,23312
-bce_top,timed_endpoints,35235
-bce_top,wire_length_um,212589
+bce_top,power_mw,160.547
+bce_top,setup_slack_ns,0.019191
+bce_top,synth_cells,23354
+bce_top,timed_endpoints,35240
+bce_top,wire_length_um,212722
