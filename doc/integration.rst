@@ -8,24 +8,32 @@ in a column along the west edge. The chip places one macro for each ROP
 partition. The macro's behaviour at its ports is given in the Featherback-BCE
 Interface, and its floorplan and budgets in the Featherback-BCE Specification.
 
-Release 1.5 runs ``clk`` at 833 ps (1.2 GHz at SS), with the function, the
-ports and every other target of release 1.4, and parts that run at 1.1 GHz
-take the same macro at 909 ps. The packer registers the return from tile 0,
-which adds one cycle to the block latency (Featherback-BCE Specification,
-section Cycle budget) and 187 flip-flops to the top. The top's west region is
-held at the 72.630 um of release 1.4. The outline, the tile origins, the pins,
-the monitor keep-out and the bump feed points are therefore those of release
-1.4 (section Outline).
+Releases 1.5 and 1.6 run ``clk`` at 833 ps (1.2 GHz at SS), with the ports
+and every other target of release 1.4, and parts that run at 1.1 GHz take the
+same macro at 909 ps. The packer registers the return from tile 0, which adds
+one cycle to the block latency (Featherback-BCE Specification, section Cycle
+budget) and 187 flip-flops to the top. The top's west region is held at the
+72.630 um of release 1.4. The outline, the tile origins, the pins, the monitor
+keep-out and the bump feed points are therefore those of release 1.4 (section
+Outline).
 
-The measured figures in these notes are those of the release 1.5 build, which
-the release run of commit 6ce2051 made from a clean clone with ``make signoff
+Release 1.6 changes only the top's RTL and the scripts that ``make signoff``
+runs (section Not checked). Tile 0's ``ring_in_update`` comes from a register
+at the top's end, and the ring's ``configured`` flag falls while a host ring
+update is between the port and its return, so ``pix_ready`` is held low after
+a compute reset until every level holds one configuration (Featherback-BCE
+Specification, section Compute reset).
+
+The measured figures in these notes are those of the release 1.6 build, which
+the release run of commit e1c2cb5 made from a clean clone with ``make signoff
 SIGNOFF_FLAGS=--release``. Both levels and the rehearsed metal-only fix ended
 SIGNOFF PASS with the release bars, and the checks across both levels, the
-scan shift simulation and the hand-off read-back passed, so release 1.5 is
-signed off against its whole specification. Its timing was not measured at
-909 ps, where the testbench's workload passes (``make bench-909``).
+scan shift simulation through every chain of both final netlists, the
+four-state reset check and the hand-off read-back passed, so release 1.6 is
+signed off against its whole specification. Its timing was not measured at 909
+ps, where the testbench's workload passes (``make bench-909``).
 
-.. list-table:: Sign-off runs, release 1.5 build (commit 6ce2051)
+.. list-table:: Sign-off runs, release 1.6 build (commit e1c2cb5)
    :header-rows: 1
 
    * - level
@@ -40,15 +48,15 @@ signed off against its whole specification. Its timing was not measured at
      - 0.381% (VSS)
    * - ``bce_top``
      - SIGNOFF PASS
-     - +11.8 ps
-     - +9.7 ps
-     - 1.719% (VSS)
+     - +19.2 ps
+     - +10.2 ps
+     - 1.722% (VSS)
 
 The figures are those of the sign-off command in those runs. The top's timing
 rests on the tile's Liberty models and on the SRAM's typical-only view, so its
 slacks are estimates.
 
-.. list-table:: Checks across both levels, release 1.5 build (commit 6ce2051)
+.. list-table:: Checks across both levels, release 1.6 build (commit e1c2cb5)
    :header-rows: 1
    :widths: 34 36 14 16
 
@@ -57,43 +65,43 @@ slacks are estimates.
      - limit
      - result
    * - flat timing, ``func``
-     - setup +12.3 ps at SS, hold +7.8 ps at FF
+     - setup +16.6 ps at SS, hold +7.8 ps at FF
      - 0 ps
      - pass
    * - flat timing, ``shift``
-     - setup +244.7 ps at SS, hold +7.8 ps at FF
+     - setup +238.2 ps at SS, hold +7.8 ps at FF
      - 0 ps
      - pass
    * - clock insertion, SS
-     - 525.1 ps
+     - 516.0 ps
      - 595 ps
      - pass
    * - clock skew, SS
-     - 66.0 ps
+     - 53.2 ps
      - 100 ps
      - pass
    * - top registers from the tiles' mean
-     - 17.2 ps at SS, 18.9 ps at FF
+     - 9.9 ps at SS, 18.1 ps at FF
      - 20 ps
      - pass
    * - utilization
-     - tile 57.2%, top west region 51.9%
+     - tile 57.2%, top west region 52.0%
      - 55% to 58%, 49% to 52%
      - pass
    * - SLVT cells, hold cells
-     - 15.36% of the cells, 7.27% of the cell area
+     - 15.13% of the cells, 7.25% of the cell area
      - 25%, 8%
      - pass
    * - static IR drop, both levels
-     - 1.471% VDD, 2.100% VSS
+     - 1.469% VDD, 2.103% VSS
      - 3%
      - pass
    * - clock-tree slew, both modes (worst of SS, FF, TT)
-     - 74.9 ps at SS, 68.2 ps at FF, 69.8 ps at TT
+     - 64.3 ps at SS, 58.7 ps at FF, 59.9 ps at TT
      - 75 ps
      - pass
    * - logic cell to the nearest spare cluster's centre
-     - tile 11.83 um, top west region 11.58 um
+     - tile 11.83 um, top west region 11.60 um
      - 12 um
      - pass
 
@@ -101,9 +109,9 @@ From release 1.4 on, a hold cell is counted once if it is named ``hold<N>``
 or is a delay cell (HB1xp67 to HB4xp67), in the cell-mix check and in the
 flow's final report. Release 1.3 counted the names only, which left out the
 port buffers that hold repair had resized to delay cells under their own
-names. The final reports of the release 1.5 build count 6,531 hold cells in
+names. The final reports of the release 1.6 build count 6,531 hold cells in
 the tile (468.7 um2, 7.29% of its cell area), 596 of them by master only, and
-4,408 at the top (306.8 um2, 7.04%), 66 of them by master only.
+4,255 at the top (296.7 um2, 6.79%), 55 of them by master only.
 
 Views
 -----
@@ -253,9 +261,9 @@ Outline
 
 Both levels are 176.04 um high, the height of 652 rows of 0.27 um. Their rows
 stop 1.08 um inside the south and north edges (644 rows from y = 1.08 to
-174.96 um), so no rail, strap or end cap reaches past the outline. The tile's rows also stop 1.08 um inside
-its west and east edges. The top has rows only in its west region, in the
-channels and in the east strip.
+174.96 um), so no rail, strap or end cap reaches past the outline. The tile's
+rows also stop 1.08 um inside its west and east edges. The top has rows only
+in its west region, in the channels and in the east strip.
 
 .. list-table::
    :header-rows: 1
@@ -276,25 +284,25 @@ channels and in the east strip.
 
 Release 1.4 narrowed the tile from 74.25 um and shortened the row from
 718.848 um, after the cell area fell by 7.7% in the tile and 3.0% among the
-top's own cells. Release 1.5 keeps both outlines. Its tile floorplan estimates
-a die 70.200 um wide from the 833 ps netlist and keeps the outline frozen at
-69.714 um. The top's floorplan sizes the west region at 74.898 um, which would
-move the tile origins, the keep-out and the bump feed points, so the region is
-held at 72.630 um (``WEST_WIDTH``, run record Speed grade at 833 ps). The
-floorplans of the release 1.5 build printed::
+top's own cells. Releases 1.5 and 1.6 keep both outlines. The tile floorplan
+estimates a die 70.200 um wide from the 833 ps netlist and keeps the outline
+frozen at 69.714 um. The top's floorplan sizes the west region at 74.898 um,
+which would move the tile origins, the keep-out and the bump feed points, so
+the region is held at 72.630 um (``WEST_WIDTH``, run record Speed grade at
+833 ps). The floorplans of the release 1.6 build printed::
 
   tile: cell area 5041.2 um2, final estimate 6625.5 um2, core 68.040 x 173.880 um, die 70.200 x 176.040 um
   tile: outline frozen at 69.714 x 176.040 um, 99.3% of the estimate's core
   tile: keep-out 2.16 156.04 22.16 176.04
   top: west region sized at 74.898 um, frozen at 72.630 um
-  top: cells 3067.9 um2, SRAMs 2166.9 um2, west region 72.630 um, tile pitch 75.168 um, die 679.536 x 176.040 um
+  top: cells 3069.0 um2, SRAMs 2166.9 um2, west region 72.630 um, tile pitch 75.168 um, die 679.536 x 176.040 um
   top: monitor keep-out in u_tile_5 at 456.192 156.040 476.192 176.040, centre at 68.6% of the die length
 
 The utilization check read the final layouts of the same build as follows::
 
   pass tile: 49727 placed cells of 6,491.1 um2 over 11,346.3 um2 of core less the keep-out's 400 um2, 57.2%, window 55 to 58
   pass channels: widths 5.45, 5.45, 5.45, 5.45, 5.45, 5.45, 5.45, 5.56, 5.45 um (between tiles, west of tile 0, east strip), limit 10
-  pass top: 4,382.9 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 72.630 x 173.880 um, 51.9%, window 49 to 52
+  pass top: 4,395.7 um2 of placed cells and 6 SRAMs of 2,166.9 um2 over the west region of 72.630 x 173.880 um, 52.0%, window 49 to 52
 
 The tiles are placed in orientation R0 (N in the DEF) at y = 0. Each origin
 lies on a 0.432 um grid, the least common multiple of the site width and the
@@ -356,10 +364,11 @@ port to the south beside the output SRAMs.
      - ``blk_addr``, ``blk_data``, ``blk_ready``, ``blk_valid``
      - 82.064 down to 27.984
 
-These are the positions in the top's pin order file of the release 1.5 build
-(commit 6ce2051), which is the same file as that of release 1.4. Every top pin
-has kept its name, order, edge, layer and height since release 1.2. The pin
-order file of the hand-off folder is binding.
+These are the positions in the top's pin order file of the release 1.6 build
+(commit e1c2cb5), which is the same file as that of a rebuild of release 1.5's
+commit, and release 1.5's was that of release 1.4. Every top pin has kept its
+name, order, edge, layer and height since release 1.2. The pin order file of
+the hand-off folder is binding.
 
 The chip reaches none of the tile pins. For reference, each tile has its link
 pins on M4 on its west and east edges, from y = 3.900 to 151.692 um, each west
@@ -367,12 +376,13 @@ pin level with its east partner so that a link crosses its channel straight.
 Its ``clk`` and ``ring_clk`` pins are on M6 on the west edge at y = 87.568 and
 88.528 um, inside a band of free M6 tracks (y = 86.74 to 89.30 um) that
 carries the top's clock trunk across every tile. These are the positions in
-the tile's pin order file of the release 1.5 build, which is the same file as
-that of release 1.4. Release 1.4 moved the east pins west with the tile's east
-edge, from x = 74.208 to 69.672 um. Every tile pin has kept its name, order,
-edge, layer and height since release 1.2. The tile's texel, chain and return
-outputs keep their last value outside their valid (Featherback-BCE Interface,
-section Tile outputs outside their valid), which no port of the macro shows.
+the tile's pin order file of the release 1.6 build, which is the same file as
+that of release 1.5 and release 1.4. Release 1.4 moved the east pins west with
+the tile's east edge, from x = 74.208 to 69.672 um. Every tile pin has kept
+its name, order, edge, layer and height since release 1.2. The tile's texel,
+chain and return outputs keep their last value outside their valid
+(Featherback-BCE Interface, section Tile outputs outside their valid), which
+no port of the macro shows.
 
 Monitor keep-out
 ----------------
@@ -401,7 +411,7 @@ the other tiles are covered by the top's M7 to M9.
      - x = 456.192 to 476.192, y = 156.04 to 176.04
 
 The centre lies at x = 466.192 um, 68.6% of the macro's length. In the release
-1.5 build both floorplans printed the region (section Outline), the final
+1.6 build both floorplans printed the region (section Outline), the final
 tile's DEF carries the obstructions on M1 to M6 and the placement blockage at
 x = 2.16 to 22.16 um, and the final top's DEF carries the obstructions on M7 to
 M9 at x = 456.192 to 476.192 um. The abstract of the
@@ -441,20 +451,20 @@ three straps. The points are listed in the ``[power]`` section of
 ``signoff/bce_top.toml``, written by ``scripts/bump_sources.py`` from the top's
 M9 straps (run record Top static IR drop). Release 1.4 wrote them again from
 the placed top of the shorter outline, which drops the lattice's easternmost
-column of each rail. Release 1.5 keeps the outline and the points. Its final
-top has the M9 straps of release 1.4, and its sign-off IR analysis fed the
-same 630 and 780 points. No pad overlaps the monitor keep-out. The VDD column
-at x = 460 um crosses its x range, and the column's straps end short of it, at
-y = 156.0 um (x = 455 um) and 150.0 um (x = 460 and 465 um), above the
-column's top pad at y = 138.02 um. Every pad of the lattice therefore has
-its feed points. A chip bump plan other than this lattice needs the drop
-analysed again.
+column of each rail. Releases 1.5 and 1.6 keep the outline and the points. The
+same script gives the same 630 and 780 points on the final top of the release
+1.6 build, and its sign-off IR analysis fed them. No pad overlaps the monitor
+keep-out. The VDD column at x = 460 um crosses its x range, and the column's
+straps end short of it, at y = 156.0 um (x = 455 um) and 150.0 um (x = 460 and
+465 um), above the column's top pad at y = 138.02 um. Every pad of the lattice
+therefore has its feed points. A chip bump plan other than this lattice needs
+the drop analysed again.
 
 The static drop is limited to 3% a rail of the 0.7 V at which sign-off reads
 it, shared as 0.5% inside a tile and 2.5% at the top. The chip's grid must
 hold the supply at the bumps.
 
-.. list-table:: Static IR drop, release 1.5 build (commit 6ce2051)
+.. list-table:: Static IR drop, release 1.6 build (commit e1c2cb5)
    :header-rows: 1
 
    * - level
@@ -471,11 +481,11 @@ hold the supply at the bumps.
      - 0.5%
    * - ``bce_top``
      - VDD
-     - 1.116% (7.81 mV)
+     - 1.114% (7.79 mV)
      - 2.5%
    * - ``bce_top``
      - VSS
-     - 1.719% (12.0 mV)
+     - 1.722% (12.1 mV)
      - 2.5%
 
 The tile is analysed with ideal supplies on its 99 M6 supply pin shapes a
@@ -488,7 +498,7 @@ check-ir-drop``), given with the other such checks at the top of these notes.
 
    * - part
      - release 1.4, 909 ps
-     - release 1.5, 833 ps
+     - release 1.6, 833 ps
      - goal
    * - one tile
      - 14.05 mW
@@ -504,7 +514,7 @@ check-ir-drop``), given with the other such checks at the top of these notes.
      -
    * - top logic
      - 6.9 mW
-     - 7.7 mW
+     - 7.8 mW
      -
    * - macro
      - 146.8 mW
@@ -513,7 +523,7 @@ check-ir-drop``), given with the other such checks at the top of these notes.
 
 The power is that of the sign-off command's power check on the testbench's
 sustained workload (``test=workload``) at 0.7 V, and both goals were met in the
-release 1.5 build (commit 6ce2051). At 833 ps the macro draws 13.7 mW more than
+release 1.6 build (commit e1c2cb5). At 833 ps the macro draws 13.7 mW more than
 release 1.4 at 909 ps, 11.2 mW of it in the tiles. The top's check counts
 each tile with the 15.45 mW of the tile's own run. It is an estimate, because
 each SRAM counts its typical Liberty power in the workload plus the 1.5 mW
@@ -556,7 +566,7 @@ to it. The top balances the tile clock pins and its own registers itself. The
 timing models are written without a driving cell on the clock ports, so the
 chip's own clock driver must be timed in its own netlist.
 
-.. list-table:: Mean clock arrival at the registers (ps), release 1.5 build (commit 6ce2051)
+.. list-table:: Mean clock arrival at the registers (ps), release 1.6 build (commit e1c2cb5)
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -576,14 +586,14 @@ chip's own clock driver must be timed in its own netlist.
      - 41.95
      - tile views
    * - top ``clk`` port
-     - 490.32
-     - 375.96
-     - 310.51
+     - 490.43
+     - 375.97
+     - 310.72
      - top views
    * - top ``ring_clk`` port
-     - 347.74
-     - 272.59
-     - 229.71
+     - 347.87
+     - 273.21
+     - 230.34
      - top views
 
 The insertion from the ``clk`` port to any register is limited to 595 ps at SS
@@ -593,26 +603,26 @@ tile clock pins and the top registers' distance from the tiles' mean, at SS
 and FF on the sign-off parasitics of both levels.
 
 The clock pins of the spare flip-flops and clock gates are tied low and are
-left out. In the release 1.5 build (commit 6ce2051) it read the following::
+left out. In the release 1.6 build (commit e1c2cb5) it read the following::
 
   note: 482 clock pins of listed spare flip-flops and clock gates left out, 0 of them on a clock
-  pass insertion/SS: 525.1 ps at the latest of 67184 registers, limit 595 ps, margin 69.9 ps
-  pass skew/SS: 66.0 ps (459.1 to 525.1 ps), limit 100 ps, margin 34.0 ps
-  pass tile_pins/SS: tile clock pins at 317.0, 308.0, 328.7, 314.8, 316.3, 307.2, 314.6, 306.1 ps, spread 22.6 ps, limit 30 ps, margin 7.4 ps
-  pass top_registers/SS: 4544 top registers at 471.5 to 503.4 ps, tiles' mean 488.7 ps, 17.2 ps off, limit 20 ps, margin 2.8 ps
-  pass top_registers/FF: 4544 top registers at 298.8 to 325.2 ps, tiles' mean 317.7 ps, 18.9 ps off, limit 20 ps, margin 1.1 ps
+  pass insertion/SS: 516.0 ps at the latest of 67184 registers, limit 595 ps, margin 79.0 ps
+  pass skew/SS: 53.2 ps (462.9 to 516.0 ps), limit 100 ps, margin 46.8 ps
+  pass tile_pins/SS: tile clock pins at 319.3, 310.3, 322.0, 310.9, 320.1, 311.0, 318.3, 309.9 ps, spread 12.1 ps, limit 30 ps, margin 17.9 ps
+  pass top_registers/SS: 4544 top registers at 479.5 to 496.7 ps, tiles' mean 489.4 ps, 9.9 ps off, limit 20 ps, margin 10.1 ps
+  pass top_registers/FF: 4544 top registers at 300.6 to 319.1 ps, tiles' mean 318.7 ps, 18.1 ps off, limit 20 ps, margin 1.9 ps
 
 The spread inside each tile was 35.0 ps at SS (40 ps allowed), and the six
-SRAM clock pins lay at 479.1 to 500.9 ps. The top registers' share has 1.1 ps
+SRAM clock pins lay at 486.3 to 496.7 ps. The top registers' share has 1.9 ps
 of room at FF, the least of the clock goals. The sign-off command's goals,
 which take the top's mean register arrival and the skew over the top's own
-registers only, passed with 489.5 ps (595 ps allowed) and 31.8 ps (100 ps
+registers only, passed with 486.8 ps (595 ps allowed) and 15.2 ps (100 ps
 allowed) at SS.
 
 The top registers' share keeps the port registers inside the window that
 sign-off allows at ports and the top's links into tile 0 inside their hold
-budget. Both held in the release 1.5 build. The sign-off command's port check
-at the top found the ``func`` port registers within 17.4 ps of their mean at
+budget. Both held in the release 1.6 build. The sign-off command's port check
+at the top found the ``func`` port registers within 6.4 ps of their mean at
 SS (41.65 ps allowed), and flat hold across both levels was +7.8 ps at FF.
 
 Port timing
@@ -659,7 +669,7 @@ sign-off limits and of the mode constraints.
 The scan ports take 40% of their clock's period in both modes, and every other
 port takes 40% of the 10 ns period in ``shift``. The mode constraints set each
 clock period once and compute the scan budgets from it. The SDC views of the
-release 1.5 build (commit 6ce2051) carry these budgets at 833 ps, which gives
+release 1.6 build (commit e1c2cb5) carry these budgets at 833 ps, which gives
 333.2 ps on the ``clk`` scan ports. In ``func`` the constraints hold
 ``scan_en`` at 0. ``rst_n`` and ``ring_rst_n`` are asynchronous and have no
 budget.
@@ -729,7 +739,7 @@ segment in each tile, turns at the east end, returns west through a second
 segment in each tile and ends in a top segment at its ``scan_out`` pin, which
 leaves from a top flop. The chains are stitched in the layout.
 
-.. list-table:: Scan flops in each chain, release 1.5 build (commit 6ce2051)
+.. list-table:: Scan flops in each chain, release 1.6 build (commit e1c2cb5)
    :header-rows: 1
 
    * - chain
@@ -760,16 +770,16 @@ leaves from a top flop. The chains are stitched in the layout.
    * - 8
      - ``ring_clk``
      - 31 + 32
-     - 59
-     - 563
+     - 60
+     - 564
 
 A shift of the longest chain therefore takes 8,400 cycles. The tile segments
 are those of release 1.4, and the packer's 187 new flip-flops lengthen the top
 segments of chains 0 to 7 by 23 or 24 flops each.
 
-The scan shift simulation of the release 1.5 build passed on the placed and on
+The scan shift simulation of the release 1.6 build passed on the placed and on
 the final netlists of both levels, after a copy with one scan link cut had
-failed as it must. At the top it compared 84,044 bits in 16,864 shifts over
+failed as it must. At the top it compared 84,043 bits in 16,864 shifts over
 the nine chains, and in the tile 10,917 bits in 1,044 shifts over its 18
 segments.
 
@@ -844,17 +854,17 @@ again, and the hand-off folder is not rebuilt.
 
 A patch can take each register's sense from the RTL, because no register of
 either level is stored as its complement. The synthesis register record of the
-release 1.5 build lists all 7,893 tile registers and all 4,597 top registers as
+release 1.6 build lists all 7,893 tile registers and all 4,598 top registers as
 storing the RTL value, which the flip-flop gives out inverted on its QN pin,
 so a register's QN net carries the complement of its RTL signal. A fix on the
 hand-off relies on this and must be mapped again if a later release changes
 it.
 
-Release 1.5 rehearses the flow again on the change of release 1.3 in the tile,
-which is not part of the block's function. Its cones are mapped onto spare
-clusters c0_r05 and c1_r05, as in release 1.4, and the rehearsal's sign-off
-run ended SIGNOFF PASS with setup +20.0 ps and hold +7.2 ps. The hand-off views
-of the release are those of the release database, not of the rehearsal, and a
+The release rehearses the flow on the change of release 1.3 in the tile, which
+is not part of the block's function. Its cones are mapped onto spare clusters
+c0_r05 and c1_r05, as in release 1.4, and the rehearsal's sign-off run ended
+SIGNOFF PASS with setup +20.0 ps and hold +7.2 ps. The hand-off views of the
+release are those of the release database, not of the rehearsal, and a
 sign-off run of a top with the patched tile is not part of the release.
 
 Not checked
@@ -869,8 +879,8 @@ LVS.
 The DRC deck runs on a sample of the die's 10 um windows (36 of 126 in the
 tile, 245 of 1,224 at the top), so the windows outside the sample are not
 checked. Markers in the rules that stock blocks break too are counted and not
-judged (17,865 in 12 rules in the tile and 259,061 in 14 rules at the top in
-the release 1.5 build).
+judged (17,865 in 12 rules in the tile and 259,046 in 14 rules at the top in
+the release 1.6 build).
 
 The SRAM's timing, power and IR figures are estimates, because its Liberty
 view is typical only. Current density is not judged, because the kit gives no
@@ -888,8 +898,8 @@ after its copy with ``blk_valid`` left out of the block port's reset has
 failed. ``make signoff`` fails when either script fails. Equivalence is not a
 full proof either, because the sign-off command's ``rtl`` check settles some
 compare points by 20,000 random cycles, and their number can vary between runs
-of the same layout (412 and 293 of 19,491 at the top of release 1.3). In the
-release 1.5 build it was 863 of 24,361 in the tile and 297 of 20,052 at the
+of the same layout (410 and 295 of 20,055 at the top of release 1.6). In the
+release run of release 1.6 it was 863 of 24,361 in the tile and 410 at the
 top.
 
 The top's sign-off run times each tile by its Liberty model and does not see
@@ -897,14 +907,14 @@ the clock-domain crossings inside a tile. The tile's own run checks those
 crossings, and the flat timing across both levels times the tiles in place.
 
 The clock-slew check across both levels, which reads every pin of the clock
-trees at SS, FF and TT in both modes, passed in the release 1.5 build with
-74.9 ps at SS against 75 ps. The worst pin in both modes is the input of the
+trees at SS, FF and TT in both modes, passed in the release 1.6 build with
+64.3 ps at SS against 75 ps. The worst pin in both modes is the input of the
 root clock buffer of ``u_tile_2`` (``clkbuf_0_clk``), where the top's trunk
-enters the tile, and it leaves 0.1 ps of margin. The first stage of the top's
+enters the tile, and it leaves 10.7 ps of margin. The first stage of the top's
 delay line stands beside the ``clk`` port, so the chip's clock driver at that
 port sees a short wire and two BUFx16f inputs. The sign-off command's own slew
 check, which reads the register clock pins at TT, passed at both levels in the
-release 1.5 build (32.2 ps in the tile and 37.2 ps at the top, 60 ps
+release 1.6 build (32.2 ps in the tile and 40.5 ps at the top, 60 ps
 allowed).
 
 The spare-reach check judges the top's logic cells in the west region only.
@@ -915,7 +925,7 @@ note of the check, so a fix among them has no spares at hand.
 The tile's ``tile_id`` pins are tied off by the top and are listed in the
 sign-off configuration as static, which the sign-off run does not verify.
 
-In the release 1.5 build the hand-off read-back (run record Hand-off views of
+In the release 1.6 build the hand-off read-back (run record Hand-off views of
 both levels) passed all 40 items on the views of that build, the spare list of
 each level and the refusal of a bad copy of it among them, and ``make
 signoff`` does not repeat it. It did not read the routed databases again,

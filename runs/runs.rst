@@ -99,6 +99,12 @@ return register, wide bce_top  sign-off   +21.61   0        +10.20   0        0 
 release 1.5           bce_tile sign-off   +20.02   0        +7.82    0        0       6,432    release_1_5.rst
 release 1.5           bce_top  sign-off   +11.82   0        +9.72    0        0       6,527    release_1_5.rst
 release 1.5 rehearsal bce_tile sign-off   +20.02   0        +7.21    0        0       6,432    release_1_5.rst
+race mend, rebuilt    bce_top  final      +12.29   0        +9.72    not read 0       6,540    config_race.rst
+race mend, rebuilt    bce_top  sign-off   +19.19   0        +10.16   0        0       6,540    config_race.rst
+1.6 record (j)        bce_top  sign-off   +19.19   0        +10.16   0        0       6,540    runs.rst (j)
+release 1.6           bce_tile sign-off   +20.02   0        +7.82    0        0       6,432    release_1_6.rst
+release 1.6           bce_top  sign-off   +19.19   0        +10.16   0        0       6,540    release_1_6.rst
+release 1.6 rehearsal bce_tile sign-off   +20.02   0        +7.21    0        0       6,432    release_1_6.rst
 ===================== ======== ========== ======== ======== ======== ======== ======= ======== =====================
 
 (a) the synthesis program's estimate of the layout, not a placed figure.
@@ -130,6 +136,10 @@ SIGNOFF PASS, and ``signoff.csv`` holds their figures.
 (i) whole sign-off runs with ``--record`` in a clean worktree of commit 005db67, which holds release
 1.5's design, with an empty build folder: the tile, the top and the rehearsal ended SIGNOFF PASS,
 and ``signoff.csv`` holds their figures.
+
+(j) a whole sign-off run with ``--record`` on the working build of the release 1.6 design, whose
+final DEFs are byte for byte those of the release run: SIGNOFF PASS, and ``signoff.csv`` holds its
+figures for the top. The tile's rows are those of note i, which its release 1.6 runs repeated.
 
 Records of runs that are not layout builds: ``mutants.rst`` (the bench runs that catch the mutant
 survivors), ``handoff_views.rst`` (the hand-off views and their read-back), ``flat_checks.rst``
