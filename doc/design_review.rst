@@ -146,8 +146,8 @@ bench check.
        staged copies' power-up values as the configuration, and the first
        blocks are encoded with it.
      - serious
-     - The top keeps ``pix_ready`` low until the automatic update's flip has
-       been sent.
+     - The top keeps ``pix_ready`` low until one ring cycle after the
+       automatic update's return.
      - test=both_resets
    * - S2
      - Ring bits sent right after a ring reset were lost, because the port's
@@ -582,7 +582,7 @@ bench check.
      - serious
      - After a compute reset the top keeps ``pix_ready`` low while a host
        update is between the port and its return, and, if a ring reset
-       cancels the return, until the automatic update's flip (Specification,
-       section Compute reset).
+       cancels the return, until one ring cycle after the automatic update's
+       return (Specification, section Compute reset).
      - test=update_reset_race, 21 steps of the compute reset's end in half
        ring cycles, each block matched whole against configuration 0 or 3

@@ -17,13 +17,6 @@ budget) and 187 flip-flops to the top. The top's west region is held at the
 keep-out and the bump feed points are therefore those of release 1.4 (section
 Outline).
 
-Release 1.6 changes only the top's RTL and the scripts that ``make signoff``
-runs (section Not checked). Tile 0's ``ring_in_update`` comes from a register
-at the top's end, and the ring's ``configured`` flag falls while a host ring
-update is between the port and its return, so ``pix_ready`` is held low after
-a compute reset until every level holds one configuration (Featherback-BCE
-Specification, section Compute reset).
-
 The measured figures in these notes are those of the release 1.6 build, which
 the release run of commit e1c2cb5 made from a clean clone with ``make signoff
 SIGNOFF_FLAGS=--release``. Both levels and the rehearsed metal-only fix ended
@@ -536,8 +529,8 @@ Clocks
 
 ``clk`` runs at 833 ps in the ``func`` mode, or at 909 ps in parts that run at
 1.1 GHz, and ``ring_clk`` at 5 ns with no phase relation to it. Both run at
-10 ns in the ``shift`` mode, and both must run during each reset and during
-ring transfers.
+10 ns in the ``shift`` mode. When each clock must run, and when it may stop,
+is given in the Featherback-BCE Interface, section Resets.
 
 Each clock enters on the west edge. The top drives the eight tile clock pins
 through a trunk built as a balanced binary tree along the row, with its wires

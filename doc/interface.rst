@@ -214,20 +214,24 @@ Flow control
 
 - while the compute reset is asserted, and after it until the two-flop
   synchronizer, the hold register and the ``pix_ready`` flop have seen its
-  release: ``pix_ready`` is first high at the fifth ``clk`` edge after
-  ``rst_n`` is first sampled high, or two edges later while a configuration
-  flip is pending;
-- after a compute reset, until the first configuration flip, if the ring reset
-  was asserted or its automatic update had not returned when the compute reset
-  ended (see Resets);
-- after a compute reset, until the flip of a ring update that the port had
-  sampled and that had not returned to the top when the compute reset ended,
-  or, if a ring reset cancels that return, until the automatic update's flip
+  release: the first pixel can be transferred at the fifth ``clk`` edge at
+  which ``rst_n`` is sampled high;
+- after a compute reset that ends while the ring reset is asserted, or after
+  it and before ring cycle p + 21 ends, where p is the ring cycle in which
+  ``ring_rst_n`` is first sampled high: until the fifth ``clk`` edge after
+  ring cycle p + 21 ends, one ring cycle after the automatic update's return
   (see Resets);
+- after a compute reset that ends before ring cycle c + 23 ends, where c is the
+  ring cycle in which the port sampled a ring update: until the fifth ``clk``
+  edge after ring cycle c + 23 ends, one ring cycle after the update's return,
+  or, if a ring reset cancels that return, as in the case above (see Resets);
 - from pixel 2 of a tile (pixels 0 and 1 wait in the skid buffer), while the
   input buffer that the tile goes to (by the parity of its tile count) still
   holds a tile that is not fully read;
 - from pixel 2 of a tile, while the address FIFO holds 10 tiles.
+
+A wait that ends at a ring cycle can end one ``clk`` edge later when a
+synchronizer takes an extra cycle.
 
 The encoder takes one block every 32 cycles at ``TEXELS_PER_CYCLE`` = 2 (64 at
 1). With ``pix_valid`` always high the port therefore settles at 16 pixels a
@@ -524,10 +528,16 @@ The ring is pipelined, and a shift takes effect along it at fixed latencies.
    * - bit shifted out of position 223 appears on ``ring_sdo``
      - c + 22
 
-``ring_sdo`` is valid in each cycle. Loading a vector pushes the previous
-contents out through ``ring_sdo``, so the ring is read back by shifting it a
-second time. The read-back shows the shift registers, not the shadow
-registers.
+Ring cycle c ends at the ``ring_clk`` edge that samples the port. The bit
+pushed out of position 223 is on ``ring_sdo`` during ring cycle c + 22, so a
+flop outside takes it at the edge that ends that cycle.
+
+In every ring cycle n, ``ring_sdo`` shows the bit that position 223 held in
+ring cycle n - 22, whether or not a shift took place. ``ring_sdo`` is undefined
+from the first cycle of a ring reset until 22 ring cycles after the reset ends.
+Loading a vector pushes the previous contents out through ``ring_sdo``, so the
+ring is read back by shifting it a second time. The read-back shows the shift
+registers, not the shadow registers.
 
 Updates
 ~~~~~~~
@@ -536,9 +546,12 @@ Updates
 of ``ring_update`` and in the two cycles after it. One ring cycle after the
 update reaches a segment, the segment's shadow register loads from its shift
 register. The update then returns west to the top, which flips the
-configuration epoch. The flip follows the ``ring_update`` cycle by about 22
-ring cycles for the return, plus the two-flop synchronizer into ``clk`` and
-at most the rest of one block's beats.
+configuration epoch. For an update sampled in ring cycle c, the return toggles
+at the ``ring_clk`` edge that ends ring cycle c + 22. The top flips the epoch at
+the fourth ``clk`` edge after that edge (the fifth if the synchronizer takes an
+extra cycle). While a block is being read from an input buffer, the flip waits
+for the first ``clk`` edge after the block's last beat. Blocks that the feeder
+issues from the flip's edge on use the update.
 
 Each block is encoded with a single configuration in all levels. A block
 uses the configuration that was in force when its first beat left the feeder.
@@ -564,8 +577,16 @@ and the ring port ignores ``ring_shift`` and ``ring_update`` from the same
 point of a ring reset. A transfer can still take place at each of the first
 three ``clk`` edges at which ``rst_n`` is sampled low. A block taken there is
 whole. A pixel taken there is lost with its tile. Each reset then travels east
-through the tiles with the signals that it guards. Both clocks must run during
-a reset.
+through the tiles with the signals that it guards.
+
+The clocks must run as follows:
+
+- Both clocks must run during each reset.
+- ``ring_clk`` must run from each ``ring_shift`` or ``ring_update``, and from
+  the end of each ring reset, until 24 ``ring_clk`` cycles later.
+- ``clk`` must run from each ``ring_update``, and from the end of each ring
+  reset, until 64 ``ring_clk`` cycles later.
+- Either clock may stop at any other time, with pixels and blocks in flight.
 
 .. list-table::
    :header-rows: 1
@@ -588,14 +609,15 @@ reset. A ring update that returns during the reset is therefore not lost.
 A ring update reaches the levels' staged copies one level at a time. If the
 compute reset ends while a ring update that the port has sampled has not yet
 returned to the top, the levels can have loaded different configurations, so
-``pix_ready`` stays low until that update's flip has been sent, and, if a ring
-reset cancels the update's return, until the automatic update's flip. The
-first blocks are then encoded with one configuration in all levels: the
-update's, or the defaults after a ring reset. This holds when ``ring_update``
-was sampled at least two ``ring_clk`` cycles before ``rst_n`` is first sampled
-high. When the two are closer, ``pix_ready`` may open at once, and every level
-has then loaded the configuration from before the update, which the first
-blocks use until the update's flip.
+``pix_ready`` stays low until one ring cycle after that update's return, and,
+if a ring reset cancels the update's return, until one ring cycle after the
+automatic update's return (see Flow control). The first blocks are then
+encoded with one configuration in all levels: the update's, or the defaults
+after a ring reset. This holds when ``ring_update`` was sampled at least two
+``ring_clk`` cycles before ``rst_n`` is first sampled high. When the two are
+closer, ``pix_ready`` may open at once, and every level has then loaded the
+configuration from before the update, which the first blocks use until the
+update's flip.
 
 A ring reset alone returns the configuration to the defaults through an
 automatic update, which the top sends when the reset ends. Blocks whose first
@@ -607,13 +629,13 @@ reaches the ring behind the automatic update, so it is never lost.
 
 When both resets are asserted, each domain behaves as above. If the compute
 reset ends while the ring reset is still asserted, or before the automatic
-update has returned, ``pix_ready`` stays low until that update's flip has been
-sent. The first blocks are then encoded with the default configuration.
-``pix_ready`` waits for the automatic update's flip when ``ring_rst_n`` was
-first sampled low at least three ``ring_clk`` cycles before ``rst_n`` is first
-sampled high. When the two are closer, ``pix_ready`` may open at once, and the
-first blocks then use the configuration from before the ring reset until that
-flip.
+update has returned, ``pix_ready`` stays low until one ring cycle after that
+update's return (see Flow control). The first blocks are then encoded with
+the default configuration. ``pix_ready`` waits for the automatic update's flip
+when ``ring_rst_n`` was first sampled low at least three ``ring_clk`` cycles
+before ``rst_n`` is first sampled high. When the two are closer, ``pix_ready``
+may open at once, and the first blocks then use the configuration from before
+the ring reset until that flip.
 At power-up both resets must be asserted, because the staged copies have no
 reset.
 

@@ -372,8 +372,8 @@ the configuration, including an update that returns during the reset.
 The staged copies have no reset, so they hold power-up values until the first
 automatic update. If the top leaves its compute reset while the ring reset is
 asserted, or before the automatic update has returned, it keeps ``pix_ready``
-low until that update's flip has been sent. No block can then use a staged
-copy that holds power-up values.
+low until one ring cycle after that update's return. No block can then use a
+staged copy that holds power-up values.
 
 A ring update reaches the staged copies one level at a time: the top's at
 about ring cycle c + 8 for an update sampled in cycle c, and tile k's one ring
