@@ -710,12 +710,11 @@ configuration V[223:0] is loaded as follows.
 2. Pulse ``ring_update`` for one cycle with ``ring_shift`` low, and keep
    ``ring_shift`` low for the two cycles after it.
 
-The new configuration applies from the next block that leaves the feeder
-after the update has returned to the top. Each block is encoded with one
-configuration. Updates must keep the minimum spacing given in the
-Featherback-BCE Interface, section Updates, which also counts from the
-release of a ring reset. Shifting is allowed from the first cycle after the
-ring reset.
+The new configuration applies from the first block that the feeder issues at
+the update's flip or later (Featherback-BCE Interface, section Updates). Each
+block is encoded with one configuration. Updates must keep the minimum
+spacing given in the same section, which also counts from the release of a
+ring reset. Shifting is allowed from the first cycle after the ring reset.
 
 The bits pushed out of position 223 appear on ``ring_sdo`` at the latency
 given in the Interface. Shifting the same vector in a second time therefore

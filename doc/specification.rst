@@ -343,7 +343,9 @@ the top. Each return toggles a bit in the ``ring_clk`` domain. The ``clk`` side
 synchronizes that bit and, on a change, the top flips its epoch bit. The top
 sends the new epoch on the next block's first beat, or at once in a cycle
 without a beat when no block is being sent (an epoch-only beat). The stream
-carries the current epoch in all cycles.
+carries the current epoch in all cycles. The ``clk`` edge of the flip and the
+first block that uses the update are given in the Featherback-BCE Interface,
+section Updates.
 
 When the epoch that reaches a level changes to e, the level loads active copy e
 from its staged copy. Each block carries its epoch, and each stage of a
